@@ -1,0 +1,74 @@
+# Scanner images: lint, models, unit and top-level tests, synthesis and place and route
+BUILD   := build
+TRELLIS ?= /usr/local/share/trellis/database
+IODB    := $(TRELLIS)/ECP5/LFE5U-85F/iodb.json
+SEEDS   ?= 1 2 3 4
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_SHELL  := $(sort $(wildcard rtl/shell/*.v))
+RTL_CORE   := $(sort $(wildcard rtl/chan/*.v rtl/dsp/*.v rtl/sched/*.v rtl/engine/*.v rtl/mac/*.v))
+UNIT_DIRS  := $(sort $(dir $(wildcard verif/unit/*/Makefile)))
+
+.PHONY: ci lint model-test unit tb syn pack pins pnr model release clean
+
+ci: lint model-test unit tb syn pack pins
+
+# Lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -DSYNTHESIS --top-module decode_top -Iverif/sim \
+	  $(RTL_COMMON) $(RTL_SHELL) $(RTL_CORE) rtl/top/decode_top.v verif/sim/ecp5_cells.v \
+	  2>&1 | tee $(BUILD)/lint.log | grep -E "%(Error|Warning)" | head -40; \
+	  ! grep -q "%Error" $(BUILD)/lint.log
+
+# Bit-exact model unit tests
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+
+# Unit testbenches, each folder's own make test
+unit:
+	@test -n "$(UNIT_DIRS)" || { echo "no unit testbenches"; exit 1; }
+	@fail=0; for dir in $(UNIT_DIRS); do \
+	  if $(MAKE) -C $$dir test BUILD=$(abspath $(BUILD))/unit/$$(basename $$dir) > $(BUILD)/unit-$$(basename $$dir).log 2>&1; \
+	  then echo "PASS unit $$(basename $$dir)"; else echo "FAIL unit $$(basename $$dir)"; tail -20 $(BUILD)/unit-$$(basename $$dir).log; fail=1; fi; \
+	done; test $$fail -eq 0
+
+# Top-level scenarios
+tb:
+	$(MAKE) -C verif/tb BUILD=$(abspath $(BUILD))/tb test
+
+# Synthesis: the shell alone, then each image reading the shell's netlist
+syn: $(BUILD)/syn/decode.json
+
+$(BUILD)/syn/shell.json: $(RTL_COMMON) $(RTL_SHELL) syn/shell.tcl
+	@mkdir -p $(dir $@)
+	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" OUT=$@ \
+	  yosys -q -l $(BUILD)/syn/shell.log -c syn/shell.tcl
+
+$(BUILD)/syn/decode.json: $(BUILD)/syn/shell.json $(RTL_COMMON) $(RTL_CORE) rtl/top/decode_top.v syn/image.tcl
+	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" RTL_CORE="$(RTL_CORE)" \
+	  TOP=decode_top SHELL_JSON=$(BUILD)/syn/shell.json OUT=$@ \
+	  yosys -q -l $(BUILD)/syn/decode.log -c syn/image.tcl
+
+pins: $(BUILD)/syn/decode.json
+	python3 pnr/check_pins.py --lpf pnr/scanner.lpf --netlist $< --top decode_top --iodb $(IODB)
+
+pack: $(BUILD)/syn/decode.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf \
+	  --pack-only --log $(BUILD)/syn/decode-pack.log
+
+# Full place and route on every seed (outside CI)
+pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/decode-seed$(seed).json)
+
+$(BUILD)/pnr/decode-seed%.json: $(BUILD)/syn/decode.json pnr/scanner.lpf
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf \
+	  --placer static --seed $* --write $@ --report $(BUILD)/pnr/decode-seed$*-report.json \
+	  --placed-svg $(BUILD)/pnr/decode-seed$*.svg --log $(BUILD)/pnr/decode-seed$*.log
+
+# Register protocol models (outside CI)
+model:
+	$(MAKE) -C verif/murphi
+
+clean:
+	rm -rf $(BUILD)/*
