@@ -1,0 +1,307 @@
+Cell scheduler
+==============
+
+The scheduler (``rtl/sched/scheduler.v``, clock ``clk_eng``) keeps one context for each cell it has heard, up to 64. A tone event opens a context or refreshes one, and the context then asks for an SCH acquisition job one TDMA frame after the tone. Once an SCH decodes, the context knows the cell's BSIC, frame number and timing to a sixteenth of a sample, and it asks for an SCH tracking job about once a second from then on. Every job waits until the last ring word it needs is committed and must reach an engine before its first word is about to be overwritten. The scheduler hands the ready job with the earliest deadline to a free sync-burst engine and turns each engine result into a report record.
+
+One sequential controller owns the context RAM and runs one task at a time: a tone event, an engine result, a channel power word, a register request, or a pass over all 64 contexts. A pass expires stale contexts, drops jobs past their deadline and then dispatches at most one job. A pass follows every ring-position update, every tone event, every engine result and every dispatch, so the set of jobs and records depends only on the order of the inputs and never on cycle timing. This is what the bit-exact model reproduces.
+
+Cell timing
+-----------
+
+All times are sample indices. Cell timing is kept in units of 1/16 ADC sample (52 bits, 48 integer and 4 fraction bits), the resolution in which the sync-burst engine reports the start of a burst. A GSM bit is 12288/65 = 189.046 samples, so n bits are ``round(n * 196608 / 65)`` sixteenths. A prediction adds one such constant to a measured time (204 frames after a decode, one frame after a tone), and each rounding costs at most 1/32 sample. Predicting the SCH one second ahead therefore lands within 0.03 samples of the exact nominal time, and even the seventh retry, 51 frames at a time, stays within a quarter of a sample. That is far under the 189 samples of a bit, so four fraction bits are enough. Accumulating a rounded frame period frame by frame would instead need at least 7 fraction bits to stay within a sample over 217 frames. The remaining error is physical (the ADC clock against the cell's clock) and is absorbed by the engine's search range and corrected at every decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Constant
+     - 1/16 sample
+     - Use
+   * - Frame, 1250 bits
+     - 3,780,923
+     - consistency of tone events
+   * - 51 frames
+     - 192,827,077
+     - retry after a failed tracking decode
+   * - 204 frames
+     - 771,308,308
+     - next tracking decode after a success (941.5 ms)
+   * - 1102 bits
+     - 3,333,262
+     - tone end to SCH start
+   * - 8 bits
+     - 24,198
+     - consistency window
+
+Each context holds ``base``, the predicted start of the first tail bit of the next SCH burst it wants, and after synchronization ``fn``, the frame number of that burst. Frame numbers count modulo the hyperframe (2,715,648). A context therefore knows the frame number of any frame: frame ``fn + k`` starts at ``base + k`` frames.
+
+Tone events
+-----------
+
+The FCCH burst is 148 zero bits (3 tail, 142 fixed, 3 tail), all of which the detector sees as the tone, so we take ``te_index`` as the start of the FCCH's first tail bit plus 148 bits. The SCH sits on TS0 of the next frame, 1250 bits after the FCCH starts, so its predicted start is ``te_index * 16 + 3,333,262`` in 1/16 sample (``te_index`` plus 208,328.86 samples).
+
+The event is compared with every context on the same channel. Let ``d`` be the distance between the new prediction and the context's ``base``. The event is consistent with the context if ``|d|`` is below 2^28 samples (5.2 s) and ``|d|`` modulo one frame lies within 8 bits (1512 samples) of zero or of a whole frame. The remainder is computed by 11 conditional subtractions of the frame period times 1024, 512, ..., 1, exactly as the model does. A consistent event refreshes the first such context (lowest number). An unsynchronized context without a job at an engine takes the new prediction, frequency and level and gets a new acquisition job, replacing any that was still waiting. A synchronized context, or one whose job is at an engine, only records the refresh time.
+
+An event that matches no context opens the lowest-numbered free context. A second cell on one channel with different timing therefore gets its own context, unless its frames lie within 8 bits of the first cell's, in which case the two are taken for one cell. When no context is free, the event takes over the unsynchronized context with the oldest refresh, provided that it has gone at least 102 ms (20 stamp units) without one. A real cell being acquired is refreshed about every 46 ms, so only contexts opened by false tones or by vanished cells are taken. If none qualifies, the event is dropped and counted (``no room``). Events are ignored while control bit 0 is clear.
+
+Jobs
+----
+
+A job of kind 0 (acquisition) or 1 (tracking) goes to one of ports 0 to 3. ``jb_start`` is ``floor(base)``, ``jb_frequency`` the context's frequency, ``jb_epoch`` the current epoch, and ``jb_slot`` and ``jb_burst`` are zero. The same job fields are driven on all eight ports, and only ``jb_valid`` selects one.
+
+A job's ring window is the engine's fetch window. For a start index ``s`` the engine reads words ``T_first = floor((s + F) / 256)`` to ``T_last = floor((s + L) / 256)``, with ``F`` and ``L`` below. They follow from the sync-burst engine's fetch request, which already folds in the channelizer's delay ``D`` (1023.5 samples), its interpolator taps and its search range of +-16 bits (acquisition) or +-4 bits (tracking). The unit testbench checks them against the engine model's fetch request at 400,000 random starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Kind
+     - F (samples)
+     - L (samples)
+     - Window
+   * - 0 acquisition
+     - -1946
+     - 32,034
+     - 134 words, start - 10.3 bits to start + 166.7 bits
+   * - 1 tracking
+     - 323
+     - 29,765
+     - 116 words, start + 1.7 bits to start + 154.7 bits
+
+A job is ready when ``pos_committed > T_last`` and overdue when ``pos_committed > T_first + 3996``. Word ``T_first`` is overwritten when word ``T_first + 4096`` is written, so 3996 leaves a guard of 100 words (0.5 ms) for the fetch. Both times are kept modulo 2^20 words (5.2 s) and compared by the sign of their difference. No pending job is ever more than 1 s from ``pos_committed``, so the comparison cannot wrap.
+
+A pass visits contexts 0 to 63. A context past its timeout is released. A pending job that is overdue is dropped, counted as a deadline miss and treated as a failed attempt. Among the remaining ready jobs the pass keeps the one with the earliest deadline (the lower context number on a tie) and, at the end, sends it to the lowest-numbered sync-burst port whose engine is idle and has ``jb_ready`` high. An engine counts as busy from its job until the last word of its result. Readiness and deadlines do not use ``pos_valid_from``. A fetch of lost words comes back stale and counts as a failed attempt.
+
+BCCH and C/I jobs
+~~~~~~~~~~~~~~~~~
+
+Kinds 2 and 3 are specified here and not built. Ports 4 to 7 keep ``jb_valid`` low and hold ``er_ready`` high, and any result on them is discarded. When built, a synchronized context in Decode asks for the four bursts of the BCCH block on TS0 of frames 2 to 5 of a 51-multiframe (kind 2, ``jb_burst`` 0 to 3), one block per multiframe until system information types 1 to 4 have been seen. At its first burst the block is bound to the BCCH engine with the fewest open blocks and to a free one of that engine's 16 block slots (``jb_slot``). The other three bursts go to that engine whatever its load, and it queues them, because a block split over two engines can never complete. The slot is free again when that engine's block result arrives. In Interference a synchronized context instead asks for one TS0 normal burst per multiframe, on frame 2 (kind 3), for any idle C/I engine. Both kinds use the readiness and deadline rules above with their engine's fetch window.
+
+Engine results
+--------------
+
+The scheduler reads the sync-burst engine's result record. Only the fields below are used, and words beyond word 6 are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{kind[7:0], status[7:0], context[7:0], length[7:0]}``
+   * - 1
+     - ``bsic`` in bits 5:0
+   * - 2
+     - frame number of the burst in bits 21:0
+   * - 3, 4
+     - measured start of the burst's first tail bit, 52 bits in 1/16 sample (bits 51:32 in word 3)
+   * - 5
+     - ``{frequency[15:0], power[15:0]}``, frequency as the residual against the job's frequency in Hz
+   * - 6
+     - SNR in bits 31:16
+
+The result belongs to the context that the scheduler sent to that engine. If that context was released meanwhile (or the epoch changed), the result is discarded and counted as an orphan.
+
+On success (status 0) a type-1 record is written, the context becomes synchronized and takes the BSIC, the power and its frequency plus the residual, and its failure count returns to zero. Its next tracking job is 204 frames (four multiframes, 941.5 ms) after the measured burst, which is again an SCH frame. A slot-phase update is sent.
+
+Any other status is a failed attempt. Status 2 (stale fetch) and 3 (fetch timeout) are counted as fetch failures and all others as decode failures. A synchronized context tries again 51 frames later. An unsynchronized one waits for its next tone event.
+
+Release
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Value
+   * - Consecutive failed or missed attempts, never synchronized
+     - 3
+   * - Consecutive failed or missed attempts, synchronized
+     - 8 (1.9 s of retries)
+   * - No refresh, unsynchronized
+     - more than 96 stamp units (492 ms, about ten FCCH)
+   * - No refresh, synchronized
+     - more than 288 stamp units (1.47 s)
+   * - Takeover by a new tone, unsynchronized only
+     - more than 20 stamp units (102 ms)
+
+A stamp unit is 1024 time words (5.12 ms) and the stamp is ``pos_committed[25:10]``. A refresh is a consistent tone event or a successful decode. On release the pending job is dropped, a job at an engine is orphaned, and a synchronized context withdraws its slot phase. With the requirement of 40 cells, up to 24 contexts are left for cells that have just vanished and for false tones, and the takeover rule keeps false tones from holding contexts that a new cell needs.
+
+Slot phase
+----------
+
+The slot-power profiler of Interference learns a channel's slot grid from the ``ph_*`` stream (unused in Decode, where ``ph_ready`` is tied high).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``ph_valid``, ``ph_ready``
+     - 1, 1
+     - stream handshake
+   * - ``ph_channel``
+     - 8
+     - channel
+   * - ``ph_start``
+     - 52
+     - start of a TS0 of the cell, 1/16 sample (zero on withdrawal)
+   * - ``ph_epoch``
+     - 8
+     - epoch of ``ph_start``
+   * - ``ph_withdraw``
+     - 1
+     - set when the channel's timing is no longer known
+
+An update is sent after every successful decode and a withdrawal when a synchronized context is released. The profiler places slot ``j`` of any frame at ``ph_start + j * 156.25`` bits plus whole frames. Two synchronized cells on one channel share the stream, and the later update wins. An update that finds the previous one still unaccepted is dropped and counted.
+
+Epoch, reset and enables
+------------------------
+
+After ``rst_eng`` the scheduler sweeps its context RAM and counters clear, which takes 64 cycles, and no tone, power or result is accepted until then. Job and report outputs are held low during reset, and the report queue is emptied. The first ring-position update or tone event sets the epoch without a record. A later input whose epoch is ahead of the current one (modulo 256, by 1 to 127) discards every context, orphans the jobs at engines and writes a type-6 record. A tone event that brings a new epoch also sets ``pos_committed`` to zero until the new epoch's positions arrive. Inputs from an older epoch are ignored.
+
+Report records
+--------------
+
+Records are built whole in a 512-word queue (one DP16KD) and leave on ``rp_*`` with ``rp_first`` and ``rp_last``. A record that does not fit in the queue's free space, counted up to the last word taken on ``rp_*``, is dropped whole and counted. Words 3 and 4 and flags bit 0 are zero. Version is 1 for every type.
+
+Type 1, cell identity and timing (9 words), one per successful SCH decode. The index in words 1 and 2 is the integer part of the measured start of the burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd1, 8'd1, 8'd9, flags}``, flags bit 1 set for the decode that synchronized the cell (kind 0)
+   * - 5
+     - ``{2'b0, context[5:0], channel[7:0], 2'b0, bsic[5:0], fraction[3:0], 4'b0}``, fraction of the start in 1/16 sample
+   * - 6
+     - frame number of the burst in bits 21:0
+   * - 7
+     - ``{frequency[15:0], power[15:0]}`` as the engine reported them (frequency as the residual)
+   * - 8
+     - ``{snr[15:0], 16'b0}``
+
+Type 2, channel power (6 words), one per ``cp_*`` word passed. The scheduler passes one sweep in every ``sweep divider`` (register 0x001, default 1, 0 for none), where a sweep ends with the word of channel 255. Words 1 and 2 carry the epoch from ``cp_epoch`` and the index ``128 * cp_frame + 127``, the newest input sample of that channelizer frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd2, 8'd1, 8'd6, 8'd0}``
+   * - 5
+     - ``{channel[7:0], 8'b0, power[15:0]}``
+
+Type 6, status (19 words), written on an epoch change (reason 1, index 0 of the new epoch) and on a write to register 0x002 (reason 2, index ``256 * pos_committed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd6, 8'd1, 8'd19, 8'd0}``
+   * - 5
+     - ``{reason[7:0], previous_epoch[7:0], 16'b0}``
+   * - 6 to 18
+     - counters 0 to 12, as in the register table
+
+Registers
+---------
+
+Unit 4. Addresses are word addresses within the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Address
+     - Access
+     - Contents
+   * - 0x000
+     - RW
+     - bit 0 tone events open and refresh contexts (reset 1), bit 1 type-2 records (reset 1)
+   * - 0x001
+     - RW
+     - sweep divider, bits 7:0 (reset 1), and a write restarts the count
+   * - 0x002
+     - R/W
+     - reads ``{epoch_known, epoch[7:0]}``, and a write requests a type-6 record
+   * - 0x003
+     - R/W
+     - a write copies context ``data[5:0]`` to the window, and a read gives ``{done, 25'b0, context[5:0]}``
+   * - 0x004
+     - R
+     - window: ``{used, synced, pending, at_engine, fails[3:0], channel[7:0], 2'b0, bsic[5:0], 8'b0}``
+   * - 0x005
+     - R
+     - window: ``fn`` of the next burst
+   * - 0x006, 0x007
+     - R
+     - window: ``base`` bits 51:32 and 31:0
+   * - 0x008
+     - R
+     - window: ``{frequency[15:0], power[15:0]}``
+   * - 0x009
+     - R
+     - window: refresh stamp
+   * - 0x00a, 0x00b
+     - R
+     - window: ``T_last`` and deadline of the pending job, modulo 2^20
+   * - 0x00c
+     - R
+     - ``{busy[3:0], orphan[3:0], context of engine 3, 2, 1, 0}``
+   * - 0x00d
+     - R
+     - ``pos_committed[31:0]``
+   * - 0x010 to 0x01c
+     - R
+     - counters: 0 tone events taken, 1 contexts opened, 2 events without room, 3 acquisition jobs, 4 tracking jobs, 5 successes, 6 decode failures, 7 fetch failures, 8 deadline misses, 9 releases, 10 records dropped, 11 orphan results, 12 slot-phase updates dropped
+
+Counters are 32 bits, wrap, and clear only on reset. The window holds a copy taken when 0x003 is written, so its words are consistent with each other. The copy of a free context holds stale fields.
+
+Deadlines
+---------
+
+No burst may miss its deadline. A job becomes ready when its last word is committed and is due 3996 words after its first, so it has 3996 - 133 = 3863 words (19.3 ms) to reach an engine in acquisition and 19.4 ms in tracking. A cell gives at most one job per FCCH, and FCCH bursts are at least 10 frames (46.2 ms) apart. A synchronized cell gives one job per 51 or 204 frames. So with N cells and no false tones, no more than N jobs can become ready within any 46.2 ms.
+
+The worst case is N jobs ready at the same instant. With E engines and a job time t (fetch plus processing) at most, earliest-deadline-first dispatch starts the last of them after ``(ceil(N / E) - 1) * t``, which must stay under 19.3 ms. For 40 cells and 4 engines that is ``9 t <= 19.3 ms``, so t must not exceed 2.1 ms, and the backlog is gone long before the next FCCH. False tones add one job each. With t = 1.5 ms, a burst of up to 12 false tones in the same 46 ms still fits. The scheduler itself takes about 3 us for a pass or a tone event (64 contexts at 3 cycles each), which is small against t. The testbench case ``forty`` aligns 40 cells on distinct channels to within 3 bits, so that all 40 acquisition jobs become ready together, and checks that none misses with t = 1.5 ms. Run with ``--latency 2.5e-3`` instead, the same case reports 8 misses and fails, as the bound predicts (the ninth and tenth rounds start after 20 ms).
+
+Model
+-----
+
+``akebia::Scheduler`` (``model/src/scheduler.h``) takes the same inputs in the order the RTL accepts them, with tone events and channel power in the power unit's own ``ToneEvent`` and ``PowerRecord``, and produces the same records, slot-phase updates and counters. The record layouts of types 1, 2 and 6 are packed and unpacked by ``akebia::sched`` in ``model/src/sched_records.h``. Because dispatch depends on engine availability, the model does not choose dispatches itself. It is told of each job that an engine takes (``dispatch``) and checks that the job is pending, ready, not overdue, has the earliest deadline of all ready jobs and carries exactly the expected fields. ``ready_jobs`` lists what it would allow. ``report_popped`` tells it how many record words have left, so that it makes the same drop decisions as the RTL. A top-level testbench can match type-1 records by channel, BSIC and burst time, which do not depend on dispatch order.
+
+Verification
+------------
+
+``make -C verif/unit/sched`` builds the RTL with Verilator against the model and runs six cases. Each presents one input at a time to a quiescent scheduler, plays four sync-burst engines that decode a burst when a scenario cell's SCH lies within their search range, and compares every job, record, slot-phase update and counter with the model. Every case fails on any mismatch and on any deadline miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Case
+     - What it covers
+   * - basic
+     - six cells, two on one channel, false tones, acquisition and tracking for 3 s
+   * - forty
+     - 40 aligned cells on 4 engines at 1.5 ms per job, each identified within 1 s, no miss
+   * - churn
+     - more than 100 cells appearing and vanishing over 8 s with 40 false tones per second, each cell identified within 1 s of appearing
+   * - faults
+     - fetch and decode failures, a vanishing cell, reports blocked for 0.4 s (whole records dropped), status records, the context window, enable bits, power sweeps with divider 2
+   * - epoch
+     - epoch changes seen first by ring positions and first by a tone event
+   * - reset
+     - ``rst_eng`` twice in mid-traffic with a record half read, ports checked quiet during reset, a register read and a tone event in the first cycle after
