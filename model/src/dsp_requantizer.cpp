@@ -1,0 +1,2 @@
+// Requantizer (inline in its header)
+#include "dsp_requantizer.h"
