@@ -45,8 +45,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R7
      - serious
      - The host program restarts at sequence 1 while the endpoint expects 48,213, so every request is dropped. After an endpoint reset a repeated side-effect write runs twice.
-     - Host-chosen session number, a stale error naming the expected sequence, a boot number in every response, and requests naming an old boot number refused.
-     - Murphi models of the protocol, and a testbench case for each counterexample.
+     - A stale error naming the expected sequence, a boot number in every response, and requests naming an old boot number refused. The models showed that host-chosen sessions still let a write run twice after a host restart, so the endpoint assigns the session against a fresh nonce for every open, and stays off the bus for 1024 cycles after its reset.
+     - Murphi models of the protocol (five counterexamples, each now a case in the endpoint's unit testbench), ``make model``.
    * - R8
      - minor
      - After a reset of the 102.4 MHz domain alone, RAMs still hold old history and detector state, and a restart on an odd frame splits ring words across time words, shifting every timestamp by 128 samples.

@@ -151,7 +151,7 @@ Record types: 1 cell identity and timing (scheduler), 2 channel power, 3 system 
 Register map
 ------------
 
-Register address bits 15:12 select the unit, and each unit decodes bits 11:0.
+Register address bits 15:12 select the unit, and each unit decodes bits 11:0. A read never has a side effect in any unit, so that the endpoint can repeat it freely. Anything that pops a FIFO, clears a flag or triggers an action is a write. The request format, sessions, boot number and replay rule are in the register protocol section.
 
 .. list-table::
    :header-rows: 1
