@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
+The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,88 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - With the SRAM clock forwarded inverted, read data can be captured 4.07 ns or 12.21 ns after the SRAM's launching edge. The first is too short for the SRAM's clock-to-output and setup, and at the second the next word may already be arriving, with an assumed fast round trip of 3.6 ns.
      - See the SRAM interface budget in the specification for the capture arrangement and its figures at both extremes.
      - SRAM interface timing budget.
+   * - R19
+     - serious
+     - A cell at 9 dB C/(N+I) may have a neighbour 200 kHz away and 7.5 dB stronger. The prototype's transition band from 90 to 300 kHz passes much of the neighbour into the channel samples (an equal-power neighbour puts -3.3 dB into the +-195 kHz band), so the detector misses the cell with the neighbour as strong as the cell and the engine fails it with the neighbour 3 dB weaker. The model identified 78.6% of required cells over 20 static seeds.
+     - A sharper prototype within the same 2048 taps, trading spare stopband depth for a narrow transition.
+     - Model identification statistics, runs/identification.md.
+   * - R20
+     - serious
+     - Fading makes tens of false tone events per second per cell (about 640 per second with 40 faded cells). Each opens an unsynchronized context that lives for 3 failed acquisitions or 0.49 s, so the 64 contexts are full for most of a faded run and real cells find no room.
+     - An unsynchronized context is released at its first failed acquisition, and the detector is re-tuned on the new filter.
+     - Model identification statistics, faded scenarios.
+   * - R21
+     - minor
+     - The BCCH carrier transmits through the guard period, so the tone runs on past the FCCH and te_index falls 6.7 bits late on average. A synchronized cell's next tones then fall outside the 8-bit consistency window and it is acquired again.
+     - The bias is calibrated out at one place and stated in the specification.
+     - Model identification statistics.
+   * - R22
+     - minor
+     - The sync-burst engine built to one add-compare-select per state per cycle takes 6,657 LUTs against 2,800, which is 15,000 LUTs of fill over four engines, while a job uses 0.35 ms of the 2.1 ms that the deadline bound allows.
+     - One add-compare-select per cycle with metrics in RAM and sequential arithmetic, keeping the results bit-exact.
+     - Sync-burst engine unit testbench and out-of-context run.
+   * - R23
+     - serious
+     - A tone matches a context only within 8 bits, and the detector's end error spread (6.8 channel samples at 9 dB) makes 8.5% of a synchronized cell's tones miss. Each miss opens a new context whose acquisition finds the same SCH, giving 1.8 synchronized duplicates per cell per second, so the spare contexts fill in 0.35 s with 40 cells.
+     - A decode that matches a synchronized context on the same channel, BSIC and timing releases the duplicate, and the window is widened.
+     - Open: scheduler case with measured tone jitter, 40 cells plus 5 new ones at 5 s.
+   * - R24
+     - minor
+     - The 8-bit epoch aliases. Sixteen packets of eight capture-reset writes move it by 128, after which the scheduler treats every input as older. 256 ADC losses with no PPS between them bring it back to a value the packetizer still holds a latch for.
+     - Units clear their state on any change of the epoch, never on an order comparison, and the packetizer clears its latches on a change.
+     - Open: epoch jumps of +128 and +200 and 256 advances.
+   * - R25
+     - minor
+     - The MAC answers only the last requester. Host B's request 150 cycles after host A's changes the destination, so A's response is lost and A retries after 20 ms. An ARP request during execution does the same.
+     - Carry the requester's MAC address with each request through the endpoint.
+     - Open: two hosts 100 cycles apart, both answered.
+   * - R26
+     - minor
+     - The boot number's varying part is captured on the 1 ms PHY poll grid, so a link-up spread of 1 ms gives one or two values and repeats across power cycles about half the time.
+     - Capture the free-running count at the first received frame with a good FCS.
+     - Open: ten power-ups with spread link-up, ten distinct values.
+   * - R27
+     - minor
+     - The power unit's 256-cycle restart sweep ends before the triggering frame's last write-backs. Channel 247 reads at cycle 239 and writes back at cycle 258, after its address was cleared at cycle 247, so its old state returns.
+     - No write-back from any sample of the triggering frame.
+     - Open: restart with preloaded state, back to back and with a gap.
+   * - R28
+     - minor
+     - The SRAM read eye has 1.24 ns of total slack, and with 0.7 ns traces and a 3.1 ns clock-to-output the fixed 96-tap input delay gives -0.39 ns of setup. The delay sits in the frozen shell.
+     - A DELAYF whose tap count is loaded from a shell register, with a default derived from the board.
+     - Open: shell SRAM unit test at those figures.
+   * - R29
+     - minor
+     - The RGMII receive fallback (PHY delay on and an equal data delay) cancels itself, leaving -0.1 ns of hold, -0.6 ns with the delay spread.
+     - PHY receive delay off and a fixed 16-tap input delay on the data.
+     - Open: receive budget with the datasheet insertion delay, harness driven edge-aligned.
+   * - R30
+     - minor
+     - Tracking covers 3 bits over retries up to 2.59 s. With the ADC clock 10 ppm off, the first retry is 3.19 bits off and every retry fails, so a synchronized cell is released.
+     - Keep a timing rate per context from successive decodes, or bound the ADC clock error in the specification.
+     - Open: statistics with 10 ppm drift and a forced tracking failure.
+   * - R31
+     - minor
+     - Releasing one of two synchronized cells on a channel withdraws the whole channel's slot phase, and the other cell's grid is lost for up to 941.5 ms.
+     - Withdraw only when no synchronized context remains on the channel.
+     - Open: two cells on one channel, one vanishes (Interference).
+   * - R32
+     - minor
+     - The link budget assumes 8,000 records/s, but the default channel-power records alone are 25,000/s, so the total is 97.9%, not 97.7%. It still fits.
+     - Correct the budget and state the record divider.
+     - Report byte count at default settings.
+   * - R33
+     - minor
+     - The interface document counted 113 balls, taking each LVDS pair as one. The count is 126 balls of 259 for 113 signals.
+     - Corrected in the interface document.
+     - Pin check.
+   * - R34
+     - minor
+     - Units 0 and 3 use byte offsets where every other unit uses word addresses, so a host reading unit 0 status at 0x0001 reads zero.
+     - Word addresses in every unit.
+     - Open: register sweep of every unit against its table.
+   * - R35
+     - minor
+     - The scheduler's window table gives +166.7 and +154.7 bits where its own L values are 169.4 and 157.4 bits.
+     - Give both ends the same way in the table.
+     - Fetch window check against the engine model.

@@ -37,7 +37,7 @@ Every pin, its ball, bank and I/O standard is in ``pnr/scanner.lpf``, which ``pn
      - 3.3 V
      - 3, the clock through USRMCLK
 
-The bottom edge of the CABGA554 has only 27 balls and 13 of them are the configuration bank, so the SRAM's 61 signals take bank 4 and continue up the right edge. The plan counts 113 balls in use out of 259.
+The bottom edge of the CABGA554 has only 27 balls and 13 of them are the configuration bank, so the SRAM's 61 signals take bank 4 and continue up the right edge. The plan uses 126 of the 259 balls for 113 signals, because each of the 13 LVDS pairs takes two balls.
 
 Packets
 -------
