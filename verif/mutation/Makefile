@@ -1,0 +1,9 @@
+# Planted-bug check: every row of table.csv must be caught by its own check
+HERE    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+JOBS    ?= 4
+TIMEOUT ?= 600
+
+.PHONY: mutation
+
+mutation:
+	python3 $(HERE)/run.py --table $(HERE)/table.csv --jobs $(JOBS) --timeout $(TIMEOUT)
