@@ -1,0 +1,502 @@
+// SRAM ring controller on clk_mem. Ring words are written in batches from the
+// write FIFO and reads are taken in batches between them, engine fetches
+// oldest time first and snapshot reads last behind a token bucket. The
+// controller tracks which time words are readable (valid-from and committed
+// positions) and marks every word read outside that range as stale. Every
+// decision is made at one issue stage, in bus order.
+module sram_controller #(
+    parameter WRITE_BATCH   = 16,
+    parameter READ_BATCH    = 8,
+    parameter READ_LATENCY  = 5,
+    parameter RETURN_LIMIT  = 8,
+    parameter PUBLISH_EVERY = 1024
+) (
+    input  wire          clk,
+    input  wire          rst,
+
+    // Ring words from the write FIFO
+    input  wire          wq_valid,
+    output wire          wq_ready,
+    input  wire [70:0]   wq_word,
+
+    // Engine fetch requests, one held entry per port
+    input  wire [7:0]    eq_valid,
+    output reg  [7:0]    eq_ready,
+    input  wire [479:0]  eq_data,
+    input  wire          eng_reset,
+
+    // Fetched words towards clk_eng
+    output reg           rr_valid,
+    output reg  [45:0]   rr_word,
+    input  wire [4:0]    rr_level,
+
+    // Snapshot port
+    input  wire          sq_valid,
+    output wire          sq_ready,
+    input  wire [7:0]    sq_channel,
+    input  wire [39:0]   sq_time,
+    input  wire [7:0]    sq_count,
+    output reg           sr_valid,
+    output reg  [35:0]   sr_data,
+    output reg           sr_first,
+    output reg           sr_last,
+    output reg           sr_stale,
+
+    // Positions
+    output reg           pos_update,
+    output wire [39:0]   pos_committed,
+    output wire [39:0]   pos_valid_from,
+    output wire [7:0]    pos_epoch,
+    output reg           pos_publish,
+    input  wire          pos_publish_ready,
+
+    // Bus commands to the I/O cells, and captured read data
+    output reg           io_select,
+    output reg           io_write,
+    output reg  [19:0]   io_address,
+    output reg  [35:0]   io_write_data,
+    input  wire [35:0]   io_read_data,
+
+    // Registers (unit 3)
+    input  wire          rg_request,
+    input  wire          rg_write,
+    input  wire [11:0]   rg_address,
+    input  wire [31:0]   rg_write_data,
+    output reg           rg_reply,
+    output reg  [31:0]   rg_read_data
+);
+
+    // Ring word fields
+    wire [35:0] w_data    = wq_word[35:0];
+    wire [7:0]  w_channel = wq_word[43:36];
+    wire [11:0] w_time    = wq_word[55:44];
+    wire [8:0]  w_piece   = wq_word[64:56];
+    wire [1:0]  w_slot    = wq_word[66:65];
+    wire        w_has     = wq_word[67];
+    wire        w_first   = wq_word[68];
+    wire        w_last    = wq_word[69];
+    wire        w_gap     = wq_word[70];
+
+    // Readable range
+    reg         range_valid;
+    reg  [39:0] committed;
+    reg  [39:0] valid_from;
+    reg  [7:0]  epoch;
+
+    assign pos_committed  = committed;
+    assign pos_valid_from = range_valid ? valid_from : committed;
+    assign pos_epoch      = epoch;
+
+    // Phase control
+    localparam PHASE_WRITE = 1'b0, PHASE_READ = 1'b1;
+    reg        phase;
+    reg  [4:0] batch;
+    reg  [2:0] since_read;
+
+    wire       read_ready;
+    wire       write_allowed = since_read == 3'd4;
+    wire       do_write = wq_valid && write_allowed && (phase == PHASE_WRITE || !read_ready);
+    wire       do_read  = read_ready && !do_write && (phase == PHASE_READ || !wq_valid);
+
+    assign wq_ready = do_write;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            phase      <= PHASE_WRITE;
+            batch      <= 5'd0;
+            since_read <= 3'd4;
+        end else begin
+            if (do_read)
+                since_read <= 3'd1;
+            else if (since_read != 3'd4)
+                since_read <= since_read + 1'b1;
+
+            if (phase == PHASE_WRITE) begin
+                if (do_write)
+                    batch <= batch + 1'b1;
+                if (read_ready && (!wq_valid || batch >= WRITE_BATCH - 1)) begin
+                    phase <= PHASE_READ;
+                    batch <= 5'd0;
+                end
+            end else begin
+                if (do_read)
+                    batch <= batch + 1'b1;
+                if (wq_valid && (!read_ready || batch >= READ_BATCH - 1)) begin
+                    phase <= PHASE_WRITE;
+                    batch <= 5'd0;
+                end
+            end
+        end
+
+    // Unit assembly and range tracking
+    reg  [11:0] unit_time;
+    reg  [8:0]  unit_count;
+    reg         unit_open;
+    reg         unit_intact;
+    reg  [35:0] unit_upper;
+    reg  [3:0]  unit_pieces;
+
+    wire [35:0] upper_now = {
+        (w_has && w_slot == 2'd3) ? w_piece : unit_upper[35:27],
+        (w_has && w_slot == 2'd2) ? w_piece : unit_upper[26:18],
+        (w_has && w_slot == 2'd1) ? w_piece : unit_upper[17:9],
+        (w_has && w_slot == 2'd0) ? w_piece : unit_upper[8:0]};
+    wire [3:0]  pieces_now = (w_first ? 4'd0 : unit_pieces) | ({3'd0, w_has} << w_slot);
+    wire [39:0] unit_full  = {upper_now[27:0], unit_time};
+    wire [7:0]  unit_epoch = upper_now[35:28];
+    wire        continues  = range_valid && w_time == committed[11:0];
+    wire        in_unit    = unit_open && w_time == unit_time;
+    wire        intact_now = !w_gap && (w_first || (unit_intact && in_unit));
+    wire        word_ok    = !w_gap && (w_first ? continues : in_unit && unit_intact);
+    wire        complete   = intact_now && pieces_now == 4'hf &&
+                             (w_first ? 9'd1 : unit_count + 1'b1) == 9'd256;
+
+    reg  [11:0] span;
+    reg  [15:0] gap_count;
+    reg  [31:0] words_written;
+    reg         range_changed;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            range_valid   <= 1'b0;
+            committed     <= 40'd0;
+            valid_from    <= 40'd0;
+            epoch         <= 8'd0;
+            span          <= 12'd0;
+            unit_open     <= 1'b0;
+            unit_intact   <= 1'b0;
+            unit_time     <= 12'd0;
+            unit_count    <= 9'd0;
+            unit_upper    <= 36'd0;
+            unit_pieces   <= 4'd0;
+            gap_count     <= 16'd0;
+            words_written <= 32'd0;
+            range_changed <= 1'b0;
+        end else begin
+            range_changed <= 1'b0;
+            if (do_write) begin
+                words_written <= words_written + 1'b1;
+                unit_time     <= w_time;
+                unit_count    <= w_first ? 9'd1 : unit_count + 1'b1;
+                unit_open     <= !w_last;
+                unit_upper    <= upper_now;
+                unit_pieces   <= pieces_now;
+                unit_intact   <= intact_now;
+
+                // A word that does not continue the range may overwrite a
+                // readable slot, so the range is dropped before its write.
+                if (range_valid && !word_ok) begin
+                    range_valid   <= 1'b0;
+                    valid_from    <= committed;
+                    span          <= 12'd0;
+                    range_changed <= 1'b1;
+                    gap_count     <= gap_count + 1'b1;
+                end
+
+                if (w_last) begin
+                    range_changed <= 1'b1;
+                    if (complete)
+                        committed <= unit_full + 1'b1;
+                    if (complete && range_valid && continues && unit_epoch == epoch &&
+                        unit_full == committed) begin
+                        if (span != 12'd4095)
+                            span <= span + 1'b1;
+                    end else if (complete) begin
+                        range_valid <= 1'b1;
+                        span        <= 12'd1;
+                        valid_from  <= unit_full;
+                        epoch       <= unit_epoch;
+                    end else if (range_valid) begin
+                        range_valid <= 1'b0;
+                        valid_from  <= committed;
+                        span        <= 12'd0;
+                        gap_count   <= gap_count + 1'b1;
+                    end
+                end
+            end
+        end
+
+    // Position publication
+    reg [10:0] publish_timer;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pos_update    <= 1'b0;
+            pos_publish   <= 1'b0;
+            publish_timer <= PUBLISH_EVERY - 1;
+        end else begin
+            pos_update    <= range_changed || publish_timer == PUBLISH_EVERY - 1;
+            publish_timer <= (range_changed || publish_timer == PUBLISH_EVERY - 1) ?
+                             11'd0 : publish_timer + 1'b1;
+            if (range_changed || publish_timer == PUBLISH_EVERY - 1)
+                pos_publish <= 1'b1;
+            else if (pos_publish_ready)
+                pos_publish <= 1'b0;
+        end
+
+    // Oldest pending engine request, found by a scan over the ports. The
+    // scanned port's time is registered before its age is compared, so the
+    // port multiplexer and the compare sit in separate cycles.
+    function [59:0] entry_of(input [2:0] port);
+        integer p;
+        begin
+            entry_of = 60'd0;
+            for (p = 0; p < 8; p = p + 1)
+                entry_of = entry_of | (eq_data[60*p +: 60] & {60{port == p[2:0]}});
+        end
+    endfunction
+
+    reg  [2:0]  scan_port;
+    reg  [2:0]  seen_port;
+    reg         seen_valid;
+    reg  [15:0] seen_time;
+    reg  [2:0]  scan_best;
+    reg  [15:0] scan_age;
+    reg         scan_found;
+    reg  [2:0]  best_port;
+    reg         best_found;
+
+    wire [59:0] scan_entry = entry_of(scan_port);
+    wire [15:0] seen_age   = committed[15:0] - seen_time;
+    wire        seen_older = seen_valid && !eng_reset && (seen_port == 3'd0 || !scan_found || seen_age > scan_age);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            scan_port  <= 3'd0;
+            seen_port  <= 3'd0;
+            seen_valid <= 1'b0;
+            seen_time  <= 16'd0;
+            scan_best  <= 3'd0;
+            scan_age   <= 16'd0;
+            scan_found <= 1'b0;
+            best_port  <= 3'd0;
+            best_found <= 1'b0;
+        end else begin
+            scan_port  <= scan_port + 1'b1;
+            seen_port  <= scan_port;
+            seen_valid <= eq_valid[scan_port];
+            seen_time  <= scan_entry[23:8];
+
+            if (seen_older) begin
+                scan_best  <= seen_port;
+                scan_age   <= seen_age;
+                scan_found <= 1'b1;
+            end else if (seen_port == 3'd0) begin
+                scan_found <= 1'b0;
+            end
+
+            if (eng_reset) begin
+                best_found <= 1'b0;
+            end else if (seen_port == 3'd7) begin
+                best_port  <= seen_older ? 3'd7 : scan_best;
+                best_found <= seen_older || scan_found;
+            end else if (best_found && eq_ready[best_port]) begin
+                best_found <= 1'b0;
+            end
+        end
+
+    // Active fetches, one from an engine and one snapshot
+    reg         fetch_active;
+    reg  [2:0]  fetch_port;
+    reg  [3:0]  fetch_tag;
+    reg  [7:0]  fetch_channel;
+    reg  [39:0] fetch_time;
+    reg  [7:0]  fetch_left;
+    reg         fetch_first;
+
+    reg         snap_active;
+    reg  [7:0]  snap_channel;
+    reg  [39:0] snap_time;
+    reg  [7:0]  snap_left;
+    reg         snap_first;
+
+    reg  [6:0]  tokens;
+    reg  [11:0] token_credit;
+
+    // Room in the return FIFO is judged a cycle early, one entry short, so
+    // that the bus decision does not wait for the compare or for eng_reset.
+    reg         return_room;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            return_room <= 1'b0;
+        else
+            return_room <= rr_level < RETURN_LIMIT - 1 && !eng_reset;
+
+    wire        read_fetch  = fetch_active && return_room;
+    wire        read_snap   = snap_active && tokens != 7'd0;
+    assign read_ready = read_fetch || read_snap;
+    wire        use_fetch   = read_fetch;
+
+    wire [39:0] read_time    = use_fetch ? fetch_time : snap_time;
+    wire [7:0]  read_channel = use_fetch ? fetch_channel : snap_channel;
+    // A word is readable when its distance below committed is 1 to span,
+    // where span is the range's length capped at 4095 because the slot of
+    // committed - 4096 is the one being rewritten.
+    //
+    // The range is captured with the word at issue and judged one stage
+    // later, so the subtract does not follow the fetch/snapshot choice.
+    reg  [39:0] check_time;
+    reg  [39:0] check_committed;
+    reg  [11:0] check_span;
+    reg         check_range;
+    wire [39:0] read_age = check_committed - check_time;
+    wire        readable = check_range && read_age[39:12] == 28'd0 && read_age[11:0] != 12'd0 &&
+                           read_age[11:0] <= check_span;
+
+    assign sq_ready = !snap_active;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fetch_active  <= 1'b0;
+            fetch_port    <= 3'd0;
+            fetch_tag     <= 4'd0;
+            fetch_channel <= 8'd0;
+            fetch_time    <= 40'd0;
+            fetch_left    <= 8'd0;
+            fetch_first   <= 1'b0;
+            eq_ready      <= 8'd0;
+            snap_active   <= 1'b0;
+            snap_channel  <= 8'd0;
+            snap_time     <= 40'd0;
+            snap_left     <= 8'd0;
+            snap_first    <= 1'b0;
+            tokens        <= 7'd0;
+            token_credit  <= 12'd0;
+        end else begin
+            eq_ready <= eng_reset ? 8'hff : 8'h00;
+
+            if (eng_reset) begin
+                fetch_active <= 1'b0;
+            end else if (!fetch_active && best_found && !eq_ready[best_port] && eq_valid[best_port]) begin
+                fetch_active  <= 1'b1;
+                fetch_port    <= best_port;
+                {fetch_tag, fetch_channel, fetch_time, fetch_left} <= entry_of(best_port);
+                fetch_first   <= 1'b1;
+                eq_ready[best_port] <= 1'b1;
+            end else if (do_read && use_fetch) begin
+                fetch_time   <= fetch_time + 1'b1;
+                fetch_left   <= fetch_left - 1'b1;
+                fetch_first  <= 1'b0;
+                fetch_active <= fetch_left != 8'd1;
+            end
+
+            if (sq_valid && sq_ready) begin
+                snap_active  <= 1'b1;
+                snap_channel <= sq_channel;
+                snap_time    <= sq_time;
+                snap_left    <= sq_count;
+                snap_first   <= 1'b1;
+            end else if (do_read && !use_fetch) begin
+                snap_time   <= snap_time + 1'b1;
+                snap_left   <= snap_left - 1'b1;
+                snap_first  <= 1'b0;
+                snap_active <= snap_left != 8'd1;
+            end
+
+            // 25 Mwords/s is 625/3072 of a word per 122.88 MHz cycle
+            if (token_credit >= 12'd3072 - 12'd625) begin
+                token_credit <= token_credit + 12'd625 - 12'd3072;
+                if (tokens != 7'd64 && !(do_read && !use_fetch))
+                    tokens <= tokens + 1'b1;
+            end else begin
+                token_credit <= token_credit + 12'd625;
+                if (do_read && !use_fetch)
+                    tokens <= tokens - 1'b1;
+            end
+        end
+
+    // Issue stage, and the sideband that waits for the read data
+    reg  [READ_LATENCY-1:0] side_valid;
+    reg  [READ_LATENCY-1:0] side_fetch;
+    reg  [10*READ_LATENCY-1:0] side_word;
+    reg  [31:0]             words_read;
+    reg  [31:0]             words_stale;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            io_select     <= 1'b0;
+            io_write      <= 1'b0;
+            io_address    <= 20'd0;
+            io_write_data <= 36'd0;
+            side_valid    <= {READ_LATENCY{1'b0}};
+            side_fetch    <= {READ_LATENCY{1'b0}};
+            side_word     <= {10*READ_LATENCY{1'b0}};
+            words_read  <= 32'd0;
+            words_stale <= 32'd0;
+            check_time      <= 40'd0;
+            check_committed <= 40'd0;
+            check_span      <= 12'd0;
+            check_range     <= 1'b0;
+        end else begin
+            io_select     <= do_write || do_read;
+            io_write      <= do_write;
+            io_address    <= do_write ? {w_time, w_channel} : {read_time[11:0], read_channel};
+            io_write_data <= w_data;
+
+            side_valid <= {side_valid[READ_LATENCY-2:0], do_read};
+            side_fetch <= {side_fetch[READ_LATENCY-2:0], use_fetch};
+            side_word[9:0] <= use_fetch ?
+                {fetch_port, fetch_tag, fetch_first, fetch_left == 8'd1, 1'b0} :
+                {3'd0, 4'd0, snap_first, snap_left == 8'd1, 1'b0};
+            check_time      <= read_time;
+            check_committed <= committed;
+            check_span      <= span;
+            check_range     <= range_valid;
+            side_word[19:10] <= {side_word[9:1], !readable};
+            side_word[10*READ_LATENCY-1:20] <= side_word[10*READ_LATENCY-11:10];
+
+            if (do_read)
+                words_read <= words_read + 1'b1;
+            if (side_valid[0] && !readable)
+                words_stale <= words_stale + 1'b1;
+        end
+
+    // Read returns
+    wire [9:0] side_last = side_word[10*READ_LATENCY-1 -: 10];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            rr_valid <= 1'b0;
+            rr_word  <= 46'd0;
+            sr_valid <= 1'b0;
+            sr_data  <= 36'd0;
+            sr_first <= 1'b0;
+            sr_last  <= 1'b0;
+            sr_stale <= 1'b0;
+        end else begin
+            rr_valid <= side_valid[READ_LATENCY-1] && side_fetch[READ_LATENCY-1] && !eng_reset;
+            rr_word  <= {side_last, io_read_data};
+            sr_valid <= side_valid[READ_LATENCY-1] && !side_fetch[READ_LATENCY-1];
+            sr_data  <= io_read_data;
+            sr_first <= side_last[2];
+            sr_last  <= side_last[1];
+            sr_stale <= side_last[0];
+        end
+
+    // Registers
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            rg_reply     <= 1'b0;
+            rg_read_data <= 32'd0;
+        end else begin
+            rg_reply <= rg_request;
+            if (rg_request && !rg_write)
+                case (rg_address[11:2])
+                    10'd0:   rg_read_data <= committed[31:0];
+                    10'd1:   rg_read_data <= {24'd0, committed[39:32]};
+                    10'd2:   rg_read_data <= pos_valid_from[31:0];
+                    10'd3:   rg_read_data <= {24'd0, pos_valid_from[39:32]};
+                    10'd4:   rg_read_data <= {23'd0, range_valid, epoch};
+                    10'd5:   rg_read_data <= words_written;
+                    10'd6:   rg_read_data <= words_read;
+                    10'd7:   rg_read_data <= words_stale;
+                    10'd8:   rg_read_data <= {16'd0, gap_count};
+                    default: rg_read_data <= 32'd0;
+                endcase
+            else
+                rg_read_data <= 32'd0;
+        end
+
+    wire unused = &{1'b0, rg_write_data, pos_publish_ready, rg_address[1:0], scan_entry[59:24], scan_entry[7:0], side_word[0]};
+
+endmodule

@@ -1,0 +1,20 @@
+// Behavioural OFS1P3BX: output register with clock enable and asynchronous preset, set at configuration
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire PD,
+    output reg  Q
+);
+
+    initial Q = 1'b1;
+
+    always @(posedge SCLK or posedge PD)
+        if (PD)
+            Q <= 1'b1;
+        else if (SP)
+            Q <= D;
+
+endmodule
