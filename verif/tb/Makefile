@@ -1,0 +1,152 @@
+# Top-level testbench of the Decode image
+ROOT    := $(abspath ../..)
+BUILD   ?= $(ROOT)/build/tb
+JOBS    ?= 3
+THREADS ?= 1
+CASE_ARGS ?=
+CASES   ?= $(sort $(wildcard $(ROOT)/tests/cases/tb_ci_*.txt))
+
+MODEL_LIB := $(BUILD)/model/libakebia.a
+HARNESS   := $(wildcard $(CURDIR)/tb_*.cpp)
+HEADERS   := $(wildcard $(CURDIR)/tb_*.h)
+INCLUDES  := -I$(CURDIR) -I$(ROOT)/model/src -I$(ROOT)/model/gsm -I$(ROOT)/model/gen
+SIM_CELLS := $(sort $(wildcard $(ROOT)/verif/sim/*.v))
+TOP_FILE  ?= $(ROOT)/rtl/top/decode_top.v
+PATCHED   ?=
+RTL       := $(filter-out $(foreach f,$(PATCHED),%/$(notdir $(f))),$(sort $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/shell/*.v $(ROOT)/rtl/chan/*.v \
+               $(ROOT)/rtl/dsp/*.v $(ROOT)/rtl/sched/*.v $(ROOT)/rtl/engine/*.v $(ROOT)/rtl/mac/*.v)) \
+             $(TOP_FILE)) $(PATCHED)
+
+VERILATOR_FLAGS := --cc --exe --build --timing --prefix Vtop --pins-inout-enables --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-STMTDLY --x-assign fast --x-initial fast \
+  --build-jobs $(JOBS) -CFLAGS "-O2 -std=c++17 $(INCLUDES) -DTB_THREADS=$(THREADS)" -LDFLAGS "$(MODEL_LIB)"
+
+ACTIVE ?= image
+
+.PHONY: image-standin image-probe image-build run-cases test-standin test standin model fourstate netlist-smoke speed full clean
+
+# CI: one build, every case in parallel. A build that fails leaves every case failed.
+test:
+	@$(MAKE) --no-print-directory image-build IMAGE_DIR=image; $(MAKE) --no-print-directory run-cases IMAGE_DIR=image
+
+# The same cases on the stand-in shell
+test-standin:
+	@$(MAKE) --no-print-directory image-build IMAGE_DIR=image_standin; \
+	  $(MAKE) --no-print-directory run-cases IMAGE_DIR=image_standin
+
+image-build:
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/logs/build-failed
+	@$(MAKE) --no-print-directory $(BUILD)/$(IMAGE_DIR)/Vtop > $(BUILD)/logs/$(IMAGE_DIR)-build.log 2>&1 || \
+	  { touch $(BUILD)/logs/build-failed; grep -E "%Error|error:" $(BUILD)/logs/$(IMAGE_DIR)-build.log | head -10; }
+
+run-cases:
+	@test ! -f $(BUILD)/logs/build-failed || { for f in $(CASES); do echo "FAIL $$(basename $$f .txt) (image did not build)"; done; \
+	  echo "0 passed, $(words $(CASES)) failed"; exit 1; }
+	@test -n "$(CASES)" || { echo "no CI cases"; echo "0 passed, 1 failed"; exit 1; }
+	@cd $(ROOT) && printf '%s\n' $(CASES) | xargs -P $(JOBS) -I{} sh -c \
+	  'name=$$(basename {} .txt); if $(BUILD)/$(IMAGE_DIR)/Vtop {} $(CASE_ARGS) > $(BUILD)/logs/$$name.log 2>&1; \
+	   then echo "PASS $$name"; else echo "FAIL $$name"; fi' | tee $(BUILD)/logs/summary.txt
+	@for f in $(CASES); do n=$$(basename $$f .txt); grep -q "^PASS $$n$$" $(BUILD)/logs/summary.txt || \
+	   { echo "---- $$n"; grep -E "^FAIL|FAILED|PASSED" $(BUILD)/logs/$$n.log | head -12; }; done
+	@pass=$$(grep -c '^PASS' $(BUILD)/logs/summary.txt); fail=$$(grep -c '^FAIL' $(BUILD)/logs/summary.txt); \
+	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CASES))
+
+model: $(MODEL_LIB)
+# The model's own make tracks its sources, the channelizer tables in rtl/chan included
+$(MODEL_LIB): FORCE
+	@$(MAKE) --no-print-directory -C $(ROOT)/model BUILD=$(BUILD)/model $(MODEL_LIB)
+
+FORCE:
+
+# The image around the stand-in shell, for running before the shell exists
+SHELL_FILES := $(shell grep -l "^module shell\b" $(ROOT)/rtl/shell/*.v 2>/dev/null)
+
+image-standin: $(BUILD)/image_standin/Vtop
+$(BUILD)/image_standin/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(SIM_CELLS) $(CURDIR)/standin/shell_standin.v
+	@mkdir -p $(BUILD)/image_standin
+	verilator $(VERILATOR_FLAGS) --threads $(THREADS) --top-module decode_top --Mdir $(BUILD)/image_standin/obj \
+	  -I$(ROOT)/rtl/chan -o ../Vtop $(filter-out $(SHELL_FILES),$(RTL)) $(CURDIR)/standin/shell_standin.v \
+	  $(SIM_CELLS) $(HARNESS)
+
+# Resets and channelizer output probed inside the image, for bring-up
+image-probe: $(BUILD)/image_probe/Vtop
+$(BUILD)/image_probe/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(SIM_CELLS) $(CURDIR)/tb_probe.vlt
+	@mkdir -p $(BUILD)/image_probe
+	verilator $(VERILATOR_FLAGS) -CFLAGS -DTB_PROBE --top-module decode_top --Mdir $(BUILD)/image_probe/obj \
+	  -I$(ROOT)/rtl/chan -o ../Vtop $(CURDIR)/tb_probe.vlt $(RTL) $(SIM_CELLS) $(HARNESS)
+
+# Harness on a stand-in with the image's pins, and cases that must fail
+STANDIN_RTL := $(CURDIR)/standin/standin_top.v $(ROOT)/rtl/shell/sram_io.v
+
+standin: $(BUILD)/standin/Vtop
+	@cd $(ROOT) && fail=0; for f in $(ROOT)/tests/cases/tb_standin_*.txt; do \
+	  $(BUILD)/standin/Vtop $$f > $(BUILD)/standin/$$(basename $$f .txt).log 2>&1; rc=$$?; \
+	  tail -3 $(BUILD)/standin/$$(basename $$f .txt).log; \
+	  case $$f in *_bad_*) test $$rc -ne 0 || { echo "  expected failures, got none"; fail=1; } ;; \
+	              *) test $$rc -eq 0 || fail=1 ;; esac; done; test $$fail -eq 0
+
+$(BUILD)/standin/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(STANDIN_RTL) $(SIM_CELLS)
+	@mkdir -p $(BUILD)/standin
+	verilator $(VERILATOR_FLAGS) --top-module standin_top --Mdir $(BUILD)/standin/obj \
+	  -o ../Vtop $(STANDIN_RTL) $(SIM_CELLS) $(HARNESS)
+
+# Four-state run in Icarus, the real image unless FOURSTATE_SHELL names the stand-in
+FOURSTATE_SHELL ?=
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	iverilog -g2012 -o $(BUILD)/fourstate/tb_fourstate.vvp -s tb_fourstate -I$(ROOT)/rtl/chan \
+	  $(CURDIR)/fourstate/tb_fourstate.v $(if $(FOURSTATE_SHELL),$(filter-out $(SHELL_FILES),$(RTL)) $(FOURSTATE_SHELL),$(RTL)) \
+	  $(SIM_CELLS) 2>&1 | tee $(BUILD)/fourstate/build.log | grep -v "warning" | head -20
+	@test -f $(BUILD)/fourstate/tb_fourstate.vvp
+	cd $(ROOT) && time vvp -n $(BUILD)/fourstate/tb_fourstate.vvp | tee $(BUILD)/fourstate/run.log | tail -15
+	@grep -q "^PASSED fourstate" $(BUILD)/fourstate/run.log
+
+# Synthesized netlist against the RTL on the first records of a short case
+NETLIST_JSON ?= $(ROOT)/build/syn/decode.json
+YOSYS_CELLS  := $(shell yosys-config --datdir)/ecp5
+SMOKE_CASE   := $(ROOT)/tests/cases/tb_ci_cells.txt
+SMOKE_RECORDS ?= 40
+
+netlist-smoke: $(BUILD)/netlist/Vtop $(BUILD)/image/Vtop
+	cd $(ROOT) && $(BUILD)/image/Vtop $(SMOKE_CASE) duration_ms=3 records=$(BUILD)/netlist/rtl.txt > $(BUILD)/netlist/rtl.log 2>&1 || true
+	cd $(ROOT) && $(BUILD)/netlist/Vtop $(SMOKE_CASE) duration_ms=3 records=$(BUILD)/netlist/netlist.txt > $(BUILD)/netlist/netlist.log 2>&1 || true
+	@tail -3 $(BUILD)/netlist/netlist.log
+	@n=$$(wc -l < $(BUILD)/netlist/rtl.txt); test $$n -ge $(SMOKE_RECORDS) || { echo "RTL gave $$n records"; exit 1; }
+	@head -$(SMOKE_RECORDS) $(BUILD)/netlist/rtl.txt > $(BUILD)/netlist/rtl.head
+	@head -$(SMOKE_RECORDS) $(BUILD)/netlist/netlist.txt > $(BUILD)/netlist/netlist.head
+	@cmp -s $(BUILD)/netlist/rtl.head $(BUILD)/netlist/netlist.head && echo "netlist-smoke: first $(SMOKE_RECORDS) records equal" || \
+	  { echo "netlist-smoke: records differ"; diff $(BUILD)/netlist/rtl.head $(BUILD)/netlist/netlist.head | head; exit 1; }
+
+$(BUILD)/netlist/decode_netlist.v: $(NETLIST_JSON)
+	@mkdir -p $(BUILD)/netlist
+	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
+
+$(BUILD)/netlist/Vtop: $(BUILD)/netlist/decode_netlist.v $(MODEL_LIB) $(HARNESS) $(HEADERS) $(SIM_CELLS)
+	verilator $(VERILATOR_FLAGS) --top-module decode_top --Mdir $(BUILD)/netlist/obj -I$(YOSYS_CELLS) \
+	  -o ../Vtop $(BUILD)/netlist/decode_netlist.v $(YOSYS_CELLS)/cells_sim.v $(CURDIR)/sim/MULT18X18D.v \
+	  $(SIM_CELLS) $(HARNESS)
+
+$(BUILD)/image/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(SIM_CELLS)
+	@mkdir -p $(BUILD)/image
+	verilator $(VERILATOR_FLAGS) --threads $(THREADS) --top-module decode_top --Mdir $(BUILD)/image/obj \
+	  -I$(ROOT)/rtl/chan -o ../Vtop $(RTL) $(SIM_CELLS) $(HARNESS)
+
+# Speed with one and with several threads, on the first 4 ms of the cells case
+FAST_THREADS ?= 3
+speed:
+	$(MAKE) --no-print-directory $(BUILD)/image/Vtop
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/threads THREADS=$(FAST_THREADS) $(BUILD)/threads/image/Vtop
+	cd $(ROOT) && $(BUILD)/image/Vtop tests/cases/tb_ci_cells.txt duration_ms=4 | tail -2
+	cd $(ROOT) && $(BUILD)/threads/image/Vtop tests/cases/tb_ci_cells.txt duration_ms=4 | tail -2
+
+# Full-length runs, outside CI
+full: $(BUILD)/image/Vtop
+	@mkdir -p $(BUILD)/logs
+	cd $(ROOT) && $(BUILD)/image/Vtop tests/cases/tb_full_forty_1s.txt > $(BUILD)/logs/tb_full_forty_1s.log 2>&1; \
+	  tail -4 $(BUILD)/logs/tb_full_forty_1s.log
+	cd $(ROOT) && $(BUILD)/image/Vtop tests/cases/tb_full_forty_5s.txt > $(BUILD)/logs/tb_full_forty_5s.log 2>&1; \
+	  tail -4 $(BUILD)/logs/tb_full_forty_5s.log
+
+clean:
+	rm -rf $(BUILD)/image $(BUILD)/standin $(BUILD)/logs

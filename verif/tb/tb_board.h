@@ -1,0 +1,103 @@
+// ADC, oscillator and GPS receiver on the board pins
+#pragma once
+
+#include <memory>
+#include <vector>
+
+#include "generator.h"
+#include "tb_sim.h"
+
+namespace tb {
+
+struct AdcTiming {
+    // A whole number of picoseconds (51.2 MHz less 12.8 ppm), because the PLL model measures its
+    // input period in whole picoseconds and walks off a period it cannot represent.
+    double period = 19532.0;
+    double first_edge = 5.0 * kNs;
+    double setup = 3.0 * kNs;      // data valid before each DCO edge
+    double hold = 3.0 * kNs;       // data valid after each DCO edge
+};
+
+// Every sample the generator made, by sample number (one per nominal DCO period)
+class SampleStore {
+public:
+    explicit SampleStore(akebia::Generator& generator) : generator_(generator) {}
+
+    void ensure(uint64_t count)
+    {
+        while (samples() < count) {
+            const size_t chunk = 65536;
+            const size_t old = iq_.size();
+            iq_.resize(old + 2 * chunk);
+            generator_.generate(iq_.data() + old, chunk);
+        }
+    }
+    int i(uint64_t n) { ensure(n + 1); return iq_[2 * n]; }
+    int q(uint64_t n) { ensure(n + 1); return iq_[2 * n + 1]; }
+    uint64_t samples() const { return iq_.size() / 2; }
+
+private:
+    akebia::Generator& generator_;
+    std::vector<int16_t> iq_;
+};
+
+class Adc {
+public:
+    Adc(Sim& sim, Pins& pins, SampleStore& store, const AdcTiming& timing);
+
+    void stop(double start, double end) { clock_.add_stop(start, end); stops_.push_back({start, end}); }
+    void start();
+
+    // Sample number of the DCO rising edge at or after t, and the time of sample n
+    uint64_t sample_at(double t) const;
+    double time_of(uint64_t n) const { return timing_.first_edge + double(n) * timing_.period; }
+    bool running_at(double t) const;
+    // End of the stop that holds or follows t, or t itself
+    double resume_after(double t) const;
+
+    uint64_t delivered() const { return delivered_; }
+    const AdcTiming& timing() const { return timing_; }
+
+private:
+    void edge();
+    void drive(uint64_t n, bool in_phase);
+
+    Sim& sim_;
+    Pins& pins_;
+    SampleStore& store_;
+    AdcTiming timing_;
+    Clock clock_;
+    Noise noise_;
+    std::vector<std::pair<double, double>> stops_;
+    uint64_t delivered_ = 0;
+};
+
+// Free-running square wave on one pin
+class PinClock {
+public:
+    PinClock(Sim& sim, uint8_t* pin, double period, double ppm, double first_edge)
+        : sim_(sim), pin_(pin), clock_(period, ppm, first_edge) {}
+    void start();
+
+private:
+    void edge();
+    Sim& sim_;
+    uint8_t* pin_;
+    Clock clock_;
+};
+
+class Gps {
+public:
+    Gps(Sim& sim, uint8_t* pin, std::vector<double> pulses, double width)
+        : sim_(sim), pin_(pin), pulses_(std::move(pulses)), width_(width) {}
+    void start();
+    const std::vector<double>& pulses() const { return pulses_; }
+
+private:
+    Sim& sim_;
+    uint8_t* pin_;
+    std::vector<double> pulses_;
+    double width_;
+};
+
+}  // namespace tb

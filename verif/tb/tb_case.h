@@ -1,0 +1,93 @@
+// Test cases (harness settings and the scenario) and the host's programs
+#pragma once
+
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "scenario.h"
+#include "tb_checker.h"
+#include "tb_host.h"
+#include "tb_phy.h"
+#include "tb_sim.h"
+
+namespace tb {
+
+struct Case {
+    std::string name;
+    akebia::Scenario scenario;
+    bool standin = false;
+    double duration_ms = 1.0;
+    double wall_limit_s = 600;
+    double osc_ppm = 0;
+    double rx_ppm = 0;
+    double adc_setup_ns = 3.0;
+    double adc_hold_ns = 3.0;
+    double link_up_us = 20;
+    std::vector<double> pps_ms;
+    double pps_width_us = 100;
+    std::vector<std::pair<double, double>> adc_stops;
+    std::vector<double> disruptions_ms;
+    std::vector<std::vector<std::string>> programs;
+    double rx_offset_ns = 2.0;
+    double tx_sample_ns = 0.0;
+    double mdio_delay_ns = 10.0;
+    int spi_miso = 0;
+    int flash_miso = 1;
+    bool bad_fcs = false;
+    bool require_straddle = false;
+    std::string record_file;
+    int failure_print_limit = 40;
+    bool progress = false;
+    bool trace_pins = false;
+
+    static Case load(const std::string& path);
+    void set(const std::string& assignment);
+
+private:
+    void apply(const std::vector<std::string>& words, int line);
+};
+
+class Programs {
+public:
+    Programs(Sim& sim, Host& host, Phy& phy, Checker& checker, const Case& test)
+        : sim_(sim), host_(host), phy_(phy), checker_(checker), test_(test) {}
+
+    void start();
+    void standin(std::function<void(const Bytes&)> sent);
+    void finish();
+
+private:
+    using Step = std::function<void(std::function<void()>)>;
+
+    void run(std::vector<Step> steps, size_t at = 0);
+    void setup(std::function<void()> next);
+    void program(const std::vector<std::string>& words);
+    void access(const std::vector<RegisterOperation>& operations, std::function<void(const RegisterResponse&)> check,
+                std::function<void()> next);
+
+    // One request sent as given; check gets the response whose sequence field matches, or null
+    void raw(const Bytes& payload, uint16_t from_port, std::function<void(const RegisterResponse*)> check,
+             std::function<void()> next);
+    void expect_status(const RegisterResponse* response, int status, const std::string& what);
+
+    void stall(double until_ms);
+    void errors(std::function<void()> next);
+    void replay(std::function<void()> next);
+    void domain_reset(const std::string& domain, double at_ms);
+    void counters(double at_ms);
+
+    Sim& sim_;
+    Host& host_;
+    Phy& phy_;
+    Checker& checker_;
+    const Case& test_;
+    bool ready_ = false;
+    std::vector<std::string> unfinished_;
+    int stall_reads_ = 0;
+    uint64_t raw_id_ = 0;
+    uint32_t raw_sequence_ = 0;
+    std::function<void(const RegisterResponse*)> raw_check_;
+};
+
+}  // namespace tb

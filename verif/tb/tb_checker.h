@@ -1,0 +1,145 @@
+// Report checker: the model chain on the ADC's own samples, the ring and the scenario's truth
+#pragma once
+
+#include <functional>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <tuple>
+#include <vector>
+
+#include "channelizer.h"
+#include "dsp_tone.h"
+#include "packets.h"
+#include "scenario.h"
+#include "sch_engine.h"
+#include "scheduler.h"
+#include "tb_board.h"
+#include "tb_sim.h"
+
+namespace tb {
+
+struct CheckerOptions {
+    double static_timing_tolerance = 40;     // ADC samples
+    double faded_timing_tolerance = 240;
+    double cell_report_margin = 3.0 * kMs;   // a burst this long before the end must be reported
+    double power_report_margin = 2.0 * kMs;
+    double settle = 1.0 * kMs;               // after an epoch starts, before a cell is required
+    double required_cn_db = 9.0;
+    int pps_latency_limit = 8;               // |latched index - pulse sample| in samples
+    bool require_straddle = false;          // a record must be reported after a later pulse
+    bool check_ring = true;
+    double alignment_window = 200.0 * kUs;   // ADC to first ring write, at most
+    double resume_limit = 100.0 * kMs;       // clock return to the first ring write
+};
+
+class Checker {
+public:
+    Checker(Sim& sim, SampleStore& store, Adc& adc, const akebia::Scenario& scenario,
+            const akebia::Truth& truth, const std::vector<double>& pulses, const CheckerOptions& options);
+
+    void sram_write(Time now, uint32_t address, uint64_t data);
+    void report(Time now, const akebia::packets::ReportPacket& packet);
+    void advance(Time now);
+    void finish(Time now);
+
+    // The capture restarts from a new epoch after this time (clock loss or capture reset)
+    void disruption(Time now);
+    // Records of bursts from this time on must all be reported
+    void arm(Time now) { armed_ = now; }
+    // A register reset of one domain alone: eng clears the scheduler, mem leaves a gap in the ring
+    void domain_reset(Time now, const std::string& domain);
+    // A register write that asks the scheduler for a status record
+    void expect_status_request() { status_requests_.push_back(sim_.now); }
+
+    // Every frame of the model's channelizer, for whitebox probes
+    std::function<void(const akebia::ChannelizerFrame&)> on_model_frame;
+
+    uint64_t ring_checked() const { return ring_checked_; }
+    int epochs() const { return int(epochs_.size()); }
+    std::string summary() const;
+    std::string identified_text() const;
+    std::string tones_text() const;
+
+private:
+    struct Epoch {
+        Time disruption = 0;          // when the previous epoch ended
+        bool aligned = false;
+        uint64_t n0 = 0;              // generator sample of index 0
+        uint64_t fed = 0;             // indices pushed into the model chain
+        int rtl_epoch = -1;
+        std::vector<std::pair<uint32_t, uint64_t>> early_writes;
+        Time first_write = 0;
+    };
+
+    struct Slot {
+        uint64_t time = ~uint64_t(0);
+        uint64_t data = 0;
+        int epoch = -1;
+    };
+
+    struct Expected {
+        std::vector<uint32_t> words;
+        bool matched = false;
+        Time made = 0;
+    };
+
+    using Key = std::tuple<int, int, uint64_t, int>;   // type, epoch, index, channel
+
+    bool align(Epoch& epoch);
+    uint64_t first_index(const Epoch& epoch, uint32_t time_word,
+                         const std::vector<std::pair<int, uint64_t>>& words);
+    void feed(Epoch& epoch, uint64_t until);
+    void time_word_done(uint64_t time_word);
+    void drain_jobs();
+    void expect(const std::vector<uint32_t>& record);
+    void check_record(Time now, const akebia::packets::ReportRecord& record);
+    void check_time(Time now, const akebia::packets::ReportRecord& record, int epoch_index);
+    void check_truth(Time now, const std::vector<uint32_t>& words, int epoch_index);
+    Key key_of(const std::vector<uint32_t>& words, int epoch_index) const;
+    int epoch_of_rtl(int rtl_epoch);
+
+    Sim& sim_;
+    SampleStore& store_;
+    Adc& adc_;
+    const akebia::Scenario& scenario_;
+    const akebia::Truth& truth_;
+    std::vector<double> pulses_;
+    CheckerOptions options_;
+
+    std::vector<Epoch> epochs_;
+    std::unique_ptr<akebia::Channelizer> channelizer_;
+    std::unique_ptr<akebia::DspUnit> dsp_;
+    akebia::DspOutputs outputs_;
+    akebia::Scheduler scheduler_;
+    akebia::SchEngine engine_;
+    std::vector<Slot> ring_;
+    size_t reports_seen_ = 0;
+
+    std::map<Key, Expected> expected_;
+    std::vector<std::pair<Time, akebia::packets::ReportRecord>> unmatched_;
+    std::vector<std::pair<uint32_t, uint64_t>> deferred_writes_;
+
+    Time armed_ = kNever;
+    std::vector<std::pair<double, double>> exempt_made_;    // model emission times
+    std::vector<std::pair<double, double>> exempt_burst_;   // burst times of cell records
+    std::vector<std::pair<double, double>> exempt_cells_;   // FCCH to SCH spans a cell need not be found in
+    std::vector<std::pair<double, double>> exempt_sch_;     // SCH burst ends a cell need not be found in
+    std::map<int, int> epoch_map_;
+    bool pps_learned_ = false;
+    int64_t pps_latency_ = 0;
+    std::map<int, int64_t> pps_count_base_;   // by epoch, the count of its first pulse
+
+    std::vector<Time> status_requests_;
+    int status_requests_seen_ = 0;
+    uint64_t ring_checked_ = 0;
+    uint64_t ring_errors_ = 0;
+    uint64_t records_checked_[8] = {};
+    uint64_t cells_identified_ = 0;
+    uint64_t straddling_ = 0;
+    std::map<int, int> tones_;
+    std::set<std::pair<int, int>> identified_;    // epoch, truth cell index
+};
+
+}  // namespace tb

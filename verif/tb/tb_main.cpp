@@ -1,0 +1,363 @@
+// Top-level testbench: the image's pins driven from a scenario and checked against the model
+#include <array>
+#include <chrono>
+#include <map>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <iostream>
+#include <memory>
+#include <sstream>
+#include <stdexcept>
+
+#include "Vtop.h"
+#ifdef TB_PROBE
+#include "Vtop___024root.h"
+#endif
+#include "verilated.h"
+
+#include "generator.h"
+#include "scenario.h"
+#include "tb_board.h"
+#include "tb_case.h"
+#include "tb_checker.h"
+#include "tb_host.h"
+#include "tb_phy.h"
+#include "tb_sram.h"
+
+namespace tb {
+
+namespace {
+
+Pins bind(Vtop& top)
+{
+    Pins pins;
+    pins.adc_dco = &top.adc_dco;
+    pins.adc_data = &top.adc_data;
+    pins.osc_25mhz = &top.osc_25mhz;
+    pins.gps_pps = &top.gps_pps;
+    pins.rgmii_rxc = &top.rgmii_rxc;
+    pins.rgmii_rx_ctl = &top.rgmii_rx_ctl;
+    pins.rgmii_rxd = &top.rgmii_rxd;
+    pins.sram_data_in = &top.sram_data;
+    pins.phy_mdio_in = &top.phy_mdio;
+    pins.adc_spi_miso = &top.adc_spi_miso;
+    pins.flash_miso = &top.flash_miso;
+    pins.sram_clk = &top.sram_clk;
+    pins.sram_address = &top.sram_address;
+    pins.sram_data_out = &top.sram_data__out;
+    pins.sram_data_enable = &top.sram_data__en;
+    pins.sram_ce_n = &top.sram_ce_n;
+    pins.sram_we_n = &top.sram_we_n;
+    pins.sram_oe_n = &top.sram_oe_n;
+    pins.sram_adsc_n = &top.sram_adsc_n;
+    pins.rgmii_txc = &top.rgmii_txc;
+    pins.rgmii_tx_ctl = &top.rgmii_tx_ctl;
+    pins.rgmii_txd = &top.rgmii_txd;
+    pins.phy_mdc = &top.phy_mdc;
+    pins.phy_mdio_out = &top.phy_mdio__out;
+    pins.phy_mdio_enable = &top.phy_mdio__en;
+    pins.phy_reset_n = &top.phy_reset_n;
+    pins.led = &top.led;
+    return pins;
+}
+
+// Stand-in checks: ADC samples stored by index in the SRAM, the read-back flag and the RGMII echo
+class StandinCheck {
+public:
+    StandinCheck(Sim& sim, SampleStore& store, Adc& adc) : sim_(sim), store_(store), adc_(adc) {}
+
+    void write(Time now, uint32_t address, uint64_t data)
+    {
+        const int i = int(int16_t(uint16_t(((data >> 12) & 0xfff) << 4)) >> 4);
+        const int q = int(int16_t(uint16_t((data & 0xfff) << 4)) >> 4);
+        if (((data >> 24) & 0xfff) != (address & 0xfff))
+            sim_.log.fail(now, "standin", "index bits of word " + hex(address, 5));
+        if (!aligned_) {
+            const uint64_t latest = adc_.sample_at(double(now));
+            for (uint64_t n = latest; n + 200 > latest && n >= address; --n)
+                if (store_.i(n) == i && store_.q(n) == q) {
+                    n0_ = n - address;
+                    aligned_ = true;
+                    sim_.log.note(now, "standin", "index 0 is ADC sample " + std::to_string(n0_));
+                    break;
+                }
+            if (!aligned_ && ++misses_ == 16)
+                sim_.log.fail(now, "standin", "no ADC sample matches the stored words");
+            return;
+        }
+        ++checked_;
+        if (store_.i(n0_ + address) != i || store_.q(n0_ + address) != q) {
+            if (errors_++ < 10)
+                sim_.log.fail(now, "standin", "word " + hex(address, 5) + " holds " + std::to_string(i) + "," +
+                                                  std::to_string(q) + ", ADC sent " +
+                                                  std::to_string(store_.i(n0_ + address)) + "," +
+                                                  std::to_string(store_.q(n0_ + address)));
+        }
+    }
+
+    void sent(const Bytes& frame) { echoes_.push_back(frame); }
+
+    void echo(Time now, const Bytes& frame)
+    {
+        if (echoes_.empty() || echoes_.front() != frame)
+            sim_.log.fail(now, "standin", "echoed frame differs from the frame sent");
+        if (!echoes_.empty())
+            echoes_.pop_front();
+        ++echoed_;
+    }
+
+    void finish(Time now, uint8_t led, uint64_t reads)
+    {
+        if (led & 1)
+            sim_.log.fail(now, "standin", "read-back mismatch flagged by the stand-in");
+        if (checked_ < 1000 || reads < 100)
+            sim_.log.fail(now, "standin", "too little SRAM traffic: " + std::to_string(checked_) + " words checked, " +
+                                              std::to_string(reads) + " reads");
+        if (!echoes_.empty())
+            sim_.log.fail(now, "standin", std::to_string(echoes_.size()) + " frames never echoed");
+        sim_.log.note(now, "standin", std::to_string(checked_) + " ADC words checked, " + std::to_string(reads) +
+                                          " reads, " + std::to_string(echoed_) + " frames echoed");
+    }
+
+private:
+    Sim& sim_;
+    SampleStore& store_;
+    Adc& adc_;
+    bool aligned_ = false;
+    uint64_t n0_ = 0;
+    int misses_ = 0;
+    uint64_t checked_ = 0;
+    int errors_ = 0;
+    std::deque<Bytes> echoes_;
+    int echoed_ = 0;
+};
+
+}  // namespace
+
+int run(const Case& test, VerilatedContext& context)
+{
+    Sim sim;
+    sim.log.set_limit(test.failure_print_limit);
+    auto top = std::make_unique<Vtop>(&context, "top");
+    Pins pins = bind(*top);
+
+    akebia::Generator generator(test.scenario);
+    SampleStore store(generator);
+
+    AdcTiming adc_timing;
+    adc_timing.setup = test.adc_setup_ns * kNs;
+    adc_timing.hold = test.adc_hold_ns * kNs;
+    Adc adc(sim, pins, store, adc_timing);
+    for (const auto& stop : test.adc_stops)
+        adc.stop(stop.first * kMs, stop.second * kMs);
+
+    PinClock oscillator(sim, pins.osc_25mhz, 40.0 * kNs, test.osc_ppm, 7.1 * kNs);
+
+    std::vector<double> pulses;
+    for (double ms : test.pps_ms)
+        pulses.push_back(ms * kMs);
+    Gps gps(sim, pins.gps_pps, pulses, test.pps_width_us * kUs);
+
+    SramTiming sram_timing;
+    Sram sram(sim, pins, sram_timing);
+
+    PhyTiming phy_timing;
+    phy_timing.rx_ppm = test.rx_ppm;
+    phy_timing.rx_data_offset = test.rx_offset_ns * kNs;
+    phy_timing.tx_sample_delay = test.tx_sample_ns * kNs;
+    phy_timing.mdio_delay = test.mdio_delay_ns * kNs;
+    phy_timing.link_up_delay = test.link_up_us * kUs;
+    Phy phy(sim, pins, phy_timing);
+    Host host(sim, phy);
+
+    CheckerOptions options;
+    options.require_straddle = test.require_straddle;
+    Checker checker(sim, store, adc, test.scenario, generator.truth(), pulses, options);
+    StandinCheck standin(sim, store, adc);
+    FILE* records = test.record_file.empty() ? nullptr : std::fopen(test.record_file.c_str(), "w");
+    if (!test.record_file.empty() && !records)
+        throw std::runtime_error("cannot write " + test.record_file);
+
+    if (test.standin) {
+        sram.on_write = [&](Time now, uint32_t address, uint64_t data) { standin.write(now, address, data); };
+        phy.on_frame = [&](Time now, const Bytes& frame) { standin.echo(now, frame); };
+    } else {
+        sram.on_write = [&](Time now, uint32_t address, uint64_t data) { checker.sram_write(now, address, data); };
+        phy.on_frame = [&](Time now, const Bytes& frame) { host.receive(now, frame); };
+        host.on_report = [&](Time now, const akebia::packets::ReportPacket& packet) {
+            if (records) {
+                for (const auto& record : packet.records) {
+                    for (uint32_t word : record.words)
+                        std::fprintf(records, " %08x", word);
+                    std::fprintf(records, "\n");
+                }
+            }
+            checker.report(now, packet);
+        };
+    }
+    for (double ms : test.disruptions_ms)
+        sim.at(to_time(ms * kMs), [&] { checker.disruption(sim.now); });
+
+    *pins.adc_spi_miso = uint8_t(test.spi_miso);
+    *pins.flash_miso = uint8_t(test.flash_miso);
+    adc.start();
+    oscillator.start();
+    gps.start();
+    phy.start();
+
+    Programs programs(sim, host, phy, checker, test);
+    if (test.standin)
+        programs.standin([&](const Bytes& frame) { standin.sent(frame); });
+    else
+        programs.start();
+
+#ifdef TB_PROBE
+    // Channelizer output against the model's frames, first frames only
+    std::map<uint64_t, std::array<std::pair<int, int>, 256>> rtl_frames, model_frames;
+    bool probe_clock = false;
+    unsigned probe_resets = 0xff;
+    bool probe_sample = false;
+    checker.on_model_frame = [&](const akebia::ChannelizerFrame& frame) {
+        if (model_frames.size() < 64) {
+            auto& slot = model_frames[frame.frame];
+            for (int k = 0; k < 256; ++k)
+                slot[k] = {frame.i[k], frame.q[k]};
+        }
+    };
+#endif
+    const Time end = to_time(test.duration_ms * kMs);
+    const auto wall_start = std::chrono::steady_clock::now();
+    bool timed_out = false;
+    uint64_t steps = 0;
+    Time next_advance = 0;
+
+    uint8_t last_led = 0xff, last_phy_reset = 0xff;
+    top->eval();
+    while (!context.gotFinish()) {
+        const Time model_next = top->eventsPending() ? top->nextTimeSlot() : kNever;
+        const Time harness_next = sim.next();
+        const Time t = std::min(model_next, harness_next);
+        if (t >= end || t == kNever)
+            break;
+        sim.now = t;
+        context.time(t);
+        sim.run_due();
+        top->eval();
+        sram.observe();
+        phy.observe();
+        if (test.trace_pins && (*pins.led != last_led || *pins.phy_reset_n != last_phy_reset)) {
+            last_led = *pins.led;
+            last_phy_reset = *pins.phy_reset_n;
+            sim.log.note(t, "pins", "led " + std::to_string(last_led) + " phy_reset_n " + std::to_string(last_phy_reset));
+        }
+#ifdef TB_PROBE
+        {
+            auto* root = top->rootp;
+            const bool clock = root->decode_top__DOT__clk_dsp;
+            if (clock && !probe_clock && root->decode_top__DOT__ch_valid && rtl_frames.size() < 64) {
+                auto sign18 = [](uint32_t v) { return int(v << 14) >> 14; };
+                rtl_frames[root->decode_top__DOT__ch_frame][root->decode_top__DOT__ch_channel] = {
+                    sign18(root->decode_top__DOT__ch_i), sign18(root->decode_top__DOT__ch_q)};
+            }
+            probe_clock = clock;
+            const unsigned resets = root->decode_top__DOT__rst_dsp | root->decode_top__DOT__rst_eng << 1 |
+                                    root->decode_top__DOT__rst_mem << 2 | root->decode_top__DOT__rst_sys << 3 |
+                                    root->decode_top__DOT__rst_rx << 4;
+            if (resets != probe_resets) {
+                probe_resets = resets;
+                sim.log.note(t, "probe", "resets dsp eng mem sys rx " + hex(resets, 2) + ", epoch " +
+                                             std::to_string(root->decode_top__DOT__epoch));
+            }
+            if (root->decode_top__DOT__smp_valid && !probe_sample) {
+                probe_sample = true;
+                sim.log.note(t, "probe", "first sample, index " + std::to_string(root->decode_top__DOT__smp_index));
+            }
+        }
+#endif
+
+        if (t >= next_advance && !test.standin) {
+            checker.advance(t);
+            next_advance = t + to_time(10 * kUs);
+        }
+        if ((++steps & 0xffff) == 0) {
+            const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+            if (wall > test.wall_limit_s) {
+                timed_out = true;
+                break;
+            }
+            if (test.progress && (steps & 0xffffff) == 0)
+                std::printf("     progress %.3f ms simulated, %.0f s\n", double(t) / kMs, wall);
+        }
+    }
+    const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    sim.now = std::min(sim.now, end);
+
+    if (timed_out)
+        sim.log.fail(sim.now, "harness", "wall-clock limit of " + std::to_string(test.wall_limit_s) + " s reached at " +
+                                             time_text(sim.now));
+    if (test.standin) {
+        standin.finish(sim.now, *pins.led, sram.reads());
+    } else {
+        programs.finish();
+        checker.finish(sim.now);
+        std::printf("     %s\n", checker.summary().c_str());
+    }
+    std::printf("     simulated %.3f ms in %.1f s (%.2f ms per minute), %llu steps, SRAM %llu writes %llu reads, "
+                "frames %llu in %llu out\n",
+                double(sim.now) / kMs, wall, double(sim.now) / kMs / wall * 60.0, (unsigned long long)steps,
+                (unsigned long long)sram.writes(), (unsigned long long)sram.reads(),
+                (unsigned long long)phy.frames_sent_to_fpga, (unsigned long long)phy.frames_from_fpga);
+#ifdef TB_PROBE
+    int shown = 0;
+    std::printf("     probe: RTL frames %zu (first %llu), model frames %zu (first %llu)\n", rtl_frames.size(),
+                rtl_frames.empty() ? 0ull : (unsigned long long)rtl_frames.begin()->first, model_frames.size(),
+                model_frames.empty() ? 0ull : (unsigned long long)model_frames.begin()->first);
+    for (const auto& frame : rtl_frames) {
+        auto model = model_frames.find(frame.first);
+        if (model == model_frames.end())
+            continue;
+        int wrong = 0;
+        for (int k = 0; k < 256; ++k)
+            if (frame.second[k] != model->second[k]) {
+                if (wrong++ == 0 && shown++ < 12)
+                    std::printf("     probe: frame %llu channel %d RTL %d,%d model %d,%d\n",
+                                (unsigned long long)frame.first, k, frame.second[k].first, frame.second[k].second,
+                                model->second[k].first, model->second[k].second);
+            }
+        if (wrong && shown <= 12)
+            std::printf("     probe: frame %llu has %d channels wrong\n", (unsigned long long)frame.first, wrong);
+    }
+#endif
+    top->final();
+    if (records)
+        std::fclose(records);
+    return sim.log.failures();
+}
+
+}  // namespace tb
+
+int main(int argc, char** argv)
+{
+    if (argc < 2) {
+        std::fprintf(stderr, "usage: %s CASE [key=value ...]\n", argv[0]);
+        return 2;
+    }
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
+    VerilatedContext context;
+    context.threads(TB_THREADS);
+    int failures = 0;
+    std::string name = argv[1];
+    try {
+        tb::Case test = tb::Case::load(argv[1]);
+        for (int a = 2; a < argc; ++a)
+            test.set(argv[a]);
+        name = test.name;
+        failures = tb::run(test, context);
+    } catch (const std::exception& error) {
+        std::printf("FAIL %s: %s\n", name.c_str(), error.what());
+        failures = 1;
+    }
+    std::printf("%s %s (%d failures)\n", failures ? "FAILED" : "PASSED", name.c_str(), failures);
+    return failures ? 1 : 0;
+}
