@@ -9,15 +9,15 @@ RTL_SHELL  := $(sort $(wildcard rtl/shell/*.v))
 RTL_CORE   := $(sort $(wildcard rtl/chan/*.v rtl/dsp/*.v rtl/sched/*.v rtl/engine/*.v rtl/mac/*.v))
 UNIT_DIRS  := $(sort $(dir $(wildcard verif/unit/*/Makefile)))
 
-.PHONY: ci lint model-test unit tb syn pack pins pnr model release clean
+.PHONY: ci lint model-test unit tb syn pack pins pnr model release clean $(addprefix unit-,$(UNIT_NAMES))
 
 ci: lint model-test unit tb syn pack pins
 
 # Lint
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD \
 	  -DSYNTHESIS --top-module decode_top -Iverif/sim \
-	  $(RTL_COMMON) $(RTL_SHELL) $(RTL_CORE) rtl/top/decode_top.v verif/sim/ecp5_cells.v \
+	  $(RTL_COMMON) $(RTL_SHELL) $(RTL_CORE) rtl/top/decode_top.v $(wildcard verif/sim/*.v) \
 	  2>&1 | tee $(BUILD)/lint.log | grep -E "%(Error|Warning)" | head -40; \
 	  ! grep -q "%Error" $(BUILD)/lint.log
 
@@ -25,13 +25,16 @@ lint:
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
 
-# Unit testbenches, each folder's own make test
-unit:
-	@test -n "$(UNIT_DIRS)" || { echo "no unit testbenches"; exit 1; }
-	@fail=0; for dir in $(UNIT_DIRS); do \
-	  if $(MAKE) -C $$dir test BUILD=$(abspath $(BUILD))/unit/$$(basename $$dir) > $(BUILD)/unit-$$(basename $$dir).log 2>&1; \
-	  then echo "PASS unit $$(basename $$dir)"; else echo "FAIL unit $$(basename $$dir)"; tail -20 $(BUILD)/unit-$$(basename $$dir).log; fail=1; fi; \
-	done; test $$fail -eq 0
+# Unit testbenches, each folder's own make test, side by side
+UNIT_NAMES := $(notdir $(patsubst %/,%,$(UNIT_DIRS)))
+
+unit: $(addprefix unit-,$(UNIT_NAMES))
+	@test -n "$(UNIT_NAMES)" || { echo "no unit testbenches"; exit 1; }
+
+unit-%:
+	@mkdir -p $(BUILD)/unit
+	@if $(MAKE) -C verif/unit/$* test BUILD=$(abspath $(BUILD))/unit/$* > $(BUILD)/unit/$*.log 2>&1; \
+	then echo "PASS unit $*"; else echo "FAIL unit $*"; tail -30 $(BUILD)/unit/$*.log; exit 1; fi
 
 # Top-level scenarios
 tb:

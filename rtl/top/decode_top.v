@@ -317,7 +317,6 @@ module decode_top (
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_data(rs_data), .rs_first(rs_first),
         .rs_last(rs_last), .rs_host_ip(rs_host_ip), .rs_host_port(rs_host_port),
         .cap_valid(1'b0), .cap_ready(), .cap_data(36'd0), .cap_first(1'b0), .cap_last(1'b0),
-        .cap_header(128'd0),
         .rg_request(rg_sys_request[9]), .rg_write(rg_sys_write), .rg_address(rg_sys_address),
         .rg_write_data(rg_sys_write_data), .rg_reply(rg_sys_reply[9]), .rg_read_data(rg_sys_read_data[32*9 +: 32])
     );
