@@ -10,7 +10,7 @@ yosys read_verilog -DSYNTHESIS {*}[split $::env(RTL_COMMON)] {*}[split $::env(RT
 yosys synth_ecp5 -top $::env(TOP)
 
 # Shell netlist back in, unchanged
-yosys delete shell
+yosys delete =shell
 yosys design -copy-from shell_netlist shell
 yosys hierarchy -top $::env(TOP)
 yosys flatten

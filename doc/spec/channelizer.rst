@@ -41,7 +41,7 @@ The phase reference is the absolute sample index, so a channel is the input mixe
 
 The 256 samples of a frame leave in bit-reversed channel order: output position ``s`` carries channel ``bitrev8(s)``, so a frame begins with channels 0, 128, 64, 192, 32 and ends with 127, 255. ``out_first`` marks position 0 and ``out_last`` position 255. ``out_frame`` is ``m`` (``in_index[47:7]`` of the frame's newest sample) and ``out_epoch`` the epoch of its samples. Frames of one run leave in order with consecutive numbers.
 
-A complex tone of amplitude ``A`` at a channel centre gives ``A x G`` in that channel, with ``G = sum(h) / 2^19 = 15,457,014 / 524,288 = 29.4819``. A full-scale tone (``A`` = 2047) gives 60,350, 6.7 dB below the 18-bit full scale.
+A complex tone of amplitude ``A`` at a channel centre gives ``A x G`` in that channel, with ``G = sum(h) / 2^19 = 19,239,026 / 524,288 = 36.6955``. A full-scale tone (``A`` = 2047) gives 75,116, 4.8 dB below the 18-bit full scale.
 
 Fixed-point arithmetic
 ----------------------
@@ -68,14 +68,14 @@ Every rounding is half away from zero, which is the "Round (unbiased: +/- Inf)" 
      - multiplication by ``(-1)^(k m)``
      - exact
 
-No overflow is possible before the first twiddle. The generator scales the coefficients so that the largest absolute sum of a branch's 8 taps is 131,063, so a branch cannot pass ``2048 x 131,063 < 2^28``, and after the 11-bit shift every branch lies within +-131,071. A butterfly's rounded half-sum cannot exceed its larger operand. Only a twiddle factor can raise a component, by up to ``sqrt(2)``, and that is where the saturation sits. Values therefore stay within +-131,071 everywhere, and -131,072 never appears. The sign ``(-1)^(k m)`` comes from the hop of N/2. It is applied by rotating the branch order by half a frame in odd frames (branch ``p`` takes offset ``p`` instead of ``p + 128``), which by the symmetry above equals negating the odd channels of the FFT output bit for bit.
+No overflow is possible before the first twiddle. The generator scales the coefficients so that the largest absolute sum of a branch's 8 taps is 131,062, so a branch cannot pass ``2048 x 131,062 < 2^28``, and after the 11-bit shift every branch lies within +-131,071. A butterfly's rounded half-sum cannot exceed its larger operand. Only a twiddle factor can raise a component, by up to ``sqrt(2)``, and that is where the saturation sits. Values therefore stay within +-131,071 everywhere, and -131,072 never appears. The sign ``(-1)^(k m)`` comes from the hop of N/2. It is applied by rotating the branch order by half a frame in odd frames (branch ``p`` takes offset ``p`` instead of ``p + 128``), which by the symmetry above equals negating the odd channels of the FFT output bit for bit.
 
 The FFT follows the radix-2^2 decimation in frequency. Stage pair ``q`` (delays ``2^(9-2q)`` and ``2^(8-2q)``) works on blocks of ``S = 256 / 4^(q-1)`` samples, and the twiddle after it multiplies stream position ``s`` of a block by ``W_S^(e n)``, where ``n = s mod S/4`` and ``e`` is 0, 2, 1 and 3 in the four quarters. ``Channelizer::fft`` in the model performs the same steps on arrays.
 
 Prototype filter
 ----------------
 
-The prototype is a Kaiser-windowed sinc (beta 10, cutoff 195 kHz), symmetric, quantized to 18 bits. ``rtl/chan/gen_chan_tables.py`` writes the coefficient table (its first 1024 taps), the three twiddle tables and the same tables for the model, and ``--check`` fails if a committed table differs from the generator's output or a target is missed. The check computes the quantized prototype's response on a 2^21-point FFT (24 Hz bins). A channel sample at 400 ksps folds every frequency into +-200 kHz, so everything beyond 300 kHz lands outside +-100 kHz only if the stopband holds from there.
+The prototype is a weighted least-squares design, symmetric and quantized to 18 bits. It minimizes the weighted squared error against 1 over 0 to 90 kHz (weight 3) and against 0 over 140 to 300 kHz (weight 1) and over 300 kHz to 25.6 MHz (weight 1000), and leaves 90 to 140 kHz free. ``rtl/chan/gen_chan_tables.py`` forms the normal equations from closed-form band integrals, solves them, writes the coefficient table (its first 1024 taps), the three twiddle tables and the same tables for the model, and ``--check`` fails if a committed table differs from the generator's output or a target is missed. The check computes the quantized prototype's response on a 2^21-point FFT (24 Hz bins). A channel sample at 400 ksps folds every frequency into +-200 kHz, so everything beyond 300 kHz lands outside +-100 kHz only if the stopband holds from there.
 
 .. list-table::
    :header-rows: 1
@@ -85,16 +85,21 @@ The prototype is a Kaiser-windowed sinc (beta 10, cutoff 195 kHz), symmetric, qu
      - Result
      - Target
    * - Passband flatness over +-90 kHz
-     - 0.0002 dB
+     - 0.29 dB
      - 0.5 dB
    * - Largest response beyond 300 kHz, relative to the passband
-     - -100.7 dB
+     - -77.2 dB
      - -60 dB
+   * - Adjacent GMSK carrier in the channel samples
+     - -14.3 dB
+     - -14 dB
    * - Largest absolute sum of one branch
-     - 131,063
+     - 131,062
      - 131,071
 
-Through the bit-exact model, tones at 19 offsets within +-90 kHz of a channel centre vary by less than 0.001 dB, and tones 300 kHz to 3 MHz away reach at most -86 dB in that channel. The model figure is limited by the rounding of the test tone to 12 bits.
+The passband and alias targets are fixed for the scanner. The adjacent-carrier target is our own, and it comes from adjacent cells. The tone detector and the sync-burst engine take the channel samples as they are, with no filter of their own down to 200 kHz, so whatever the prototype passes of a neighbour 200 kHz away reaches them. A GMSK carrier puts 17 dB less power into the 200 kHz channel next to it than into its own, so a cell received at exactly 9 dB C/(N+I) can have a neighbour up to 8 dB stronger. We require that an adjacent GMSK carrier (random data, BT 0.3) puts no more than -14 dB of its power into the channel samples, which leaves that cell about 6 dB over the neighbour in the samples. The sync-burst engine decodes every static burst at 6 dB SNR (its section, "Decoding performance"). The first prototype (a Kaiser-windowed sinc with its cutoff at 195 kHz) passed -4.4 dB, which left such a cell 4 dB under its neighbour. The check estimates the share from a Welch spectrum of random GMSK data and the quantized response.
+
+The response is -1.2 dB at 100 kHz, -7.1 dB at 120 kHz, -38 dB at 150 kHz and -43 dB at 200 kHz. Its noise bandwidth is 220 kHz, against 362 kHz for the first prototype, so the noise in the channel samples is no longer white. That matters for the tone detector, whose thresholds were set again for it (see its section). Through the bit-exact model, tones at 19 offsets within +-90 kHz of a channel centre vary by 0.28 dB, and tones 300 kHz to 3 MHz away reach at most -75 dB in that channel.
 
 Input history
 -------------

@@ -92,18 +92,64 @@ The report phase turns the sum ``S = (sum z) >> 6`` to the real axis in 12 vecto
 
 The event leaves at the last report sample, frame ``m``. Its index refers the end of the tone to the antenna:
 
-``te_index = 128 (m - 35) + 127 - round(D)``, modulo ``2^48``
+``te_index = 128 (m - 40) + 127 - round(D)``, modulo ``2^48``
 
-where 35 is the 12 report samples, one sample between the last passing sample and the failing one, and ``END_LAG`` = 22 samples by which the failing sample trails the real end of the tone on average (measured below). ``D`` is the channelizer's group delay in ADC samples, the single parameter ``GROUP_DELAY_HALF`` = 2 D, 2047 for the channelizer's D = 1023.5, which rounds to 1024.
+where 40 is the 12 report samples, one sample between the last passing sample and the failing one, and ``END_LAG`` = 27 samples by which the failing sample trails the end of the FCCH on a BCCH carrier on average. ``D`` is the channelizer's group delay in ADC samples, the single parameter ``GROUP_DELAY_HALF`` = 2 D, 2047 for the channelizer's D = 1023.5, which rounds to 1024.
+
+``END_LAG`` is set on a BCCH carrier because that is where every FCCH is sent. The carrier keeps transmitting through the guard period after the FCCH, and the 1 bits that the modulator sends there (TS 45.004, clause 2.2) continue the tone, so the run goes on past the FCCH's 148 bits. Through the system model, with ``END_LAG`` at its former 22 samples, ``te_index`` fell on average 3.0 bits after the FCCH's end in static scenarios and 3.5 bits under TU50 fading, about 5 samples (``akebia_stats``, the identification run record). The scheduler takes ``te_index`` as the FCCH's end, and an error there eats into its 8-bit consistency window, so we moved the constant by 5 samples. On the test cells below, whose guard bits are random, the tone really ends with the FCCH, and the failing sample trails it by only about 9 samples at 9 dB and 12 at 20 dB, so their ``te_index`` lies about 18 and 15 samples early.
 
 Thresholds
 ~~~~~~~~~~
 
-``M`` = 160/256 = 0.625. Take a tone of power ``C`` in white noise of power ``N`` per sample. The filter passes ``4C`` of tone and ``2N`` of noise, and because both taps see each noise sample, the filtered noise has a lag-1 correlation of ``N`` in the tone's direction. ``u / Pr`` therefore tends to ``(4C + N) / (4C + 2N)``, which is 0.5 for noise alone and 0.97 for a tone at 9 dB. The threshold is reached at ``C/N`` = -7.8 dB, so at 9 dB there are 17 dB for fading and for the spread of the 63-sample average. On the noise side the margin is smaller. Noise holds the ratio near 0.5, and only a run of 144 samples above 0.625 makes an event. The measurements below show no event from noise at the default and many at 0.5. Random GMSK data spreads its lag-1 phase over ±61° per sample, which keeps the projected ratio low, but bursts do give events once the window is widened (below).
+``M`` = 232/256 = 0.906. Take a tone of power ``C`` in white noise of power ``N`` per sample. The filter passes ``4C`` of tone and ``2N`` of noise, and because both taps see each noise sample, the filtered noise has a lag-1 correlation of ``N`` in the tone's direction. ``u / Pr`` therefore tends to ``(4C + N) / (4C + 2N)``, which is 0.5 for noise alone and 0.97 for a tone at 9 dB, and the threshold is reached at ``C/N`` = 3.4 dB.
+
+The channel samples do not carry white noise, though. The channelizer's prototype passes about +-110 kHz of the 400 kHz, so after the two-tap filter the lag-1 product of noise alone has a projected ratio of 0.62 and lies 30° below the tone's direction, and only the phase test keeps it out. The lower edge of a carrier on the channel above, which the prototype passes near +110 kHz, turns that product towards the tone's direction and lifts it to about 0.7 at some level of the carrier. At the former threshold of 0.625, which was set for white noise, the empty channel below a cell therefore gave events in series. In the same coloured noise a tone reaches 0.906 at 3.2 dB C/N in its 200 kHz channel, which leaves about 6 dB at 9 dB for fading and for the spread of the 63-sample average. We chose ``M`` through the system model, on the seed-1 scenarios of the identification statistics and on one isolated TU50 cell at 30 dB (``akebia_stats run SCENARIO --magnitude M``, 1 s each, with ``END_LAG`` still at 22 except in the faded run at 240):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - ``M``
+     - False events, 40 static cells
+     - False events, 40 faded cells
+     - False events, one faded cell
+     - FCCH found, faded required cells (of 784)
+   * - 160 (former)
+     - 3,520
+     - 4,391
+     - 39
+     - 602
+   * - 192
+     - 4
+     - 743
+     - 26
+     - 604
+   * - 208
+     - 0
+     - 293
+     - 24
+     - 609
+   * - 224
+     - 0
+     - 95
+     - 6
+     - 640
+   * - 232
+     - 0
+     - 22
+     - 1
+     - 655
+   * - 240
+     - 1
+     - 2
+     - 0
+     - 605
+
+Of these, 0.906 found the most FCCH under fading and left 22 false events in 1 s of 40 faded cells, which the scheduler now releases after one failed acquisition (its section, "Release"). Random GMSK data spreads its lag-1 phase over ±61° per sample, which keeps the projected ratio low, but bursts do give events once the window is widened (below).
 
 ``A`` = 64/256 = 0.25 opens the phase window to ±14.0°, that is ±15.6 kHz around the tone, far more than the cell and local-oscillator offsets, and 3.1 rad away from the adjacent cell's tone at -132.3 kHz.
 
-``TONE_MIN_RUN`` = 144 and ``TONE_MAX_RUN`` = 320. A tone gives a run of about 216 samples (it starts about 24 samples into the tone and ends about 22 after). Two runs of 144 cannot fit in one tone, so a tone gives at most one event. A run longer than 320 is not an FCCH (a carrier without modulation, for example) and is dropped.
+``TONE_MIN_RUN`` = 144 and ``TONE_MAX_RUN`` = 320. The FCCH lasts 218 samples, and with the guard period a run on a BCCH carrier lasts at most about 230. Two runs of 144 cannot fit in one tone, so a tone gives at most one event. A run longer than 320 is not an FCCH (a carrier without modulation, for example) and is dropped.
 
 Measured performance
 ~~~~~~~~~~~~~~~~~~~~
@@ -124,52 +170,54 @@ The figures below come from ``make -C verif/unit/dsp stats`` (``tone_statistics 
      - Level error (dB)
    * - Tone at 9 dB C/(N+I)
      - 10,836
-     - 10,836
-     - 1.000
+     - 10,835
+     - 0.9999
      - 0
-     - 0.8 / 6.8
-     - 30 / 300
-     - +0.28
+     - -18.4 / 4.5
+     - -5 / 296
+     - +0.27
    * - Tone at 6 dB
      - 10,836
-     - 10,836
-     - 1.000
+     - 5,806
+     - 0.536
      - 0
-     - 1.8 / 7.6
-     - 62 / 556
-     - +0.53
+     - -21.3 / 4.1
+     - 1 / 530
+     - +0.54
    * - Tone at 20 dB
      - 10,836
      - 10,836
      - 1.000
      - 0
-     - -0.1 / 6.1
-     - 3 / 55
-     - +0.02
+     - -15.1 / 5.3
+     - 0 / 46
+     - +0.03
    * - Tone at 9 dB, flat Rayleigh fading, 80 Hz Doppler
      - 10,825
-     - 10,305
-     - 0.952
-     - 10
-     - 1.6 / 8.8
-     - 68 / 878
-     - -1.03
+     - 6,667
+     - 0.616
+     - 0
+     - -18.1 / 4.8
+     - 0 / 299
+     - +1.26
    * - Tone at 9 dB, adjacent cell 12 dB below the carrier, noise for the rest
      - 10,834
      - 10,834
      - 1.000
      - 0
-     - 2.5 / 6.4
-     - 994 / 288
-     - +0.22
+     - -18.8 / 4.2
+     - 940 / 283
+     - +0.21
    * - Tone at 0 dB, adjacent cell as strong as the carrier, no noise
      - 10,834
-     - 512
-     - 0.047
-     - 166
-     - -17.9 / 27.3
-     - 8887 / 4916
-     - +0.68
+     - 26
+     - 0.002
+     - 1
+     - -32.9 / 17.4
+     - 39 / 154
+     - -0.25
+
+These cells have random guard bits, so their tone ends with the FCCH, and ``te_index`` lies early by the difference between ``END_LAG`` and the run's real lag (above). White noise over the whole 400 kHz is harder on the detector than the channelizer's coloured noise, for which the threshold was set, and the threshold of 0.906 shows here. At 6 dB and under flat fading at 9 dB it finds far fewer tones than the former 0.625 did (1.000 and 0.952). Through the system model, where the noise comes through the channelizer, faded cells gave more FCCH events at 0.906 than at 0.625 (table above).
 
 False events without any tone of the channel's own, in 2,048 channel-seconds per case (``--seconds 4 --seeds 2``):
 
@@ -193,7 +241,7 @@ False events without any tone of the channel's own, in 2,048 channel-seconds per
      - 0
      - 19
 
-A tone two slots long (462 samples) at 20 dB, repeated every TDMA frame, gave no event in 512 channel-seconds (``--case long_tone_20db``). Noise alone at ``M`` = 144 and 152 (256 channel-seconds each) gave no event either. Every false event under fading, and every one of the 166 at 0 dB C/I, lies inside a tone. These are tones cut short by a fade or by the interferer after more than 144 samples, reported more than 64 samples before the real end. The adjacent cell pulls the frequency by about 1 kHz at 12 dB below the carrier, because its GMSK spectrum reaches the tone's side of the filter. The level error at 9 dB is the noise in the summed power.
+A tone two slots long (462 samples) at 20 dB, repeated every TDMA frame, gave no event in 512 channel-seconds (``--case long_tone_20db``). Noise alone at ``M`` = 144 and 152 (256 channel-seconds each) gave no event either. The one false event at 0 dB C/I lies inside a tone, cut short by the interferer after more than 144 samples and reported more than 64 samples before the real end. The adjacent cell pulls the frequency by about 1 kHz at 12 dB below the carrier, because its GMSK spectrum reaches the tone's side of the filter. The level error at 9 dB is the noise in the summed power.
 
 The model takes a frame at a time (``DspUnit::push_frame``, channels in the channelizer's bit-reversed order) or a sample at a time (``DspUnit::push``), with the same results. On the shared 2 GHz machine, under a load of 8 to 14 from other jobs, ``make -C verif/unit/dsp speed`` measured 17 to 28 M channel samples per processor-second with whole frames and all four outputs collected, and 10 to 14 M one sample at a time. The target of 20 M per second is met by whole frames only on the quieter runs.
 
@@ -256,7 +304,7 @@ Addresses are word addresses within unit 2. Counters wrap and are cleared by ``r
    * - 0x010
      - ``TONE_MAGNITUDE``
      - RW
-     - 160
+     - 232
      - ``M``, bits 7:0
    * - 0x011
      - ``TONE_PHASE``

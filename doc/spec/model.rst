@@ -108,7 +108,7 @@ The tests ``model/tests/test_spec_*.cpp`` take every expected value from the tex
    * - Test
      - What it checks
    * - ``test_spec_channelizer``
-     - Prototype sum and branch sums, the restart example, the first frame after an index gap and an epoch change, the full-scale tone gain of 60,350 on six channels, the -86 dB rejection 400 kHz away, an impulse against the output formula, the FFT against the DFT and odd symmetry
+     - Prototype sum and branch sums, the restart example, the first frame after an index gap and an epoch change, the full-scale tone gain of 75,116 on six channels, the -75 dB rejection 400 kHz away, an impulse against the output formula, the FFT against the DFT and odd symmetry
    * - ``test_spec_power``
      - The logarithm and decibel scale, record levels, the averaging shift, requantizer rounding and clamp on every code, the AGC rule, channel order, hold and restart, ring word layout, power record schedule, and tone events on GMSK carriers (one per FCCH, frequency, level, end, run limits, the adjacent tone, noise)
    * - ``test_spec_scheduler``

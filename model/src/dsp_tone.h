@@ -19,7 +19,7 @@ struct ToneEvent {
 };
 
 struct ToneSettings {
-    int magnitude = 160;    // projected |R| / P threshold, /256
+    int magnitude = 232;    // projected |R| / P threshold, /256
     int phase = 64;         // tan of the phase window half-width, /256
     int min_run = 144;      // below 128 acts as 128
     int max_run = 320;
@@ -165,7 +165,7 @@ class DspUnit {
 public:
     static constexpr int kHoldFrames = 16;
     static constexpr int kGroupDelayHalf = 2047;    // channelizer group delay in half ADC samples
-    static constexpr int kEndLag = 22;              // channel samples from the tone's end to the drop
+    static constexpr int kEndLag = 27;              // channel samples from the FCCH's end to the drop
     static constexpr int kEventDelay = 1 + kEndLag + ToneDetector::kReportSamples;
 
     DspUnit();

@@ -61,7 +61,7 @@ public:
     static constexpr int kFetchFirst[2] = {-1946, 323};
     static constexpr int kFetchLast[2] = {32034, 29765};
 
-    static constexpr int kAcqFailLimit = 3;
+    static constexpr int kAcqFailLimit = 1;
     static constexpr int kSyncFailLimit = 8;
     static constexpr int kAcqTimeout = 96;
     static constexpr int kSyncTimeout = 288;

@@ -16,6 +16,7 @@ SystemModel::SystemModel(const Scenario& scenario, const SystemOptions& options)
     if (options_.engines < 1 || options_.engines > Scheduler::kSyncEngines)
         throw std::invalid_argument("engine count must be 1 to 4");
     outputs_.keep_powers = false;
+    dsp_->detector().settings() = options_.tone;
     scheduler_.write_register(0x000, options_.power_records ? 3u : 1u);
 }
 

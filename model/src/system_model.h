@@ -25,6 +25,7 @@ struct SystemOptions {
     bool power_records = true;     // scheduler control bit 1 (type-2 records)
     bool keep_tones = true;        // keep every tone event in tones()
     bool keep_jobs = true;         // keep every job and its result in jobs()
+    ToneSettings tone;             // detector thresholds, as the power unit's registers
 };
 
 // A record as it left the scheduler, with the ADC sample index at which it left

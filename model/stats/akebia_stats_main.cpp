@@ -12,6 +12,7 @@
 #include <string>
 #include <vector>
 
+#include "channelizer.h"
 #include "gmsk.h"
 #include "gsm_timing.h"
 #include "prng.h"
@@ -38,7 +39,7 @@ double quantization_floor()
 // 0, 200 and 400 kHz, from a Welch estimate over random data at 4 samples per bit.
 struct Leakage {
     double share[3] = {1.0, 0.0, 0.0};
-    double passband = 0.0;     // of a carrier 200 kHz away, inside the channelizer's +-195 kHz
+    double prototype = 0.0;    // of a carrier 200 kHz away, through the channelizer's prototype
 };
 
 Leakage gmsk_leakage()
@@ -102,13 +103,19 @@ Leakage gmsk_leakage()
         }
         leakage.share[offset] = inside / total;
     }
-    double wide = 0.0;
+    // Prototype power response at each bin, seen from a channel 200 kHz below the carrier
+    double gain = 0.0;
+    for (int n = 0; n < 2048; ++n)
+        gain += Channelizer::coefficient(n);
+    double through = 0.0;
     for (int bin = 0; bin < size; ++bin) {
-        const double f = (bin < size / 2 ? bin : bin - size) * rate / size;
-        if (std::fabs(f - 200e3) < 195e3)
-            wide += spectrum[std::size_t(bin)];
+        const double f = (bin < size / 2 ? bin : bin - size) * rate / size + 200e3;
+        std::complex<double> response = 0.0;
+        for (int n = 0; n < 2048; ++n)
+            response += double(Channelizer::coefficient(n)) * std::polar(1.0, -2.0 * kPi * f * (n - 1023.5) / kAdcRateHz);
+        through += spectrum[std::size_t(bin)] * std::norm(response) / (gain * gain);
     }
-    leakage.passband = wide / total;
+    leakage.prototype = through / total;
     return leakage;
 }
 
@@ -292,11 +299,12 @@ struct CellScore {
 bool is_fcch(uint32_t fn) { return (fn % 51) % 10 == 0 && fn % 51 != 50; }
 bool is_sch(uint32_t fn) { return (fn % 51) % 10 == 1; }
 
-int run_scenario(const std::string& path, double milliseconds, int trace, std::ostream& out)
+int run_scenario(const std::string& path, double milliseconds, int trace, const ToneSettings& tone, std::ostream& out)
 {
     const Scenario scenario = Scenario::load(path);
     SystemOptions options;
     options.power_records = false;
+    options.tone = tone;
     SystemModel model(scenario, options);
     const uint64_t samples = uint64_t(std::llround(milliseconds * 1e-3 * kAdcRateHz));
 
@@ -719,6 +727,7 @@ void usage()
     std::fprintf(stderr,
                  "usage: akebia_stats make --kind static|faded --seed N [--ms T] [--noise DBFS]\n"
                  "       akebia_stats run SCENARIO [--ms T] [-o RESULT] [--trace CHANNEL]\n"
+                 "                        [--magnitude M] [--phase A] [--min-run R]\n"
                  "       akebia_stats summary RESULT...\n"
                  "       akebia_stats notch | leakage\n");
 }
@@ -768,6 +777,7 @@ int main(int argc, char** argv)
             std::string path = argv[2], output;
             double milliseconds = -1.0;
             int trace = -1;
+            ToneSettings tone;
             for (int a = 3; a + 1 < argc; a += 2) {
                 const std::string arg = argv[a];
                 if (arg == "--ms")
@@ -776,6 +786,12 @@ int main(int argc, char** argv)
                     output = argv[a + 1];
                 else if (arg == "--trace")
                     trace = std::stoi(argv[a + 1]);
+                else if (arg == "--magnitude")
+                    tone.magnitude = std::stoi(argv[a + 1]);
+                else if (arg == "--phase")
+                    tone.phase = std::stoi(argv[a + 1]);
+                else if (arg == "--min-run")
+                    tone.min_run = std::stoi(argv[a + 1]);
                 else {
                     usage();
                     return 2;
@@ -784,9 +800,9 @@ int main(int argc, char** argv)
             if (milliseconds <= 0.0)
                 milliseconds = Scenario::load(path).duration_ms;
             if (output.empty())
-                return run_scenario(path, milliseconds, trace, std::cout);
+                return run_scenario(path, milliseconds, trace, tone, std::cout);
             std::ostringstream text;
-            run_scenario(path, milliseconds, trace, text);
+            run_scenario(path, milliseconds, trace, tone, text);
             std::ofstream file(output);
             file << text.str();
             return file ? 0 : 1;
@@ -795,9 +811,9 @@ int main(int argc, char** argv)
             return notch_check();
         if (command == "leakage") {
             std::printf("GMSK power inside a 200 kHz channel 0, 200 and 400 kHz away: %.2f, %.2f, %.2f dB\n"
-                        "inside +-195 kHz of a centre 200 kHz away: %.2f dB\n",
+                        "through the channelizer's prototype into a channel 200 kHz away: %.2f dB\n",
                         10.0 * std::log10(leakage().share[0]), 10.0 * std::log10(leakage().share[1]),
-                        10.0 * std::log10(leakage().share[2]), 10.0 * std::log10(leakage().passband));
+                        10.0 * std::log10(leakage().share[2]), 10.0 * std::log10(leakage().prototype));
             return 0;
         }
         if (command == "summary") {

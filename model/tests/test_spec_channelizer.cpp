@@ -35,7 +35,7 @@ void prototype()
         symmetric = symmetric && Channelizer::coefficient(n) == Channelizer::coefficient(2047 - n);
     }
     check(symmetric, "prototype symmetric");
-    check(sum == 15457014, "sum of the prototype", double(sum), 15457014);
+    check(sum == 19239026, "sum of the prototype", double(sum), 19239026);
 
     long long widest = 0;
     for (int p = 0; p < 256; ++p) {
@@ -44,7 +44,7 @@ void prototype()
             branch += std::llabs(Channelizer::coefficient(p + 256 * t));
         widest = std::max(widest, branch);
     }
-    check(widest == 131063, "largest absolute branch sum", double(widest), 131063);
+    check(widest == 131062, "largest absolute branch sum", double(widest), 131062);
 }
 
 // Pushes samples x(n) for n in [first, last] and returns every frame emitted
@@ -89,7 +89,7 @@ void restart_example()
           frames.empty() ? -1.0 : double(frames[0].frame), double(start + 15));
 }
 
-// A full-scale tone at a channel centre gives 60,350 with no phase step (Channelizer, Output and Prototype filter)
+// A full-scale tone at a channel centre gives 75,116 with no phase step (Channelizer, Output and Prototype filter)
 void tone_gain()
 {
     const int channels[] = {0, 37, 127, 128, 200, 255};
@@ -104,16 +104,16 @@ void tone_gain()
         check(frames.size() == 25, "frames from 40 blocks", double(frames.size()), 25);
         double worst = 0.0, leak = 0.0;
         for (const auto& frame : frames) {
-            worst = std::max(worst, std::hypot(frame.i[k] - 60350.0, double(frame.q[k])));
+            worst = std::max(worst, std::hypot(frame.i[k] - 75116.0, double(frame.q[k])));
             for (int other : {k + 2, k - 2, k + 60})
                 leak = std::max(leak, std::hypot(double(frame.i[(other + 256) % 256]), double(frame.q[(other + 256) % 256])));
         }
         char text[96];
-        std::snprintf(text, sizeof text, "tone at channel %d reads 60,350 + 0j within 20", k);
+        std::snprintf(text, sizeof text, "tone at channel %d reads 75,116 + 0j within 20", k);
         check(worst <= 20.0, text, worst, 20.0);
-        // -86 dB from 60,350 is 3.0
-        std::snprintf(text, sizeof text, "tone at channel %d seen 400 kHz away at most -86 dB", k);
-        check(leak <= 3.5, text, leak, 3.5);
+        // -75 dB from 75,116 is 13.4
+        std::snprintf(text, sizeof text, "tone at channel %d seen 400 kHz away at most -75 dB", k);
+        check(leak <= 13.4, text, leak, 13.4);
     }
 }
 

@@ -317,10 +317,10 @@ Burst tone_burst(int zero_bits, double offset_hz, double amplitude, int code, do
 void tone_detector()
 {
     const ToneSettings defaults;
-    check(defaults.magnitude == 160 && defaults.phase == 64 && defaults.min_run == 144 && defaults.max_run == 320,
+    check(defaults.magnitude == 232 && defaults.phase == 64 && defaults.min_run == 144 && defaults.max_run == 320,
           "detector register defaults");
 
-    // An FCCH (218 samples) at about 30 dB gives one event, on average 35 samples after its end
+    // An FCCH (218 samples) at about 30 dB gives one event, 1 + 12 + 12 samples after its end
     const Burst clean = tone_burst(148, 500.0, 40.0, 10, 1.0, 1);
     check(clean.events == 1, "one event per tone", clean.events, 1);
     check(std::abs(clean.frequency - 500) <= 60, "tone frequency from +67.708 kHz", clean.frequency, 500);
@@ -328,8 +328,8 @@ void tone_detector()
     const double level = 256.0 * 20.0 * std::log10(131072.0 / 40.0);
     check(std::fabs(clean.level - level) <= 20.0, "tone level", clean.level, level);
     const int end = clean.end;
-    check(std::abs(clean.event_sample - (end + 35)) <= 16, "event after the tone's end",
-          clean.event_sample, end + 35);
+    check(std::abs(clean.event_sample - (end + 25)) <= 16, "event after the tone's end",
+          clean.event_sample, end + 25);
 
     // Same tone at code 6 reads 24.08 dB lower
     const Burst coded = tone_burst(148, 500.0, 40.0, 6, 1.0, 1);
@@ -354,10 +354,10 @@ void tone_detector()
         noise_events += tone_burst(3000, 0.0, 0.0, 10, 16.0, seed).events;
     check(noise_events == 0, "no event from noise", noise_events, 0);
 
-    // te_index = 128 (m - 35) + 127 - 1024
-    check(DspUnit::tone_index(100000) == 128ull * (100000 - 35) + 127 - 1024, "te_index of the report frame",
-          double(DspUnit::tone_index(100000)), double(128ull * (100000 - 35) + 127 - 1024));
-    check(DspUnit::tone_index(10) == ((uint64_t(1) << 48) + 128ull * 10 - 128 * 35 + 127 - 1024),
+    // te_index = 128 (m - 40) + 127 - 1024
+    check(DspUnit::tone_index(100000) == 128ull * (100000 - 40) + 127 - 1024, "te_index of the report frame",
+          double(DspUnit::tone_index(100000)), double(128ull * (100000 - 40) + 127 - 1024));
+    check(DspUnit::tone_index(10) == ((uint64_t(1) << 48) + 128ull * 10 - 128 * 40 + 127 - 1024),
           "te_index wraps modulo 2^48", double(DspUnit::tone_index(10)), 0);
 }
 

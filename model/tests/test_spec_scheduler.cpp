@@ -98,7 +98,8 @@ void readiness()
     s.positions(first + 3997, 0);
     check(s.ready_jobs().empty() && s.counter(Scheduler::kMissed) == 1, "dropped as a miss past T_first + 3996",
           s.counter(Scheduler::kMissed), 1);
-    check(s.context(0).used && s.context(0).fails == 1, "a miss is a failed attempt", s.context(0).fails, 1);
+    check(!s.context(0).used && s.counter(Scheduler::kReleased) == 1,
+          "a miss is a failed attempt, which releases an unsynchronized context", s.counter(Scheduler::kReleased), 1);
 }
 
 // Earliest deadline first, the lower context on a tie (Jobs, Model)
@@ -165,13 +166,13 @@ void success()
           "tracking job fields", next.empty() ? -1.0 : double(next[0].start), double(start));
 }
 
-// 3 failures unsynchronized, 8 synchronized, and the refresh timeouts (Release)
+// 1 failure unsynchronized, 8 synchronized, and the refresh timeouts (Release)
 void release()
 {
     Scheduler s;
     s.positions(39000, 0);
     uint64_t te = 10000000;
-    for (int attempt = 1; attempt <= 3; ++attempt) {
+    for (int attempt = 1; attempt <= 2; ++attempt) {
         s.tone(tone(7, te));
         const uint64_t start = (te * 16 + kToneToSch) / 16;
         s.positions(last_word(0, start) + 1, 0);
@@ -181,16 +182,13 @@ void release()
             check(false, "acquisition attempt dispatched", attempt, 0);
             return;
         }
-        s.result(0, result(0, 4, 0, 7, 0, 0, 0, 0, 0, 0));
-        if (attempt < 3)
-            check(s.context(0).used && s.context(0).fails == attempt, "context kept after a failure",
-                  s.context(0).fails, attempt);
-        // Ten frames to the next FCCH, which refreshes the same context
+        s.result(0, result(0, 4, jobs[0].context, 7, 0, 0, 0, 0, 0, 0));
+        check(!s.context(0).used && s.counter(Scheduler::kReleased) == uint32_t(attempt),
+              "released after 1 failed acquisition", s.counter(Scheduler::kReleased), attempt);
+        // Ten frames to the next FCCH, which opens a context again
         te += 2363077;
     }
-    check(!s.context(0).used && s.counter(Scheduler::kReleased) == 1, "released after 3 failed acquisitions",
-          s.counter(Scheduler::kReleased), 1);
-    check(s.counter(Scheduler::kOpened) == 1, "later tones refreshed one context", s.counter(Scheduler::kOpened), 1);
+    check(s.counter(Scheduler::kOpened) == 2, "each later tone opens a context", s.counter(Scheduler::kOpened), 2);
 
     // Synchronized: 8 failed attempts, 51 frames apart, with tones keeping it refreshed
     Scheduler t;
@@ -220,10 +218,11 @@ void release()
           t.counter(Scheduler::kReleased), 1);
     check(!t.phases.empty() && t.phases.back().withdraw && t.phases.back().start == 0, "slot phase withdrawn");
 
-    // No refresh for more than 96 stamp units releases an unsynchronized context
+    // No refresh for more than 96 stamp units releases an unsynchronized context. The tone lies
+    // late enough that its job is not yet overdue, because a miss would release it first.
     Scheduler u;
     u.positions(40 * 1024, 0);
-    u.tone(tone(7, 10300000));
+    u.tone(tone(7, 34800000));
     u.positions(136 * 1024, 0);
     check(u.context(0).used, "kept at 96 stamp units");
     u.positions(137 * 1024, 0);
@@ -245,16 +244,17 @@ void release()
 // Takeover of an unsynchronized context only after 20 stamp units (Tone events, Release)
 void takeover()
 {
+    // Jobs not yet overdue at 121 x 1024 words, so no context goes by a miss
     Scheduler s;
     s.positions(100 * 1024, 0);
     for (int k = 0; k < 64; ++k)
-        s.tone(tone(k, 26000000 + uint64_t(k) * 1000));
+        s.tone(tone(k, 31000000 + uint64_t(k) * 1000));
     check(s.counter(Scheduler::kOpened) == 64, "64 contexts open", s.counter(Scheduler::kOpened), 64);
     s.positions(120 * 1024, 0);
-    s.tone(tone(100, 26500000));
+    s.tone(tone(100, 31500000));
     check(s.counter(Scheduler::kNoRoom) == 1, "no room at 20 stamp units", s.counter(Scheduler::kNoRoom), 1);
     s.positions(121 * 1024, 0);
-    s.tone(tone(100, 26600000));
+    s.tone(tone(100, 31600000));
     check(s.counter(Scheduler::kOpened) == 65 && s.context(0).used && s.context(0).channel == 100,
           "takeover of the oldest context past 20 stamp units", s.context(0).channel, 100);
 }

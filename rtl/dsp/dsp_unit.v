@@ -5,7 +5,7 @@
 // every output for 16 frames.
 module dsp_unit #(
     parameter GROUP_DELAY_HALF = 2047,
-    parameter END_LAG = 22
+    parameter END_LAG = 27
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -1127,7 +1127,7 @@ module dsp_unit #(
     always @(posedge clk) begin
         if (rst) begin
             override_enable <= 1'b0;
-            tone_magnitude <= 8'd160;
+            tone_magnitude <= 8'd232;
             tone_phase <= 8'd64;
             tone_min_run <= 9'd144;
             tone_max_run <= 9'd320;

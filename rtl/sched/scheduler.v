@@ -12,7 +12,7 @@ module scheduler #(
     parameter integer FETCH_FIRST_TRACK = 323,
     parameter integer FETCH_LAST_TRACK  = 29765,
     parameter integer WINDOW_BITS       = 8,
-    parameter integer ACQ_FAIL_LIMIT    = 3,
+    parameter integer ACQ_FAIL_LIMIT    = 1,
     parameter integer SYNC_FAIL_LIMIT   = 8,
     parameter integer ACQ_TIMEOUT       = 96,     // units of 1024 time words
     parameter integer SYNC_TIMEOUT      = 288,

@@ -117,7 +117,7 @@ public:
 
         // register access in the first cycle after the reset
         uint32_t value = read_register(0x010);
-        check(value == 160, "magnitude threshold after reset");
+        check(value == 232, "magnitude threshold after reset");
         ++resets_;
     }
 
