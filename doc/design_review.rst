@@ -105,18 +105,18 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R19
      - serious
      - A cell at 9 dB C/(N+I) may have a neighbour 200 kHz away and 7.5 dB stronger. The prototype's transition band from 90 to 300 kHz passes much of the neighbour into the channel samples (an equal-power neighbour puts -3.3 dB into the +-195 kHz band), so the detector misses the cell with the neighbour as strong as the cell and the engine fails it with the neighbour 3 dB weaker. The model identified 78.6% of required cells over 20 static seeds.
-     - A sharper prototype within the same 2048 taps, trading spare stopband depth for a narrow transition.
-     - Model identification statistics, runs/identification.md.
+     - A weighted least-squares prototype in the same 2048 taps keeps 0.29 dB over 90 kHz and -77 dB beyond 300 kHz, and holds an adjacent GMSK carrier to -14.3 dB in the channel samples (our own target is -14 dB).
+     - Channelizer filter check, and the model identification statistics (731 of 740 static, 740 of 740 faded).
    * - R20
      - serious
      - Fading makes tens of false tone events per second per cell (about 640 per second with 40 faded cells). Each opens an unsynchronized context that lives for 3 failed acquisitions or 0.49 s, so the 64 contexts are full for most of a faded run and real cells find no room.
-     - An unsynchronized context is released at its first failed acquisition, and the detector is re-tuned on the new filter.
-     - Model identification statistics, faded scenarios.
+     - An unsynchronized context is released at its first failed acquisition, and the tone threshold rises from 160 to 232 for the coloured noise of the sharper filter.
+     - Scheduler and power unit testbenches, and the model identification statistics (false tones per run 640 to 26 faded).
    * - R21
      - minor
      - The BCCH carrier transmits through the guard period, so the tone runs on past the FCCH and te_index falls 6.7 bits late on average. A synchronized cell's next tones then fall outside the 8-bit consistency window and it is acquired again.
-     - The bias is calibrated out at one place and stated in the specification.
-     - Model identification statistics.
+     - END_LAG moves from 22 to 27 in the power unit, which brings the mean tone-end error to -0.4 bits static and +0.2 bits faded.
+     - Power unit testbench and the model identification statistics.
    * - R22
      - minor
      - The sync-burst engine built to one add-compare-select per state per cycle takes 6,657 LUTs against 2,800, which is 15,000 LUTs of fill over four engines, while a job uses 0.35 ms of the 2.1 ms that the deadline bound allows.
@@ -187,3 +187,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - The scheduler's window table gives +166.7 and +154.7 bits where its own L values are 169.4 and 157.4 bits.
      - Give both ends the same way in the table.
      - Fetch window check against the engine model.
+   * - R36
+     - serious
+     - A cell at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger on the channel above has every tone detected, but the neighbour pulls the tone's frequency estimate by about 2.5 kHz (channel 194 of static seed 1 reads +2,336 to +2,834 Hz against -194 Hz), so every acquisition fails. Nine of 740 static cells are missed within 1 s.
+     - Open.
+     - Model identification statistics, static scenarios.
