@@ -9,9 +9,9 @@ RTL_SHELL  := $(sort $(wildcard rtl/shell/*.v))
 RTL_CORE   := $(sort $(wildcard rtl/chan/*.v rtl/dsp/*.v rtl/sched/*.v rtl/engine/*.v rtl/mac/*.v))
 UNIT_DIRS  := $(sort $(dir $(wildcard verif/unit/*/Makefile)))
 
-.PHONY: ci lint model-test unit tb syn pack pins pnr model release clean $(addprefix unit-,$(UNIT_NAMES))
+.PHONY: ci lint model-test unit tb syn pack pins pnr model mutation clean $(addprefix unit-,$(UNIT_NAMES))
 
-ci: lint model-test unit tb syn pack pins
+ci: lint model-test unit tb syn pack pins mutation
 
 # Lint
 lint:
@@ -60,14 +60,26 @@ pack: $(BUILD)/syn/decode.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf \
 	  --pack-only --log $(BUILD)/syn/decode-pack.log
 
-# Full place and route on every seed (outside CI)
-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/decode-seed$(seed).json)
+# Full place and route on every seed, crossing check and bitstream (outside CI)
+pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/decode-seed$(seed).crossings) $(BUILD)/pnr/decode.bit
 
 $(BUILD)/pnr/decode-seed%.json: $(BUILD)/syn/decode.json pnr/scanner.lpf
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf \
 	  --placer static --seed $* --write $@ --report $(BUILD)/pnr/decode-seed$*-report.json \
-	  --placed-svg $(BUILD)/pnr/decode-seed$*.svg --log $(BUILD)/pnr/decode-seed$*.log
+	  --textcfg $(BUILD)/pnr/decode-seed$*.config --log $(BUILD)/pnr/decode-seed$*.log > /dev/null
+
+$(BUILD)/pnr/decode-seed%.crossings: $(BUILD)/pnr/decode-seed%.json pnr/crossings.csv
+	python3 pnr/check_crossings.py --report $(BUILD)/pnr/decode-seed$*-report.json \
+	  --list pnr/crossings.csv | tee $@.log
+	mv $@.log $@
+
+$(BUILD)/pnr/decode.bit: $(BUILD)/pnr/decode-seed1.json
+	ecppack --compress $(BUILD)/pnr/decode-seed1.config $@
+
+# Planted-bug check
+mutation:
+	$(MAKE) -C verif/mutation mutation BUILD=$(abspath $(BUILD))/mutation
 
 # Register protocol models (outside CI)
 model:

@@ -61,14 +61,14 @@ We place a grid of ``J`` half-bit samples around the predicted burst. Sample ``j
      - 303
      - +-4 bits
 
-Positions are kept in units of 1/4096 ADC sample. A channel sample of frame ``m`` stands for index ``128 m + 127 - D``, with ``D`` = 1023.5 samples (``kChannelDelay16`` = 16376 sixteenths, one constant in the model and ``GRID_ACQUISITION`` and ``GRID_TRACKING`` in the RTL, which fold it in). The absolute position of sample 0 is ``P = 4096 jb_start + G``, with ``G`` = -6,394,266 for acquisition and 2,897,731 for tracking. The first frame needed is ``(P >> 19) - 3`` (three taps before the interpolation point), so ``fq_time = ((P >> 19) - 3) >> 1``. Relative to sample 0 of that word, grid sample ``j`` sits at ``Q_j = P - 2^20 fq_time + j * 387167``. The request covers up to frame ``(Q_(J-1) >> 19) + 4``, so ``fq_count = ((Q_(J-1) >> 19) + 4) / 2 + 1``, which is 133 or 134 words for acquisition and 115 or 116 for tracking.
+Positions are kept in units of 1/4096 ADC sample. A channel sample of frame ``m`` stands for index ``128 m + 127 - D``, with ``D`` = 1023.5 samples (``kChannelDelay16`` = 16376 sixteenths, one constant in the model and ``GRID_ACQUISITION`` and ``GRID_TRACKING`` in the RTL, which fold it in). The absolute position of sample 0 is ``P = 4096 jb_start + G``, with ``G`` = -6,394,266 for acquisition and 2,897,731 for tracking. The first frame needed is ``(P >> 19) - 3`` (three taps before the interpolation point), so ``fq_time = ((P >> 19) - 3) >> 1``. Relative to sample 0 of that word, grid sample ``j`` sits at ``Q_j = P - 2^20 fq_time + j * 387167``. The request covers up to frame ``(Q_(J-1) >> 19) + 4``, so ``fq_count = ((Q_(J-1) >> 19) + 4) / 2 + 1``, which is 133 or 134 words for acquisition and 116 or 117 for tracking.
 
 The acquisition range covers a tone-timing error of up to 15 bits either way (55 us), because the strongest tap must lie inside the 73 correlation lags. Tracking covers 3 bits. A burst outside the range gives a wrong lag and then a parity failure or no burst.
 
 Processing
 ----------
 
-A job takes about 26,800 cycles (0.35 ms at 76.8 MHz) in acquisition and 18,900 cycles (0.25 ms) in tracking from its acceptance to the last result word, including a fetch of about 300 cycles with the random stalls of the unit testbench. Register 6 keeps the count for the last job.
+A job takes about 42,000 cycles (0.55 ms at 76.8 MHz) in acquisition and 27,200 cycles (0.35 ms) in tracking from its acceptance to the last result word, including a fetch of about 300 cycles with the random stalls of the unit testbench. The longest of 60 jobs took 42,135 cycles (0.55 ms), well inside the 1.5 ms per job that the deadline analysis of the scheduler specification assumes (Deadlines). Register 6 keeps the count for the last job.
 
 Channel samples
 ~~~~~~~~~~~~~~~
@@ -115,7 +115,9 @@ Equalizer
 
 The MLSE has 16 states, the last four bits with the newest in bit 0. Branch ``b`` (5 bits, bit 0 the new bit) leads into state ``b & 15`` from state ``b >> 1``, and its metric is ``min(127, |r - sum_k (1 - 2 b_k) g_k|^2 >> 7)``. The backward half runs from bit 41 down to bit 0 with the observation of bit ``m + 4`` and the taps reversed (``g_k = h_(4-k)``), starting in the state of training bits 42 to 45. The forward half runs from bit 106 to bit 147 with ``g_k = h_k``, starting in the state of bits 102 to 105. Both end in the better of states 0 and 8, whose last three bits are the zero tail bits, and a traceback gives the bits.
 
-All 16 add-compare-select units work in one cycle (``rtl/engine/sch_acs.v``) with 10-bit path metrics compared modulo 1024. Every state is reachable from every other in four steps, so metrics never spread by more than 4 x 127, and the start state gets 0 against 128 for the others, which keeps every difference under 512. A metric wins when the other one is larger in this modulo sense, and the first predecessor (oldest bit 0) wins a tie. The 32 branch metrics enter a shift register in branch order. Narrowing the metrics from 12 to 10 bits and the branch metrics from 8 to 7 changed no decoding rate in the table below by more than 0.4%.
+One add-compare-select unit (``rtl/engine/sch_acs.v``) makes a trellis step from the 32 branch metrics, which arrive one per cycle in the order s, 16 + s for s = 0 to 15, so that each pair decides state s. Path metrics are 10-bit and compared modulo 1024. Every state is reachable from every other in four steps, so metrics never spread by more than 4 x 127, and the start state gets 0 against 128 for the others, which keeps every difference under 512. A metric wins when the other one is larger in this modulo sense, and the first predecessor (oldest bit 0) wins a tie. Narrowing the metrics from 12 to 10 bits and the branch metrics from 8 to 7 changed no decoding rate in the table below by more than 0.4%.
+
+The metrics live in two banks of 16 in distributed RAM. A step reads the predecessors from one bank and writes the new metrics to the other, so no state is read and written in the same step, and the banks swap after state 15. Branch ``b`` reads its predecessor ``{b[4], b[3:1]}`` into a register in its own cycle, and the compare and select of state s come one cycle after branch 16 + s, so the loop holds 76.8 MHz without reading the RAM and comparing in one cycle. The swap therefore takes effect two cycles after the last branch of a step, and the first branch of the next step must not come earlier. The sequencer always leaves more, because the equalizer drains the pipeline after every step and the decoder spends nine cycles between steps saving the decisions and loading the next two soft bits.
 
 Soft bits
 ~~~~~~~~~
@@ -183,7 +185,7 @@ Addresses are word numbers within the engine's unit.
      - write
      - bit 0 set clears the five counters. The reply comes after the 5-cycle clear.
 
-A read of any other address returns zero. An increment reads a counter in one cycle and writes it in the next, so a read between the two returns the count before the increment, and an increment that meets a clear is lost.
+A read of any other address returns zero. An increment reads a counter in one cycle and writes it in the next, so a read between the two returns the count before the increment, and an increment that meets a clear is lost. The increment and the register port share one read port of the counters, so a register access in the cycle of the increment's read delays the increment by one cycle.
 
 Fetch failures and reset
 ------------------------
@@ -235,6 +237,6 @@ Tracking jobs give the same rates within 3% at 3 dB and 100% from 9 dB. Noise al
 Verification
 ------------
 
-``make -C verif/unit/sch`` checks ``sch_rom.v`` against the model, runs a four-state Icarus check that no control output is unknown after reset, builds the RTL with Verilator and runs 60 jobs against the model (``BURSTS=n`` for more). Every fetch request (time, count, channel) and every word of every record must match, and so must the counters and the last record read over the register port at the end. The jobs mix both kinds, SNR from -3 to 40 dB, four channel profiles, gain codes 2 to 9 with AGC steps inside the window, noise-only windows, frequencies up to 9 kHz, and random stalls on every port. One job in 20 gets a stale word, one a fetch that never answers (followed later by its words with the old tag), and one a reset in mid-fetch, after which a register read in the first cycle and the same job follow while the old fetch's words are still arriving. Words with a foreign tag are mixed into every fetch. At the end the counters are cleared over the register port and read again. ``make -C verif/unit/sch ooc`` runs the out-of-context synthesis and place and route recorded in ``runs/sch_ooc.md``.
+``make -C verif/unit/sch`` checks ``sch_rom.v`` against the model, runs a four-state Icarus check that no control output is unknown after reset, builds the RTL with Verilator and runs 60 jobs against the model (``BURSTS=n`` for more). Every fetch request (time, count, channel) and every word of every record must match, and so must the counters and the last record read over the register port at the end. The jobs mix both kinds, SNR from -3 to 40 dB, four channel profiles, gain codes 2 to 9 with AGC steps inside the window, noise-only windows, frequencies up to 9 kHz, and random stalls on every port. One job in 20 gets a stale word, one a fetch that never answers (followed later by its words with the old tag), and one a reset in mid-fetch, after which a register read in the first cycle and the same job follow while the old fetch's words are still arriving. Words with a foreign tag are mixed into every fetch. Register reads of the counters and the last record are made every few cycles all through every job, and each must return the value before or after that job. The testbench also watches the trellis and fails if a branch reaches it in the cycle that selects state 15 of a step. At the end the counters are cleared over the register port and read again. ``make -C verif/unit/sch ooc`` runs the out-of-context synthesis and place and route recorded in ``runs/sch_ooc.md``.
 
-Not covered: a fetch window that wraps the 40-bit time word, and a ring-word gain step of more than one code.
+Not covered: a fetch window that wraps the 40-bit time word, a ring-word gain step of more than one code, and the hyperframe wrap of the frame number, which only a failed decode with T1 = 2047 and an invalid T2 or T3 can reach.

@@ -69,7 +69,7 @@ void fetch_window()
         job.start = start;
         const SchFetch fetch = SchEngine::fetch_request(job);
         same = same && int64_t(fetch.time) == time && fetch.count == count;
-        if (kind == 0 ? (count != 133 && count != 134) : (count != 115 && count != 116)) {
+        if (kind == 0 ? (count != 133 && count != 134) : (count != 116 && count != 117)) {
             counts = false;
             odd_count = count;
             odd_kind = kind;
@@ -80,9 +80,9 @@ void fetch_window()
     }
     check(same, "fetch request by the formula");
     char text[120];
-    std::snprintf(text, sizeof text, "133 or 134 words for acquisition, 115 or 116 for tracking (kind %d, %d of 200,000)",
+    std::snprintf(text, sizeof text, "133 or 134 words for acquisition, 116 or 117 for tracking (kind %d, %d of 200,000)",
                   odd_kind, odd_times);
-    check(counts, text, double(odd_count), odd_kind == 0 ? 134 : 116);
+    check(counts, text, double(odd_count), odd_kind == 0 ? 134 : 117);
     check(scheduler, "the scheduler's F and L describe the same window");
 }
 

@@ -1,41 +1,77 @@
-// Sixteen add-compare-select units, one trellis step per cycle.
-// State bit 0 is the newest symbol. Branch b = {oldest, next state} feeds next state b[3:0]
-// from state {b[4], b[3:1]}. Metrics are 10-bit and compared modulo 1024, which holds
-// because branch metrics are at most 127 and every state is reachable in four steps.
+// One add-compare-select per pair of branch metrics. Branches arrive in the order s,
+// 16 + s for s = 0 to 15, and branch b reads its predecessor {b[4], b[3:1]} one cycle
+// ahead, so the low one is held and the select happens a cycle after the high branch.
+// Metrics are 10-bit in two banks of distributed RAM and compared modulo 1024. A step
+// reads one bank and writes the other, and the banks swap after state 15.
 module sch_acs (
     input wire clk,
     input wire start,
     input wire [3:0] start_state,
-    input wire step,
-    input wire [223:0] branch,
+    input wire branch_valid /*verilator public_flat_rd*/,
+    input wire [4:0] branch_index,
+    input wire [6:0] branch_metric,
     output reg [15:0] decision,
-    output wire tail_eight
+    output reg tail_eight
 );
 
-    reg [159:0] metric;
+    reg [9:0] metric_memory [0:31];
+    reg bank;
+    reg fresh;
+    reg [3:0] first_state;
 
-    genvar s;
-    generate
-        for (s = 0; s < 16; s = s + 1) begin : unit
-            wire [9:0] from_low = metric[10 * (s >> 1) +: 10] + {3'd0, branch[7 * s +: 7]};
-            wire [9:0] from_high = metric[10 * ((s >> 1) | 8) +: 10] + {3'd0, branch[7 * (s + 16) +: 7]};
-            wire [9:0] difference = from_low - from_high;
-            wire second = ~difference[9] & (|difference);
+    // Predecessor read. A fresh trellis reads 0 for the start state and 128 for the
+    // others. The banks swap in the cycle after the last branch of a step, so the
+    // first branch of the next step must come at least two cycles after it.
+    wire [3:0] predecessor = {branch_index[4], branch_index[3:1]};
+    wire [9:0] stored = metric_memory[{bank, predecessor}];
+    reg read_valid /*verilator public_flat_rd*/;
+    reg [4:0] read_index /*verilator public_flat_rd*/;
+    reg [6:0] read_branch;
+    reg [9:0] read_metric;
+    reg [6:0] low_branch;
+    reg [9:0] low_metric;
+    always @(posedge clk) begin
+        read_valid <= branch_valid;
+        read_index <= branch_index;
+        read_branch <= branch_metric;
+        read_metric <= fresh ? ((predecessor == first_state) ? 10'd0 : 10'd128) : stored;
+        if (read_valid && !read_index[4]) begin
+            low_branch <= read_branch;
+            low_metric <= read_metric;
+        end
+    end
 
-            always @(posedge clk) begin
-                if (start) begin
-                    metric[10 * s +: 10] <= (start_state == s) ? 10'd0 : 10'd128;
-                end else if (step) begin
-                    metric[10 * s +: 10] <= second ? from_high : from_low;
-                    decision[s] <= second;
-                end
+    // Compare and select
+    wire [9:0] from_low = low_metric + {3'd0, low_branch};
+    wire [9:0] from_high = read_metric + {3'd0, read_branch};
+    wire [9:0] difference = from_low - from_high;
+    wire second = ~difference[9] & (|difference);
+    wire [9:0] chosen = second ? from_high : from_low;
+    wire select = read_valid && read_index[4];
+
+    // Tail state from metrics 8 and 0 of the step just made
+    reg [9:0] metric_zero;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0] tail_difference = chosen - metric_zero;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always @(posedge clk) begin
+        if (select) begin
+            metric_memory[{~bank, read_index[3:0]}] <= chosen;
+            decision <= {second, decision[15:1]};
+            if (read_index[3:0] == 4'd0)
+                metric_zero <= chosen;
+            if (read_index[3:0] == 4'd8)
+                tail_eight <= tail_difference[9];
+            if (read_index[3:0] == 4'd15) begin
+                bank <= ~bank;
+                fresh <= 1'b0;
             end
         end
-    endgenerate
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0] tail_difference = metric[80 +: 10] - metric[0 +: 10];
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign tail_eight = tail_difference[9];
+        if (start) begin
+            bank <= 1'b0;
+            fresh <= 1'b1;
+            first_state <= start_state;
+        end
+    end
 
 endmodule

@@ -1,7 +1,7 @@
 // Synchronization-burst engine. A job fetches the SCH window from the ring and finds the
 // burst, its five channel taps and its residual frequency on a half-bit grid, twice, so that
 // the second pass runs at the measured frequency. A 16-state MLSE and the K=5 decoder share
-// one add-compare-select array, and one record returns BSIC, frame number, timing and levels.
+// one add-compare-select unit, and one record returns BSIC, frame number, timing and levels.
 // All arithmetic goes through one pipeline with two multipliers, fed one operation per cycle.
 module sch_engine (
     input wire clk,
@@ -60,39 +60,50 @@ module sch_engine (
 
     localparam [63:0] TRAINING = 64'hd86ea2b4f020469d;
     localparam [29:0] HALF_BIT = 30'd387167;
-    localparam [29:0] SPAN_ACQUISITION = 30'd135508450;
-    localparam [29:0] SPAN_TRACKING = 30'd116924434;
-    localparam [21:0] HYPERFRAME = 22'd2715648;
+    // Word origin of the fetch, three channel samples before grid sample 0, in 4096ths of
+    // an ADC sample. The low 12 bits are constant, so one 48-bit add gives the request.
+    localparam signed [59:0] ORIGIN_ACQUISITION = GRID_ACQUISITION - 60'sd1572864;
+    localparam signed [59:0] ORIGIN_TRACKING = GRID_TRACKING - 60'sd1572864;
+    // Last grid sample plus four channel samples and one word, rounded to words
+    localparam [29:0] SPAN_ACQUISITION = 30'd135508450 + 30'd3145728;
+    localparam [29:0] SPAN_TRACKING = 30'd116924434 + 30'd3145728;
     localparam signed [17:0] GAIN_OFFSET = 18'sd13312 - GAIN_ZERO[8:0] * 18'sd512;
 
     // Pipeline operations
     localparam [4:0] OP_NONE = 5'd0, OP_INTERP = 5'd1, OP_SIN = 5'd2, OP_ROT_I = 5'd3, OP_ROT_Q = 5'd4,
                      OP_CORR = 5'd5, OP_SQUARE = 5'd6, OP_SCALE = 5'd7, OP_SCALE_TAP = 5'd8, OP_BRANCH = 5'd9,
                      OP_SOFT = 5'd10, OP_Z_RE = 5'd11, OP_Z_IM = 5'd12, OP_SIGNAL = 5'd13, OP_NOISE = 5'd14,
-                     OP_ZZ_RE = 5'd15, OP_ZZ_IM = 5'd16, OP_SCALAR = 5'd17, OP_SQUARE_SECOND = 5'd18;
+                     OP_ZZ_RE = 5'd15, OP_ZZ_IM = 5'd16, OP_SCALAR = 5'd17, OP_SQUARE_SECOND = 5'd18,
+                     OP_NCO = 5'd19;
 
-    // Sequencer states
-    localparam [6:0]
-        S_IDLE = 7'd0, S_SETUP0 = 7'd1, S_SETUP1 = 7'd2, S_SETUP2 = 7'd3, S_SETUP3 = 7'd4,
-        S_REQUEST = 7'd5, S_FETCH = 7'd6, S_TRAIN = 7'd7, S_NCO = 7'd8, S_NCO_DONE = 7'd9,
-        S_INTERP = 7'd10, S_CORR = 7'd11, S_SCAN_WINDOW = 7'd12, S_SCAN_WINDOW_DONE = 7'd13,
-        S_SCAN_PEAK = 7'd14, S_FRACTION = 7'd15, S_FRACTION_DONE = 7'd16, S_SCALE = 7'd17,
-        S_TAPS = 7'd18, S_SCALE_PASS = 7'd19, S_Z = 7'd20, S_Z_LATCH = 7'd21, S_SIGNAL = 7'd22,
-        S_SIGNAL_DONE = 7'd23, S_ZZ = 7'd24, S_ZZ_DONE = 7'd25, S_ESTIMATE = 7'd26,
-        S_ESTIMATE_DONE = 7'd27, S_TIMING = 7'd28, S_TIMING_DONE = 7'd29, S_POWER = 7'd30,
-        S_POWER_LOG = 7'd31, S_POWER_SCALE = 7'd32, S_POWER_DONE = 7'd33, S_SNR_SCALE = 7'd34,
-        S_SNR_DONE = 7'd35, S_DETECT = 7'd36, S_EQ_START = 7'd37, S_EQ_OBSERVE = 7'd38,
-        S_EQ_BRANCH = 7'd39, S_EQ_STEP = 7'd40, S_EQ_SAVE = 7'd41, S_TRACE = 7'd42, S_FILL = 7'd43,
-        S_SOFT = 7'd44, S_DECODE = 7'd45, S_DECODE_LOAD = 7'd46, S_DECODE_BRANCH = 7'd47,
-        S_DECODE_STEP = 7'd48, S_DECODE_TRACE = 7'd49, S_PARITY = 7'd50, S_FRAME0 = 7'd51,
-        S_FRAME1 = 7'd52, S_FRAME_DONE = 7'd53, S_RESULT = 7'd54, S_DRAIN = 7'd55,
-        S_NORMALIZE = 7'd56, S_DIVIDE_START = 7'd57, S_DIVIDE = 7'd58, S_LOG = 7'd59,
-        S_LOG_SHIFT = 7'd60, S_FAIL = 7'd61, S_EQ_WAIT = 7'd62, S_DIVIDE_ZERO = 7'd63,
-        S_FRAME_SECOND = 7'd64, S_FRAME_ISSUE = 7'd65, S_FRACTION_ISSUE = 7'd66,
-        S_FRACTION_SETUP = 7'd67, S_SETUP4 = 7'd68, S_ESTIMATE_APPLY = 7'd69, S_ENERGY = 7'd70,
-        S_ENERGY_LOG = 7'd71, S_SIGNAL_LOG = 7'd72, S_NOISE_LOG = 7'd73;
+    // Sequencer states, one-hot. Each name is the index of its bit.
+    localparam integer STATES = 76;
+    localparam integer
+        S_IDLE = 0, S_SETUP0 = 1, S_SETUP1 = 2, S_SETUP2 = 3, S_REQUEST = 4, S_FETCH = 5,
+        S_TRAIN = 6, S_NCO = 7, S_NCO_DONE = 8, S_INTERP = 9, S_CORR = 10, S_SCAN_WINDOW = 11,
+        S_SCAN_WINDOW_DONE = 12, S_SCAN_PEAK = 13, S_FRACTION = 14, S_FRACTION_DONE = 15,
+        S_SCALE = 16, S_TAPS = 17, S_SCALE_PASS = 18, S_Z = 19, S_Z_LATCH = 20, S_SIGNAL = 21,
+        S_SIGNAL_DONE = 22, S_ZZ = 23, S_ZZ_DONE = 24, S_ESTIMATE = 25, S_ESTIMATE_DONE = 26,
+        S_TIMING = 27, S_TIMING_DONE = 28, S_POWER = 29, S_POWER_LOG = 30, S_POWER_SCALE = 31,
+        S_POWER_DONE = 32, S_SNR_SCALE = 33, S_SNR_DONE = 34, S_DETECT = 35, S_EQ_START = 36,
+        S_EQ_OBSERVE = 37, S_EQ_BRANCH = 38, S_EQ_STEP = 39, S_EQ_SAVE = 40, S_TRACE = 41,
+        S_FILL = 42, S_SOFT = 43, S_DECODE = 44, S_DECODE_LOAD = 45, S_DECODE_BRANCH = 46,
+        S_DECODE_STEP = 47, S_DECODE_TRACE = 48, S_PARITY = 49, S_FRAME0 = 50, S_FRAME1 = 51,
+        S_FRAME_DONE = 52, S_RESULT = 53, S_DRAIN = 54, S_NORMALIZE = 55, S_DIVIDE_START = 56,
+        S_DIVIDE = 57, S_LOG = 58, S_LOG_SHIFT = 59, S_FAIL = 60, S_EQ_WAIT = 61,
+        S_DIVIDE_ZERO = 62, S_FRAME_SECOND = 63, S_FRAME_ISSUE = 64, S_FRACTION_ISSUE = 65,
+        S_FRACTION_SETUP = 66, S_ESTIMATE_APPLY = 67, S_ENERGY = 68, S_ENERGY_LOG = 69,
+        S_SIGNAL_LOG = 70, S_NOISE_LOG = 71, S_COMPARE = 72, S_ZZ_FLIPPED = 73,
+        S_FRAME_SUM = 74, S_FRAME_WRAP = 75;
 
     integer k;
+
+    function [STATES-1:0] one_hot;
+        input integer index;
+        begin
+            one_hot = {{(STATES - 1){1'b0}}, 1'b1} << index;
+        end
+    endfunction
 
     // The tag survives a reset, so late words of an aborted fetch cannot match the next one
     initial
@@ -106,13 +117,15 @@ module sch_engine (
     reg signed [15:0] job_frequency;
     reg [7:0] epoch;
     reg acquisition;
-    reg [6:0] lag_count;
-    reg [6:0] nominal;
+    // Last correlation lag, last window lag and nominal lag plus four, per kind
+    reg [8:0] lag_last;
+    reg [8:0] window_last;
+    reg [6:0] nominal_offset;
     reg [8:0] sample_count;
 
-    reg [6:0] state;
+    reg [STATES-1:0] state;
     reg job_ready;
-    reg [6:0] return_state;
+    reg [STATES-1:0] return_state;
     reg [7:0] status;
     reg pass;
 
@@ -131,7 +144,9 @@ module sch_engine (
     reg [35:0] sample_read;
     reg interp_write;
     reg [8:0] interp_address;
-    reg [35:0] interp_data;
+    reg write_small;
+    reg tap_write;
+    reg [2:0] tap_index;
 
     reg [8:0] work_read_address;
     reg [15:0] work_read;
@@ -166,7 +181,8 @@ module sch_engine (
     reg clear_b, clear_c, clear_d, clear_e, clear_f;
     reg last_b, last_c, last_d, last_e, last_f, last_g;
     reg kill_b, kill_c, kill_d;
-    reg negate_b, negate_c, negate_d;
+    reg negate_b, negate_c, negate_d, negate_e, negate_f, negate_g;
+    reg quadrature_b, quadrature_c, quadrature_d, quadrature_e, quadrature_f, quadrature_g;
     reg half_b, half_c;
     reg sign_b, sign_c, sign_d;
     reg [2:0] tap_b, tap_c, tap_d;
@@ -175,7 +191,7 @@ module sch_engine (
     reg write_b, write_c, write_d, write_e, write_f, write_g;
 
     reg [4:0] issue_op;
-    reg issue_clear, issue_last, issue_kill, issue_half, issue_sign, issue_write, issue_negate;
+    reg issue_clear, issue_last, issue_kill, issue_half, issue_sign, issue_write, issue_negate, issue_quadrature;
     reg [4:0] issue_bits, issue_mask;
     reg [2:0] issue_tap;
     reg [8:0] issue_index;
@@ -191,7 +207,6 @@ module sch_engine (
     reg [4:0] scale;
     reg signed [8:0] tap_i [0:4];
     reg signed [8:0] tap_q [0:4];
-    reg signed [17:0] observed_i, observed_q;
 
     reg [35:0] raw_held;
     reg [35:0] sample_held;
@@ -205,19 +220,19 @@ module sch_engine (
     reg signed [15:0] sine, cosine;
     reg signed [17:0] rotate_i, rotate_q;
     reg signed [17:0] interp_i, interp_q;
-    reg signed [17:0] shifted_i, shifted_q;
 
     reg signed [17:0] a0, b0, a1, b1;
     reg signed [35:0] p0, p1;
     reg signed [36:0] product_sum;
-    reg signed [35:0] p0_f, p1_f;
     reg signed [39:0] acc0, acc1;
 
     reg signed [17:0] scalar_x, scalar_y;
     reg signed [17:0] z1_i, z1_q, z2_i, z2_q;
 
-    // Branch metrics enter as a shift register in branch order, so no write decode is needed
-    reg [223:0] branch_bus;
+    // Branch metrics go to the trellis in the order s, 16 + s
+    reg branch_valid;
+    reg [4:0] branch_index;
+    reg [6:0] branch_value;
 
     // Scan tracking
     reg scan_first;
@@ -254,24 +269,23 @@ module sch_engine (
     wire signed [11:0] raw_wide_q = {raw_q, 4'b0000};
     wire signed [17:0] held_i = sample_held[35:18];
     wire signed [17:0] held_q = sample_held[17:0];
-    wire signed [17:0] read_i = sample_read[35:18];
-    wire signed [17:0] read_q = sample_read[17:0];
-    wire [4:0] scale_less = (scale == 5'd0) ? 5'd0 : scale - 5'd1;
+    // Scaling multiplies by 2^(14 - scale) and rounds in the accumulator like the rotation
+    wire signed [17:0] scale_unit = 18'sd16384 >>> scale;
 
-    wire signed [17:0] error_base_i = (op_d == OP_BRANCH) ? observed_i : data_i;
-    wire signed [17:0] error_base_q = (op_d == OP_BRANCH) ? observed_q : data_q;
-    wire signed [17:0] error_i = error_base_i - {{6{replica_i[11]}}, replica_i};
-    wire signed [17:0] error_q = error_base_q - {{6{replica_q[11]}}, replica_q};
+    // The equalizer holds the observation's address over its 32 branches, so every
+    // error is taken against the sample read
+    wire signed [17:0] error_i = data_i - {{6{replica_i[11]}}, replica_i};
+    wire signed [17:0] error_q = data_q - {{6{replica_q[11]}}, replica_q};
     wire signed [17:0] replica_wide_i = {{6{replica_i[11]}}, replica_i};
     wire signed [17:0] replica_wide_q = {{6{replica_q[11]}}, replica_q};
-    wire signed [17:0] unit = sign_d ? -18'sd1 : 18'sd1;
+    // The correlation is scaled by 256, so that it leaves the accumulators in the same
+    // bits as the rotation and both write back without a data mux
+    wire signed [17:0] unit = sign_d ? -18'sd256 : 18'sd256;
     wire signed [17:0] coefficient_wide = {{2{coefficient[15]}}, coefficient};
     wire signed [17:0] sine_wide = {{2{sine[15]}}, sine};
     wire signed [17:0] cosine_wide = {{2{cosine[15]}}, cosine};
     wire signed [17:0] tap_wide_i = {{9{tap_i[tap_d][8]}}, tap_i[tap_d]};
     wire signed [17:0] tap_wide_q = {{9{tap_q[tap_d][8]}}, tap_q[tap_d]};
-    wire signed [17:0] scaled_i = (scale == 5'd0) ? shifted_i : {shifted_i[17], shifted_i[17:1]} + {17'd0, shifted_i[0]};
-    wire signed [17:0] scaled_q = (scale == 5'd0) ? shifted_q : {shifted_q[17], shifted_q[17:1]} + {17'd0, shifted_q[0]};
 
     function signed [8:0] saturate9;
         input signed [17:0] value;
@@ -329,8 +343,8 @@ module sch_engine (
     endfunction
 
     // Stage G: one adder per accumulator, rounding constants loaded on clear
-    wire pair_g = (op_g == OP_INTERP) || (op_g == OP_CORR);
-    wire second_g = (op_g == OP_ROT_Q) || (op_g == OP_Z_IM) || (op_g == OP_ZZ_IM) || (op_g == OP_NOISE) ||
+    // Operations on I and Q samples issue the Q half as its own operation, which goes to acc1
+    wire second_g = quadrature_g || (op_g == OP_ROT_Q) || (op_g == OP_Z_IM) || (op_g == OP_ZZ_IM) || (op_g == OP_NOISE) ||
                     (op_g == OP_SQUARE_SECOND);
     wire subtract_f = (op_f == OP_ROT_I) || (op_f == OP_Z_IM) || (op_f == OP_ZZ_IM);
     reg clear_g;
@@ -338,21 +352,29 @@ module sch_engine (
     always @* begin
         case (op_g)
             OP_INTERP: round_g = 40'sd2048;
-            OP_CORR: round_g = 40'sd32;
             OP_SOFT: round_g = 40'sd128;
-            OP_ROT_I, OP_ROT_Q: round_g = 40'sd8192;
+            OP_ROT_I, OP_ROT_Q, OP_CORR, OP_SCALE, OP_SCALE_TAP: round_g = 40'sd8192;
+            // Floor of the negated product in bits 32:9, less the quarter turn per half bit
+            OP_NCO: round_g = 40'sd511 - 40'sd1073741824;
+            // Floor of a negated estimate in bits 27:12
+            OP_SCALAR: round_g = negate_g ? 40'sd4095 : 40'sd0;
             default: round_g = 40'sd0;
         endcase
     end
-    wire signed [39:0] base0 = clear_g ? round_g : acc0;
-    wire signed [39:0] base1 = clear_g ? round_g : acc1;
-    wire signed [39:0] next0 = base0 + (pair_g ? {{4{p0_f[35]}}, p0_f} : {{3{product_sum[36]}}, product_sum});
-    wire signed [39:0] next1 = base1 + (pair_g ? {{4{p1_f[35]}}, p1_f} : {{3{product_sum[36]}}, product_sum});
-    // Soft value clamped to +-31 from the settled accumulator
-    wire [31:0] soft_value = acc0[39:8];
-    wire soft_fits = (soft_value[31:5] == {27{soft_value[31]}}) && (soft_value[5:0] != 6'b100000);
-    wire [5:0] soft_clamped = soft_fits ? soft_value[5:0] : (soft_value[31] ? 6'b100001 : 6'b011111);
-    reg soft_pending;
+    wire signed [39:0] base = clear_g ? round_g : second_g ? acc1 : acc0;
+    wire [39:0] addend = {{3{product_sum[36]}}, product_sum};
+    // A negated term subtracts, with its carry in through a spare low bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [40:0] sum = {base, 1'b1} + {addend ^ {40{negate_g}}, negate_g};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [39:0] next = sum[40:1];
+    // Soft value clamped to +-31 from the settled accumulator, over two cycles
+    reg soft_pending, soft_settled;
+    reg soft_negative;
+    reg [1:0] soft_ones, soft_zeros;
+    reg [5:0] soft_low;
+    wire soft_fits = ((&soft_ones) || (&soft_zeros)) && (soft_low != 6'b100000);
+    wire [5:0] soft_clamped = soft_fits ? soft_low : (soft_negative ? 6'b100001 : 6'b011111);
 
     // Pipeline control
     always @(posedge clk) begin
@@ -361,6 +383,7 @@ module sch_engine (
         last_b <= issue_last;
         kill_b <= issue_kill;
         negate_b <= issue_negate;
+        quadrature_b <= issue_quadrature;
         half_b <= issue_half;
         sign_b <= issue_sign;
         tap_b <= issue_tap;
@@ -374,6 +397,7 @@ module sch_engine (
         last_c <= last_b;
         kill_c <= kill_b;
         negate_c <= negate_b;
+        quadrature_c <= quadrature_b;
         half_c <= half_b;
         sign_c <= sign_b;
         tap_c <= tap_b;
@@ -385,6 +409,13 @@ module sch_engine (
         last_d <= last_c;
         kill_d <= kill_c;
         negate_d <= negate_c;
+        negate_e <= negate_d;
+        negate_f <= negate_e;
+        negate_g <= negate_f;
+        quadrature_d <= quadrature_c;
+        quadrature_e <= quadrature_d;
+        quadrature_f <= quadrature_e;
+        quadrature_g <= quadrature_f;
         sign_d <= sign_c;
         tap_d <= tap_c;
         index_d <= index_c;
@@ -440,8 +471,6 @@ module sch_engine (
         data_q <= held_q;
         replica_i <= part_i[0] + part_i[1] + part_i[2];
         replica_q <= part_q[0] + part_q[1] + part_q[2];
-        shifted_i <= held_i >>> scale_less;
-        shifted_q <= held_q >>> scale_less;
         if (op_c == OP_SIN) begin
             sine <= rom_held;
             rotate_i <= interp_i;
@@ -455,9 +484,9 @@ module sch_engine (
     always @(posedge clk) begin
         case (op_d)
             OP_INTERP: begin
-                a0 <= {{6{x_i[11]}}, x_i};
+                a0 <= quadrature_d ? 18'sd0 : {{6{x_i[11]}}, x_i};
                 b0 <= coefficient_wide;
-                a1 <= {{6{x_q[11]}}, x_q};
+                a1 <= quadrature_d ? {{6{x_q[11]}}, x_q} : 18'sd0;
                 b1 <= coefficient_wide;
             end
             OP_ROT_I: begin
@@ -472,10 +501,16 @@ module sch_engine (
                 a1 <= rotate_q;
                 b1 <= cosine_wide;
             end
+            OP_SCALE, OP_SCALE_TAP: begin
+                a0 <= quadrature_d ? 18'sd0 : data_i;
+                b0 <= scale_unit;
+                a1 <= quadrature_d ? data_q : 18'sd0;
+                b1 <= scale_unit;
+            end
             OP_CORR: begin
-                a0 <= data_i;
+                a0 <= quadrature_d ? 18'sd0 : data_i;
                 b0 <= unit;
-                a1 <= data_q;
+                a1 <= quadrature_d ? data_q : 18'sd0;
                 b1 <= unit;
             end
             OP_BRANCH, OP_NOISE: begin
@@ -520,28 +555,30 @@ module sch_engine (
                 a1 <= z2_q;
                 b1 <= z1_i;
             end
-            OP_SCALAR: begin
+            OP_SCALAR, OP_NCO: begin
                 a0 <= scalar_x;
                 b0 <= scalar_y;
                 a1 <= 18'sd0;
                 b1 <= 18'sd0;
             end
             default: begin
-                a0 <= negate_d ? -data_i : data_i;
+                a0 <= data_i;
                 b0 <= data_i;
-                a1 <= negate_d ? -data_q : data_q;
+                a1 <= data_q;
                 b1 <= data_q;
             end
         endcase
     end
 
-    // Stages E and F
+    // Stages E and F. The difference is a sum with p1 inverted and a carry in through a
+    // spare low bit, which keeps it to one carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [37:0] product_total = {p0[35], p0, 1'b1} + {{p1[35], p1} ^ {37{subtract_f}}, subtract_f};
+    /* verilator lint_on UNUSEDSIGNAL */
     always @(posedge clk) begin
         p0 <= a0 * b0;
         p1 <= a1 * b1;
-        p0_f <= p0;
-        p1_f <= p1;
-        product_sum <= subtract_f ? {p0[35], p0} - {p1[35], p1} : {p0[35], p0} + {p1[35], p1};
+        product_sum <= product_total[37:1];
     end
 
     // Stage G and the writes of stages D and G
@@ -549,6 +586,7 @@ module sch_engine (
     reg [8:0] soft_address;
     reg [5:0] soft_data;
     reg decoder_write;
+    reg [4:0] decoder_index;
     reg [6:0] decoder_value;
 
     always @(posedge clk) begin
@@ -557,29 +595,45 @@ module sch_engine (
         scan_check <= 1'b0;
 
         if (op_g != OP_NONE && op_g != OP_BRANCH) begin
-            if (pair_g || !second_g)
-                acc0 <= next0;
-            if (pair_g || second_g)
-                acc1 <= next1;
+            if (second_g)
+                acc1 <= next;
+            else
+                acc0 <= next;
         end
         if (op_g == OP_INTERP && last_g) begin
-            interp_i <= next0[29:12];
-            interp_q <= next1[29:12];
+            interp_i <= acc0[29:12];
+            interp_q <= next[29:12];
         end
+        write_small <= 1'b0;
+        tap_write <= 1'b0;
         if (op_g == OP_CORR && last_g) begin
             interp_write <= 1'b1;
             interp_address <= 9'd384 + index_g;
-            interp_data <= {next0[23:6], next1[23:6]};
         end
         if (op_g == OP_ROT_Q) begin
             interp_write <= 1'b1;
             interp_address <= index_g;
-            interp_data <= {acc0[31:14], next1[31:14]};
+        end
+        if (op_g == OP_SCALE && quadrature_g) begin
+            interp_write <= 1'b1;
+            interp_address <= index_g;
+            write_small <= 1'b1;
+        end
+        if (op_g == OP_SCALE_TAP && quadrature_g) begin
+            tap_write <= 1'b1;
+            tap_index <= index_g[2:0];
         end
         soft_pending <= op_g == OP_SOFT && last_g && write_g;
         if (op_g == OP_SOFT && last_g)
-            soft_address <= 9'd256 + index_g;
+            soft_address <= {1'b1, index_g[7:0]};
+        soft_settled <= soft_pending;
         if (soft_pending) begin
+            soft_ones <= {&acc0[39:26], &acc0[25:13]};
+            soft_zeros <= {~|acc0[39:26], ~|acc0[25:13]};
+            soft_negative <= acc0[39];
+            soft_low <= acc0[13:8];
+        end
+        if (soft_settled) begin
             soft_write <= 1'b1;
             soft_data <= soft_clamped;
         end
@@ -587,10 +641,14 @@ module sch_engine (
             scan_check <= 1'b1;
             scan_lag <= index_g[6:0];
         end
-        if (op_g == OP_BRANCH)
-            branch_bus <= {(product_sum[36:14] != 23'd0) ? 7'd127 : product_sum[13:7], branch_bus[223:7]};
-        else if (decoder_write)
-            branch_bus <= {decoder_value, branch_bus[223:7]};
+        branch_valid <= (op_g == OP_BRANCH) || decoder_write;
+        if (op_g == OP_BRANCH) begin
+            branch_index <= index_g[4:0];
+            branch_value <= (product_sum[36:14] != 23'd0) ? 7'd127 : product_sum[13:7];
+        end else begin
+            branch_index <= decoder_index;
+            branch_value <= decoder_value;
+        end
     end
 
     // Scan tracking. The window energy is held, compared and taken over in three cycles,
@@ -621,14 +679,14 @@ module sch_engine (
         end
     end
 
-    // Sample memory writes, rotated samples and taps from stage G, scaled samples from stage D
-    wire scale_write = (op_d == OP_SCALE);
-    wire signed [8:0] scaled_small_i = saturate9(scaled_i);
-    wire signed [8:0] scaled_small_q = saturate9(scaled_q);
-    wire sample_write = interp_write || scale_write;
-    wire [8:0] sample_write_address = interp_write ? interp_address : index_d;
-    wire [35:0] sample_write_data = interp_write ? interp_data :
-        {{9{scaled_small_i[8]}}, scaled_small_i, {9{scaled_small_q[8]}}, scaled_small_q};
+    // Sample memory writes from the settled accumulators, saturated to 9 bits for the
+    // trellis values
+    wire signed [8:0] small_i = saturate9(acc0[31:14]);
+    wire signed [8:0] small_q = saturate9(acc1[31:14]);
+    wire sample_write = interp_write;
+    wire [8:0] sample_write_address = interp_address;
+    wire [35:0] sample_write_data = write_small ?
+        {{9{small_i[8]}}, small_i, {9{small_q[8]}}, small_q} : {acc0[31:14], acc1[31:14]};
 
     always @(posedge clk) begin
         if (sample_write)
@@ -640,7 +698,7 @@ module sch_engine (
     reg [12:0] timer;
     reg [7:0] received;
     reg stale;
-    wire word_accepted = fr_valid && fr_ready && (state == S_FETCH || state == S_REQUEST) && (fr_tag == fq_tag);
+    wire word_accepted = fr_valid && fr_ready && (state[S_FETCH] || state[S_REQUEST]) && (fr_tag == fq_tag);
 
     always @(posedge clk) begin
         raw_write <= 1'b0;
@@ -652,19 +710,14 @@ module sch_engine (
     end
 
     // Sequencer state
-    reg [59:0] position_absolute;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [40:0] first_frame = position_absolute[59:19] - 41'd3;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg [47:0] origin;
     reg [29:0] position;
-    reg [29:0] position0;
-    reg [10:0] fetch_last;
-    reg [29:0] span;
+    // Grid sample 0 against sample 0 of the first fetched word
+    wire [29:0] grid_start = {8'd0, origin[7] ? 3'd4 : 3'd3, origin[6:0],
+                              acquisition ? ORIGIN_ACQUISITION[11:0] : ORIGIN_TRACKING[11:0]};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [29:0] fetch_sum = position + span;
-    wire [10:0] fetch_end = fetch_last + 11'd4;
+    wire [29:0] fetch_end = grid_start + (acquisition ? SPAN_ACQUISITION : SPAN_TRACKING);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [7:0] fetch_words = fetch_end[8:1] + 8'd1;
     reg [23:0] phase;
     reg [23:0] increment;
     reg signed [15:0] frequency;
@@ -676,10 +729,8 @@ module sch_engine (
     reg [63:0] training;
     // A full turn of 64 leaves the register at the start again, so only the two
     // replica loops need a reload.
-    wire training_rotate = (state == S_TRAIN) || (state == S_CORR) ||
-                           ((state == S_Z || state == S_SIGNAL) && inner == 7'd1);
-    wire training_load = (state == S_SETUP0) || (state == S_SIGNAL_DONE) ||
-                         (state == S_Z_LATCH && outer != 9'd76);
+    wire training_rotate = state[S_TRAIN] || ((state[S_CORR] || state[S_Z] || state[S_SIGNAL]) && inner[0]);
+    wire training_load = state[S_SETUP0] || state[S_SIGNAL_DONE] || (state[S_Z_LATCH] && outer != 9'd76);
     always @(posedge clk) begin
         if (training_load)
             training <= TRAINING;
@@ -692,23 +743,24 @@ module sch_engine (
     reg found, noise_zero;
     reg [13:0] log_signal, log_noise;
 
-    // Divider and logarithm
-    reg [39:0] divide_numerator, divide_denominator;
-    reg [40:0] remainder;
-    reg [40:0] divisor;
-    wire [41:0] trial = {1'b0, remainder} - {1'b0, divisor};
-    reg [15:0] quotient;
-    reg [4:0] divide_count;
+    // Divider and logarithm, which share the left-shifting register scalar_a
+    reg [39:0] scalar_a, scalar_b;
+    reg [23:0] remainder;
+    reg [16:0] quotient;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [25:0] trial = {1'b0, remainder, quotient[16]} - {2'b00, scalar_b[39:16]};
+    /* verilator lint_on UNUSEDSIGNAL */
     reg divide_wide;
-    reg [39:0] log_value;
-    reg [5:0] log_count;
+    reg [5:0] shift_count;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg signed [6:0] log_exponent;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [13:0] log_result;
     reg negative;
-    wire [3:0] fraction_magnitude = (quotient >= 16'd8) ? 4'd8 : quotient[3:0];
+    wire [3:0] fraction_magnitude = (quotient[15:3] != 13'd0) ? 4'd8 : quotient[3:0];
 
     // Trellis
-    reg acs_start, acs_step;
+    reg acs_start;
     reg [3:0] acs_start_state;
     wire [15:0] acs_decision;
     wire acs_tail_eight;
@@ -721,25 +773,27 @@ module sch_engine (
         .clk(clk),
         .start(acs_start),
         .start_state(acs_start_state),
-        .step(acs_step),
-        .branch(branch_bus),
+        .branch_valid(branch_valid),
+        .branch_index(branch_index),
+        .branch_metric(branch_value),
         .decision(acs_decision),
         .tail_eight(acs_tail_eight)
     );
 
     reg [8:0] window;
+    // Soft bits are kept for bits 3 to 41 and 106 to 144 only
+    reg soft_active;
+    reg [6:0] soft_count;
     reg next_bit;
     reg signed [5:0] soft0, soft1;
     /* verilator lint_off UNUSEDSIGNAL */
     reg [36:0] decoded;
     /* verilator lint_on UNUSEDSIGNAL */
     reg [9:0] parity;
-    reg [34:0] parity_shift;
 
     // Results
     reg [5:0] bsic;
     reg [21:0] frame_number;
-    reg [21:0] frame_sum;
     reg [51:0] timing;
     reg signed [15:0] result_frequency;
     reg [15:0] result_power;
@@ -757,12 +811,32 @@ module sch_engine (
     reg count_pending;
 
     // Derived timing and metric arithmetic
-    wire signed [8:0] peak_offset = $signed({2'b00, peak}) - $signed({2'b00, nominal}) - 9'sd4;
+    wire signed [8:0] peak_offset = $signed({2'b00, peak}) - $signed({2'b00, nominal_offset});
     wire signed [12:0] timing_steps = {peak_offset, 4'b0000} + {{8{fraction[4]}}, fraction};
     wire [51:0] start_fine = {start, 4'b0000};
     wire signed [17:0] power_below = GAIN_OFFSET - $signed({4'd0, log_result}) + $signed({5'd0, gain_min, 9'd0});
-    wire [8:0] tap_sample = position[27:19] - 9'd3 + {6'd0, inner[2:0]};
+    wire [8:0] tap_sample = position[27:19] - 9'd3 + {6'd0, inner[3:1]};
     wire [8:0] soft_observation = outer + {6'd0, inner[2:0]};
+
+    // Sample reads step from the address before. Each loop loads the address ahead of
+    // its first read, less the step of that read.
+    reg [8:0] sample_step;
+    always @* begin
+        (* parallel_case *)
+        case (1'b1)
+            state[S_CORR]: sample_step = (inner == 7'd0) ? -9'd125 : inner[0] ? 9'd0 : 9'd2;
+            state[S_SCAN_WINDOW]: sample_step = (inner == 7'd0) ? -9'd7 : 9'd2;
+            state[S_SCAN_PEAK]: sample_step = 9'd1;
+            state[S_ENERGY]: sample_step = (inner == 7'd0) ? 9'd0 : 9'd2;
+            state[S_TAPS], state[S_SCALE_PASS]: sample_step = (inner[0] || outer == 9'd0) ? 9'd0 : 9'd2;
+            state[S_POWER]: sample_step = (outer == 9'd0) ? 9'd0 : 9'd2;
+            state[S_Z], state[S_SIGNAL]: sample_step = (inner == 7'd0) ? 9'd1 : 9'd0;
+            state[S_EQ_OBSERVE]: sample_step = (step_cycle != 4'd0) ? 9'd0 : backward ? -9'd1 : 9'd1;
+            state[S_SOFT]: sample_step = (inner == 7'd0) ? -9'd3 : 9'd1;
+            default: sample_step = 9'd0;
+        endcase
+    end
+    wire [8:0] sample_next = sample_read_address + sample_step;
     wire [3:0] backward_start = TRAINING[3:0];
     wire [3:0] forward_start = {TRAINING[60], TRAINING[61], TRAINING[62], TRAINING[63]};
 
@@ -792,6 +866,7 @@ module sch_engine (
         issue_last <= 1'b0;
         issue_kill <= 1'b0;
         issue_negate <= 1'b0;
+        issue_quadrature <= 1'b0;
         issue_half <= 1'b0;
         issue_sign <= 1'b0;
         issue_write <= 1'b0;
@@ -800,7 +875,6 @@ module sch_engine (
         issue_tap <= 3'd0;
         issue_index <= 9'd0;
         acs_start <= 1'b0;
-        acs_step <= 1'b0;
         work_write <= 1'b0;
         decoder_write <= 1'b0;
         scan_reset <= 1'b0;
@@ -811,14 +885,16 @@ module sch_engine (
         end
         cycles <= cycles + 20'd1;
 
-        case (state)
-            S_IDLE: begin
+        (* parallel_case *)
+        case (1'b1)
+            state[S_IDLE]: begin
                 if (jb_valid && jb_ready) begin
                     job_ready <= 1'b0;
                     kind <= jb_kind;
                     acquisition <= (jb_kind == 3'd0);
-                    lag_count <= (jb_kind == 3'd0) ? 7'd65 : 7'd17;
-                    nominal <= (jb_kind == 3'd0) ? 7'd32 : 7'd8;
+                    lag_last <= (jb_kind == 3'd0) ? 9'd72 : 9'd24;
+                    window_last <= (jb_kind == 3'd0) ? 9'd64 : 9'd16;
+                    nominal_offset <= (jb_kind == 3'd0) ? 7'd36 : 7'd12;
                     sample_count <= (jb_kind == 3'd0) ? 9'd351 : 9'd303;
                     job_context <= jb_context;
                     channel <= jb_channel;
@@ -827,31 +903,21 @@ module sch_engine (
                     frequency <= jb_frequency;
                     epoch <= jb_epoch;
                     cycles <= 20'd0;
-                    state <= S_SETUP0;
+                    state <= one_hot(S_SETUP0);
                 end
             end
 
             // Fetch window
-            S_SETUP0: begin
-                position_absolute <= {start, 12'd0} + (acquisition ? GRID_ACQUISITION : GRID_TRACKING);
-                span <= acquisition ? SPAN_ACQUISITION : SPAN_TRACKING;
-                state <= S_SETUP1;
+            state[S_SETUP0]: begin
+                origin <= start + (acquisition ? ORIGIN_ACQUISITION[59:12] : ORIGIN_TRACKING[59:12]);
+                state <= one_hot(S_SETUP1);
             end
-            S_SETUP1: begin
-                fq_time <= first_frame[40:1];
-                state <= S_SETUP2;
+            state[S_SETUP1]: begin
+                fq_time <= origin[47:8];
+                state <= one_hot(S_SETUP2);
             end
-            S_SETUP2: begin
-                position <= position_absolute[29:0] - {fq_time[9:0], 20'd0};
-                state <= S_SETUP3;
-            end
-            S_SETUP3: begin
-                fetch_last <= fetch_sum[29:19];
-                state <= S_SETUP4;
-            end
-            S_SETUP4: begin
-                fq_count <= fetch_words;
-                position0 <= position;
+            state[S_SETUP2]: begin
+                fq_count <= fetch_end[27:20];
                 fq_channel <= channel;
                 fq_tag <= fq_tag + 4'd1;
                 fq_valid <= 1'b1;
@@ -859,13 +925,13 @@ module sch_engine (
                 received <= 8'd0;
                 stale <= 1'b0;
                 gain_min <= 4'd15;
-                state <= S_REQUEST;
+                state <= one_hot(S_REQUEST);
             end
-            S_REQUEST, S_FETCH: begin
+            state[S_REQUEST], state[S_FETCH]: begin
                 timer <= timer + 13'd1;
                 if (fq_valid && fq_ready) begin
                     fq_valid <= 1'b0;
-                    state <= S_FETCH;
+                    state <= one_hot(S_FETCH);
                 end
                 if (word_accepted) begin
                     received <= received + 8'd1;
@@ -877,65 +943,68 @@ module sch_engine (
                 if (stale) begin
                     status <= 8'd2;
                     fq_valid <= 1'b0;
-                    state <= S_FAIL;
+                    state <= one_hot(S_FAIL);
                 end else if (timer == FETCH_TIMEOUT[12:0]) begin
                     status <= 8'd3;
                     fq_valid <= 1'b0;
-                    state <= S_FAIL;
-                end else if (state == S_FETCH && received == fq_count) begin
-                    outer <= 9'd0;
+                    state <= one_hot(S_FAIL);
+                end else if (state[S_FETCH] && received == fq_count) begin
+                    outer <= 9'd106;
                     pass <= 1'b0;
-                    state <= S_TRAIN;
+                    state <= one_hot(S_TRAIN);
                 end
             end
 
-            // Training bits beside the decided bits
-            S_TRAIN: begin
+            // Training bits beside the decided bits, at 106 to 169
+            state[S_TRAIN]: begin
                 work_write <= 1'b1;
-                work_write_address <= 9'd106 + outer;
+                work_write_address <= outer;
                 work_write_data <= {15'd0, training[0]};
                 outer <= outer + 9'd1;
-                if (outer == 9'd63)
-                    state <= S_NCO;
+                if (outer == 9'd169)
+                    state <= one_hot(S_NCO);
             end
 
             // Oscillator increment for this pass
-            S_NCO: begin
+            state[S_NCO]: begin
                 scalar_x <= {{2{frequency[15]}}, frequency};
                 scalar_y <= 18'sd15858;
-                issue_op <= OP_SCALAR;
+                issue_op <= OP_NCO;
+                issue_negate <= 1'b1;
                 issue_clear <= 1'b1;
-                return_state <= S_NCO_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_NCO_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_NCO_DONE: begin
-                increment <= -acc0[32:9] - 24'h200000;
+            state[S_NCO_DONE]: begin
+                sample_read_address <= 9'd201;
+                increment <= acc0[32:9];
                 phase <= 24'd0;
-                position <= position0;
+                position <= grid_start;
                 outer <= 9'd0;
                 inner <= 7'd0;
-                state <= S_INTERP;
+                state <= one_hot(S_INTERP);
             end
 
             // Taps of sample outer, then the rotation of sample outer - 1
-            S_INTERP: begin
+            state[S_INTERP]: begin
                 inner <= inner + 7'd1;
-                if (inner < 7'd8) begin
-                    if (outer < sample_count) begin
+                if (!inner[4]) begin
+                    if (outer != sample_count) begin
                         raw_read_address <= tap_sample[8:1];
-                        rom_address <= {2'b00, position[18:14], inner[2:0]};
+                        rom_address <= {2'b00, position[18:14], inner[3:1]};
                         issue_op <= OP_INTERP;
+                        issue_quadrature <= inner[0];
                         issue_half <= tap_sample[0];
-                        issue_clear <= (inner == 7'd0);
-                        issue_last <= (inner == 7'd7);
+                        issue_clear <= (inner[3:1] == 3'd0);
+                        issue_last <= (inner == 7'd15);
                     end
                 end else if (outer != 9'd0) begin
                     issue_index <= outer - 9'd1;
                     issue_clear <= 1'b1;
-                    if (inner == 7'd8) begin
+                    if (inner == 7'd16) begin
                         rom_address <= {1'b1, phase[23:15]};
                         issue_op <= OP_SIN;
-                    end else if (inner == 7'd9) begin
+                    end else if (inner == 7'd17) begin
                         rom_address <= {1'b1, phase[23:15] + 9'd128};
                         issue_op <= OP_ROT_I;
                     end else begin
@@ -943,42 +1012,43 @@ module sch_engine (
                         phase <= phase + increment;
                     end
                 end
-                if (inner == 7'd10) begin
+                if (inner == 7'd18) begin
                     inner <= 7'd0;
                     position <= position + HALF_BIT;
                     outer <= outer + 9'd1;
                     if (outer == sample_count) begin
                         outer <= 9'd0;
-                        return_state <= S_CORR;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_CORR);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
 
             // Training correlation at every lag
-            S_CORR: begin
-                sample_read_address <= 9'd76 + outer + {1'b0, inner, 1'b0};
+            state[S_CORR]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_CORR;
+                issue_quadrature <= inner[0];
                 issue_sign <= training[0];
-                issue_clear <= (inner == 7'd0);
-                issue_last <= (inner == 7'd63);
+                issue_clear <= (inner[6:1] == 6'd0);
+                issue_last <= (inner == 7'd127);
                 issue_index <= outer;
                 inner <= inner + 7'd1;
-                if (inner == 7'd63) begin
+                if (inner == 7'd127) begin
                     inner <= 7'd0;
                     outer <= outer + 9'd1;
-                    if (outer == {2'b00, lag_count} + 9'd7) begin
+                    if (outer == lag_last) begin
                         outer <= 9'd0;
                         scan_reset <= 1'b1;
-                        return_state <= S_SCAN_WINDOW;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_SCAN_WINDOW);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
 
             // Window energies, then single-tap energies
-            S_SCAN_WINDOW: begin
-                sample_read_address <= 9'd384 + outer + {5'd0, inner[2:0], 1'b0};
+            state[S_SCAN_WINDOW]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_SQUARE;
                 issue_clear <= (inner == 7'd0);
                 issue_last <= (inner == 7'd4);
@@ -988,126 +1058,148 @@ module sch_engine (
                 if (inner == 7'd4) begin
                     inner <= 7'd0;
                     outer <= outer + 9'd1;
-                    if (outer == {2'b00, lag_count} - 9'd1) begin
-                        return_state <= S_SCAN_WINDOW_DONE;
-                        state <= S_DRAIN;
+                    if (outer == window_last) begin
+                        return_state <= one_hot(S_SCAN_WINDOW_DONE);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
-            S_SCAN_WINDOW_DONE: begin
+            state[S_SCAN_WINDOW_DONE]: begin
+                sample_read_address <= 9'd383;
                 lag <= best_lag;
                 outer <= 9'd0;
                 scan_reset <= 1'b1;
-                state <= S_SCAN_PEAK;
+                state <= one_hot(S_SCAN_PEAK);
             end
-            S_SCAN_PEAK: begin
+            state[S_SCAN_PEAK]: begin
                 inner <= {6'd0, ~inner[0]};
                 if (!inner[0]) begin
-                    sample_read_address <= 9'd384 + outer;
+                    sample_read_address <= sample_next;
                     issue_op <= OP_SQUARE;
                     issue_clear <= 1'b1;
                     issue_last <= 1'b1;
                     issue_write <= 1'b1;
                     issue_index <= outer;
                     outer <= outer + 9'd1;
-                    if (outer == {2'b00, lag_count} + 9'd7) begin
+                    if (outer == lag_last) begin
                         inner <= 7'd0;
-                        return_state <= S_FRACTION;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_FRACTION);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
 
             // Parabola through the strongest tap p. The accumulators collect the slope
             // |h(p+1)|^2 - |h(p-1)|^2 and the curvature 2|h(p)|^2 - |h(p-1)|^2 - |h(p+1)|^2.
-            S_FRACTION: begin
+            state[S_FRACTION]: begin
+                sample_read_address <= {2'b11, lag};
                 peak <= best_lag;
                 fraction <= 5'sd0;
+                negative <= 1'b0;
                 inner <= 7'd0;
-                if (best_lag != 7'd0 && best_lag != lag_count + 7'd7)
-                    state <= S_FRACTION_ISSUE;
+                if (best_lag != 7'd0 && {2'b00, best_lag} != lag_last)
+                    state <= one_hot(S_FRACTION_ISSUE);
                 else
-                    state <= S_ENERGY;
+                    state <= one_hot(S_ENERGY);
             end
-            S_FRACTION_ISSUE: begin
+            // Steps 6 and 7 take the slope again with the other sign when it came out negative
+            state[S_FRACTION_ISSUE]: begin
                 inner <= inner + 7'd1;
-                issue_op <= (inner < 7'd2) ? OP_SQUARE_SECOND : OP_SQUARE;
-                issue_clear <= (inner == 7'd0) || (inner == 7'd2);
-                issue_negate <= (inner == 7'd1) || (inner == 7'd2) || (inner == 7'd5);
+                issue_op <= (inner[2:1] == 2'd0 || inner[2:1] == 2'd3) ? OP_SQUARE_SECOND : OP_SQUARE;
+                issue_clear <= (inner == 7'd0) || (inner == 7'd2) || (inner == 7'd6);
+                issue_negate <= (inner == 7'd1) || (inner == 7'd2) || (inner == 7'd5) || (inner == 7'd7);
                 case (inner[2:0])
-                    3'd0, 3'd5: sample_read_address <= 9'd385 + {2'b00, peak};
-                    3'd1, 3'd2: sample_read_address <= 9'd383 + {2'b00, peak};
+                    3'd0, 3'd5, 3'd7: sample_read_address <= 9'd385 + {2'b00, peak};
+                    3'd1, 3'd2, 3'd6: sample_read_address <= 9'd383 + {2'b00, peak};
                     default: sample_read_address <= 9'd384 + {2'b00, peak};
                 endcase
-                if (inner == 7'd5) begin
-                    return_state <= S_FRACTION_SETUP;
-                    state <= S_DRAIN;
+                if (inner == 7'd5 || inner == 7'd7) begin
+                    return_state <= one_hot(S_FRACTION_SETUP);
+                    state <= one_hot(S_DRAIN);
                 end
             end
-            S_FRACTION_SETUP: begin
-                negative <= acc1[39];
-                divide_numerator <= acc1[39] ? -acc1 : acc1;
-                divide_denominator <= acc0;
+            state[S_FRACTION_SETUP]: begin
+                scalar_a <= acc1;
+                scalar_b <= acc0;
+                shift_count <= 6'd0;
                 divide_wide <= 1'b0;
-                return_state <= S_FRACTION_DONE;
-                state <= S_NORMALIZE;
+                return_state <= one_hot(S_FRACTION_DONE);
+                state <= one_hot(S_NORMALIZE);
+                if (acc1[39]) begin
+                    negative <= 1'b1;
+                    inner <= 7'd6;
+                    state <= one_hot(S_FRACTION_ISSUE);
+                end
             end
-            S_FRACTION_DONE: begin
+            state[S_FRACTION_DONE]: begin
+                sample_read_address <= {2'b11, lag};
+                inner <= 7'd0;
                 fraction <= negative ? -$signed({1'b0, fraction_magnitude}) : $signed({1'b0, fraction_magnitude});
-                state <= S_ENERGY;
+                state <= one_hot(S_ENERGY);
             end
 
             // Window energy again, for the scale
-            S_ENERGY: begin
-                sample_read_address <= 9'd384 + {2'b00, lag} + {5'd0, inner[2:0], 1'b0};
+            state[S_ENERGY]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_SQUARE;
                 issue_clear <= (inner == 7'd0);
                 inner <= inner + 7'd1;
                 if (inner == 7'd4) begin
                     inner <= 7'd0;
-                    return_state <= S_ENERGY_LOG;
-                    state <= S_DRAIN;
+                    return_state <= one_hot(S_ENERGY_LOG);
+                    state <= one_hot(S_DRAIN);
                 end
             end
-            S_ENERGY_LOG: begin
-                log_value <= acc0;
-                return_state <= S_SCALE;
-                state <= S_LOG;
+            state[S_ENERGY_LOG]: begin
+                scalar_a <= acc0;
+                return_state <= one_hot(S_SCALE);
+                state <= one_hot(S_LOG);
             end
 
             // Scale of the trellis values from the window energy
-            S_SCALE: begin
-                scale <= (log_exponent >= 7'sd12) ? log_exponent[5:1] - 5'd5 : 5'd0;
+            state[S_SCALE]: begin
+                sample_read_address <= {2'b11, lag};
+                scale <= (!log_exponent[6] && (log_exponent[5:4] != 2'd0 || log_exponent[3:2] == 2'b11)) ?
+                         log_exponent[5:1] - 5'd5 : 5'd0;
                 outer <= 9'd0;
-                return_state <= S_SCALE_PASS;
-                state <= S_TAPS;
+                return_state <= one_hot(S_SCALE_PASS);
+                state <= one_hot(S_TAPS);
             end
-            S_TAPS: begin
-                sample_read_address <= 9'd384 + {2'b00, lag} + {5'd0, outer[2:0], 1'b0};
+            state[S_TAPS]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_SCALE_TAP;
-                issue_tap <= outer[2:0];
-                outer <= outer + 9'd1;
-                if (outer == 9'd4) begin
-                    outer <= 9'd0;
-                    state <= S_DRAIN;
+                issue_quadrature <= inner[0];
+                issue_clear <= 1'b1;
+                issue_index <= outer;
+                inner <= {6'd0, !inner[0]};
+                if (inner[0]) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd4) begin
+                        outer <= 9'd0;
+                        state <= one_hot(S_DRAIN);
+                    end
                 end
             end
-            S_SCALE_PASS: begin
-                sample_read_address <= {2'b00, lag} + {outer[7:0], 1'b0};
+            state[S_SCALE_PASS]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_SCALE;
+                issue_quadrature <= inner[0];
+                issue_clear <= 1'b1;
                 issue_index <= 9'd356 + outer;
-                outer <= outer + 9'd1;
-                if (outer == 9'd143) begin
-                    outer <= 9'd46;
-                    inner <= 7'd0;
-                    return_state <= S_Z;
-                    state <= S_DRAIN;
+                inner <= {6'd0, !inner[0]};
+                if (inner[0]) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd143) begin
+                        outer <= 9'd46;
+                        return_state <= one_hot(S_Z);
+                        state <= one_hot(S_DRAIN);
+                    end
                 end
             end
 
             // Training replica against the two halves
-            S_Z: begin
-                sample_read_address <= 9'd352 + outer;
+            state[S_Z]: begin
+                sample_read_address <= sample_next;
                 issue_bits <= {training[0], training[1], training[2], training[3], training[4]};
                 issue_clear <= (outer == 9'd46 || outer == 9'd76);
                 issue_op <= (inner == 7'd0) ? OP_Z_RE : OP_Z_IM;
@@ -1116,25 +1208,26 @@ module sch_engine (
                     inner <= 7'd0;
                     outer <= outer + 9'd1;
                     if (outer == 9'd75 || outer == 9'd105) begin
-                        return_state <= S_Z_LATCH;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_Z_LATCH);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
-            S_Z_LATCH: begin
+            state[S_Z_LATCH]: begin
                 if (outer == 9'd76) begin
                     z1_i <= saturate18(acc0 >>> 2);
                     z1_q <= saturate18(acc1 >>> 2);
-                    state <= S_Z;
+                    state <= one_hot(S_Z);
                 end else begin
+                    sample_read_address <= 9'd397;
                     z2_i <= saturate18(acc0 >>> 2);
                     z2_q <= saturate18(acc1 >>> 2);
                     outer <= 9'd46;
-                    state <= S_SIGNAL;
+                    state <= one_hot(S_SIGNAL);
                 end
             end
-            S_SIGNAL: begin
-                sample_read_address <= 9'd352 + outer;
+            state[S_SIGNAL]: begin
+                sample_read_address <= sample_next;
                 issue_bits <= {training[0], training[1], training[2], training[3], training[4]};
                 issue_clear <= (outer == 9'd46);
                 issue_op <= (inner == 7'd0) ? OP_SIGNAL : OP_NOISE;
@@ -1143,116 +1236,148 @@ module sch_engine (
                     inner <= 7'd0;
                     outer <= outer + 9'd1;
                     if (outer == 9'd105) begin
-                        return_state <= S_SIGNAL_DONE;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_SIGNAL_DONE);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
-            S_SIGNAL_DONE: begin
-                found <= {acc0[31:0], 1'b0} > {1'b0, acc1[31:0]};
-                noise_zero <= (acc1 == 40'sd0);
-                log_value <= acc0;
-                return_state <= S_SIGNAL_LOG;
-                state <= S_LOG;
+            state[S_SIGNAL_DONE]: begin
+                scalar_a <= acc1;
+                scalar_b <= acc0;
+                shift_count <= 6'd0;
+                state <= one_hot(S_COMPARE);
             end
-            S_SIGNAL_LOG: begin
+            // 2S against W from the first bit where they differ
+            state[S_COMPARE]: begin
+                shift_count <= shift_count + 6'd1;
+                if (shift_count == 6'd0) begin
+                    scalar_b <= scalar_b << 1;
+                end else if (scalar_a[39] != scalar_b[39] || shift_count == 6'd41) begin
+                    found <= scalar_b[39] && !scalar_a[39];
+                    scalar_a <= acc0;
+                    return_state <= one_hot(S_SIGNAL_LOG);
+                    state <= one_hot(S_LOG);
+                end else begin
+                    scalar_a <= scalar_a << 1;
+                    scalar_b <= scalar_b << 1;
+                end
+            end
+            state[S_SIGNAL_LOG]: begin
                 log_signal <= log_result;
-                log_value <= acc1;
-                return_state <= S_NOISE_LOG;
-                state <= S_LOG;
+                scalar_a <= acc1;
+                return_state <= one_hot(S_NOISE_LOG);
+                state <= one_hot(S_LOG);
             end
-            S_NOISE_LOG: begin
+            state[S_NOISE_LOG]: begin
+                noise_zero <= log_exponent[6];
                 log_noise <= log_result;
                 issue_op <= OP_ZZ_RE;
                 issue_clear <= 1'b1;
-                state <= S_ZZ;
+                state <= one_hot(S_ZZ);
             end
-            S_ZZ: begin
+            state[S_ZZ]: begin
                 issue_op <= OP_ZZ_IM;
                 issue_clear <= 1'b1;
-                return_state <= S_ZZ_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_ZZ_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_ZZ_DONE: begin
+            state[S_ZZ_DONE]: begin
                 negative <= !acc1[39] && acc1 != 40'sd0;
                 if (acc0[39] || acc0 == 40'sd0) begin
-                    quotient <= (acc1 == 40'sd0) ? 16'd0 : 16'd4096;
-                    state <= S_ESTIMATE;
+                    quotient <= (acc1 == 40'sd0) ? 17'd0 : 17'd4096;
+                    state <= one_hot(S_ESTIMATE);
                 end else begin
-                    divide_numerator <= acc1[39] ? -acc1 : acc1;
-                    divide_denominator <= acc0;
+                    scalar_a <= acc1;
+                    scalar_b <= acc0;
+                    shift_count <= 6'd0;
                     divide_wide <= 1'b1;
-                    return_state <= S_ESTIMATE;
-                    state <= S_NORMALIZE;
+                    return_state <= one_hot(S_ESTIMATE);
+                    state <= one_hot(S_NORMALIZE);
+                    // A negative imaginary part is taken again negated, so the divider sees its magnitude
+                    if (acc1[39]) begin
+                        issue_op <= OP_ZZ_IM;
+                        issue_clear <= 1'b1;
+                        issue_negate <= 1'b1;
+                        return_state <= one_hot(S_ZZ_FLIPPED);
+                        state <= one_hot(S_DRAIN);
+                    end
                 end
+            end
+            state[S_ZZ_FLIPPED]: begin
+                scalar_a <= acc1;
+                return_state <= one_hot(S_ESTIMATE);
+                state <= one_hot(S_NORMALIZE);
             end
 
             // Hz from the phase step
-            S_ESTIMATE: begin
-                scalar_x <= {2'b00, (quotient > 16'd4096) ? 16'd4096 : quotient};
+            state[S_ESTIMATE]: begin
+                scalar_x <= {2'b00, (quotient[15:13] != 3'd0 || (quotient[12] && quotient[11:0] != 12'd0)) ?
+                                    16'd4096 : quotient[15:0]};
                 scalar_y <= 18'sd1437;
                 issue_op <= OP_SCALAR;
+                issue_negate <= negative;
                 issue_clear <= 1'b1;
-                return_state <= S_ESTIMATE_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_ESTIMATE_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_ESTIMATE_DONE: begin
-                estimate <= negative ? -acc0[27:12] : acc0[27:12];
+            state[S_ESTIMATE_DONE]: begin
+                estimate <= acc0[27:12];
                 frequency_offset <= {frequency[15], frequency} - {job_frequency[15], job_frequency};
-                state <= S_ESTIMATE_APPLY;
+                state <= one_hot(S_ESTIMATE_APPLY);
             end
-            S_ESTIMATE_APPLY: begin
+            state[S_ESTIMATE_APPLY]: begin
                 if (!pass) begin
                     frequency <= saturate16({{16{frequency[15]}}, frequency} + {{16{estimate[15]}}, estimate});
                     pass <= 1'b1;
-                    state <= S_NCO;
+                    state <= one_hot(S_NCO);
                 end else begin
-                    state <= S_TIMING;
+                    state <= one_hot(S_TIMING);
                 end
             end
 
             // Fine timing and residual frequency
-            S_TIMING: begin
+            state[S_TIMING]: begin
                 result_frequency <= saturate16({{15{frequency_offset[16]}}, frequency_offset} +
                                                {{16{estimate[15]}}, estimate});
                 scalar_x <= {{5{timing_steps[12]}}, timing_steps};
                 scalar_y <= 18'sd24198;
                 issue_op <= OP_SCALAR;
                 issue_clear <= 1'b1;
-                return_state <= S_TIMING_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_TIMING_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_TIMING_DONE: begin
+            state[S_TIMING_DONE]: begin
+                sample_read_address <= 9'd80 + {2'b00, lag};
                 timing <= start_fine + {{20{acc0[39]}}, acc0[39:8]};
                 outer <= 9'd0;
-                state <= S_POWER;
+                state <= one_hot(S_POWER);
             end
 
             // Training power, its level and the SNR
-            S_POWER: begin
-                sample_read_address <= 9'd80 + {2'b00, lag} + {outer[7:0], 1'b0};
+            state[S_POWER]: begin
+                sample_read_address <= sample_next;
                 issue_op <= OP_SQUARE;
                 issue_clear <= (outer == 9'd0);
                 outer <= outer + 9'd1;
                 if (outer == 9'd63) begin
-                    return_state <= S_POWER_LOG;
-                    state <= S_DRAIN;
+                    return_state <= one_hot(S_POWER_LOG);
+                    state <= one_hot(S_DRAIN);
                 end
             end
-            S_POWER_LOG: begin
-                log_value <= acc0;
-                return_state <= S_POWER_SCALE;
-                state <= S_LOG;
+            state[S_POWER_LOG]: begin
+                scalar_a <= acc0;
+                return_state <= one_hot(S_POWER_SCALE);
+                state <= one_hot(S_LOG);
             end
-            S_POWER_SCALE: begin
+            state[S_POWER_SCALE]: begin
                 scalar_x <= power_below;
                 scalar_y <= 18'sd771;
                 issue_op <= OP_SCALAR;
                 issue_clear <= 1'b1;
-                return_state <= S_POWER_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_POWER_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_POWER_DONE: begin
+            state[S_POWER_DONE]: begin
                 if (acc0[39])
                     result_power <= 16'd0;
                 else if (acc0[38:24] != 15'd0)
@@ -1263,67 +1388,64 @@ module sch_engine (
                 scalar_y <= 18'sd771;
                 if (noise_zero) begin
                     result_snr <= 16'sd32767;
-                    state <= S_DETECT;
+                    state <= one_hot(S_DETECT);
                 end else begin
-                    state <= S_SNR_SCALE;
+                    state <= one_hot(S_SNR_SCALE);
                 end
             end
-            S_SNR_SCALE: begin
+            state[S_SNR_SCALE]: begin
                 issue_op <= OP_SCALAR;
                 issue_clear <= 1'b1;
-                return_state <= S_SNR_DONE;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_SNR_DONE);
+                state <= one_hot(S_DRAIN);
             end
-            S_SNR_DONE: begin
+            state[S_SNR_DONE]: begin
                 result_snr <= saturate16(acc0[39:8]);
-                state <= S_DETECT;
+                state <= one_hot(S_DETECT);
             end
-            S_DETECT: begin
+            state[S_DETECT]: begin
                 if (found) begin
                     backward <= 1'b1;
-                    state <= S_EQ_START;
+                    state <= one_hot(S_EQ_START);
                 end else begin
                     status <= 8'd4;
-                    state <= S_FAIL;
+                    state <= one_hot(S_FAIL);
                 end
             end
 
             // Equalizer, backward half then forward half
-            S_EQ_START: begin
+            state[S_EQ_START]: begin
+                sample_read_address <= backward ? 9'd398 : 9'd457;
                 acs_start <= 1'b1;
                 acs_start_state <= backward ? backward_start : forward_start;
                 outer <= 9'd0;
                 step_cycle <= 4'd0;
-                state <= S_EQ_OBSERVE;
+                state <= one_hot(S_EQ_OBSERVE);
             end
-            S_EQ_OBSERVE: begin
-                sample_read_address <= backward ? 9'd352 + 9'd45 - outer : 9'd352 + 9'd106 + outer;
+            state[S_EQ_OBSERVE]: begin
+                sample_read_address <= sample_next;
                 step_cycle <= step_cycle + 4'd1;
                 if (step_cycle == 4'd2) begin
-                    observed_i <= read_i;
-                    observed_q <= read_q;
                     step_cycle <= 4'd0;
                     inner <= 7'd0;
-                    state <= S_EQ_BRANCH;
+                    state <= one_hot(S_EQ_BRANCH);
                 end
             end
-            S_EQ_BRANCH: begin
+            state[S_EQ_BRANCH]: begin
                 issue_op <= OP_BRANCH;
-                issue_bits <= backward ? {inner[0], inner[1], inner[2], inner[3], inner[4]} : inner[4:0];
-                issue_index <= {4'd0, inner[4:0]};
+                issue_bits <= backward ? {inner[1], inner[2], inner[3], inner[4], inner[0]} : {inner[0], inner[4:1]};
+                issue_index <= {4'd0, inner[0], inner[4:1]};
                 inner <= inner + 7'd1;
                 if (inner == 7'd31) begin
-                    return_state <= S_EQ_STEP;
-                    state <= S_DRAIN;
+                    return_state <= one_hot(S_EQ_STEP);
+                    state <= one_hot(S_DRAIN);
                 end
             end
-            S_EQ_STEP: begin
-                acs_step <= 1'b1;
-                state <= S_EQ_WAIT;
-            end
-            S_EQ_WAIT:
-                state <= S_EQ_SAVE;
-            S_EQ_SAVE: begin
+            state[S_EQ_STEP]:
+                state <= one_hot(S_EQ_WAIT);
+            state[S_EQ_WAIT]:
+                state <= one_hot(S_EQ_SAVE);
+            state[S_EQ_SAVE]: begin
                 work_write <= 1'b1;
                 work_write_address <= outer;
                 work_write_data <= acs_decision;
@@ -1331,14 +1453,14 @@ module sch_engine (
                 if ((decoding && outer == 9'd38) || (!decoding && outer == 9'd41)) begin
                     trellis_state <= decoding ? 4'd0 : (acs_tail_eight ? 4'd8 : 4'd0);
                     step_cycle <= 4'd0;
-                    state <= decoding ? S_DECODE_TRACE : S_TRACE;
+                    state <= decoding ? one_hot(S_DECODE_TRACE) : one_hot(S_TRACE);
                 end else begin
-                    state <= decoding ? S_DECODE_LOAD : S_EQ_OBSERVE;
+                    state <= decoding ? one_hot(S_DECODE_LOAD) : one_hot(S_EQ_OBSERVE);
                 end
             end
 
             // Traceback, one step in four cycles
-            S_TRACE, S_DECODE_TRACE: begin
+            state[S_TRACE], state[S_DECODE_TRACE]: begin
                 work_read_address <= outer - 9'd1;
                 step_cycle <= step_cycle + 4'd1;
                 if (step_cycle == 4'd2)
@@ -1347,7 +1469,7 @@ module sch_engine (
                     step_cycle <= 4'd0;
                     trellis_state <= {survivor[trellis_state], trellis_state[3:1]};
                     outer <= outer - 9'd1;
-                    if (state == S_TRACE) begin
+                    if (state[S_TRACE]) begin
                         work_write <= 1'b1;
                         work_write_address <= backward ? 9'd64 + 9'd42 - outer : 9'd169 + outer;
                         work_write_data <= {15'd0, trellis_state[0]};
@@ -1355,123 +1477,129 @@ module sch_engine (
                         decoded <= {decoded[35:0], trellis_state[0]};
                     end
                     if (outer == 9'd1) begin
-                        if (state == S_DECODE_TRACE) begin
+                        if (state[S_DECODE_TRACE]) begin
                             parity <= 10'd0;
-                            parity_shift <= {decoded[33:0], trellis_state[0]};
                             decoded <= {decoded[35:0], trellis_state[0]};
                             outer <= 9'd0;
-                            state <= S_PARITY;
+                            state <= one_hot(S_PARITY);
                         end else if (backward) begin
                             backward <= 1'b0;
-                            state <= S_EQ_START;
+                            state <= one_hot(S_EQ_START);
                         end else begin
-                            outer <= 9'd0;
+                            outer <= 9'd63;
                             window <= 9'd0;
-                            state <= S_FILL;
+                            state <= one_hot(S_FILL);
                         end
                     end
                 end
             end
 
             // Bit window for the soft stage, bits -1 to 7
-            S_FILL: begin
-                work_read_address <= 9'd63 + outer;
+            state[S_FILL]: begin
+                work_read_address <= outer;
                 step_cycle <= step_cycle + 4'd1;
                 if (step_cycle == 4'd2) begin
                     step_cycle <= 4'd0;
-                    window <= {(outer == 9'd0) ? 1'b0 : work_read[0], window[8:1]};
+                    window <= {(outer == 9'd63) ? 1'b0 : work_read[0], window[8:1]};
                     outer <= outer + 9'd1;
-                    if (outer == 9'd8) begin
+                    if (outer == 9'd71) begin
+                        sample_read_address <= 9'd358;
+                        soft_active <= 1'b1;
+                        soft_count <= 7'd0;
                         outer <= 9'd3;
                         inner <= 7'd0;
-                        state <= S_SOFT;
+                        state <= one_hot(S_SOFT);
                     end
                 end
             end
 
             // Soft bit n = outer from observations n to n + 4
-            S_SOFT: begin
+            state[S_SOFT]: begin
                 inner <= inner + 7'd1;
                 if (inner == 7'd0)
                     work_read_address <= 9'd69 + outer;
                 if (inner == 7'd2)
-                    next_bit <= (outer + 9'd5 <= 9'd147) ? work_read[0] : 1'b0;
+                    next_bit <= (outer != 9'd143 && outer != 9'd144) ? work_read[0] : 1'b0;
                 if (inner < 7'd5) begin
-                    sample_read_address <= 9'd352 + soft_observation;
+                    sample_read_address <= sample_next;
                     issue_op <= OP_SOFT;
                     issue_bits <= window_bits;
                     issue_mask <= 5'd1 << inner[2:0];
                     issue_tap <= inner[2:0];
-                    issue_kill <= (soft_observation < 9'd4) || (soft_observation > 9'd147);
+                    issue_kill <= (soft_observation == 9'd3) || (soft_observation == 9'd148);
                     issue_clear <= (inner == 7'd0);
                     issue_last <= (inner == 7'd4);
-                    issue_write <= (outer <= 9'd41) || (outer >= 9'd106);
-                    issue_index <= (outer <= 9'd41) ? outer - 9'd3 : outer - 9'd67;
+                    issue_write <= soft_active;
+                    issue_index <= {2'b00, soft_count};
                 end else begin
                     inner <= 7'd0;
                     window <= {next_bit, window[8:1]};
                     outer <= outer + 9'd1;
+                    if (soft_active)
+                        soft_count <= soft_count + 7'd1;
+                    if (outer == 9'd41)
+                        soft_active <= 1'b0;
+                    if (outer == 9'd105)
+                        soft_active <= 1'b1;
                     if (outer == 9'd144) begin
                         decoding <= 1'b1;
-                        return_state <= S_DECODE;
-                        state <= S_DRAIN;
+                        return_state <= one_hot(S_DECODE);
+                        state <= one_hot(S_DRAIN);
                     end
                 end
             end
 
             // Convolutional decoder on the same trellis
-            S_DECODE: begin
+            state[S_DECODE]: begin
                 acs_start <= 1'b1;
                 acs_start_state <= 4'd0;
                 outer <= 9'd0;
                 step_cycle <= 4'd0;
-                state <= S_DECODE_LOAD;
+                state <= one_hot(S_DECODE_LOAD);
             end
-            S_DECODE_LOAD: begin
+            state[S_DECODE_LOAD]: begin
                 step_cycle <= step_cycle + 4'd1;
-                work_read_address <= 9'd256 + {outer[7:0], step_cycle == 4'd1};
+                work_read_address <= {1'b1, outer[6:0], step_cycle == 4'd1};
                 if (step_cycle == 4'd2)
                     soft0 <= work_read[5:0];
                 if (step_cycle == 4'd3) begin
                     soft1 <= work_read[5:0];
                     step_cycle <= 4'd0;
                     inner <= 7'd0;
-                    state <= S_DECODE_BRANCH;
+                    state <= one_hot(S_DECODE_BRANCH);
                 end
             end
-            S_DECODE_BRANCH: begin
+            state[S_DECODE_BRANCH]: begin
                 decoder_write <= 1'b1;
-                decoder_value <= decoder_branch({inner[4:3], inner[1:0]}, soft0, soft1);
+                decoder_index <= {inner[0], inner[4:1]};
+                decoder_value <= decoder_branch({inner[0], inner[4], inner[2:1]}, soft0, soft1);
                 inner <= inner + 7'd1;
                 if (inner == 7'd31)
-                    state <= S_DECODE_STEP;
+                    state <= one_hot(S_DECODE_STEP);
             end
-            S_DECODE_STEP: begin
-                acs_step <= 1'b1;
-                state <= S_EQ_WAIT;
-            end
+            state[S_DECODE_STEP]:
+                state <= one_hot(S_EQ_STEP);
 
             // Parity over u(0..34), d(0) first
-            S_PARITY: begin
-                parity <= ({parity[8:0], parity_shift[0]} ^ (parity[9] ? 10'h175 : 10'h000));
-                parity_shift <= {1'b0, parity_shift[34:1]};
+            state[S_PARITY]: begin
+                parity <= ({parity[8:0], decoded[outer[5:0]]} ^ (parity[9] ? 10'h175 : 10'h000));
                 outer <= outer + 9'd1;
                 if (outer == 9'd34)
-                    state <= S_FRAME0;
+                    state <= one_hot(S_FRAME0);
             end
-            S_FRAME0: begin
+            state[S_FRAME0]: begin
                 info <= decoded[24:0];
                 t1 <= {decoded[1:0], decoded[15:8], decoded[23]};
                 t2 <= decoded[22:18];
                 t3 <= {1'b0, decoded[17:16], decoded[24], 3'b000} + {3'b000, decoded[17:16], decoded[24], 1'b0} + 7'd1;
                 bsic <= decoded[7:2];
-                state <= S_FRAME1;
+                state <= one_hot(S_FRAME1);
             end
-            S_FRAME1: begin
+            state[S_FRAME1]: begin
                 difference <= t3 + 7'd52 - {2'b00, t2};
-                state <= S_FRAME_DONE;
+                state <= one_hot(S_FRAME_DONE);
             end
-            S_FRAME_DONE: begin
+            state[S_FRAME_DONE]: begin
                 if (difference >= 7'd26) begin
                     difference <= difference - 7'd26;
                 end else begin
@@ -1479,138 +1607,167 @@ module sch_engine (
                     scalar_y <= 18'sd1326;
                     issue_op <= OP_SCALAR;
                     issue_clear <= 1'b1;
-                    return_state <= S_FRAME_SECOND;
-                    state <= S_DRAIN;
+                    return_state <= one_hot(S_FRAME_SECOND);
+                    state <= one_hot(S_DRAIN);
                 end
             end
-            S_FRAME_SECOND: begin
+            state[S_FRAME_SECOND]: begin
                 scalar_x <= {11'd0, difference};
                 scalar_y <= 18'sd51;
-                state <= S_FRAME_ISSUE;
+                state <= one_hot(S_FRAME_ISSUE);
             end
-            S_FRAME_ISSUE: begin
+            state[S_FRAME_ISSUE]: begin
                 issue_op <= OP_SCALAR;
-                return_state <= S_RESULT;
-                status <= (parity == 10'h3ff) ? 8'd0 : 8'd1;
-                count_pending <= 1'b1;
-                record_index <= 3'd0;
-                state <= S_DRAIN;
+                return_state <= one_hot(S_FRAME_SUM);
+                state <= one_hot(S_DRAIN);
+            end
+            // The hyperframe is 2048 x 1326 frames, so one more product takes it off
+            state[S_FRAME_SUM]: begin
+                scalar_x <= {11'd0, t3};
+                scalar_y <= 18'sd1;
+                issue_op <= OP_SCALAR;
+                inner <= 7'd0;
+                return_state <= one_hot(S_FRAME_WRAP);
+                state <= one_hot(S_DRAIN);
+            end
+            state[S_FRAME_WRAP]: begin
+                if (!inner[0]) begin
+                    frame_number <= acc0[21:0];
+                    scalar_x <= -18'sd2048;
+                    scalar_y <= 18'sd1326;
+                    issue_op <= OP_SCALAR;
+                    inner <= 7'd1;
+                    return_state <= one_hot(S_FRAME_WRAP);
+                    state <= one_hot(S_DRAIN);
+                end else begin
+                    if (!acc0[39])
+                        frame_number <= acc0[21:0];
+                    status <= (parity == 10'h3ff) ? 8'd0 : 8'd1;
+                    count_pending <= 1'b1;
+                    record_index <= 3'd0;
+                    state <= one_hot(S_RESULT);
+                end
             end
 
-            S_FAIL: begin
+            state[S_FAIL]: begin
                 count_pending <= 1'b1;
                 record_index <= 3'd0;
-                state <= S_RESULT;
+                state <= one_hot(S_RESULT);
             end
 
-            S_RESULT: begin
+            state[S_RESULT]: begin
                 if (count_pending) begin
-                    count_pending <= 1'b0;
-                    frame_sum <= acc0[21:0] + {15'd0, t3};
-                    last_cycles <= cycles;
+                    if (!rg_request) begin
+                        count_pending <= 1'b0;
+                        last_cycles <= cycles;
+                    end
                 end else if (!er_valid) begin
                     er_valid <= 1'b1;
-                    frame_number <= (frame_sum >= HYPERFRAME) ? frame_sum - HYPERFRAME : frame_sum;
                 end else if (er_ready) begin
                     record_index <= record_index + 3'd1;
                     if (record_index == 3'd7) begin
                         er_valid <= 1'b0;
                         job_ready <= 1'b1;
                         decoding <= 1'b0;
-                        state <= S_IDLE;
+                        state <= one_hot(S_IDLE);
                     end
                 end
             end
 
-            S_DRAIN: begin
+            state[S_DRAIN]: begin
                 if (!pipe_busy) begin
                     state <= return_state;
+                    if (return_state[S_SCAN_WINDOW])
+                        sample_read_address <= 9'd391;
+                    if (return_state[S_SCALE_PASS])
+                        sample_read_address <= {2'b00, lag};
+                    if (return_state[S_Z])
+                        sample_read_address <= 9'd397;
                 end
             end
 
-            // Shift both operands below 2^24, then 16 quotient bits
-            S_NORMALIZE: begin
-                if (divide_numerator[39:24] != 16'd0 || divide_denominator[39:24] != 16'd0) begin
-                    divide_numerator <= divide_numerator >> 1;
-                    divide_denominator <= divide_denominator >> 1;
+            // Both operands shifted left up to 16 times, which leaves bits 39:16 as the
+            // operands shifted right until both are below 2^24
+            state[S_NORMALIZE]: begin
+                if (!scalar_a[39] && !scalar_b[39] && !shift_count[4]) begin
+                    scalar_a <= scalar_a << 1;
+                    scalar_b <= scalar_b << 1;
+                    shift_count <= shift_count + 6'd1;
                 end else begin
-                    state <= S_DIVIDE_START;
+                    state <= one_hot(S_DIVIDE_START);
                 end
             end
-            S_DIVIDE_START: begin
-                remainder <= divide_wide ? {divide_numerator[28:0], 12'd0} : {9'd0, divide_numerator[28:0], 3'd0};
-                divisor <= {1'b0, divide_denominator[23:0], 16'd0};
-                quotient <= 16'd0;
-                divide_count <= 5'd0;
-                state <= (divide_denominator[23:0] == 24'd0) ? S_DIVIDE_ZERO : S_DIVIDE;
+            state[S_DIVIDE_START]: begin
+                remainder <= divide_wide ? {5'd0, scalar_a[39:21]} : {14'd0, scalar_a[39:30]};
+                quotient <= divide_wide ? {scalar_a[20:16], 12'd0} : {scalar_a[29:16], 3'd0};
+                shift_count <= 6'd0;
+                state <= (scalar_b[39:16] == 24'd0) ? one_hot(S_DIVIDE_ZERO) : one_hot(S_DIVIDE);
             end
-            S_DIVIDE_ZERO: begin
-                quotient <= 16'hffff;
+            state[S_DIVIDE_ZERO]: begin
+                quotient <= 17'h0ffff;
                 state <= return_state;
             end
             // Step 0 tests the 17th quotient bit, which means overflow
-            S_DIVIDE: begin
-                divide_count <= divide_count + 5'd1;
-                divisor <= divisor >> 1;
-                if (!trial[41])
-                    remainder <= trial[40:0];
-                quotient <= {quotient[14:0], !trial[41]};
-                if (divide_count == 5'd0 && !trial[41]) begin
-                    quotient <= 16'hffff;
+            state[S_DIVIDE]: begin
+                shift_count <= shift_count + 6'd1;
+                remainder <= trial[25] ? {remainder[22:0], quotient[16]} : trial[23:0];
+                quotient <= {quotient[15:0], !trial[25]};
+                if (shift_count == 6'd0 && !trial[25]) begin
+                    quotient <= 17'h0ffff;
                     state <= return_state;
                 end
-                if (divide_count == 5'd16)
+                if (shift_count == 6'd16)
                     state <= return_state;
             end
 
             // Q8 logarithm, exponent -1 for zero
-            S_LOG: begin
-                log_count <= 6'd0;
-                if (log_value == 40'd0) begin
+            state[S_LOG]: begin
+                shift_count <= 6'd0;
+                if (scalar_a == 40'd0) begin
                     log_exponent <= -7'sd1;
                     log_result <= 14'd0;
                     state <= return_state;
                 end else begin
-                    state <= S_LOG_SHIFT;
+                    state <= one_hot(S_LOG_SHIFT);
                 end
             end
-            S_LOG_SHIFT: begin
-                if (log_value[39]) begin
-                    log_exponent <= 7'sd39 - $signed({1'b0, log_count});
-                    log_result <= {6'd39 - log_count, 8'd0} + {6'd0, log_fraction(log_value[38:35])};
+            state[S_LOG_SHIFT]: begin
+                if (scalar_a[39]) begin
+                    log_exponent <= 7'sd39 - $signed({1'b0, shift_count});
+                    log_result <= {6'd39 - shift_count, 8'd0} + {6'd0, log_fraction(scalar_a[38:35])};
                     state <= return_state;
                 end else begin
-                    log_value <= log_value << 1;
-                    log_count <= log_count + 6'd1;
+                    scalar_a <= scalar_a << 1;
+                    shift_count <= shift_count + 6'd1;
                 end
             end
 
-            default: state <= S_IDLE;
+            default: state <= one_hot(S_IDLE);
         endcase
 
         if (rst) begin
-            state <= S_IDLE;
+            state <= one_hot(S_IDLE);
             job_ready <= 1'b0;
             fq_valid <= 1'b0;
             er_valid <= 1'b0;
             record_index <= 3'd0;
             decoding <= 1'b0;
             count_pending <= 1'b0;
-        end else if (state == S_IDLE && !job_ready) begin
+        end else if (state[S_IDLE] && !job_ready) begin
             job_ready <= 1'b1;
         end
     end
 
-    // Pipeline writes of scaled values
+    // Scaled taps
     always @(posedge clk) begin
-        if (op_d == OP_SCALE_TAP) begin
-            tap_i[tap_d] <= saturate9(scaled_i);
-            tap_q[tap_d] <= saturate9(scaled_q);
+        if (tap_write) begin
+            tap_i[tap_index] <= small_i;
+            tap_q[tap_index] <= small_q;
         end
     end
 
     // Result record and registers
-    wire fields = (status <= 8'd1);
+    wire fields = (status[7:1] == 7'd0);
     always @* begin
         case (record_index)
             3'd0: er_data = {5'd0, kind, status, 2'b00, job_context, 8'd8};
@@ -1633,13 +1790,17 @@ module sch_engine (
 
     // Job counters live in distributed memory, so a reset leaves them alone. An increment
     // reads in one cycle and writes in the next, and a clear sweeps the five entries
-    // before the reply.
+    // before the reply. The increment and the register port share one read port, so the
+    // increment waits a cycle when a register access arrives with it.
     reg [2:0] clear_count;
     reg clearing;
     reg count_write;
     reg [2:0] count_index;
     reg [31:0] count_value;
-    wire count_now = (state == S_RESULT) && count_pending && (status < 8'd5);
+    wire count_now = (state[S_RESULT]) && count_pending && !rg_request && (status[7:3] == 5'd0) &&
+                     !(status[2] && status[1:0] != 2'd0);
+    wire [2:0] counter_address = count_now ? status[2:0] : rg_address[2:0];
+    wire [31:0] counter_word = counters[counter_address];
     initial
         for (k = 0; k < 5; k = k + 1)
             counters[k] = 32'd0;
@@ -1647,7 +1808,7 @@ module sch_engine (
     always @(posedge clk) begin
         count_write <= count_now && !rst;
         count_index <= status[2:0];
-        count_value <= counters[status[2:0]];
+        count_value <= counter_word;
         if (clearing)
             counters[clear_count] <= 32'd0;
         else if (count_write)
@@ -1669,10 +1830,10 @@ module sch_engine (
                 clear_count <= 3'd0;
             end else begin
                 rg_reply <= 1'b1;
-                if (rg_address < 12'd5)
-                    rg_read_data <= counters[rg_address[2:0]];
+                if (rg_address[11:3] == 9'd0 && !(rg_address[2] && rg_address[1:0] != 2'd0))
+                    rg_read_data <= counter_word;
                 else if (rg_address == 12'd5)
-                    rg_read_data <= {31'd0, state != S_IDLE};
+                    rg_read_data <= {31'd0, !state[S_IDLE]};
                 else if (rg_address == 12'd6)
                     rg_read_data <= {12'd0, last_cycles};
                 else if (rg_address[11:3] == 9'd1)

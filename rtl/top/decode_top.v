@@ -248,10 +248,37 @@ module decode_top (
         .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[4]), .rg_read_data(rg_eng_read_data[32*4 +: 32])
     );
 
-    // Sync-burst engines
+    // Sync-burst engines, each behind a register slice on its fetch port so
+    // that no path runs straight from the shell's return FIFO into an engine
     genvar engine;
     generate
         for (engine = 0; engine < 4; engine = engine + 1) begin : sync_engine
+            wire        request_valid, request_ready;
+            wire [3:0]  request_tag;
+            wire [7:0]  request_channel, request_count;
+            wire [39:0] request_time;
+            wire        word_valid, word_ready, word_first, word_last, word_stale;
+            wire [3:0]  word_tag;
+            wire [35:0] word_data;
+
+            stream_slice #(.WIDTH(60)) u_request_slice (
+                .clk(clk_eng), .rst(rst_eng),
+                .in_valid(request_valid), .in_ready(request_ready),
+                .in_data({request_tag, request_channel, request_time, request_count}),
+                .out_valid(fq_valid[engine]), .out_ready(fq_ready[engine]),
+                .out_data({fq_tag[4*engine +: 4], fq_channel[8*engine +: 8], fq_time[40*engine +: 40],
+                           fq_count[8*engine +: 8]})
+            );
+
+            stream_slice #(.WIDTH(43)) u_word_slice (
+                .clk(clk_eng), .rst(rst_eng),
+                .in_valid(fr_valid[engine]), .in_ready(fr_ready[engine]),
+                .in_data({fr_tag[4*engine +: 4], fr_data[36*engine +: 36], fr_first[engine],
+                          fr_last[engine], fr_stale[engine]}),
+                .out_valid(word_valid), .out_ready(word_ready),
+                .out_data({word_tag, word_data, word_first, word_last, word_stale})
+            );
+
             sch_engine u_engine (
                 .clk(clk_eng), .rst(rst_eng),
                 .jb_valid(jb_valid[engine]), .jb_ready(jb_ready[engine]),
@@ -259,12 +286,10 @@ module decode_top (
                 .jb_channel(jb_channel[8*engine +: 8]), .jb_start(jb_start[48*engine +: 48]),
                 .jb_frequency(jb_frequency[16*engine +: 16]), .jb_slot(jb_slot[4*engine +: 4]),
                 .jb_burst(jb_burst[2*engine +: 2]), .jb_epoch(jb_epoch[8*engine +: 8]),
-                .fq_valid(fq_valid[engine]), .fq_ready(fq_ready[engine]), .fq_tag(fq_tag[4*engine +: 4]),
-                .fq_channel(fq_channel[8*engine +: 8]), .fq_time(fq_time[40*engine +: 40]),
-                .fq_count(fq_count[8*engine +: 8]),
-                .fr_valid(fr_valid[engine]), .fr_ready(fr_ready[engine]), .fr_tag(fr_tag[4*engine +: 4]),
-                .fr_data(fr_data[36*engine +: 36]), .fr_first(fr_first[engine]), .fr_last(fr_last[engine]),
-                .fr_stale(fr_stale[engine]),
+                .fq_valid(request_valid), .fq_ready(request_ready), .fq_tag(request_tag),
+                .fq_channel(request_channel), .fq_time(request_time), .fq_count(request_count),
+                .fr_valid(word_valid), .fr_ready(word_ready), .fr_tag(word_tag),
+                .fr_data(word_data), .fr_first(word_first), .fr_last(word_last), .fr_stale(word_stale),
                 .er_valid(er_valid[engine]), .er_ready(er_ready[engine]), .er_data(er_data[32*engine +: 32]),
                 .er_first(er_first[engine]), .er_last(er_last[engine]),
                 .rg_request(rg_eng_request[5 + engine]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),

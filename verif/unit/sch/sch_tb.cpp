@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "Vsch_engine.h"
+#include "Vsch_engine___024root.h"
 #include "verilated.h"
 
 #include "sch_engine.h"
@@ -101,7 +102,22 @@ public:
         top_->clk = 1;
         top_->eval();
         ++cycle_;
+        check_trellis();
     }
+
+    // A branch in the cycle that selects state 15 would read the metric bank before it swaps
+    void check_trellis()
+    {
+        const auto* root = top_->rootp;
+        if (root->sch_engine__DOT__acs__DOT__read_valid && root->sch_engine__DOT__acs__DOT__read_index == 31) {
+            ++trellis_steps_;
+            if (root->sch_engine__DOT__acs__DOT__branch_valid)
+                ++trellis_overlaps_;
+        }
+    }
+
+    uint64_t trellis_steps() const { return trellis_steps_; }
+    uint64_t trellis_overlaps() const { return trellis_overlaps_; }
 
     Vsch_engine& top() { return *top_; }
     uint64_t cycle() const { return cycle_; }
@@ -110,6 +126,8 @@ private:
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vsch_engine> top_;
     uint64_t cycle_ = 0;
+    uint64_t trellis_steps_ = 0;
+    uint64_t trellis_overlaps_ = 0;
 };
 
 }  // namespace
@@ -128,6 +146,7 @@ int main(int argc, char** argv)
     int errors = 0, checked = 0, passed = 0, failed = 0;
     int statuses[5] = {0, 0, 0, 0, 0};
     uint64_t busiest = 0;
+    int busy_reads = 0;
     uint64_t kind_cycles[2] = {0, 0};
     int kind_jobs[2] = {0, 0};
     auto fail = [&](const char* what, size_t job, uint64_t got, uint64_t want) {
@@ -190,6 +209,24 @@ int main(int argc, char** argv)
         SchFetch fetch = SchEngine::fetch_request(c.job);
         auto ring = SchStimulus::ring(c.scene, fetch.time, fetch.count);
 
+        // Model first, so that register reads during the job can be checked against both records
+        const auto counters_before = model.counters;
+        const auto last_before = model.last;
+        SchResult expected;
+        if (c.mode == Mode::Stale) {
+            expected = SchEngine::failed(c.job, 2);
+            model.account(expected);
+        } else if (c.mode == Mode::Timeout) {
+            expected = SchEngine::failed(c.job, 3);
+            model.account(expected);
+        } else {
+            std::vector<uint64_t> words;
+            for (int w = 0; w < fetch.count; ++w)
+                words.push_back(ring[fetch.time + uint64_t(w)]);
+            expected = model.run(c.job, words);
+        }
+        const auto want = expected.record();
+
         // Job handshake
         top.jb_valid = 1;
         top.jb_kind = c.job.kind;
@@ -208,10 +245,21 @@ int main(int argc, char** argv)
         std::vector<uint32_t> record;
         bool finished = false;
         uint64_t deadline = bench.cycle() + 400000;
+        // Register reads all through the job. Each must return the value before or after this job.
+        const int read_addresses[] = {0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15};
+        int read_address = -1;
 
         while (!finished && bench.cycle() < deadline) {
             top.fq_ready = (random() % 4) != 0;
             top.er_ready = (random() % 3) != 0;
+            top.rg_request = 0;
+            if (read_address < 0 && random() % 2 == 0) {
+                read_address = read_addresses[random() % 13];
+                top.rg_request = 1;
+                top.rg_write = 0;
+                top.rg_address = read_address;
+                top.rg_write_data = 0;
+            }
             deliver();
             bool job_fire = top.jb_valid && top.jb_ready;
             bool request_fire = top.fq_valid && top.fq_ready;
@@ -225,6 +273,22 @@ int main(int argc, char** argv)
             int channel = top.fq_channel;
             bench.tick();
 
+            if (read_address >= 0 && top.rg_reply) {
+                uint32_t value = top.rg_read_data;
+                bool good;
+                if (read_address < 5)
+                    good = value == counters_before[read_address] ||
+                           (read_address == expected.status && value == counters_before[read_address] + 1);
+                else
+                    good = value == last_before[read_address - 8] || value == want[read_address - 8];
+                if (!good) {
+                    char name[48];
+                    std::snprintf(name, sizeof name, "register %d read during the job", read_address);
+                    fail(name, n, value, read_address < 5 ? counters_before[read_address] : want[read_address - 8]);
+                }
+                ++busy_reads;
+                read_address = -1;
+            }
             if (job_fire) {
                 accepted = true;
                 top.jb_valid = 0;
@@ -264,6 +328,8 @@ int main(int argc, char** argv)
 
             // Reset in mid-fetch, then the job goes again
             if (c.mode == Mode::Reset && !reset_done && request_tag >= 0 && pending.size() < size_t(fetch.count) / 2) {
+                top.rg_request = 0;
+                read_address = -1;
                 top.rst = 1;
                 for (int i = 0; i < 4; ++i) {
                     deliver();
@@ -275,8 +341,8 @@ int main(int argc, char** argv)
                 reset_done = true;
                 // First cycle after reset: a register read and the repeated job. Counters survive.
                 int64_t value = register_read(0);
-                if (value != int64_t(model.counters[0]))
-                    fail("counter after reset", n, uint64_t(value), model.counters[0]);
+                if (value != int64_t(counters_before[0]))
+                    fail("counter after reset", n, uint64_t(value), counters_before[0]);
                 top.jb_valid = 1;
                 accepted = false;
                 request_tag = -1;
@@ -291,20 +357,6 @@ int main(int argc, char** argv)
         uint64_t cycles = bench.cycle() - begin;
         (void)accepted;
 
-        // Model
-        SchResult expected;
-        if (c.mode == Mode::Stale) {
-            expected = SchEngine::failed(c.job, 2);
-            model.account(expected);
-        } else if (c.mode == Mode::Timeout) {
-            expected = SchEngine::failed(c.job, 3);
-            model.account(expected);
-        } else {
-            std::vector<uint64_t> words;
-            for (int w = 0; w < fetch.count; ++w)
-                words.push_back(ring[fetch.time + uint64_t(w)]);
-            expected = model.run(c.job, words);
-        }
         ++statuses[expected.status];
         if (expected.status <= 1 && c.mode == Mode::Normal) {
             int k = c.job.kind == 0 ? 0 : 1;
@@ -313,7 +365,6 @@ int main(int argc, char** argv)
             if (cycles > busiest)
                 busiest = cycles;
         }
-        auto want = expected.record();
         if (record.size() != want.size()) {
             fail("record length", n, record.size(), want.size());
         } else {
@@ -377,6 +428,13 @@ int main(int argc, char** argv)
                 kind_jobs[0] ? double(kind_cycles[0]) / kind_jobs[0] : 0.0,
                 kind_jobs[1] ? double(kind_cycles[1]) / kind_jobs[1] : 0.0, (unsigned long long)busiest,
                 (long long)last_cycles);
+    std::printf("register reads during jobs: %d\n", busy_reads);
+    std::printf("trellis steps: %llu, with the next branch too close: %llu\n",
+                (unsigned long long)bench.trellis_steps(), (unsigned long long)bench.trellis_overlaps());
+    if (bench.trellis_overlaps() != 0) {
+        ++errors;
+        ++failed;
+    }
     std::printf("fetch requests checked: %d, mismatches: %d\n", checked, errors);
     std::printf("%d passed, %d failed\n", passed, failed);
     return errors == 0 ? 0 : 1;
