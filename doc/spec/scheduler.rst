@@ -129,7 +129,7 @@ Release
 
 A stamp unit is 1024 time words (5.12 ms) and the stamp is ``pos_committed[25:10]``. A refresh is a consistent tone event or a successful decode. On release the pending job is dropped, a job at an engine is orphaned, and a synchronized context withdraws its slot phase. With the requirement of 40 cells, up to 24 contexts are left for cells that have just vanished and for false tones, and the takeover rule keeps false tones from holding contexts that a new cell needs.
 
-An unsynchronized context is released at its first failed or missed attempt. Nothing is lost for a real cell, because its next FCCH comes 10 or 11 frames (46 or 51 ms) later and opens a context again. A context opened by a false tone, on the other hand, is gone as soon as its acquisition fails, about one frame after the tone. Under fading a cell's own carrier gives false tones in series (a deep notch in its spectrum can pass for a tone), and with three attempts per context 40 faded cells kept all 64 contexts in use for 94% of the time, so that real tones found no room (``akebia_stats``, the identification run record). An acquisition takes an engine for about 0.35 ms, so even several hundred false tones a second cost the engines little.
+An unsynchronized context is released at its first failed or missed attempt. Nothing is lost for a real cell, because its next FCCH comes 10 or 11 frames (46 or 51 ms) later and opens a context again. A context opened by a false tone, on the other hand, is gone as soon as its acquisition fails, about one frame after the tone. Under fading a cell's own carrier gives false tones in series (a deep notch in its spectrum can pass for a tone), and with three attempts per context 40 faded cells kept all 64 contexts in use for 94% of the time, so that real tones found no room (``akebia_stats``, the identification run record). An acquisition takes an engine for about 0.55 ms, so even several hundred false tones a second cost the engines little.
 
 Slot phase
 ----------
