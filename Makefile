@@ -38,7 +38,7 @@ unit-%:
 
 # Top-level scenarios
 tb:
-	$(MAKE) -C verif/tb BUILD=$(abspath $(BUILD))/tb test
+	$(MAKE) -C verif/tb BUILD=$(abspath $(BUILD))/tb JOBS=10 test
 
 # Synthesis: the shell alone, then each image reading the shell's netlist
 syn: $(BUILD)/syn/decode.json

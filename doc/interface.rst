@@ -47,7 +47,7 @@ All traffic is UDP over IPv4 on gigabit Ethernet. The formats of report packets,
 Registers
 ---------
 
-Register addresses are 16 bits. Bits 15:12 select the unit as in the specification's register map, and the unit's own table is in its section: shell and SRAM controller (``shell.rst``, ``sram.rst``), channelizer (``channelizer.rst``), power unit (``dsp.rst``), scheduler (``scheduler.rst``), sync-burst engines (``sch_engine.rst``) and MAC (``packets.rst``). An access to a unit that the image does not contain, or whose clock domain is in reset or without a clock, ends with an error response and has no effect.
+Register addresses are 16 bits. Bits 15:12 select the unit as in the specification's register map, and the unit's own table is in its section: shell and SRAM controller (``shell.rst``, ``sram.rst``), channelizer (``channelizer.rst``), power unit (``dsp.rst``), scheduler (``scheduler.rst``), sync-burst engines (``sch_engine.rst``) and MAC (``packets.rst``). The units not yet built have their tables in ``bcch_engine.rst``, ``ci_engine.rst`` and ``profiler.rst``. An access to a unit that the image does not contain, or whose clock domain is in reset or without a clock, ends with an error response and has no effect.
 
 Contention
 ----------

@@ -3,7 +3,7 @@ Scanner specification
 
 The scanner digitizes 51.2 MHz of GSM downlink as complex baseband, cuts it into 256 channels on the 200 kHz grid and keeps the last 20.48 ms of every channel in an external 1M x 36 SRAM ring. A tone detector watches every channel for frequency-correction bursts (FCCH), and a scheduler sends the synchronization bursts (SCH) and broadcast bursts that follow to a pool of engines, which fetch them from the ring before they are overwritten. Reports, snapshots and register access travel as UDP over RGMII. Two images are built from one source tree: Decode reports identity, frame timing, power and system information, and Interference keeps identity and timing and adds C/I, per-timeslot power and IQ snapshots. Both sit on one interface shell whose netlist and placement are shared.
 
-This document is the reference that the RTL, the bit-exact model and the testbenches are built to. Port-level and register-level behaviour seen from outside is in ``interface.rst``.
+This document is the reference that the RTL, the bit-exact model and the testbenches are built to. Port-level and register-level behaviour seen from outside is in ``interface.rst``. Each unit has its own section under ``spec/``: the shell, SRAM controller and interface budgets (``shell.rst``, ``sram.rst``, ``io_budget.rst``), the register protocol (``register_protocol.rst``), the channelizer (``channelizer.rst``), the power unit and tone detector (``dsp.rst``), the scheduler (``scheduler.rst``), the sync-burst engine (``sch_engine.rst``), packets (``packets.rst``), and the units specified but not yet built: the BCCH engine (``bcch_engine.rst``), the C/I engine (``ci_engine.rst``), and the slot-power profiler and snapshot reader (``profiler.rst``). The bit-exact model, the scenario generator, the testbench and the planted-bug check are described in ``model.rst``, ``scenario.rst``, ``testbench.rst`` and ``mutation.rst``.
 
 Time base
 ---------
@@ -97,7 +97,7 @@ Snapshot reads (``clk_mem``, snapshot reader to the SRAM controller)
    ``sq_valid``, ``sq_ready``, ``sq_channel`` (8), ``sq_time`` (40), ``sq_count`` (8), and ``sr_valid``, ``sr_data`` (36), ``sr_first``, ``sr_last``, ``sr_stale``. As a fetch but served last, behind a 25 Mwords/s token bucket in the controller. The port is tied off in Decode.
 
 Jobs (``clk_eng``, scheduler to each engine)
-   ``jb_valid``, ``jb_ready``, ``jb_kind`` (3), ``jb_context`` (6), ``jb_channel`` (8), ``jb_start`` (48), ``jb_frequency`` (16), ``jb_slot`` (4), ``jb_burst`` (2), ``jb_epoch`` (8). ``jb_start`` is the predicted sample index of the start of the burst's first tail bit, and ``jb_frequency`` the cell's frequency offset in Hz. ``jb_slot`` and ``jb_burst`` name a BCCH block slot and the burst's place in the block. Kinds are 0 SCH acquisition (timing known only from the tone, so the engine searches a wide window), 1 SCH tracking, 2 BCCH burst, 3 normal burst for C/I.
+   ``jb_valid``, ``jb_ready``, ``jb_kind`` (3), ``jb_context`` (6), ``jb_channel`` (8), ``jb_start`` (48), ``jb_frequency`` (16), ``jb_slot`` (4), ``jb_burst`` (2), ``jb_epoch`` (8). ``jb_start`` is the predicted sample index of the start of the burst's first tail bit, and ``jb_frequency`` the cell's frequency offset in Hz. ``jb_slot`` and ``jb_burst`` name a BCCH block slot and the burst's place in the block. Kinds are 0 SCH acquisition (timing known only from the tone, so the engine searches a wide window), 1 SCH tracking, 2 BCCH burst, 3 normal burst for C/I. The BCCH and C/I engines also need the cell's training sequence code, so the job port gains ``jb_tsc`` (3 bits, the BCC) when they are built, together with the scheduler's block-binding rules of the BCCH engine's section.
 
 Engine results (``clk_eng``, each engine to the scheduler)
    ``er_valid``, ``er_ready``, ``er_data`` (32), ``er_first``, ``er_last``. One record per job, in the record format of the engine's section, beginning with ``{kind[7:0], status[7:0], context[7:0], length[7:0]}``. Status 0 is success, 1 a failed CRC or fire code, 2 a stale fetch, 3 a fetch timeout, 4 no burst found.

@@ -1,0 +1,329 @@
+BCCH equalizer and decoder
+==========================
+
+Four identical engines (clock ``clk_eng``, ports 4 to 7 of the job, fetch and result buses, register units 10 to 13, Decode only) equalize the bursts of BCCH blocks and decode each block once its four bursts are in. A block's four bursts arrive one TDMA frame apart, over 14.4 ms, so an engine never waits for a block. It equalizes each burst as soon as it takes the burst's job, keeps the soft bits in one of its 16 block slots and goes on with other work. The fourth burst position of a block triggers deinterleaving, the K=5 Viterbi decoder and the fire code check, and the engine sends one result record for the block and frees its slot.
+
+The front end is the sync-burst engine's tracking front end: the same fetch window, grid, interpolator, oscillator and ROM. The training correlation, the equalizer halves and the soft-bit positions change because a normal burst carries its 26-bit training sequence in the middle. The engines are specified here and not built. The bit-exact model interface is ``akebia::BcchEngine`` (``model/src/bcch_engine.h``), which is declared and not implemented yet. Integer division and right shifts round toward minus infinity unless stated.
+
+Block binding
+-------------
+
+A Decode context asks for the four bursts of the BCCH block on TS0 of frames 2 to 5 of a 51-multiframe (TS 45.002 clause 6.3.1.3 and table 3 of clause 7). The scheduler binds the block at its first burst to one engine and one free slot of that engine, and names both in ``jb_slot`` and ``jb_burst`` of every job of the block. The other bursts go to that engine whatever its load, and the engine queues them. A block split over two engines could never complete, because the soft bits of the first burst live in one engine's slot.
+
+The engine owns nothing of the binding except its slot table, so the scheduler must keep four rules, which its own section has to take over:
+
+#. Bind a block to the engine with the fewest open blocks, to one of its free slots. A slot is open from the dispatch of the block's first job to the arrival of its result.
+#. Free a slot only on a result whose slot, context, epoch and first start (record words 1 to 3) match the binding. Any other result is an orphan.
+#. Skip a block (and count it) if the chosen engine has no free slot. With 64 contexts this needs an orphaned block of a released context still open beside blocks of all 64 contexts, which the slot timeout below ends within 50.3 ms.
+#. Drop every binding on an epoch change and on ``rst_eng``, as the engine does.
+
+Slot count
+~~~~~~~~~~
+
+A context has at most one block open, because a binding lasts at most about 55 ms (queueing and the slot timeout) and the next block starts a multiframe (235.4 ms) later. Consider a new block bound while 39 other cells have a block open. The engine with the fewest open blocks then has at most ``floor(39 / 4)`` = 9, and the new block is its 10th. No engine ever holds more than 10 blocks of 40 cells, against 16 slots. With all 64 contexts synchronized the same argument gives ``floor(63 / 4) + 1`` = 16, which is why the engine has 16 slots.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - ``clk_eng`` and ``rst_eng``
+   * - ``jb_valid``, ``jb_ready``, ``jb_kind``, ``jb_context``, ``jb_channel``, ``jb_start``, ``jb_frequency``, ``jb_slot``, ``jb_burst``, ``jb_epoch``, ``jb_tsc``
+     - in, out
+     - jobs into the queue. ``jb_kind`` is ignored and every job is taken as kind 2.
+   * - ``fq_valid``, ``fq_ready``, ``fq_tag``, ``fq_channel``, ``fq_time``, ``fq_count``
+     - out, in
+     - one fetch request per burst
+   * - ``fr_valid``, ``fr_ready``, ``fr_tag``, ``fr_data``, ``fr_first``, ``fr_last``, ``fr_stale``
+     - in, out
+     - fetched words, taken as by the sync-burst engine
+   * - ``er_valid``, ``er_ready``, ``er_data``, ``er_first``, ``er_last``
+     - out, in
+     - block result record, 12 words
+   * - ``rg_request``, ``rg_write``, ``rg_address``, ``rg_write_data``, ``rg_reply``, ``rg_read_data``
+     - in, out
+     - register port
+
+``jb_tsc`` (3 bits) is the training sequence code of the cell, which is the BCC, bits 2:0 of its BSIC (TS 45.002 clause 5.2.3). The job bus of the unit boundaries has no such field yet and must gain it before these engines or the C/I engines are built. The sync-burst engines ignore it.
+
+Job queue
+---------
+
+Jobs wait in a 64-entry queue, which holds each job in three 36-bit words of one DP16KD, and are taken oldest first. An engine has at most 16 blocks of 4 bursts bound to it, so a scheduler that keeps the rules above never finds the queue full. ``jb_ready`` is low only while the queue is full or the engine is in reset. Jobs reach the engine in order of readiness, and all bursts share one window length, so the oldest job also has the earliest deadline.
+
+Taking a job applies the slot rules in this order:
+
+#. If ``jb_epoch`` differs from the epoch of the previous job taken, every open slot is dropped without a result and counted as superseded.
+#. If slot ``jb_slot`` is open for another context, or its last position taken is at or after ``jb_burst``, the block in it is dropped without a result and counted as superseded.
+#. If the slot is free, it opens with this job's context, epoch, channel and start, and every position before ``jb_burst`` is marked missing. If it is open, every position between its last one and ``jb_burst`` is marked missing.
+#. The burst is fetched and equalized. A stale fetch, a fetch timeout or a burst that is not found marks the position with that outcome and its soft bits count as erased.
+#. If ``jb_burst`` is 3, the block is decoded, its result is sent and the slot is freed.
+
+A slot also closes on its own. A free-running count gives a tick every 65,536 cycles (0.853 ms) and each slot keeps its age in ticks from its opening. Whenever no burst or decode is in progress, any slot whose age has reached 59 (49.5 to 50.3 ms after it opened) has its remaining positions marked missing and is decoded, sent and freed, lowest slot first. A correct scheduler has sent the block's last job within 33.3 ms of its first (three frames plus the 19.4 ms deadline of the scheduler's Deadlines section), and the engine takes it within 4.5 ms more (Budget), so the timeout only closes blocks whose last job will never come.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - The engine is busy when bursts 1 to 3 land (the failing case of R1)
+     - They wait in the engine's own queue and the block completes there.
+   * - ``clk_mem`` is reset alone with three bursts of a block equalized (the failing case of R15)
+     - The fourth fetch times out after 7680 cycles and position 3 is erased. The block is decoded from three bursts, sent with status 0 or 1 and its slot is freed.
+   * - The fetch of burst 1 returns a stale word
+     - Position 1 is erased. The code rate is 1/2, so one erased burst of four usually still decodes at 9 dB.
+   * - The scheduler drops burst 3 as overdue, so its job never comes
+     - The slot times out 49.5 to 50.3 ms after it opened, and the block is decoded with position 3 missing.
+   * - The scheduler drops burst 0, and the first job of the block is burst 1
+     - The slot opens at burst 1 with position 0 missing.
+   * - Two jobs of slot 5 with burst 0, from different contexts, because the scheduler lost its bindings
+     - The first block is dropped without a result when the second job is taken.
+   * - A job of a new epoch while four slots are open
+     - All four are dropped without a result before the job opens its own slot.
+   * - ``rst_eng`` while the queue holds 20 jobs
+     - Queue and slot table are emptied together with the scheduler's bindings.
+
+Burst processing
+----------------
+
+Fetch window and grid
+~~~~~~~~~~~~~~~~~~~~~
+
+A burst is fetched and interpolated exactly as a tracking job of the sync-burst engine (its section, Fetch window, and Interpolation and derotation), with ``L`` = 17 lags, ``N`` = 8 and ``J`` = 303 half-bit samples. Sample ``j`` lies at ``jb_start + 41 T + (j - 84) T/2``, the grid offset ``G`` is 2,897,731, and the request is 116 or 117 words. The scheduler therefore uses its tracking window for kind 2 (``F`` = 323 and ``L`` = 29,765 samples). The search covers +-4 bits around ``jb_start``, which comes from the cell's last SCH decode, the same range that holds the cell in tracking. The oscillator removes ``jb_frequency`` and there is no frequency estimate or second pass, because the sync-burst engine has already measured the cell's frequency to about 100 Hz and 100 Hz turns the phase by only 10 degrees over half a burst.
+
+The sample of bit ``b`` at lag ``l`` is ``r(2 b - 8 + l)``, as in the sync-burst engine.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+The normal burst carries the 26 training bits of code ``jb_tsc`` at bits 61 to 86 (TS 45.002 clause 5.2.3). Its bits 0 to 4 repeat bits 16 to 20 and its bits 21 to 25 repeat bits 5 to 9, so a correlation with the 16 middle bits (burst bits 66 to 81) sees no other training bits at offsets of up to 5 bits. For lags ``l`` = 0 to 24,
+
+``c(l) = sum_(i=0..15) t_i r(124 + l + 2 i)`` with ``t_i = 1 - 2 d_(66+i)``
+
+and ``h(l) = (c(l) + 8) >> 4``, which has the sync-burst engine's tap scale. The window ``l*`` is the lag of largest ``E(l) = sum_(k=0..4) |h(l + 2 k)|^2`` for ``l`` = 0 to 16, the first one on a tie, and its taps are ``h(l* + 2 k)``. The scale ``s`` and the 9-bit taps and samples follow the sync-burst engine (Scale, frequency and SNR), for the samples ``r(2 m - 8 + l*)`` of bits ``m`` = 4 to 147.
+
+SNR, power and detection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over bits 65 to 86, whose five taps see only training bits, ``S = sum |y_n|^2`` and ``W = sum |r_n - y_n|^2`` with ``y_n = sum_k h_k x_(n-k)``. The SNR is ``((L(S) - L(W)) * 771) >> 8`` in 1/256 dB (32767 when ``W`` is 0) with the sync-burst engine's ``L``. The burst is found when ``2 S > W``. Otherwise its outcome is 4 and its soft bits count as erased.
+
+``P = sum |r(128 + l* + 2 i)|^2`` over ``i`` = 0 to 15 (the main tap of bits 66 to 81) gives the power ``((9728 - L(P) - 512 (GAIN_ZERO - c_min - 6)) * 771) >> 8`` in 1/256 dB below full scale, clamped to 0 and 65535. This is the sync-burst engine's formula with 512 taken off its 10240, because the sum has 16 terms instead of 64.
+
+Equalizer and soft bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16-state MLSE, its branch metrics, the modulo path metrics and the single add-compare-select unit are those of the sync-burst engine. The backward half runs from bit 60 down to bit 0 with the observation of bit ``m + 4`` and reversed taps, starting in the state of training bits 61 to 64. The forward half runs from bit 87 to bit 147, starting in the state of bits 83 to 86. Both end in the better of states 0 and 8, and a traceback gives the bits. That is 122 trellis steps per burst.
+
+Soft bits are formed as in the sync-burst engine (Soft bits) over observations 4 to 147, rounded with ``(v + 128) >> 8`` and clamped to +-31. The payload bit ``e(i)`` is burst bit ``i + 3`` for ``i`` = 0 to 57 and burst bit ``i + 29`` for ``i`` = 58 to 115 (TS 45.002 clause 5.2.3), so ``e(57)`` and ``e(58)`` are the stealing flags, which are stored and not decoded.
+
+Soft-bit format and storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft bit is 6 bits, two's complement, from -31 to +31. A positive value favours a 0, as the NRZ mapping of TS 45.004 clause 2.3 sends a 0 as +1, and 0 is an erasure. The value -32 never occurs.
+
+Each slot holds 4 x 116 soft bits in three DP16KD used as 1536 words of 36 bits. Soft bit ``e(i)`` of position ``b`` in slot ``s`` sits in word ``80 s + 20 b + floor(i / 6)`` at bits ``6 (i mod 6) + 5`` to ``6 (i mod 6)``, so 20 words per burst and 1280 of the 1536 words are used. A position marked stale, timed out, not found or missing is not written. The slot keeps a 4-bit mask of equalized positions, and the deinterleaver reads 0 for every other position, so old RAM contents never reach the decoder.
+
+Block decoding
+--------------
+
+Coded bit ``c(k)``, ``k`` = 0 to 455, is soft bit ``e(p)`` of position ``k mod 4`` with ``j = 2 ((49 k) mod 57) + ((k mod 8) div 4)`` and ``p = j`` for ``j`` below 57 or ``j + 2`` otherwise (TS 45.003 clauses 4.1.4 and 4.1.5). The engine steps ``(49 k) mod 57`` by adding 49 modulo 57, so the deinterleaver needs no table.
+
+The convolutional decoder is the sync-burst engine's (TS 45.003 clause 4.1.3, ``G0 = 1 + D^3 + D^4``, ``G1 = 1 + D + D^3 + D^4``), with branch metric ``(31 -+ y_0) + (31 -+ y_1)`` over 228 steps from and to state 0, on the same add-compare-select unit. An erased pair costs 62 on every branch, so it favours no path. Branch metrics stay below 128, so the 10-bit modulo path metrics hold as in the equalizer. The 228 x 16 decisions fill half a DP16KD.
+
+The fire code of TS 45.003 clause 4.1.2, ``g(D) = (D^23 + 1)(D^17 + D^3 + 1)``, holds when the remainder of ``u(0..223)`` divided by ``g(D)`` is all ones. Status is 0 when it holds and 1 otherwise, whatever the burst outcomes. The data bits ``d(k) = u(k)`` for ``k`` = 0 to 183 give octet ``m`` with ``d(8 m + n - 1)`` at bit ``n`` (bit 1 the least significant), which is the order in which TS 44.018 sends a message. ``corrected`` counts the coded bits with a nonzero soft value whose sign disagrees with the re-encoded decoded bits.
+
+The record also gives the mean power and SNR of the equalized bursts, each as ``(sum * M_n) >> 12`` with ``M_n`` = 4096, 2048, 1365 and 1024 for ``n`` = 1 to 4 equalized bursts (arithmetic shift for the SNR), and 0 when none was equalized.
+
+Result record
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd2, status[7:0], context[7:0], 8'd12}``, status 0 fire code holds, 1 failed
+   * - 1
+     - ``{epoch[7:0], channel[7:0], slot[3:0], outcome3[2:0], outcome2[2:0], outcome1[2:0], outcome0[2:0]}``
+   * - 2
+     - ``{14'd0, first_burst[1:0], first_start[47:32]}``
+   * - 3
+     - ``first_start[31:0]``, the ``jb_start`` of the job that opened the slot
+   * - 4
+     - ``{7'd0, corrected[8:0], 13'd0, equalized[2:0]}``
+   * - 5
+     - ``{power[15:0], snr[15:0]}``, means over the equalized bursts
+   * - 6 to 11
+     - octets 0 to 22, octet 0 in bits 31:24 of word 6, bits 7:0 of word 11 zero
+
+A position's outcome is 0 equalized, 2 stale fetch, 3 fetch timeout, 4 not found or 5 missing. The octets are given for status 1 too, as decoded.
+
+Type-3 report
+~~~~~~~~~~~~~
+
+The scheduler writes one type-3 record (15 words, version 1) for every block result that it matches to a binding. The index in words 1 and 2 is the integer part of the start of the block's burst 0, which the context gives as ``base`` plus whole frames from ``fn``, and the frame number is that of burst 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd3, 8'd1, 8'd15, flags}``, flags bit 1 set when the fire code holds
+   * - 5
+     - ``{2'b0, context[5:0], channel[7:0], 2'b0, bsic[5:0], 1'b0, tc[2:0], 1'b0, si_type[2:0]}``
+   * - 6
+     - ``{10'd0, frame_number[21:0]}`` of burst 0
+   * - 7
+     - ``{4'd0, outcome3..0[11:0], 7'd0, corrected[8:0]}``, from engine words 1 and 4
+   * - 8
+     - ``{power[15:0], snr[15:0]}``, engine word 5
+   * - 9 to 14
+     - octets 0 to 22, engine words 6 to 11
+
+``tc`` is ``(FN div 51) mod 8`` of burst 0 and ``si_type`` the system information type that TS 45.002 clause 6.3.1.3 places at that TC on a BCCH without extended BCCH: 1 for TC 0, 2 for TC 1, 3 for TC 2 and 6, 4 for TC 3 and 7, and 0 for TC 4 and 5, whose types the cell chooses. The message type octet (octet 2) names the type in every case. The scenario generator fills TC 4 and 5 with SI3 and SI4, which therefore arrive with ``si_type`` 0. The scheduler's SI progress counts a type as seen on a record with flags bit 1 and that ``si_type``.
+
+Registers
+---------
+
+Addresses are word numbers within the engine's unit. Counters are 32 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Address
+     - Access
+     - Contents
+   * - 0, 1
+     - read
+     - blocks with status 0 and 1
+   * - 2 to 6
+     - read
+     - positions equalized, stale, timed out, not found and missing
+   * - 7
+     - read
+     - blocks superseded (dropped without a result)
+   * - 8
+     - read
+     - blocks closed by the slot timeout
+   * - 9
+     - read
+     - ``{open_slots[15:0], 1'b0, queued[6:0], 7'd0, busy}``
+   * - 10
+     - read
+     - cycles from taking the last job to its last soft bit written
+   * - 11
+     - read
+     - cycles of the last block decode, to the first result word
+   * - 16 to 27
+     - read
+     - words 0 to 11 of the last result record
+   * - 32
+     - write
+     - bit 0 set clears counters 0 to 8
+
+A read of any other address returns zero. Counters and the last record follow the sync-burst engine's rules for increments, clears and register reads in the same cycle.
+
+Fetch failures and reset
+------------------------
+
+Tags, stale words and the 7680-cycle fetch timeout are handled as in the sync-burst engine, except that a failed fetch ends only the burst and marks its position.
+
+``rst`` aborts the burst or decode in progress without a record, empties the queue, closes every slot without a result, holds ``jb_ready`` and ``fr_ready`` low and leaves the engine idle with ``jb_ready`` high from the second cycle after reset. The tag is not reset, so late words of an old fetch are dropped. The counters and the last record keep their values. ``rst_eng`` resets the scheduler too, which drops its bindings at the same moment. A reset of ``clk_mem`` or ``clk_dsp`` alone reaches the engine only as stale or timed-out fetches, which the slot rules above turn into erased positions.
+
+Budget
+------
+
+The cycle counts assume the sync-burst engine's datapath, with its two multipliers and with I and Q issued as separate operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step of one burst
+     - Cycles
+   * - fetch of 116 or 117 words with the controller's latency
+     - 300
+   * - interpolation, 303 samples x 8 taps x I and Q
+     - 4,848
+   * - derotation with the sine lookup
+     - 650
+   * - training correlation, 25 lags x 16 bits x I and Q
+     - 800
+   * - tap energies and window
+     - 110
+   * - scaling of 5 taps and 144 samples
+     - 300
+   * - SNR, power and detection
+     - 150
+   * - equalizer, 122 steps of 32 branches and 9 cycles between steps
+     - 5,002
+   * - tracebacks
+     - 130
+   * - soft bits, 144 residuals and 116 x 5 products
+     - 750
+   * - total per burst
+     - 13,040 (0.17 ms)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step of one block decode
+     - Cycles
+   * - Viterbi decoder, 228 steps of 41 cycles
+     - 9,348
+   * - traceback
+     - 228
+   * - re-encoding, count of corrected bits and fire code, two coded bits per cycle
+     - 228
+   * - means and record
+     - 40
+   * - total per decode
+     - 9,844 (0.13 ms)
+
+A block costs 4 x 13,040 + 9,844 = 62,004 cycles (0.81 ms). With 40 cells asking for one block per multiframe, the engines take 170 blocks/s between them, which loads each to 3.4%.
+
+The worst case for deadlines is 16 blocks on one engine whose bursts all become ready together. A frame's 16 bursts take 16 x 13,040 cycles (2.72 ms), which is less than a frame, so no backlog carries into the next frame. At the fourth position the last burst waits for 15 bursts and 15 decodes, 343,260 cycles or 4.47 ms, against the 19.4 ms that a tracking-size window leaves between readiness and overwrite. A burst and a decode together may take up to 1.29 ms (99,300 cycles) before the deadline is at risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Resource
+     - Budget
+     - Use
+   * - LUT4
+     - 5,000
+     - front end and sequencer as the sync-burst engine, plus queue, slot table, deinterleaver and fire code
+   * - DP16KD
+     - 10
+     - interpolator and sine ROM 1, fetched words 1, half-bit samples 1, work memory 1, decisions 1, soft bits 3, job queue 1, slot table 1
+   * - MULT18X18D
+     - 8
+     - 2 in the datapath above, and up to 6 more if the interpolation loop must be shortened
+   * - Clock
+     - 76.8 MHz
+     - closed out of context at 102.4 MHz as the other ``clk_eng`` units
+
+The sync-burst engine, with the same front end and sequencer style, needed 4,211 LUTs against its budget of 2,800 (``runs/sch_ooc.md``), so the 5,000 LUTs here leave little for the block slots and the decoder unless the datapath takes the register-file form that that run record recommends.
+
+Verification
+------------
+
+Not built, so nothing has run. The unit testbench is to compare every fetch request, every result record word, the counters and the last record with ``akebia::BcchEngine`` on bursts from the scenario generator, with random stalls, foreign tags and a failed fetch (stale and timed out) at each burst position, jobs missing at each position, superseded slots, an epoch change with open slots and a reset with a full queue. The top-level test of R1 runs 40 cells with busy engines and checks that every block gives one result and that no slot stays open. The model's ``constants`` check (``model/tests/test_spec_interfaces.cpp``) already compares the slot, queue, storage and timeout figures of this section with the header.

@@ -1,0 +1,405 @@
+Slot-power profiler and snapshot reader
+=======================================
+
+Register unit 14 of the Interference image has two parts. The slot-power profiler (``clk_dsp``) measures the mean power of every channel in every timeslot from the full-precision power stream and sends it as 8-bit log codes in type-5 report records. The snapshot reader (``clk_mem``) reads a window of channels and time out of the ring when it is triggered and streams it to the MAC as capture packets. Both are specified here and not built. Their bit-exact model interfaces are ``akebia::SlotProfiler`` (``model/src/slot_profiler.h``) and ``akebia::SnapshotReader`` (``model/src/snapshot_reader.h``), declared and not implemented yet.
+
+Slot-power profiler
+-------------------
+
+A timeslot is 156.25 bits, which is 3000/13 = 230.77 channel samples, so a slot boundary almost never falls on a sample. We keep time in units of 1/26 ADC sample, in which a frame, a slot, a quarter slot and a channel sample are all whole numbers, and place each sample in the slot that contains its own instant. Nothing is rounded to whole samples and the grid cannot drift. A channel whose cell timing is known (from the scheduler or from the host) is binned in its cell's 8 timeslots. A channel without timing is binned in 32 quarter slots of a free grid, and its records say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Period
+     - 1/26 ADC sample
+     - Note
+   * - TDMA frame, ``F``
+     - 6,144,000
+     - 26 x 3,072,000 / 13
+   * - Timeslot, ``S``
+     - 768,000
+     - ``F / 8``
+   * - Quarter slot, ``Q``
+     - 192,000
+     - ``F / 32``
+   * - Channel sample
+     - 3,328
+     - 26 x 128
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - ``clk_dsp`` and ``rst_dsp``
+   * - ``pw_valid``, ``pw_channel``, ``pw_power``, ``pw_frame``, ``pw_epoch``
+     - in
+     - full-precision power from the power unit, no backpressure
+   * - ``ph_valid``, ``ph_ready``, ``ph_channel``, ``ph_start``, ``ph_epoch``, ``ph_withdraw``
+     - in, out
+     - slot phase from the scheduler, through the 76.8 to 102.4 MHz FIFO
+   * - ``sp_valid``, ``sp_ready``, ``sp_data`` (32), ``sp_first``, ``sp_last``
+     - out, in
+     - type-5 records, into a 512-word FIFO to ``clk_sys``
+   * - ``lt_valid``, ``lt_time`` (40), ``lt_epoch`` (8)
+     - out
+     - level trigger to the snapshot reader, inside the unit (below)
+   * - register access
+     - in, out
+     - from the unit's register port on ``clk_mem``, through a handshake inside the unit
+
+The records need a way into the packetizer, which takes records only from the scheduler on ``rp_*``. The Interference top level needs a merger on ``clk_sys`` that passes whole records from the scheduler's FIFO and from ``sp_*`` alternately into ``rp_*``. Neither the merger nor ``sp_*`` is in the unit boundaries yet.
+
+Phase of a sample
+~~~~~~~~~~~~~~~~~
+
+The samples of channelizer frame ``m`` stand for ADC index ``128 m + 127 - D`` with ``D`` = 1023.5, so their instant modulo a TDMA frame is
+
+``q(m) = (3,328 m - 23,309) mod F = (256 ((13 m) mod 24,000) - 23,309) mod F``
+
+which repeats every 24,000 frames (60 ms, 13 TDMA frames). The profiler adds 3,328 modulo ``F`` at each frame whose number is one more than the last, and otherwise computes ``(13 m) mod 24,000`` afresh by a 45-cycle serial remainder, ignoring the samples of that frame.
+
+Each channel ``k`` has a reference ``R_k`` (0 to ``F - 1``), the start of its TS0 modulo a frame. A sample of channel ``k`` lies at ``phi = (q(m) - R_k) mod F`` within its slot frame. With known timing its bin is the slot ``floor(phi / S)`` (0 to 7), and on the free grid the quarter slot ``floor(phi / Q)`` (0 to 31) with ``R_k = 0``. The free grid therefore has its TS0 at index 0 of the epoch and every 3,072,000/13 samples after.
+
+A phase ``ph_start`` in 1/16 ADC sample becomes ``R = floor((13 ph_start + 4) / 8) mod F``, which rounds to the nearest 1/26 sample. Since ``F = 2^14 x 375`` only ``(x >> 14) mod 375`` needs a divider, a 42-cycle serial one.
+
+For example, a cell whose TS0 starts at index 1,000,000.4375 (``ph_start`` = 16,000,007) gives ``R`` = 1,424,011. Its TS1 starts at 1,029,538.90. The channel sample of frame 8050 stands for 1,029,503.5 and has ``phi`` = 767,080, in slot 0. That of frame 8051 stands for 1,029,631.5 with ``phi`` = 770,408, in slot 1. The boundary moves by 0.15 sample from one frame to the next, and a grid of whole samples would lose it.
+
+Bins and codes
+~~~~~~~~~~~~~~
+
+Per channel the profiler keeps the open bin's index, the sum of its ``pw_power`` values (44 bits) and their count. A sample of the same bin adds to them. A sample of another bin closes the open bin and starts a new one with itself. A closed bin is complete when its count is at least 230 for a slot or 57 for a quarter slot (a slot holds 230 or 231 sample instants, a quarter 57 or 58). A complete bin gives a code and an incomplete one gives 255. A bin is incomplete when it starts after a restart, straddles a change of phase or mode, or is cut by one.
+
+With the power unit's base-2 logarithm ``L`` (Q.10 octaves, its section Channel power) and its conversion to 1/256 dB,
+
+``t = 34 x 1024 - L(sum) + L(count)``, ``level = decibels(t)``, ``code = min(254, level >> 7)``
+
+so the code is the mean power below full scale (``2^34``) in 0.5 dB steps, 0 at full scale and 254 for 127 dB or less. A sum of zero gives 254. Code 255 means no value. The LSB of the 18-bit sample lies 102.4 dB below full scale, so 254 is reached only by a channel with no signal at all.
+
+Windows and records
+~~~~~~~~~~~~~~~~~~~
+
+Records are built per window, one TDMA frame of the free grid. A window starts with frame ``m0`` where ``q(m0) < 3,328`` and holds 1846 or 1847 frames. A closed bin is written to the window that holds its last sample, at its index in its channel's block of 32 codes, and a 32-bit mask per channel and window marks the codes written. Each slot index of a timed channel therefore ends exactly once per window, and each quarter slot of a free channel lies wholly in one window.
+
+Phase and mode changes take effect at window boundaries. Two phase tables, one DP16KD each, hold a pending and an active entry per channel. Updates and host writes change the pending entry, and the first sample of a channel in frame ``m0`` copies pending to active, so one window of one channel never mixes two grids. The pipeline owns both ports of the active table and one port of the pending table. Updates, host writes and register reads share the pending table's second port, register reads first.
+
+After the first frame of window ``w + 1`` has been binned, so that the bins ending in the last frame of ``w`` are closed, the emitter reads the codes of window ``w`` and sends 32 records, one per 8 channels. Codes not marked in the mask go out as 255, and the mask is cleared as it is read. The code RAM is double buffered by window parity. A record is offered only when the FIFO has room for all of it. A record still unsent when window ``w + 2`` begins is dropped and counted, and its masks are cleared all the same.
+
+.. list-table:: Type-5 record, 71 words, version 1
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - ``{8'd5, 8'd1, 8'd71, flags}``, flags bit 1 set if a restart fell in the window
+   * - 1, 2
+     - epoch and index ``128 m0 + 127 - 1024``, the instant of the window's first frame with ``D`` rounded as in tone events
+   * - 3, 4
+     - PPS time (packetizer)
+   * - 5
+     - ``{channel_first[7:0], 8'd0, window[15:0]}``, ``channel_first`` a multiple of 8 and ``window`` the window count since the last restart, wrapping
+   * - 6
+     - mode of channel ``channel_first + i`` in bits ``4 i + 3`` to ``4 i``: bit 0 slot bins, bit 1 phase from the host, bit 2 phase or mode changed at this window's start, bit 3 restart in this window
+   * - 7 to 70
+     - codes, channel ``channel_first + i`` in words ``7 + 8 i`` to ``14 + 8 i``, bin ``b`` in byte ``b`` counted from bits 31:24 of the first word
+
+A channel with slot bins fills bytes 0 to 7 (TS0 to TS7) and bytes 8 to 31 are 255.
+
+Link budget
+~~~~~~~~~~~
+
+Every window gives 32 records whatever the modes, which is 6,933 records/s. Each takes 284 bytes, and packet framing adds 1538/1456, so the slot power costs 2.08 Mbyte/s, or 1.66% of the 125 Mbyte/s link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Traffic at the worst case of Interference
+     - Mbyte/s
+     - Share
+   * - Snapshots at 25 Mwords/s (78,125 packets of 1530 byte times)
+     - 119.53
+     - 95.63%
+   * - Slot power, 6,933 records of 71 words
+     - 2.08
+     - 1.66%
+   * - Channel power, 25,000 records of 6 words (R32)
+     - 0.63
+     - 0.51%
+   * - Cell identity, C/I and status records of 40 cells
+     - 0.01
+     - 0.01%
+   * - Register traffic and ARP (assumed, as in the packet section)
+     - 0.02
+     - 0.02%
+   * - Total
+     - 122.27
+     - 97.82%
+
+The 98% limit leaves 1.84% for slot power once the other rows of the table are counted, that is 1.23 record bytes per code before framing, so a record must carry at least 88 codes per 5-word head. The packet section's figure of about 64 codes does not count the channel-power records of R32. Our record carries 256 codes on a 7-word head.
+
+Phase sources
+~~~~~~~~~~~~~
+
+Each channel has a mode in its pending entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Grid
+     - Set by
+   * - 0
+     - free
+     - reset, a withdrawal, the age limit, a host write of mode 0
+   * - 1
+     - cell slots, from the scheduler
+     - a ``ph_*`` update while the mode is 0 or 1
+   * - 2
+     - cell slots, from the host
+     - a host write of mode 1
+   * - 3
+     - free, held by the host
+     - a host write of mode 2
+
+Updates whose ``ph_epoch`` is not the epoch of the power stream, and updates for a channel in mode 2 or 3, are discarded and counted. An update takes about 50 cycles for its conversion, and ``ph_ready`` is low meanwhile.
+
+A channel in mode 1 that has had no update for 768 windows (3.5 s) returns to mode 0 and is counted. The scheduler sends an update after every successful SCH decode, at least every 0.94 s while a cell is held and never more than about 2.6 s apart before it releases the cell, so the limit only catches timing that nobody will withdraw, for example after a reset of ``clk_eng`` alone, which forgets every context.
+
+Withdrawal (R31)
+~~~~~~~~~~~~~~~~
+
+The scheduler enforces R31, because only it knows how many synchronized contexts a channel has. When it releases a synchronized context it sends ``ph_withdraw`` only if no other synchronized context remains on that channel. Otherwise it sends an update with the start of the remaining synchronized context of lowest number. The scheduler's Release and Slot phase sections say that every synchronized release withdraws, and must take this rule. The profiler obeys whatever arrives.
+
+For example, cells A (context 3) and B (context 9) are both synchronized on channel 40, and A sent the last update. A vanishes and is released after eight failed tracking decodes. The scheduler sends B's start, and channel 40 changes to B's grid at the next window, without a withdrawal. When B is released too, the channel is withdrawn and goes to the free grid. While both live, each decode sends its own cell's start and the later one wins, so the channel's grid follows whichever cell decoded last, and bit 2 of its mode marks each change.
+
+Level trigger
+~~~~~~~~~~~~~
+
+The profiler can trigger a snapshot. While armed (register ``LEVEL``), the first complete bin of the chosen channel whose code is at or below the threshold fires the trigger and disarms it. The trigger carries the time word ``floor(m / 2)`` of the bin's last sample and the epoch, held until the reader's side has taken them through a toggle synchronizer. An arm or a fire while ``clk_mem`` is in reset is lost.
+
+Snapshot reader
+---------------
+
+The reader takes a trigger, decides whether the window it names can be read before the ring overwrites it, reads the window at up to 25 Mwords/s through the controller's snapshot port and sends it as capture packets on ``cap_*``. A window is a range of channels ``channel_first`` to ``channel_last`` (``n`` channels) and ``length`` time words per channel from time word ``T0``. Words are read channel by channel, each channel from ``T0`` onward, as the capture packet section describes.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - ``clk_mem`` and ``rst_mem``
+   * - ``pos_mem_update``, ``pos_mem_committed``, ``pos_mem_valid_from``, ``pos_mem_epoch``
+     - in
+     - ring positions from the SRAM controller
+   * - ``sq_valid``, ``sq_ready``, ``sq_channel``, ``sq_time``, ``sq_count``
+     - out, in
+     - read requests, each within one channel and one packet
+   * - ``sr_valid``, ``sr_data``, ``sr_first``, ``sr_last``, ``sr_stale``
+     - in
+     - words read, no backpressure
+   * - ``cap_valid``, ``cap_ready``, ``cap_data`` (36), ``cap_first``, ``cap_last``
+     - out, in
+     - capture units, into a 1024-word FIFO to ``clk_sys`` and the MAC
+   * - ``rg_request``, ``rg_write``, ``rg_address``, ``rg_write_data``, ``rg_reply``, ``rg_read_data``
+     - in, out
+     - register port of unit 14
+
+Because ``sr_*`` cannot be held back, a request is issued only when the packet buffer has room for all its words. Two packet buffers of 320 words alternate, and a packet goes into the FIFO only when the FIFO has room for its 324 words, so a unit is never cut on the way.
+
+Triggers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Source
+     - Reference time word ``C_ref``
+   * - register write (``COMMAND`` bit 0)
+     - ``pos_mem_committed`` in the cycle the write is carried out
+   * - level trigger of the profiler
+     - the trigger's time word, and its epoch must be ``pos_mem_epoch``
+
+``T0`` is ``C_ref`` plus the signed offset in ``START_LOW`` in relative mode, or the 40-bit time word in ``START_LOW`` and ``START_HIGH`` in absolute mode. If a register trigger and a level trigger arrive in the same cycle, the register trigger is decided and the level trigger is refused as busy, whatever the first decision. While a window is waiting or being read, every trigger is refused as busy. Each admitted trigger takes the next 16-bit trigger number, which goes into every packet of its windows.
+
+Admission
+~~~~~~~~~
+
+A time word ``T`` stays readable while ``committed - T <= 4095``. The reader plans with a guard of 100 words (0.5 ms), as the scheduler does. At 25 Mwords/s and one time word per 5 us it reads exactly 125 ring words per time word that the ring advances. The channel read last is the one in danger, because its first word ``T0`` is read after ``(n - 1) x length`` other words. A window is admitted when
+
+``(n - 1) x length <= 125 x (T0 + 3995 - C_start)``, with ``C_start = max(C_now, T0 + length)``
+
+where ``C_now`` is the committed position when the trigger is decided. A window that is not yet complete waits until ``committed >= T0 + length``, since a word cannot be read before it is written, and is checked again with the committed position at that moment. A window that fails the second check is abandoned. A trigger is invalid if ``channel_first > channel_last``, ``length`` is 0, the window ends more than 2^20 time words (5.2 s) after ``C_now`` (compared by the sign of the 40-bit difference), a level trigger's epoch is not the current one, or no update with a non-empty range has arrived since reset. As in the scheduler, an update whose ``pos_mem_valid_from`` equals ``pos_mem_committed`` is ignored whole, epoch included, because the controller publishes epoch 0 and position 0 with an empty range until it has written a whole time word after ``rst_mem``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Window
+     - Decision
+   * - 256 channels, 100 words, ending at ``C_now``
+     - admitted, 25,500 against 486,875
+   * - 256 channels, 4000 words, ending at ``C_now``
+     - refused, since ``T0`` is 4000 words old and the right side is negative
+   * - 1 channel, 10 words, ``T0 = C_now - 4000``
+     - refused, the first word is inside the guard
+   * - 125 channels, 2000 words, ``T0 = C_now``
+     - admitted, waits 10 ms, then 248,000 against 249,375
+   * - 125 channels, 2010 words, ``T0 = C_now``
+     - refused, 249,240 against 248,125
+   * - 256 channels, 1314 words, ``T0 = C_now``
+     - admitted, the longest window of all 256 channels read as it completes
+
+A window read as soon as it completes can thus be up to ``floor(499,375 / (n + 124))`` words long: 3995 for one channel, 2005 for 125 and 1314 for 256.
+
+Continuous capture
+~~~~~~~~~~~~~~~~~~
+
+With ``MODE`` bit 0 set, a window is followed by the next one of the same channels and length, ``T0 + length``, under the same trigger number, until an abort or a failed check. Reading ``n x length`` words takes ``n x length / 125`` time words, and the next window completes ``length`` time words after the previous one, so the reader keeps up exactly when ``200,000 n`` words/s stays within the 25 Mwords/s cap, for up to 125 channels. At 125 channels there is no margin left. The 64-token bucket of the controller and the 11 spare time words of a 2000-word window absorb a short delay from an engine fetch, but a longer one ends the chain.
+
+For example, 126 channels of 1990 words pass the first check (248,750 against 250,625). Each window takes 2005.9 time words to read, so the second one starts 16 time words after it completes, and 125 x (3995 - 1990 - 16) = 248,625 is now below 248,750. The chain ends after one window and counts an abandoned window.
+
+Packets
+~~~~~~~
+
+The ``n x length`` words of a window go out in packets of 320 ring words, the last one shorter. A packet with an odd count gets one all-zero ring word more, not read from the ring, and flag bit 4. The header follows the capture packet section: the window's channels, ``T0``, length, epoch and trigger number, the channel and time offset of the packet's first word, and flags for the first and last packet of the window and for a stale word in the packet. The header is written when the packet's words are in, so the stale flag covers every word of the packet.
+
+A window ends early on an abort, an epoch change of ``pos_mem_epoch`` or a failed second check. No request is issued after that. The words already requested are sent in a last packet, padded to an even count and flagged last, and if none were, no packet is sent and the host finds the end in ``STATUS``.
+
+Registers
+---------
+
+Unit 14, word addresses. Addresses 0x000 to 0x0ff belong to the reader on ``clk_mem``, and 0x100 to 0x2ff to the profiler, reached through a handshake to ``clk_dsp`` that replies within 32 ``clk_mem`` cycles. While ``rst_dsp`` is asserted the reader's side answers profiler addresses at once with zero and ignores writes. Counters are 32 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Address
+     - Access
+     - Contents
+   * - 0x000
+     - W
+     - ``COMMAND``: bit 0 trigger, bit 1 abort (an abort ignores bit 0 of the same write)
+   * - 0x001
+     - R
+     - ``STATUS``: ``{trigger[15:0], 5'd0, decision[2:0], 6'd0, state[1:0]}``, state 0 idle, 1 waiting, 2 reading, decision of the last trigger 0 none, 1 admitted, 2 busy, 3 too long or too old, 4 invalid, 5 abandoned
+   * - 0x002
+     - RW
+     - ``CHANNELS``: ``channel_last`` in bits 15:8, ``channel_first`` in bits 7:0 (reset 0)
+   * - 0x003
+     - RW
+     - ``LENGTH``: bits 11:0, time words per channel (reset 64)
+   * - 0x004
+     - RW
+     - ``START_LOW``: signed offset (relative) or ``T0[31:0]`` (absolute), reset -64
+   * - 0x005
+     - RW
+     - ``START_HIGH``: bit 31 absolute, bits 7:0 ``T0[39:32]`` (reset 0)
+   * - 0x006
+     - RW
+     - ``MODE``: bit 0 continuous (reset 0)
+   * - 0x008, 0x009
+     - R
+     - ``T0`` of the last admitted window, bits 31:0 and 39:32
+   * - 0x00a
+     - R
+     - ``C_now`` at the last decision, bits 31:0
+   * - 0x010 to 0x017
+     - R
+     - counters: triggers admitted, refused busy, refused too long or too old, refused invalid, windows abandoned, packets sent, stale words, chained windows
+   * - 0x100
+     - RW
+     - profiler ``CONTROL``: bit 0 records on (reset 1), bit 1 take ``ph_*`` updates (reset 1)
+   * - 0x101
+     - R
+     - profiler ``STATUS``: ``{window[15:0], epoch[7:0], 6'd0, sweeping, running}``
+   * - 0x102
+     - RW
+     - ``PHASE_CHANNEL``: bits 9:8 mode to write (0 scheduler, 1 host slots, 2 host free), bits 7:0 channel
+   * - 0x103
+     - RW
+     - ``PHASE_HIGH``: ``start[51:32]`` in bits 19:0
+   * - 0x104
+     - W
+     - ``PHASE_LOW``: ``start[31:0]``, and the write applies mode and start to the pending entry of the channel
+   * - 0x108
+     - RW
+     - ``LEVEL``: bit 31 armed (a write of 1 arms, firing clears it), bits 15:8 threshold code, bits 7:0 channel
+   * - 0x110 to 0x115
+     - R
+     - counters: updates taken, updates discarded, phases aged out, records sent, records dropped, restarts
+   * - 0x200 + k
+     - R
+     - pending entry of channel ``k``: ``{mode[1:0], 7'd0, R[22:0]}``. The active entry shows in the records (word 6).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_dsp``
+     - The profiler clears its accumulators and masks by a 512-cycle sweep and restarts at the first frame after it. The pending phase table keeps its entries, and the next window copies them. A record cut in its FIFO is dropped by the merger, which sees no ``sp_last``. The level trigger is disarmed. ``ph_ready`` and ``sp_valid`` are low during reset and ``ph_ready`` also during the sweep.
+   * - ``rst_mem``
+     - The reader forgets its window, its packet buffers and its trigger number, its registers return to their reset values, and ``sq_valid`` and ``cap_valid`` are low. A packet half written into the capture FIFO is lost, which the MAC drops as a cut unit. Register access to unit 14 fails during the reset, including the profiler's, whose own state is untouched. A level trigger in flight is lost.
+   * - ``rst_eng``
+     - The ``ph_*`` FIFO is emptied and updates in it are lost. Phases set before stay until updated, withdrawn or aged out.
+   * - ``rst_sys``
+     - Both FIFOs to ``clk_sys`` are held empty, so ``sp_ready`` and ``cap_ready`` stay low. The profiler drops records by its window rule. The reader stops issuing requests for lack of room, and any of its words overwritten meanwhile come back stale and are flagged.
+   * - epoch change
+     - A power sample of a new epoch restarts the profiler and sets every entry to mode 0. A new ``pos_mem_epoch`` abandons the reader's window.
+
+The profiler also restarts on a frame whose number is not one more than the last. Open bins are then dropped without a code, the window count starts again from 0 at the next window, and the first record after it has flags bit 1 set.
+
+Budget
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Resource
+     - Budget
+     - Use
+   * - LUT4
+     - 3,300
+     - profiler pipeline with its logarithm, update converter and emitter, reader with admission, requests and headers, registers of both
+   * - DP16KD
+     - 20
+     - codes 8 (2 windows x 256 channels x 32 codes at 2048 x 9), masks 1, accumulators 2, phase tables 2, record FIFO 1, packet buffers 2, capture FIFO 3 (1024 x 38 at 1024 x 18), 1 spare
+   * - MULT18X18D
+     - 0
+     - the admission products are formed by shift and add over a few cycles
+   * - Clocks
+     - 102.4 and 122.88 MHz
+     - one sample per cycle through the profiler, one request per cycle at most in the reader
+
+The profiler takes a sample in every cycle and has no backpressure, so its per-channel state follows the power unit's rule: one read at the top of the pipeline and one write at the end, with the same channel at least 256 cycles apart.
+
+Verification
+------------
+
+Not built, so nothing has run. The unit testbenches are to compare every record, every capture unit, every admission decision and the registers with the two model classes. The profiler cases are the R3 case (a cell 0.21 ms, 1.46 quarter slots, off the free grid, with one idle slot, over 2 s with and without its phase), two cells on one channel with one released (R31), phase updates of every kind in the first and last frame of a window, a restart, aging, the level trigger and each reset alone in mid-window. The reader cases are the table of windows above, continuous capture at 125 and 126 channels, a register and a level trigger in one cycle, triggers while busy, an abort, an epoch change in mid-window, a stale word in every packet position, odd windows and each reset alone in mid-packet. The model's ``constants`` check (``model/tests/test_spec_interfaces.cpp``) already compares the periods, record sizes, link shares and admission limits of this section with the headers.
