@@ -18,7 +18,7 @@ module stream_slice #(
     reg             skid_valid;
     reg [WIDTH-1:0] skid_data;
 
-    assign in_ready = !skid_valid;
+    assign in_ready = !skid_valid && !rst;
 
     always @(posedge clk)
         if (rst) begin

@@ -279,19 +279,51 @@ module decode_top (
                 .out_data({word_tag, word_data, word_first, word_last, word_stale})
             );
 
+            wire        job_valid, job_ready;
+            wire [2:0]  job_kind;
+            wire [5:0]  job_context;
+            wire [7:0]  job_channel, job_epoch;
+            wire [47:0] job_start;
+            wire [15:0] job_frequency;
+            wire [3:0]  job_slot;
+            wire [1:0]  job_burst;
+            wire        result_valid, result_ready, result_first, result_last;
+            wire [31:0] result_data;
+
+            // The scheduler keeps an engine busy from its job to its result's
+            // last word, so a job waiting in the slice is never overtaken.
+            stream_slice #(.WIDTH(95)) u_job_slice (
+                .clk(clk_eng), .rst(rst_eng),
+                .in_valid(jb_valid[engine]), .in_ready(jb_ready[engine]),
+                .in_data({jb_kind[3*engine +: 3], jb_context[6*engine +: 6], jb_channel[8*engine +: 8],
+                          jb_start[48*engine +: 48], jb_frequency[16*engine +: 16], jb_slot[4*engine +: 4],
+                          jb_burst[2*engine +: 2], jb_epoch[8*engine +: 8]}),
+                .out_valid(job_valid), .out_ready(job_ready),
+                .out_data({job_kind, job_context, job_channel, job_start, job_frequency, job_slot,
+                           job_burst, job_epoch})
+            );
+
+            stream_slice #(.WIDTH(34)) u_result_slice (
+                .clk(clk_eng), .rst(rst_eng),
+                .in_valid(result_valid), .in_ready(result_ready),
+                .in_data({result_data, result_first, result_last}),
+                .out_valid(er_valid[engine]), .out_ready(er_ready[engine]),
+                .out_data({er_data[32*engine +: 32], er_first[engine], er_last[engine]})
+            );
+
             sch_engine u_engine (
                 .clk(clk_eng), .rst(rst_eng),
-                .jb_valid(jb_valid[engine]), .jb_ready(jb_ready[engine]),
-                .jb_kind(jb_kind[3*engine +: 3]), .jb_context(jb_context[6*engine +: 6]),
-                .jb_channel(jb_channel[8*engine +: 8]), .jb_start(jb_start[48*engine +: 48]),
-                .jb_frequency(jb_frequency[16*engine +: 16]), .jb_slot(jb_slot[4*engine +: 4]),
-                .jb_burst(jb_burst[2*engine +: 2]), .jb_epoch(jb_epoch[8*engine +: 8]),
+                .jb_valid(job_valid), .jb_ready(job_ready),
+                .jb_kind(job_kind), .jb_context(job_context),
+                .jb_channel(job_channel), .jb_start(job_start),
+                .jb_frequency(job_frequency), .jb_slot(job_slot),
+                .jb_burst(job_burst), .jb_epoch(job_epoch),
                 .fq_valid(request_valid), .fq_ready(request_ready), .fq_tag(request_tag),
                 .fq_channel(request_channel), .fq_time(request_time), .fq_count(request_count),
                 .fr_valid(word_valid), .fr_ready(word_ready), .fr_tag(word_tag),
                 .fr_data(word_data), .fr_first(word_first), .fr_last(word_last), .fr_stale(word_stale),
-                .er_valid(er_valid[engine]), .er_ready(er_ready[engine]), .er_data(er_data[32*engine +: 32]),
-                .er_first(er_first[engine]), .er_last(er_last[engine]),
+                .er_valid(result_valid), .er_ready(result_ready), .er_data(result_data),
+                .er_first(result_first), .er_last(result_last),
                 .rg_request(rg_eng_request[5 + engine]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),
                 .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[5 + engine]),
                 .rg_read_data(rg_eng_read_data[32*(5 + engine) +: 32])
@@ -320,12 +352,23 @@ module decode_top (
     // Reports to the packetizer
     wire        report_valid, report_ready, report_first, report_last;
     wire [31:0] report_data;
+    wire        report_fifo_valid, report_fifo_ready;
+    wire [33:0] report_fifo_data;
 
     cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_report_fifo (
         .wr_clk(clk_eng), .wr_rst(rst_eng), .wr_valid(rp_valid), .wr_ready(rp_ready),
         .wr_data({rp_first, rp_last, rp_data}),
-        .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_valid(report_valid), .rd_ready(report_ready),
-        .rd_data({report_first, report_last, report_data})
+        .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_valid(report_fifo_valid), .rd_ready(report_fifo_ready),
+        .rd_data(report_fifo_data)
+    );
+
+    // Block RAM output straight into the packetizer's state logic missed
+    // clk_sys, so the FIFO output is registered once more.
+    stream_slice #(.WIDTH(34)) u_report_slice (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(report_fifo_valid), .in_ready(report_fifo_ready), .in_data(report_fifo_data),
+        .out_valid(report_valid), .out_ready(report_ready),
+        .out_data({report_first, report_last, report_data})
     );
 
     // MAC and packetizer

@@ -1,0 +1,54 @@
+# Decode main path, full place and route
+
+The Decode image's main path (shell, channelizer, power unit, scheduler, four sync-burst engines, MAC and packetizer, with the BCCH engines not yet built) is synthesized with `make syn` and placed and routed on the whole LFE5U-85F with the real pin constraints, every clock at its own frequency and no allow-fail option:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/syn/decode.json --lpf pnr/scanner.lpf \
+  --placer static --seed 1 --write build/pnr/decode-seed1.json --report build/pnr/decode-seed1-report.json
+python3 pnr/check_crossings.py --report build/pnr/decode-seed1-report.json --list pnr/crossings.csv
+python3 pnr/place_picture.py build/pnr/decode-seed1.json runs/decode_run1_placement.png
+```
+
+## Run 1 (commit efc98e8, seed 1)
+
+Synthesis took 4 minutes and place and route 20 minutes (placement 7.8 minutes). The pin check passed: 113 ports on 126 balls in the planned banks.
+
+| Resource | Used | Device |
+|---|---|---|
+| TRELLIS_COMB | 47,254 | 83,640 (56%) |
+| TRELLIS_FF | 39,023 | 83,640 |
+| DP16KD | 62 | 208 |
+| MULT18X18D | 46 | 156 |
+| TRELLIS_IO | 113 | 365 |
+| EHXPLLL | 2 | 4 |
+
+| Clock | Target (MHz) | Routed (MHz) | Result |
+|---|---|---|---|
+| clk_dsp | 102.4 | 122.22 | pass |
+| clk_eng | 76.8 | 77.88 | pass, 1.4% margin |
+| clk_mem | 122.88 | 105.30 | fail |
+| clk_sys | 125.0 | 96.18 | fail |
+| clk_adc | 51.2 | 197.63 | pass |
+| clk_rx | 125.0 | 149.63 | pass |
+
+Every cross-domain path is in the crossing list and within its bound (`check_crossings.py`, 18 clock pairs). Hold was not analysed, because nextpnr reports setup only.
+
+The 102.4 MHz channelizer, the main closure risk, passes inside the full device with 16% margin; its worst path is the restart sweep's control into the tag buffer (1.86 ns of logic, 6.33 ns of routing). The failing clocks have these worst paths:
+
+```
+clk_mem  u_shell.rst_mem -> u_shell.sram.fetches.port[3].order.seen...   8 cells, 1.66 ns logic, 7.83 ns routing (rst_mem 2.91 ns)
+clk_sys  u_report_fifo.fifo.memory -> u_mac.u_report.state               8 cells, 6.29 ns logic (5.05 ns DP16KD clock to data)
+clk_eng  u_scheduler.state -> sync_engine[2].u_engine.state               10 cells, 2.16 ns logic, 10.68 ns routing
+```
+
+Causes and fixes taken into the next run:
+
+- clk_mem: the synchronous memory-domain reset fans out across the SRAM controller and fetch ports, and the fetch-order decision runs from a handshake register through a wide comparison. The shell's reset use and the controller's decisions are being pipelined (the shell's own run record, `runs/shell_ooc.md`).
+- clk_sys: the report FIFO's block RAM, without its output register, fed the packetizer's state logic directly. A register slice now sits between the FIFO and the packetizer.
+- clk_eng: the scheduler's dispatch decision ran straight into an engine placed far away. Register slices now sit on every engine's job, result and fetch ports.
+
+The sync-burst engines take most of the area in this run (6,657 LUTs each). They have since been reduced to 4,211 LUTs each, which the next run includes.
+
+![Placement of run 1](decode_run1_placement.png)
+
+The picture shows every placed cell on the 128 x 96 tile grid: shell grey, channelizer blue, power unit green, scheduler red, sync-burst engines orange, MAC purple, crossing FIFOs and slices cyan, with block RAMs and multipliers in a darker shade. No region constraint is applied yet, so the shell's cells are spread over the upper part of the die instead of lying in strips beside their I/O.
