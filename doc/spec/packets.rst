@@ -75,8 +75,8 @@ The parser judges a frame at byte 42, the first after the ARP, IPv4 and UDP head
    * - Frame
      - Outcome
    * - ARP (0x0806), to our MAC or broadcast, Ethernet and IPv4 sizes, request for our IP
-     - reply sent, requester remembered, counted as an ARP reply
-   * - Any other ARP frame, or an ARP request while a reply is still waiting to be sent
+     - reply sent to the sender's MAC and IP, counted as an ARP reply
+   * - Any other ARP frame, or an ARP request while an ARP reply is still waiting to be sent
      - dropped and counted (other, or ARP busy). A well-formed one from the host still teaches its MAC.
    * - IPv4 (0x0800) to our MAC, version 4, IHL 5, no fragment (MF clear, offset 0), protocol 17, header checksum right, to our IP, total length within the frame
      - passed on to the UDP check
@@ -91,7 +91,7 @@ The parser judges a frame at byte 42, the first after the ARP, IPv4 and UDP head
 
 Options are not parsed, so an IPv4 header with options is dropped as a whole. The UDP checksum is not checked, because the FCS already covers the datagram on its single hop and the register protocol has its own sequence numbers. Padding after the UDP length is ignored.
 
-The payload leaves on ``rq_*`` one byte per cycle, straight out of its slot, with ``rq_first`` on the first byte and ``rq_last`` with ``rq_good`` on the last. A frame is delivered only after its FCS and headers were checked, so ``rq_good`` is always high with ``rq_last``. ``rq_host_ip`` and ``rq_host_port`` hold the sender's address from ``rq_first`` until the next request starts. The parser stalls while an ARP reply or a register response waits to be sent, so that the remembered requester does not change under it. The four slots absorb up to four frames meanwhile, and a slot is read in fewer cycles than its frame took to arrive, so back-to-back frames at line rate are never dropped while no reply waits.
+The payload leaves on ``rq_*`` one byte per cycle, straight out of its slot, with ``rq_first`` on the first byte and ``rq_last`` with ``rq_good`` on the last. A frame is delivered only after its FCS and headers were checked, so ``rq_good`` is always high with ``rq_last``. ``rq_host_ip`` and ``rq_host_port`` hold the sender's address from ``rq_first`` until the next request starts. The parser never waits for the transmitter. A slot is read in fewer cycles than its frame took to arrive, so back-to-back frames at line rate are never dropped.
 
 ARP and the host's MAC
 ----------------------
@@ -100,7 +100,14 @@ We answer ARP requests for our IP and never send requests of our own. The host's
 
 Report and capture packets are sent only while the host's MAC is known and their enable bit is set. Otherwise each packet is dropped at the arbiter as it comes up, its buffer is freed and it is counted (reports dropped, captures dropped). Packets are not held, because a host that never answers would otherwise stall the scheduler and the snapshot reader. The packet count still advances, so the host sees the gap. The request that sets the host IP arrives before the IP is set, so in practice a host sets the host IP and then sends any further request (a read of the status register will do), and from then on reports flow.
 
-Register responses go to the MAC of the last requester, which is the host that sent the last register request or ARP request for us. A response whose ``rs_host_ip`` is not that requester's IP, or longer than 1472 bytes, is dropped and counted.
+Register responses
+------------------
+
+The register endpoint keeps the sender's IP and port with every request and returns them with its response on ``rs_host_ip`` and ``rs_host_port``. The Ethernet address does not travel with them, so the MAC keeps a table of requesters. Every request delivered on ``rq_*`` writes its source IP and Ethernet source address into the next of 16 entries, over the oldest. When the last byte of a response has been taken, the table is searched from the newest entry back, one entry per cycle, and the response goes to the MAC of the first entry with the response's IP. A host that changes its MAC is answered at the newer one. ARP replies do not use the table, because each takes its address from its own request.
+
+For example, host A (192.168.1.2) sends a request, and host B (192.168.1.99) sends one 100 cycles later while A's executes. A's response comes back with ``rs_host_ip`` 192.168.1.2, the search passes B's entry, finds A's and sends the response to A's MAC. B's response then finds B's entry first. An ARP request from a third host in between changes neither.
+
+A response is dropped and counted if its IP is in none of the 16 entries, which happens once 16 later requests from other hosts have been delivered since that host's last one, or if it is longer than 1472 bytes. ``rs_ready`` is low from the last byte of a response until its frame has been sent. For a dropped response that is at most 19 cycles, the time the search takes over a full table.
 
 Transmitting
 ------------
@@ -345,7 +352,9 @@ The link carries 125 Mbyte/s, one byte per 8 ns. A full capture packet takes:
 
 So the link can carry at most 320 words per 12.24 us, or 26.1 Mwords/s of snapshot. At the 25 Mwords/s cap of the SRAM controller the reader fills 78,125 packets/s, which is 119.5 Mbyte/s or 95.6% of the link, and leaves 2.4 points (3.0 Mbyte/s) for the rest.
 
-A full report packet takes 1472 + 66 = 1538 byte times for 1456 bytes of records, so a report stream costs 5.6% more than its record bytes. The reports are estimated as follows, for the worst case of the Interference image:
+A full report packet takes 1472 + 66 = 1538 byte times for 1456 bytes of records, so a report stream costs 5.6% more than its record bytes. The worst case is the Interference image with snapshots at their cap.
+
+The channel-power records are the one report stream whose rate is fixed by the design rather than by the cells in view. The power unit sends one channel-power word every 16 channelizer frames, 25,000 a second (Channel power, requantizer and tone detector, section Channel power). The scheduler turns every word of a passed sweep into a 6-word type-2 record and passes one sweep in ``N``, where ``N`` is its sweep divider (Cell scheduler, section Registers, register 0x001, reset value 1). At ``N`` = 1 that is 600 kbyte/s of records.
 
 .. list-table::
    :header-rows: 1
@@ -355,29 +364,37 @@ A full report packet takes 1472 + 66 = 1538 byte times for 1456 bytes of records
      - Mbyte/s on the wire
      - Share of the link
    * - Snapshots at 25 Mwords/s
-     - 119.5
-     - 95.6%
+     - 119.53
+     - 95.63%
    * - Slot power, 1.77 M codes/s, 128 codes (4 channels of 32 bins) per 37-word record
      - 2.17
-     - 1.7%
-   * - Cell identity, C/I, channel power and status records, at most 8,000 records/s of 12 words (assumed)
+     - 1.73%
+   * - Channel power, 25,000 / ``N`` records/s of 6 words
+     - 0.63 / ``N``
+     - 0.51% / ``N``
+   * - Cell identity, C/I and status records, at most 8,000 records/s of 12 words (assumed)
      - 0.41
-     - 0.3%
+     - 0.32%
    * - Register traffic, ARP (assumed at most 200 packets/s of 100 bytes)
      - 0.02
-     - 0.0%
-   * - Total
-     - 122.1
-     - 97.7%
+     - 0.02%
+   * - Total at ``N`` = 1
+     - 122.76
+     - 98.21%
+   * - Total at ``N`` = 2
+     - 122.44
+     - 97.95%
 
-The total stays under 98% only if slot-power records carry at least about 64 codes per 5-word record head, so the slot-power record format must pack several channels per record. If reports run faster, capture packets slow down rather than reports, because reports win the arbiter and ``cap_ready`` holds the snapshot reader back.
+At the reset value the link is loaded to 98.21%, over the 98% that we allow. The scheduler's sweep divider must therefore be set to 2 or more whenever snapshots run at their cap, which gives 97.95%, and 3 gives 97.87%. Each channel is then reported every 20.48 ms instead of every 10.24 ms.
+
+The total also stays under 98% only if slot-power records carry at least about 64 codes per 5-word record head, so the slot-power record format must pack several channels per record. If reports run faster, capture packets slow down rather than reports, because reports win the arbiter and ``cap_ready`` holds the snapshot reader back.
 
 Resets
 ------
 
 ``rst_rx`` alone stops the receiver at once and drops the frame it was writing, which was never committed. Committed frames stay in their slots and are still delivered, and ``clk_sys`` carries on. After the reset the receiver waits for one idle cycle of ``gm_rx_dv`` before it looks for a preamble, so a frame already under way when the reset ends is ignored whole and one that starts in the first cycle after it is received.
 
-``rst_sys`` empties everything on ``clk_sys``: the parser, all buffers, the registers (back to their reset values), the counters (cleared by a 32-cycle sweep after the reset) and the PPS latches, so records are untimed until the next pulse. It also reaches ``clk_rx`` through a two-flop synchronizer with asynchronous assertion, which clears the slot pointers and drops the frame being received, so both sides of the frame buffer come out of reset empty even if ``clk_rx`` is stopped. A frame being sent is cut short and its FCS is missing, so every receiver discards it, and a request being delivered stops without ``rq_last``, while the endpoint is in the same reset. While ``rst_sys`` is high, ``rp_ready``, ``cap_ready`` and ``rs_ready`` are low and ``rq_valid`` and ``gm_tx_en`` are low. A port accepts a transfer in the first cycle after the reset ends.
+``rst_sys`` empties everything on ``clk_sys``: the parser, all buffers, the requester table, the registers (back to their reset values), the counters (cleared by a 32-cycle sweep after the reset) and the PPS latches, so records are untimed until the next pulse. It also reaches ``clk_rx`` through a two-flop synchronizer with asynchronous assertion, which clears the slot pointers and drops the frame being received, so both sides of the frame buffer come out of reset empty even if ``clk_rx`` is stopped. A frame being sent is cut short and its FCS is missing, so every receiver discards it, and a request being delivered stops without ``rq_last``, while the endpoint is in the same reset. While ``rst_sys`` is high, ``rp_ready``, ``cap_ready`` and ``rs_ready`` are low and ``rq_valid`` and ``gm_tx_en`` are low. A port accepts a transfer in the first cycle after the reset ends.
 
 Clock crossings
 ---------------

@@ -39,18 +39,23 @@ module mac_capture (
     wire take = cap_valid && cap_ready;
     assign cap_ready = !rst_sys && !full[fill];
 
-    // position of this word in the unit
+    // Position of this word in the unit. Its compares are kept as flags
+    // beside the count, a step ahead.
     wire [8:0] slot = cap_first ? 9'd0 : count;
+    reg        count_limit, count_short;
+    wire       slot_limit = !cap_first && count_limit;
+    wire       slot_bad   = cap_first || !count[0] || count_short;
 
     reg         write;
     reg         write_buffer;
     reg  [7:0]  write_address;
     reg  [71:0] write_data;
 
-    mac_ram #(.WIDTH(72), .ADDRESS(9)) u_buffer (
-        .write_clock(clk_sys), .write_enable(write),
-        .write_address({write_buffer, write_address}), .write_data(write_data),
-        .read_clock(clk_sys), .read_address({send, read_address}), .read_data(read_data)
+    ram_sdp_outreg #(.WIDTH(72), .DEPTH_LOG2(9)) u_buffer (
+        .wr_clk(clk_sys), .wr_enable(write),
+        .wr_address({write_buffer, write_address}), .wr_data(write_data),
+        .rd_clk(clk_sys), .rd_enable(1'b1), .rd_output_enable(1'b1),
+        .rd_address({send, read_address}), .rd_data(read_data)
     );
 
     always @(posedge clk_sys) begin
@@ -75,7 +80,9 @@ module mac_capture (
             if (take && (cap_first || open)) begin
                 if (cap_first && open)
                     event_dropped <= 1'b1;
-                count <= slot + 9'd1;
+                count       <= slot + 9'd1;
+                count_limit <= !cap_first && count == LIMIT - 9'd1;
+                count_short <= cap_first || count < 9'd4;
                 open  <= !cap_last;
                 held  <= cap_data;
                 write <= 1'b1;
@@ -88,7 +95,7 @@ module mac_capture (
                     write_address <= slot[8:1] + 8'd1;
                     write_data    <= {held, cap_data};
                 end
-                if (slot == LIMIT || (cap_last && (slot[0] == 1'b0 || slot < 9'd5))) begin
+                if (slot_limit || (cap_last && slot_bad)) begin
                     event_dropped <= 1'b1;
                     open <= 1'b0;
                 end else if (cap_last) begin

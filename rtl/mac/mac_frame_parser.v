@@ -27,14 +27,14 @@ module mac_frame_parser (
     output reg  [15:0] rq_host_port,
 
     input  wire        arp_busy,
-    input  wire        reply_busy,
     output reg         arp_request,
+    output reg  [47:0] arp_mac,
+    output reg  [31:0] arp_ip,
 
     output reg         learn,
-    output wire [47:0] learn_mac,
-    output reg         requester_update,
-    output reg  [47:0] requester_mac,
-    output reg  [31:0] requester_ip,
+    output reg         requester_write,
+    output reg  [47:0] source_mac,
+    output reg  [31:0] source_ip,
 
     output reg         event_other,
     output reg         event_ip,
@@ -62,9 +62,10 @@ module mac_frame_parser (
 
     reg  [2:0]  read_pointer;
     reg  [1:0]  state;
+    reg         frame_waiting, host_set;
     reg  [10:0] address;
-    reg         fetched, fetched_early;
-    reg  [10:0] position_early;
+    reg         fetched, fetched_early, fetched_middle;
+    reg  [10:0] position_early, position_middle;
     reg  [5:0]  position;
     reg  [11:0] data_length, data_limit;
 
@@ -87,24 +88,22 @@ module mac_frame_parser (
     reg         bad_other, bad_arp, bad_ip, bad_udp;
     reg  [15:0] ip_length, ip_payload, udp_length, source_port;
     reg  [10:0] payload_end;
-    reg         ip_sum_good, length_bad;
+    reg         ip_sum_good, length_bad, udp_length_bad;
     reg         destination_ours, arp_fixed, address_ours, port_ours, sender_host;
     wire        passed = !bad_other && !is_arp && !bad_ip && !bad_udp;
-    reg  [47:0] source_mac;
-    reg  [31:0] source_ip;
     reg  [16:0] ip_sum;
-
-    assign learn_mac = source_mac;
 
     // The sum keeps its carry in bit 16, so its folded value is all ones
     // exactly when one of these two patterns is left.
     wire        ip_sum_ones = (ip_sum[15:0] == 16'hFFFF && !ip_sum[16]) ||
                               (ip_sum[15:0] == 16'hFFFE && ip_sum[16]);
 
-    reg         header, summed, at_end;
+    reg         header, summed, at_end, at_judge, past_judge;
     wire [5:0]  at       = position;
 
     wire active   = state == RUN && fetched;
+
+    reg  arp_update;
 
     // delivery stage ahead of the outputs
     reg        deliver_valid, deliver_first, deliver_last;
@@ -113,7 +112,8 @@ module mac_frame_parser (
     always @(posedge clk_sys) begin
         arp_request      <= 1'b0;
         learn            <= 1'b0;
-        requester_update <= 1'b0;
+        arp_update       <= 1'b0;
+        requester_write  <= 1'b0;
         event_other      <= 1'b0;
         event_ip         <= 1'b0;
         event_udp        <= 1'b0;
@@ -129,21 +129,27 @@ module mac_frame_parser (
             read_pointer_gray <= 3'd0;
             fetched           <= 1'b0;
             fetched_early     <= 1'b0;
+            fetched_middle    <= 1'b0;
+            frame_waiting     <= 1'b0;
         end else begin
-            // The buffer output is registered once more, because the block
-            // RAM is slow from clock to data without its output register.
-            fetched_early <= 1'b0;
-            fetched       <= fetched_early && state == RUN;
-            position      <= position_early[5:0];
-            header        <= position_early[10:6] == 5'd0;
-            at_end        <= position_early == payload_end;
-            summed        <= position_early[10:6] == 5'd0 && position_early[0] &&
-                             position_early[5:0] >= 6'd15 && position_early[5:0] <= 6'd33;
-            byte_in       <= buffer_data;
+            // The frame buffer takes two cycles to read, and its output is
+            // registered once more, because the block RAM sits far from the
+            // header compares.
+            fetched_early   <= 1'b0;
+            fetched_middle  <= fetched_early;
+            position_middle <= position_early;
+            fetched         <= fetched_middle && state == RUN;
+            position        <= position_middle[5:0];
+            header          <= position_middle[10:6] == 5'd0;
+            at_end          <= position_middle == payload_end;
+            at_judge        <= position_middle == 11'd42;
+            past_judge      <= position_middle > 11'd42;
+            summed          <= position_middle[10:6] == 5'd0 && position_middle[0] &&
+                               position_middle[5:0] >= 6'd15 && position_middle[5:0] <= 6'd33;
+            byte_in         <= buffer_data;
             case (state)
-                // Requester fields must hold until a pending reply is sent.
                 IDLE:
-                    if (write_pointer != read_pointer && !reply_busy) begin
+                    if (frame_waiting) begin
                         state       <= RUN;
                         address     <= 11'd0;
                         data_length <= slot_length;
@@ -167,6 +173,12 @@ module mac_frame_parser (
                     read_pointer_gray <= (read_pointer + 3'd1) ^ ((read_pointer + 3'd1) >> 1);
                 end
             endcase
+
+            // The slot compare is registered, so it is held off in DONE while
+            // the read pointer moves.
+            frame_waiting <= write_pointer != read_pointer && state != DONE;
+            host_set      <= host_ip != 32'd0;
+            sender_host   <= source_ip == host_ip && host_set;
 
             // compares that need an adder are registered ahead of their use
             data_limit <= data_length - 12'd18;
@@ -239,12 +251,11 @@ module mac_frame_parser (
                             udp_length  <= window[15:0];
                             payload_end <= window[10:0] + 11'd33;
                         end
-                        6'd40:
-                            if (udp_length < 16'd9 || udp_length != ip_payload)
-                                bad_udp <= 1'b1;
+                        6'd40: udp_length_bad <= udp_length < 16'd9 || udp_length != ip_payload;
                         6'd41: begin
                             address_ours <= window[31:0] == our_ip;
-                            sender_host  <= source_ip == host_ip && host_ip != 32'd0;
+                            if (udp_length_bad)
+                                bad_udp <= 1'b1;
                         end
                         6'd42:
                             if (bad_other) begin
@@ -259,8 +270,8 @@ module mac_frame_parser (
                                 else if (arp_busy)
                                     event_arp_busy <= 1'b1;
                                 else begin
-                                    arp_request      <= 1'b1;
-                                    requester_update <= 1'b1;
+                                    arp_request <= 1'b1;
+                                    arp_update  <= 1'b1;
                                 end
                             end else if (bad_ip) begin
                                 event_ip <= 1'b1;
@@ -272,10 +283,10 @@ module mac_frame_parser (
                         default: ;
                     endcase
 
-                if (!header || (at >= 6'd42 && (at != 6'd42 || passed))) begin
+                if (past_judge || (at_judge && passed)) begin
                     deliver_valid <= 1'b1;
                     deliver_data  <= byte_in;
-                    deliver_first <= header && at == 6'd42;
+                    deliver_first <= at_judge;
                     deliver_last  <= at_end;
                     if (at_end)
                         state <= DONE;
@@ -295,18 +306,20 @@ module mac_frame_parser (
             rq_last  <= deliver_last;
             rq_good  <= deliver_last;
             if (deliver_last) begin
-                event_request    <= 1'b1;
-                requester_update <= 1'b1;
-                if (source_ip == host_ip && host_ip != 32'd0)
+                event_request   <= 1'b1;
+                requester_write <= 1'b1;
+                if (sender_host)
                     learn <= 1'b1;
             end
         end
         rq_data <= deliver_data;
 
         // Loads follow their decision by a cycle to keep the enables simple.
-        if (requester_update) begin
-            requester_mac <= source_mac;
-            requester_ip  <= source_ip;
+        // The ARP requester holds until its reply is sent, because a second
+        // request is refused while one waits.
+        if (arp_update) begin
+            arp_mac <= source_mac;
+            arp_ip  <= source_ip;
         end
         if (deliver_first) begin
             rq_host_ip   <= source_ip;

@@ -98,10 +98,11 @@ module mac_packetizer #(
     wire [12:0] rx_read_address;
     wire [7:0]  rx_read_data;
 
-    mac_ram #(.WIDTH(8), .ADDRESS(13)) u_frames (
-        .write_clock(clk_rx), .write_enable(rx_write),
-        .write_address(rx_write_address), .write_data(rx_write_data),
-        .read_clock(clk_sys), .read_address(rx_read_address), .read_data(rx_read_data)
+    ram_sdp_outreg #(.WIDTH(8), .DEPTH_LOG2(13)) u_frames (
+        .wr_clk(clk_rx), .wr_enable(rx_write),
+        .wr_address(rx_write_address), .wr_data(rx_write_data),
+        .rd_clk(clk_sys), .rd_enable(1'b1), .rd_output_enable(1'b1),
+        .rd_address(rx_read_address), .rd_data(rx_read_data)
     );
 
     // receive events into clk_sys
@@ -127,7 +128,8 @@ module mac_packetizer #(
     wire [15:0] register_port, report_port, capture_port;
     wire        report_enable, capture_enable, host_known;
     wire        learn;
-    wire [47:0] learn_mac;
+    wire [47:0] source_mac;
+    wire [31:0] source_ip;
     wire [17:0] events;
 
     mac_registers #(
@@ -142,17 +144,16 @@ module mac_packetizer #(
         .host_ip(host_ip), .report_port(report_port), .capture_port(capture_port),
         .report_enable(report_enable), .capture_enable(capture_enable),
         .host_known(host_known), .host_mac(host_mac),
-        .learn(learn), .learn_mac(learn_mac),
+        .learn(learn), .learn_mac(source_mac),
         .adc_clock_good(adc_clock_good), .pps_good(pps_good), .epoch(epoch),
         .events(events)
     );
 
     // frame parser
     wire        arp_pending, arp_request;
-    wire        response_pending;
-    wire        requester_update;
-    wire [47:0] requester_mac;
-    wire [31:0] requester_ip;
+    wire [47:0] arp_mac;
+    wire [31:0] arp_ip;
+    wire        requester_write;
     wire        event_other, event_ip, event_udp, event_request, event_arp_busy;
 
     mac_frame_parser u_parser (
@@ -163,26 +164,20 @@ module mac_packetizer #(
         .our_mac(our_mac), .our_ip(our_ip), .register_port(register_port), .host_ip(host_ip),
         .rq_valid(rq_valid), .rq_data(rq_data), .rq_first(rq_first), .rq_last(rq_last),
         .rq_good(rq_good), .rq_host_ip(rq_host_ip), .rq_host_port(rq_host_port),
-        .arp_busy(arp_pending), .reply_busy(arp_pending || response_pending),
-        .arp_request(arp_request),
-        .learn(learn), .learn_mac(learn_mac),
-        .requester_update(requester_update), .requester_mac(requester_mac),
-        .requester_ip(requester_ip),
+        .arp_busy(arp_pending), .arp_request(arp_request),
+        .arp_mac(arp_mac), .arp_ip(arp_ip),
+        .learn(learn), .requester_write(requester_write),
+        .source_mac(source_mac), .source_ip(source_ip),
         .event_other(event_other), .event_ip(event_ip), .event_udp(event_udp),
         .event_request(event_request),
         .event_arp_busy(event_arp_busy)
     );
 
-    reg requester_known;
-    always @(posedge clk_sys)
-        if (rst_sys)
-            requester_known <= 1'b0;
-        else if (requester_update)
-            requester_known <= 1'b1;
-
     // register responses
-    wire        response_done, event_response_dropped;
+    wire        response_pending, response_done, event_response_dropped;
     wire [10:0] response_length, response_address;
+    wire [47:0] response_mac;
+    wire [31:0] response_ip;
     wire [15:0] response_port;
     wire [7:0]  response_data;
 
@@ -191,9 +186,11 @@ module mac_packetizer #(
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_data(rs_data),
         .rs_first(rs_first), .rs_last(rs_last),
         .rs_host_ip(rs_host_ip), .rs_host_port(rs_host_port),
-        .requester_known(requester_known), .requester_ip(requester_ip),
+        .requester_write(requester_write), .requester_ip(source_ip),
+        .requester_mac(source_mac),
         .pending(response_pending), .length(response_length),
-                .destination_port(response_port),
+        .destination_ip(response_ip), .destination_port(response_port),
+        .destination_mac(response_mac),
         .done(response_done), .read_address(response_address), .read_data(response_data),
         .event_dropped(event_response_dropped)
     );
@@ -241,9 +238,9 @@ module mac_packetizer #(
         .report_port(report_port), .capture_port(capture_port),
         .report_enable(report_enable), .capture_enable(capture_enable),
         .arp_request(arp_request), .arp_pending(arp_pending),
-        .requester_mac(requester_mac), .requester_ip(requester_ip),
+        .arp_mac(arp_mac), .arp_ip(arp_ip),
         .response_pending(response_pending), .response_length(response_length),
-        .response_port(response_port),
+        .response_mac(response_mac), .response_ip(response_ip), .response_port(response_port),
         .response_done(response_done), .response_address(response_address),
         .response_data(response_data),
         .report_pending(report_pending), .report_words(report_words),

@@ -111,10 +111,11 @@ module mac_report #(
     reg  [8:0]  write_address, record_base, record_address;
     reg  [31:0] write_data;
 
-    mac_ram #(.WIDTH(32), .ADDRESS(10)) u_buffer (
-        .write_clock(clk_sys), .write_enable(write),
-        .write_address({write_buffer, write_address}), .write_data(write_data),
-        .read_clock(clk_sys), .read_address({send, read_address}), .read_data(read_data)
+    ram_sdp_outreg #(.WIDTH(32), .DEPTH_LOG2(10)) u_buffer (
+        .wr_clk(clk_sys), .wr_enable(write),
+        .wr_address({write_buffer, write_address}), .wr_data(write_data),
+        .rd_clk(clk_sys), .rd_enable(1'b1), .rd_output_enable(1'b1),
+        .rd_address({send, read_address}), .rd_data(read_data)
     );
 
     wire newest_near = newest_difference[47:26] == 22'd0 && newest_difference[25:0] <= WINDOW[25:0];

@@ -25,12 +25,14 @@ module mac_transmit (
     input  wire         capture_enable,
 
     input  wire         arp_request,
-    input  wire [47:0]  requester_mac,
-    input  wire [31:0]  requester_ip,
+    input  wire [47:0]  arp_mac,
+    input  wire [31:0]  arp_ip,
     output reg          arp_pending,
 
     input  wire         response_pending,
     input  wire [10:0]  response_length,
+    input  wire [47:0]  response_mac,
+    input  wire [31:0]  response_ip,
     input  wire [15:0]  response_port,
     output reg          response_done,
     output wire [10:0]  response_address,
@@ -100,7 +102,8 @@ module mac_transmit (
         endcase
     end
 
-    // field codes of stage A, and stage R, which holds the buffer words
+    // Field codes of stage A, and stage R. Buffer words reach stage R straight
+    // from the block RAM output registers, two cycles after their address.
     reg  [4:0] a_field;
     reg  [7:0] a_constant;
     reg        r_enable, r_crc_start, r_crc, r_fcs;
@@ -108,9 +111,6 @@ module mac_transmit (
     reg  [3:0] r_lane;
     reg  [4:0] r_field;
     reg  [7:0] r_constant;
-    reg  [7:0] response_held;
-    reg  [31:0] report_held;
-    reg  [71:0] capture_held;
 
     // Every byte that does not come from a buffer is named by a field code
     // in stage A. Codes 30 and 31 are zero and the constant beside the code.
@@ -120,16 +120,20 @@ module mac_transmit (
                      F_SOURCE_PORT = 5'd24, F_DESTINATION_PORT = 5'd26,
                      F_UDP_LENGTH = 5'd28, F_ZERO = 5'd30, F_CONSTANT = 5'd31;
 
+    // The header is decoded a cycle ahead from its own counter, which runs
+    // one byte ahead of count in FRAME, so that no compare of count sits in
+    // front of stage A.
     wire       arp = kind == ARP;
-    reg  [4:0] header_field;
-    reg  [7:0] header_constant;
+    reg  [5:0] lead;
+    reg  [4:0] header_field, lead_field;
+    reg  [7:0] header_constant, lead_constant;
     always @* begin
         header_constant = 8'h00;
         header_field    = F_CONSTANT;
-        if (count[5:0] < 6'd12)
-            header_field = count[4:0];
+        if (lead < 6'd12)
+            header_field = lead[4:0];
         else if (arp)
-            case (count[5:0])
+            case (lead)
                 6'd12: header_constant = 8'h08;
                 6'd13: header_constant = 8'h06;
                 6'd15: header_constant = 8'h01;
@@ -138,17 +142,17 @@ module mac_transmit (
                 6'd19: header_constant = 8'h04;
                 6'd21: header_constant = 8'h02;
                 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-                    header_field = F_OUR_MAC + count[4:0] - 5'd22;
+                    header_field = F_OUR_MAC + lead[4:0] - 5'd22;
                 6'd28, 6'd29, 6'd30, 6'd31:
-                    header_field = F_SOURCE_IP + count[4:0] - 5'd28;
+                    header_field = F_SOURCE_IP + lead[4:0] - 5'd28;
                 6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-                    header_field = F_DESTINATION_MAC + count[4:0] - 5'd0;
+                    header_field = F_DESTINATION_MAC + lead[4:0] - 5'd0;
                 6'd38, 6'd39, 6'd40, 6'd41:
-                    header_field = F_DESTINATION_IP + count[4:0] - 5'd6;
+                    header_field = F_DESTINATION_IP + lead[4:0] - 5'd6;
                 default: ;
             endcase
         else
-            case (count[5:0])
+            case (lead)
                 6'd12: header_constant = 8'h08;
                 6'd14: header_constant = 8'h45;
                 6'd16: header_field = F_IP_LENGTH;
@@ -159,9 +163,9 @@ module mac_transmit (
                 6'd24: header_field = F_CHECKSUM;
                 6'd25: header_field = F_CHECKSUM + 5'd1;
                 6'd26, 6'd27, 6'd28, 6'd29:
-                    header_field = F_SOURCE_IP + count[4:0] - 5'd26;
+                    header_field = F_SOURCE_IP + lead[4:0] - 5'd26;
                 6'd30, 6'd31, 6'd32, 6'd33:
-                    header_field = F_DESTINATION_IP + count[4:0] - 5'd30;
+                    header_field = F_DESTINATION_IP + lead[4:0] - 5'd30;
                 6'd34: header_field = F_SOURCE_PORT;
                 6'd35: header_field = F_SOURCE_PORT + 5'd1;
                 6'd36: header_field = F_DESTINATION_PORT;
@@ -170,6 +174,12 @@ module mac_transmit (
                 6'd39: header_field = F_UDP_LENGTH + 5'd1;
                 default: ;
             endcase
+    end
+
+    always @(posedge clk_sys) begin
+        lead          <= state == FRAME || (state == PREAMBLE && count[2:0] == 3'd7) ? lead + 6'd1 : 6'd0;
+        lead_field    <= header_field;
+        lead_constant <= header_constant;
     end
 
     // The byte select is split over two stages: a byte out of each group
@@ -224,9 +234,12 @@ module mac_transmit (
     reg  [1:0] a_source;
     reg  [3:0] a_lane;
 
-    // The arbiter works on registered requests, a cycle late.
+    // The arbiter works on registered requests, and its choice is registered
+    // again before IDLE acts on it, two cycles late in all.
     reg  want_arp, want_response, want_report, want_capture;
     reg  report_allowed, capture_allowed;
+    reg  pick_send, pick_drop;
+    reg  [1:0] pick_kind;
 
     always @(posedge clk_sys) begin
         want_arp        <= arp_pending && !arp_request;
@@ -235,6 +248,10 @@ module mac_transmit (
         want_capture    <= capture_pending;
         report_allowed  <= report_enable && host_known;
         capture_allowed <= capture_enable && host_known;
+
+        pick_kind <= want_arp ? ARP : want_response ? RESPONSE : want_report ? REPORT : CAPTURE;
+        pick_send <= want_arp || want_response || (want_report ? report_allowed : want_capture && capture_allowed);
+        pick_drop <= !want_arp && !want_response && (want_report ? !report_allowed : want_capture && !capture_allowed);
     end
 
     // Registered flags and down-counters keep compares out of the byte loop.
@@ -274,40 +291,27 @@ module mac_transmit (
                     offset         <= 11'd0;
                     pair           <= 8'd0;
                     lane           <= 4'd0;
-                    destination_mac  <= want_arp || want_response ? requester_mac : host_mac;
-                    destination_ip   <= want_arp || want_response ? requester_ip : host_ip;
-                    destination_port <= want_response ? response_port :
-                                        want_report ? report_port : capture_port;
-                    payload_length   <= want_response ? response_length :
-                                        want_report ? report_payload : capture_payload;
+                    destination_mac  <= pick_kind == ARP ? arp_mac :
+                                        pick_kind == RESPONSE ? response_mac : host_mac;
+                    destination_ip   <= pick_kind == ARP ? arp_ip :
+                                        pick_kind == RESPONSE ? response_ip : host_ip;
+                    destination_port <= pick_kind == RESPONSE ? response_port :
+                                        pick_kind == REPORT ? report_port : capture_port;
+                    payload_length   <= pick_kind == RESPONSE ? response_length :
+                                        pick_kind == REPORT ? report_payload : capture_payload;
+                    kind             <= pick_kind;
 
-                    // A drop waits three cycles for the buffer to be released.
-                    if (want_arp) begin
+                    // A drop waits four cycles, until its released buffer
+                    // has reached the registered choice.
+                    if (pick_send)
                         state <= PREAMBLE;
-                        kind  <= ARP;
-                    end else if (want_response) begin
-                        state <= PREAMBLE;
-                        kind  <= RESPONSE;
-                    end else if (want_report) begin
-                        if (report_allowed) begin
-                            state <= PREAMBLE;
-                            kind  <= REPORT;
-                        end else begin
-                            report_done          <= 1'b1;
-                            event_report_dropped <= 1'b1;
-                            state <= GAP;
-                            count <= 11'd8;
-                        end
-                    end else if (want_capture) begin
-                        if (capture_allowed) begin
-                            state <= PREAMBLE;
-                            kind  <= CAPTURE;
-                        end else begin
-                            capture_done          <= 1'b1;
-                            event_capture_dropped <= 1'b1;
-                            state <= GAP;
-                            count <= 11'd8;
-                        end
+                    else if (pick_drop) begin
+                        report_done           <= pick_kind == REPORT;
+                        event_report_dropped  <= pick_kind == REPORT;
+                        capture_done          <= pick_kind == CAPTURE;
+                        event_capture_dropped <= pick_kind == CAPTURE;
+                        state <= GAP;
+                        count <= 11'd7;
                     end
                 end
 
@@ -340,8 +344,8 @@ module mac_transmit (
                         checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]};
                     a_enable <= 1'b1;
                     a_crc    <= 1'b1;
-                    a_field    <= header_field;
-                    a_constant <= header_constant;
+                    a_field    <= lead_field;
+                    a_constant <= lead_constant;
                     frame_left <= frame_left - 11'd1;
                     ending     <= frame_left == 11'd1;
                     if (in_header && count[5:0] == 6'd41) begin
@@ -419,9 +423,7 @@ module mac_transmit (
         end
     end
 
-    // Buffer outputs are registered before any logic, because the block
-    // RAMs are slow from clock to data without their output registers.
-
+    // stage R
     always @(posedge clk_sys) begin
         if (rst_sys) begin
             r_enable <= 1'b0;
@@ -437,9 +439,6 @@ module mac_transmit (
         r_lane        <= a_lane;
         r_field       <= a_field;
         r_constant    <= a_constant;
-        response_held <= response_data;
-        report_held   <= report_data;
-        capture_held  <= capture_data;
     end
 
     // lanes of the buffer words
@@ -448,25 +447,25 @@ module mac_transmit (
     reg  [7:0] capture_lane_byte;
     always @* begin
         case (r_lane[1:0])
-            2'd0: report_lane_byte = report_held[31:24];
-            2'd1: report_lane_byte = report_held[23:16];
-            2'd2: report_lane_byte = report_held[15:8];
-            default: report_lane_byte = report_held[7:0];
+            2'd0: report_lane_byte = report_data[31:24];
+            2'd1: report_lane_byte = report_data[23:16];
+            2'd2: report_lane_byte = report_data[15:8];
+            default: report_lane_byte = report_data[7:0];
         endcase
         case (r_lane)
-            4'd0: capture_lane_byte = capture_held[71:64];
-            4'd1: capture_lane_byte = capture_held[63:56];
-            4'd2: capture_lane_byte = capture_held[55:48];
-            4'd3: capture_lane_byte = capture_held[47:40];
-            4'd4: capture_lane_byte = capture_held[39:32];
-            4'd5: capture_lane_byte = capture_held[31:24];
-            4'd6: capture_lane_byte = capture_held[23:16];
-            4'd7: capture_lane_byte = capture_held[15:8];
-            4'd8: capture_lane_byte = capture_held[7:0];
-            4'd9: capture_lane_byte = capture_held[67:60];
-            4'd10: capture_lane_byte = capture_held[59:52];
-            4'd11: capture_lane_byte = capture_held[51:44];
-            default: capture_lane_byte = capture_held[43:36];
+            4'd0: capture_lane_byte = capture_data[71:64];
+            4'd1: capture_lane_byte = capture_data[63:56];
+            4'd2: capture_lane_byte = capture_data[55:48];
+            4'd3: capture_lane_byte = capture_data[47:40];
+            4'd4: capture_lane_byte = capture_data[39:32];
+            4'd5: capture_lane_byte = capture_data[31:24];
+            4'd6: capture_lane_byte = capture_data[23:16];
+            4'd7: capture_lane_byte = capture_data[15:8];
+            4'd8: capture_lane_byte = capture_data[7:0];
+            4'd9: capture_lane_byte = capture_data[67:60];
+            4'd10: capture_lane_byte = capture_data[59:52];
+            4'd11: capture_lane_byte = capture_data[51:44];
+            default: capture_lane_byte = capture_data[43:36];
         endcase
     end
 
@@ -497,7 +496,7 @@ module mac_transmit (
         g_field[1]  <= group_byte[1];
         g_field[2]  <= group_byte[2];
         g_field[3]  <= group_byte[3];
-        g_response  <= response_held;
+        g_response  <= response_data;
         g_report    <= report_lane_byte;
         g_capture   <= capture_lane_byte;
     end

@@ -3,7 +3,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE  := $(ROOT)/verif/unit/mac
 BUILD ?= $(ROOT)/build/mac/unit
 OOC   ?= $(ROOT)/build/mac/ooc
-RTL   := $(wildcard $(ROOT)/rtl/mac/*.v)
+RTL   := $(wildcard $(ROOT)/rtl/mac/*.v) $(ROOT)/rtl/common/ram_sdp_outreg.v
 MODEL := $(ROOT)/model/src/packets.cpp
 
 test: $(BUILD)/Vmac_packetizer
@@ -23,7 +23,7 @@ SEED ?= 1
 ooc: $(RTL)
 	@mkdir -p $(OOC)
 	printf 'ctx.addClock("clk_sys", 167)\nctx.addClock("clk_rx", 167)\n' > $(OOC)/clocks.py
-	yosys -q -l $(OOC)/yosys.log -p "read_verilog $(RTL); synth_ecp5 -nowidelut -top mac_packetizer -json $(OOC)/mac.json; tee -o $(OOC)/synth_stat.txt stat"
+	yosys -q -l $(OOC)/yosys.log -p "read_verilog -DSYNTHESIS $(RTL); synth_ecp5 -nowidelut -top mac_packetizer -json $(OOC)/mac.json; tee -o $(OOC)/synth_stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(SEED) \
 	  --json $(OOC)/mac.json --pre-pack $(OOC)/clocks.py \
 	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log

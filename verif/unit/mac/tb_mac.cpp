@@ -47,6 +47,8 @@ const uint32_t kHostIp = 0xc0a80102;
 const uint16_t kHostPort = 40000;
 const MacAddress kOtherMac = {0x00, 0x1b, 0x21, 0x99, 0x88, 0x77};
 const uint32_t kOtherIp = 0xc0a80163;
+const MacAddress kThirdMac = {0x00, 0x1b, 0x21, 0x55, 0x66, 0x01};
+const uint32_t kThirdIp = 0xc0a80120;
 
 struct RxSymbol {
     bool dv;
@@ -603,6 +605,127 @@ void test_responses(Bench& bench) {
     check_counter(bench, kResponsesDropped, 2, "responses dropped");
 }
 
+// The endpoint's side of a request: it answers after 300 cycles of
+// execution, echoing the sender's IP and port.
+struct Execution {
+    uint64_t due;
+    Request request;
+};
+
+void serve(Bench& bench, std::size_t& seen, std::vector<Execution>& running) {
+    while (seen < bench.requests.size()) {
+        running.push_back({bench.cycle + 300, bench.requests[seen]});
+        ++seen;
+    }
+    for (std::size_t i = 0; i < running.size();) {
+        if (bench.cycle >= running[i].due) {
+            Bytes answer = running[i].request.payload;
+            answer.insert(answer.begin(), 0xa5);
+            bench.send_response(answer, running[i].request.host_ip, running[i].request.host_port);
+            running.erase(running.begin() + long(i));
+        } else {
+            ++i;
+        }
+    }
+}
+
+bool answered(Bench& bench, std::size_t from, const MacAddress& mac, uint32_t ip, uint16_t port,
+              const Bytes& request) {
+    Bytes answer = request;
+    answer.insert(answer.begin(), 0xa5);
+    for (const Udp& udp : udp_frames(bench, from, port))
+        if (udp.ethernet.destination == mac && udp.udp.destination_ip == ip && udp.udp.payload == answer)
+            return true;
+    return false;
+}
+
+bool arp_answered(Bench& bench, std::size_t from, const MacAddress& mac, uint32_t ip) {
+    for (std::size_t i = from; i < bench.tx_frames.size(); ++i) {
+        EthernetFrame ethernet;
+        ArpPacket arp;
+        if (parse_ethernet(bench.tx_frames[i].frame, ethernet) && parse_arp(ethernet, arp) &&
+            ethernet.destination == mac && arp.target_mac == mac && arp.target_ip == ip)
+            return true;
+    }
+    return false;
+}
+
+void test_requesters(Bench& bench) {
+    // two hosts, their requests starting 100 cycles apart
+    std::size_t before = bench.tx_frames.size();
+    std::size_t seen = bench.requests.size();
+    uint32_t dropped = bench.counter(kResponsesDropped);
+    std::vector<Execution> running;
+    Bytes payload_a = pattern(20, 31), payload_b = pattern(20, 32);
+    Bytes request_a = udp_frame(kOurMac, kHostMac, kHostIp, kOurIp, kHostPort, kPort, payload_a);
+    Bytes request_b = udp_frame(kOurMac, kOtherMac, kOtherIp, kOurIp, kHostPort + 7, kPort, payload_b);
+    bench.send_frame(request_a, 100 - int(gmii_stream(request_a).size()));
+    bench.send_frame(request_b);
+    for (int i = 0; i < 3000; ++i) {
+        bench.tick();
+        serve(bench, seen, running);
+    }
+    bench.run_until_quiet();
+    check(answered(bench, before, kHostMac, kHostIp, kHostPort, payload_a),
+          "first of two hosts 100 cycles apart answered at its own MAC");
+    check(answered(bench, before, kOtherMac, kOtherIp, kHostPort + 7, payload_b),
+          "second of two hosts 100 cycles apart answered at its own MAC");
+
+    // an ARP request from a third host while a request executes
+    before = bench.tx_frames.size();
+    Bytes payload_c = pattern(30, 33);
+    bench.send_frame(udp_frame(kOurMac, kHostMac, kHostIp, kOurIp, kHostPort, kPort, payload_c));
+    bool sent_arp = false;
+    for (int i = 0; i < 3000; ++i) {
+        bench.tick();
+        if (!sent_arp && !running.empty() && running.front().due == bench.cycle + 150) {
+            bench.send_frame(arp_request(kThirdMac, kThirdIp, kOurIp));
+            sent_arp = true;
+        }
+        serve(bench, seen, running);
+    }
+    bench.run_until_quiet();
+    check(sent_arp, "ARP request sent during execution");
+    check(answered(bench, before, kHostMac, kHostIp, kHostPort, payload_c),
+          "request answered at its own MAC after an ARP request during execution");
+    check(arp_answered(bench, before, kThirdMac, kThirdIp), "ARP request during execution answered");
+    check_counter(bench, kResponsesDropped, dropped, "responses dropped with several requesters");
+
+    // A host that moves to another MAC is answered at the newer one.
+    before = bench.tx_frames.size();
+    Bytes payload_d = pattern(24, 34);
+    bench.send_frame(udp_frame(kOurMac, kThirdMac, kOtherIp, kOurIp, kHostPort + 7, kPort, payload_d));
+    for (int i = 0; i < 3000; ++i) {
+        bench.tick();
+        serve(bench, seen, running);
+    }
+    bench.run_until_quiet();
+    check(answered(bench, before, kThirdMac, kOtherIp, kHostPort + 7, payload_d),
+          "response goes to the requester's newest MAC");
+
+    // Sixteen newer requesters push the host out of the table.
+    before = bench.tx_frames.size();
+    for (int h = 0; h < 16; ++h) {
+        MacAddress mac = {0x00, 0x1b, 0x21, 0x77, 0x00, uint8_t(h)};
+        bench.send_frame(udp_frame(kOurMac, mac, 0xc0a80200u + uint32_t(h), kOurIp, kHostPort, kPort,
+                                   pattern(20, uint8_t(h))));
+    }
+    for (int i = 0; i < 6000; ++i) {
+        bench.tick();
+        serve(bench, seen, running);
+    }
+    bench.run_until_quiet();
+    bool all = true;
+    for (int h = 0; h < 16; ++h) {
+        MacAddress mac = {0x00, 0x1b, 0x21, 0x77, 0x00, uint8_t(h)};
+        all = all && answered(bench, before, mac, 0xc0a80200u + uint32_t(h), kHostPort, pattern(20, uint8_t(h)));
+    }
+    check(all, "sixteen requesters each answered at their own MAC");
+    bench.send_response(pattern(10, 35), kHostIp, kHostPort);
+    bench.run_until_quiet();
+    check_counter(bench, kResponsesDropped, dropped + 1, "response to a requester older than sixteen others");
+}
+
 std::vector<ReportRecord> collect_records(Bench& bench, std::size_t from, uint16_t port,
                                           std::vector<ReportPacket>* packets = nullptr) {
     std::vector<ReportRecord> records;
@@ -930,6 +1053,7 @@ int main(int argc, char** argv) {
     test_back_to_back(bench, 100);
     test_back_to_back(bench, -100);
     test_responses(bench);
+    test_requesters(bench);
     test_reports(bench);
     test_captures(bench);
     test_resets(bench);
