@@ -10,7 +10,7 @@ MODEL_SOURCES := $(wildcard $(ROOT)/model/src/sch_engine.cpp $(ROOT)/model/src/s
 MODEL_OBJECTS := $(patsubst $(ROOT)/model/%.cpp,$(BUILD)/unit/obj/%.o,$(MODEL_SOURCES))
 RTL := $(ROOT)/rtl/engine/sch_engine.v $(ROOT)/rtl/engine/sch_acs.v $(ROOT)/rtl/engine/sch_rom.v
 
-BURSTS ?= 60
+BURSTS ?= 200
 
 all: test
 
