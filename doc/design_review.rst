@@ -21,7 +21,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - serious
      - A burst 5 ms before PPS k+1 is reported 9.4 ms after it. Measured from the latest latch its time is -5 ms instead of 995 ms. After a 50 ms ADC outage, reports still use the old latch and are marked valid.
      - Reports carry the absolute sample index and epoch. The packetizer keeps two latches and uses the latest pulse at or before the burst in the same epoch.
-     - Packetizer unit test of a straddling burst and a missing pulse. Top-level outage scenario open.
+     - Packetizer unit test of a straddling burst, a missing pulse and a 60 s gap, and the top-level cases ``tb_ci_pps`` and ``tb_ci_outage`` (pass).
    * - R3
      - serious
      - The profiler on a whole-sample free grid reads a cell 0.21 ms off the grid 1.9 dB low in TS0 and leaks TS0 into TS7, and the grid drifts one slot in 0.58 s.
@@ -31,17 +31,17 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - serious
      - A domain leaves reset in the last cycles of a register access. The far side performs a snapshot trigger while the near side times out, the host repeats it and the trigger fires twice. A late acknowledge can also complete the next access.
      - Accesses to a domain in reset or without a clock fail at once. A domain leaves reset only with its bridge idle. Accesses are tagged and a late acknowledge is dropped.
-     - Shell unit test of an access in every cycle around a reset release and with the ADC clock stopped.
+     - Shell bridge testbench: an access in each of 48 cycles around the release of the dsp, eng and mem resets, and with the ADC clock stopped (pass).
    * - R5
      - serious
      - The 122.88 MHz domain is reset while an engine has 60 of 116 fetch words, and the engine waits for ever. A short 76.8 MHz reset lets a burst's tail land in an emptied FIFO and shifts every later fetch.
      - Fetches carry a tag and a 100 us timeout. Every multi-word unit crossing a FIFO is marked at its first and last word, and a partial unit is dropped.
-     - Shell unit test of each domain's reset in mid-fetch. Top-level scenario open.
+     - Shell SRAM testbench with resets of clk_mem and clk_eng alone in mid-fetch (pass), and the top-level cases ``tb_ci_reset_eng`` (pass) and ``tb_ci_reset_mem`` (fails, six pending SCH jobs are lost, listed in the README).
    * - R6
      - serious
      - A 10 us reset of the 122.88 MHz domain drops two ring words whose addresses still hold data 20.48 ms old, which then pass as valid. The published position also jumps, which a gray-coded counter cannot carry.
      - Committed and valid-from positions published by handshake, stale flag outside them, write address from the carried time word.
-     - Shell unit test of a memory-domain reset during a fetch and a snapshot read.
+     - Shell SRAM testbench with a memory-domain reset during a fetch and a snapshot read, no stale word served as valid (pass).
    * - R7
      - serious
      - The host program restarts at sequence 1 while the endpoint expects 48,213, so every request is dropped. After an endpoint reset a repeated side-effect write runs twice.
@@ -51,37 +51,37 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - After a reset of the 102.4 MHz domain alone, RAMs still hold old history and detector state, and a restart on an odd frame splits ring words across time words, shifting every timestamp by 128 samples.
      - Output held for 16 frames while a sweep clears the state, and ring words paired from even frames only.
-     - Power unit test of a reset in mid-traffic.
+     - Power unit testbench with a reset in mid-frame and a register read in the first cycle after it (pass).
    * - R9
      - minor
      - 16 history banks take all 16 of the channelizer's RAMs before the coefficients and FFT delays.
      - Banks 2i and 2i+1 share one DP16KD, since one branch reads blocks of one parity only.
-     - Channelizer synthesis resource report.
+     - Channelizer out-of-context run: 16 DP16KD and 28 MULT18X18D (``runs/chan_ooc.md``).
    * - R10
      - minor
      - nextpnr gives I/O cells no clock insertion delay, which decides RGMII receive hold. With the SRAM clock forwarded in phase the address changes about 0.25 ns after the SRAM's edge, against an assumed 0.4 to 0.5 ns hold.
      - Insertion and I/O cell figures taken from the datasheet and marked assumed. SRAM clock forwarded inverted.
-     - Interface timing budgets for the ADC, SRAM and RGMII.
+     - Interface timing budgets in ``spec/io_budget.rst``.
    * - R11
      - minor
      - About 1 G clock evaluations per simulated second. Thirteen serial CI scenarios would take 6 to 20 minutes before the builds, and the 5 s run 1.4 to 4.6 hours.
      - CI runs its scenarios in parallel from one build per image, with one system-information scenario. Simulation speed is measured on the first top level.
-     - Verilator speed measurement in runs/.
+     - ``runs/verilator_speed.md`` (7.9 ms of simulated time per minute on one thread), and the CI cases run side by side.
    * - R12
      - minor
      - The top edge has two PLL input pairs and the ULC PLL already takes the ADC's DCO.
      - The 25 MHz oscillator enters on URC_GPLL1 in bank 1.
-     - Pin check against the package database.
+     - ``pnr/check_pins.py`` on every CI run (pass), and the placed PLLs in ``runs/decode_pnr.md``.
    * - R13
      - serious
      - With exactly 16 history blocks, the 128 samples of frame m+1 arrive while frame m is read for 256 cycles, and they overwrite block m-15, which frame m still reads.
      - Two slots per history bank (32 blocks in the same 8 DP16KD), so a block is written only after its last read.
-     - Channelizer unit test against the model with irregular input spacing.
+     - Channelizer testbench against the model with four input spacings (pass).
    * - R14
      - serious
      - Nothing releases a cell context. Driving on until 25 of 40 cells have been replaced gives 65 cells, and the 65th finds no free context, so it is never identified. False tones whose SCH never decodes use contexts up in the same way, and the profiler keeps a departed cell's slot phase.
      - A context is released after a set number of consecutive failed SCH decodes (fewer if it never decoded) or when no FCCH has refreshed it for a set time. Its jobs are cancelled and its channel's slot phase is withdrawn.
-     - Scheduler unit test with more than 64 cells over time and with false tones.
+     - Scheduler testbench case ``churn``: 8 s, 427 contexts opened and 363 released, 40 false tones per second, every cell identified within 1 s (pass).
    * - R15
      - serious
      - A BCCH block has three bursts equalized in a slot when the 122.88 MHz domain is reset alone. The fourth burst's fetch fails and the block never completes, so its slot is never freed. Two such resets can strand every slot of an engine.
@@ -91,17 +91,17 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - serious
      - After ten minutes the sample index is about 3.07e10. A reset of the capture domain alone restarts it at zero while the scheduler still waits for bursts near 3.07e10, and the epoch, which counted only clock losses, does not change.
      - The epoch lives in the reset controller and advances on every capture reset. Units discard time-based state when the epoch changes.
-     - Scheduler unit test of an epoch change. Top-level capture reset scenario open.
+     - Scheduler testbench case ``epoch`` (pass) and the top-level outage case ``tb_ci_outage`` (pass). A capture reset alone by register is not yet a top-level case.
    * - R17
      - serious
      - A burst received before PPS returns is reported after it and marked valid, although no pulse of its epoch precedes it. After a 60 s PPS gap, a burst 10 ms before the pulse returns is measured from a pulse 60 s old (about 3,070 samples off at an assumed 1 ppm).
      - A report's time is valid only if a latch of its own epoch lies at or before the burst and no more than 1.1 s before it.
-     - Packetizer unit test of both cases.
+     - Packetizer testbench cases for both, and the exact 1.1 s boundary (pass).
    * - R18
      - serious
      - With the SRAM clock forwarded inverted, read data can be captured 4.07 ns or 12.21 ns after the SRAM's launching edge. The first is too short for the SRAM's clock-to-output and setup, and at the second the next word may already be arriving, with an assumed fast round trip of 3.6 ns.
      - See the SRAM interface budget in the specification for the capture arrangement and its figures at both extremes.
-     - SRAM interface timing budget.
+     - SRAM interface timing budget in ``spec/io_budget.rst``, with a fixed input delay on the data pins.
    * - R19
      - serious
      - A cell at 9 dB C/(N+I) may have a neighbour 200 kHz away and 7.5 dB stronger. The prototype's transition band from 90 to 300 kHz passes much of the neighbour into the channel samples (an equal-power neighbour puts -3.3 dB into the +-195 kHz band), so the detector misses the cell with the neighbour as strong as the cell and the engine fails it with the neighbour 3 dB weaker. The model identified 78.6% of required cells over 20 static seeds.
@@ -120,8 +120,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R22
      - minor
      - The sync-burst engine built to one add-compare-select per state per cycle takes 6,657 LUTs against 2,800, which is 15,000 LUTs of fill over four engines, while a job uses 0.35 ms of the 2.1 ms that the deadline bound allows.
-     - One add-compare-select per cycle with metrics in RAM and sequential arithmetic, keeping the results bit-exact.
-     - Sync-burst engine unit testbench and out-of-context run.
+     - One add-compare-select per cycle with metrics in RAM and sequential arithmetic, keeping the results bit-exact. Three attempts reached 4,211 LUTs, still above the estimate, which stays a listed miss.
+     - Sync-burst engine testbench (200 jobs against the model, pass) and out-of-context run (109.7 MHz).
    * - R23
      - serious
      - A tone matches a context only within 8 bits, and the detector's end error spread (6.8 channel samples at 9 dB) makes 8.5% of a synchronized cell's tones miss. Each miss opens a new context whose acquisition finds the same SCH, giving 1.8 synchronized duplicates per cell per second, so the spare contexts fill in 0.35 s with 40 cells.
@@ -135,8 +135,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R25
      - minor
      - The MAC answers only the last requester. Host B's request 150 cycles after host A's changes the destination, so A's response is lost and A retries after 20 ms. An ARP request during execution does the same.
-     - Carry the requester's MAC address with each request through the endpoint.
-     - Open: two hosts 100 cycles apart, both answered.
+     - The MAC keeps a 16-entry table from recent requesters' IP addresses to their MAC addresses and answers each response to its own requester.
+     - MAC testbench with two hosts 100 cycles apart and an ARP request during execution (failed three checks before the fix, passes now).
    * - R26
      - minor
      - The boot number's varying part is captured on the 1 ms PHY poll grid, so a link-up spread of 1 ms gives one or two values and repeats across power cycles about half the time.
@@ -170,8 +170,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R32
      - minor
      - The link budget assumes 8,000 records/s, but the default channel-power records alone are 25,000/s, so the total is 97.9%, not 97.7%. It still fits.
-     - Correct the budget and state the record divider.
-     - Report byte count at default settings.
+     - The budget is corrected and the sweep divider stated.
+     - Corrected budget in ``spec/packets.rst``: 98.21% at a sweep divider of 1, so the divider must be 2 or more at full snapshot rate.
    * - R33
      - minor
      - The interface document counted 113 balls, taking each LVDS pair as one. The count is 126 balls of 259 for 113 signals.
@@ -185,8 +185,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R35
      - minor
      - The scheduler's window table gives +166.7 and +154.7 bits where its own L values are 169.4 and 157.4 bits.
-     - Give both ends the same way in the table.
-     - Fetch window check against the engine model.
+     - Both ends given in bits from the same F and L.
+     - Corrected in the scheduler section, and the fetch window check against the engine model (pass).
    * - R36
      - serious
      - A cell at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger on the channel above has every tone detected, but the neighbour pulls the tone's frequency estimate by about 2.5 kHz (channel 194 of static seed 1 reads +2,336 to +2,834 Hz against -194 Hz), so every acquisition fails. Nine of 740 static cells are missed within 1 s.

@@ -62,11 +62,11 @@ A job's ring window is the engine's fetch window. For a start index ``s`` the en
    * - 0 acquisition
      - -1946
      - 32,034
-     - 134 words, start - 10.3 bits to start + 166.7 bits
+     - 134 words, start - 10.3 bits to start + 169.4 bits
    * - 1 tracking
      - 323
      - 29,765
-     - 116 words, start + 1.7 bits to start + 154.7 bits
+     - 116 words, start + 1.7 bits to start + 157.4 bits
 
 A job is ready when ``pos_committed > T_last`` and overdue when ``pos_committed > T_first + 3996``. Word ``T_first`` is overwritten when word ``T_first + 4096`` is written, so 3996 leaves a guard of 100 words (0.5 ms) for the fetch. Both times are kept modulo 2^20 words (5.2 s) and compared by the sign of their difference. No pending job is ever more than 1 s from ``pos_committed``, so the comparison cannot wrap.
 
