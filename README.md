@@ -1,25 +1,75 @@
 # akebia-gsm scanner images
 
-Two FPGA images of a GSM drive-test scanner for the LFE5U-85F (speed grade 7, CABGA554): Decode, which reports every cell's identity, frame timing, power and system information, and Interference, which keeps identity and timing and adds C/I, per-timeslot power and IQ snapshots. Both are built from this tree with yosys and nextpnr-ecp5 over one interface shell.
+Two FPGA images of a GSM drive-test scanner for the LFE5U-85F (speed grade 7, CABGA554): Decode, which reports every cell's identity, frame timing, power and system information, and Interference, which keeps identity and timing and adds C/I, per-timeslot power and IQ snapshots. Both are built from this tree with yosys and nextpnr-ecp5 over one interface shell, whose netlist is synthesized alone and read unchanged by each image.
 
-The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and the review findings in `doc/design_review.rst`.
+A dual 12-bit ADC delivers 51.2 MHz of complex baseband. A 2x-oversampled polyphase channelizer at 102.4 MHz cuts it into 256 channels on the 200 kHz grid, a power unit measures every channel, requantizes it to 8-bit I and Q and writes it to a 20.48 ms ring in external SRAM, and a time-shared detector looks for FCCH tones on every channel. A scheduler with 64 cell contexts sends the SCH bursts that follow to four sync-burst engines, which fetch them from the ring, and the results leave as UDP report packets over RGMII.
+
+The design is described in `doc/specification.rst` with one section per unit under `doc/spec/`, the pins, packets, registers and contention outcomes in `doc/interface.rst`, and the review findings with their fixes and tests in `doc/design_review.rst`.
 
 ## Build and test
 
 The test command, which CI runs through `.ci/run`, is:
 
 ```
-make ci
+make -j$(nproc) ci
 ```
 
-It lints the image top, runs the bit-exact model's unit tests and the unit testbenches, runs the top-level scenarios, synthesizes the shell and the Decode image, packs the result for the device and checks every pin against the package database. Other targets, outside CI: `make pnr` (place and route of the image on four seeds), `make model` (the register protocol's Murphi models, which need the `rumur` package).
+It lints the Decode top level, runs the bit-exact model's unit tests, runs every unit testbench and the ten top-level Verilator scenarios side by side, synthesizes the shell and the Decode image, packs the result for the device, checks every pin against the package database and the bank plan, and runs the planted-bug check. `build/` holds every output and is not committed.
 
-`build/` holds every output and is not committed.
+Targets outside CI:
+
+| Target | What it does |
+|---|---|
+| `make -k pnr` | place and route of the Decode image on seeds 1 to 4, the crossing check of each and the bitstream of seed 1; nextpnr exits non-zero on a failing clock, so `-k` keeps the other seeds going |
+| `make model` | the register protocol's Murphi models (needs the `rumur` package) |
+| `make -C verif/tb full` | the 1 s and 5 s 40-cell runs of the whole image in Verilator (about 2 and 10 hours) |
+| `make -C model` then `build/model/bin/akebia_stats` | the identification statistics of `runs/identification.md` |
 
 ## Status
 
-Work in progress. See the known issues below.
+Figures below come from the runs named with them, on the commits they give.
+
+| Item | State | Figure and source |
+|---|---|---|
+| Decode main path RTL (shell, channelizer, power unit and tone detector, scheduler, 4 sync-burst engines, MAC and packetizer, register endpoint) | built at full size | unit testbenches pass against the bit-exact model (`make unit`) |
+| BCCH engines (Decode), C/I engines, slot-power profiler and snapshot reader (Interference) | specified, model interfaces fixed, not built | `doc/spec/bcch_engine.rst`, `ci_engine.rst`, `profiler.rst` |
+| Interference image | not built | |
+| Top-level scenarios | 9 of 10 pass | `tb_ci_reset_mem` fails (known issues) |
+| Identification within 1 s, 40 cells at 9 dB or more, model | met faded, missed static | 740 of 740 faded, 731 of 740 static over 20 seeds each (`runs/identification.md`) |
+| System information within 5 s | not measured | needs the BCCH engines |
+| clk_dsp 102.4 MHz in the full device | met | 122.22 MHz, run 1 on commit efc98e8 (`runs/decode_pnr.md`) |
+| clk_eng 76.8 MHz in the full device | met | 77.88 MHz, run 1 |
+| clk_mem 122.88 MHz in the full device | not met | 105.30 MHz, run 1 |
+| clk_sys 125 MHz in the full device | not met | 96.18 MHz, run 1 |
+| Clock crossings bounded in the routed delays | met on run 1 | `pnr/check_crossings.py`, 18 clock pairs |
+| Hold timing | not checked | nextpnr reports setup only |
+| Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
+| Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
+| Planted-bug check | 6 of 6 rows caught | `verif/mutation/table.csv` |
+
+Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
+
+| Unit | LUTs (estimate) | Routed MHz (target) |
+|---|---|---|
+| Channelizer | 4,766 (5,500) | 142.5 (136.5) |
+| Power unit and tone detector | 3,905 (4,000) | 148.8 (136.5) |
+| Scheduler | 2,899 (3,000) | 113.3 (102.4) |
+| Sync-burst engine | 4,211 (2,800) | 109.7 (102.4) |
+| MAC and packetizer | 3,302 LUT4 (3,000) | clk_sys 170.2, clk_rx 188.8 (167) |
+| Register endpoint | 1,484 | 168.0 (167) |
+| Shell, in a pinned harness | about 6,180 (3,900) | clk_mem 110.9 (163.9), clk_sys 127.5 (166.7) |
+
+Verilator runs the whole image at 7.9 ms of simulated time per minute on one thread (`runs/verilator_speed.md`).
 
 ## Known issues
 
-- The BCCH equalizer and decoder, the C/I engine, the slot-power profiler and the snapshot reader are not built, so the Interference image does not exist yet and the Decode image lacks system-information decoding.
+- Not built: the BCCH equalizer and decoder, the C/I engine, the slot-power profiler and the snapshot reader, and with them the Interference image and the 5 s system-information target.
+- clk_mem and clk_sys fail in the full device (run 1). The causes are the shell's memory-domain reset fan-out and fetch-order decision, and a block RAM output feeding the packetizer; the fixes are in progress and recorded in `runs/decode_pnr.md`.
+- The shell is not yet confined to its own region, and its placement is not frozen between images.
+- Identification within 1 s is missed for 9 of 740 static cells: a neighbour 5 to 7 dB stronger on the channel above pulls the tone's frequency estimate by about 2.5 kHz, so the SCH acquisition fails (review finding R36).
+- `tb_ci_reset_mem` fails: after a reset of the 122.88 MHz domain alone, six pending SCH jobs never reach an engine.
+- The sync-burst engine takes 4,211 LUTs against an estimate of 2,800 after three attempts, limited by the multiplier operand selection; the shell about 6,180 against 3,900; the MAC 3,302 against 3,000.
+- Hold timing is not analysed.
+- The four-state check and the netlist smoke test do not run on the real image yet: the first stops on a declaration order in `rtl/shell/shell_registers.v`, the second needs a MULT18X18D simulation model.
+- The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it yet.
+- Findings R23, R24, R26 to R31 and R34 of the review table are open.
