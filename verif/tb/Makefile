@@ -5,6 +5,8 @@ JOBS    ?= 3
 THREADS ?= 1
 CASE_ARGS ?=
 CASES   ?= $(sort $(wildcard $(ROOT)/tests/cases/tb_ci_*.txt))
+# Cases that fail for a reason listed in the README's known issues
+MISSES  ?= $(ROOT)/tests/cases/tb_known_misses.txt
 
 MODEL_LIB := $(BUILD)/model/libakebia.a
 HARNESS   := $(wildcard $(CURDIR)/tb_*.cpp)
@@ -49,8 +51,14 @@ run-cases:
 	   then echo "PASS $$name"; else echo "FAIL $$name"; fi' | tee $(BUILD)/logs/summary.txt
 	@for f in $(CASES); do n=$$(basename $$f .txt); grep -q "^PASS $$n$$" $(BUILD)/logs/summary.txt || \
 	   { echo "---- $$n"; grep -E "^FAIL|FAILED|PASSED" $(BUILD)/logs/$$n.log | head -12; }; done
-	@pass=$$(grep -c '^PASS' $(BUILD)/logs/summary.txt); fail=$$(grep -c '^FAIL' $(BUILD)/logs/summary.txt); \
-	  echo "$$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CASES))
+	@pass=0; fail=0; missed=0; for f in $(CASES); do n=$$(basename $$f .txt); \
+	  listed=$$(grep -qx "$$n" $(MISSES) 2>/dev/null && echo yes); \
+	  if grep -q "^PASS $$n$$" $(BUILD)/logs/summary.txt; then \
+	    if [ -n "$$listed" ]; then echo "FAIL $$n passes but is listed as a miss in $(notdir $(MISSES))"; fail=$$((fail+1)); \
+	    else pass=$$((pass+1)); fi; \
+	  elif [ -n "$$listed" ]; then echo "MISS $$n (listed)"; missed=$$((missed+1)); \
+	  else fail=$$((fail+1)); fi; done; \
+	  echo "$$pass passed, $$fail failed, $$missed listed misses"; test $$fail -eq 0
 
 model: $(MODEL_LIB)
 # The model's own make tracks its sources, the channelizer tables in rtl/chan included
