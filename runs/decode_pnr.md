@@ -52,3 +52,27 @@ The sync-burst engines take most of the area in this run (6,657 LUTs each). They
 ![Placement of run 1](decode_run1_placement.png)
 
 The picture shows every placed cell on the 128 x 96 tile grid: shell grey, channelizer blue, power unit green, scheduler red, sync-burst engines orange, MAC purple, crossing FIFOs and slices cyan, with block RAMs and multipliers in a darker shade. No region constraint is applied yet, so the shell's cells are spread over the upper part of the die instead of lying in strips beside their I/O.
+
+## Run 2 (commit a899bde, seeds 1 and 2 side by side)
+
+This run has the smaller sync-burst engines (4,211 LUTs each), the MAC with block RAM output registers, and register slices on every engine port and on the report FIFO's output. The shell is unchanged from run 1. Synthesis took 4 minutes, and the two seeds routed side by side in 24 minutes.
+
+| Resource | Run 1 | Run 2 |
+|---|---|---|
+| TRELLIS_COMB | 47,254 | 39,411 (47%) |
+| TRELLIS_FF | 39,023 | 38,812 |
+| DP16KD | 62 | 64 |
+| MULT18X18D | 46 | 46 |
+
+| Clock | Target (MHz) | Run 1, seed 1 | Run 2, seed 1 | Run 2, seed 2 |
+|---|---|---|---|---|
+| clk_dsp | 102.4 | 122.22 | 119.43 | 112.30 |
+| clk_eng | 76.8 | 77.88 | 99.77 | 91.25 |
+| clk_mem | 122.88 | 105.30 fail | 107.96 fail | 97.34 fail |
+| clk_sys | 125.0 | 96.18 fail | 126.15 | 125.34 |
+| clk_adc | 51.2 | 197.63 | 171.09 | 206.36 |
+| clk_rx | 125.0 | 149.63 | 191.90 | 166.09 |
+
+The slices took clk_eng from 1.4% to 30% margin and clk_sys from failing to passing, with less than 1% margin. clk_mem still fails on both seeds on the same kind of path as before, from the memory-domain reset register across the die into the shell's fetch-order and snapshot logic (seed 1: 8 cells, 1.66 ns of logic and 7.60 ns of routing). The clk_sys paths now run through the shell's flash engine (seed 1) and the packetizer's report write (seed 2), five to six LUT levels each. Both seeds pass the crossing check.
+
+![Placement of run 2, seed 1](decode_run2_placement.png)
