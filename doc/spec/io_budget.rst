@@ -6,6 +6,8 @@ Every interface register of the shell sits in an I/O cell, so the figures below 
 SRAM
 ----
 
+The board figures below are those of the scanner board (0.7 ns traces each way, tCO 3.1 ns at the slow corner).
+
 .. list-table:: Figures
    :header-rows: 1
    :widths: 50 16 16 18
@@ -14,9 +16,9 @@ SRAM
      - Fast
      - Slow
      - Note
-   * - I/O register to SRAM pin, clock and signals alike (ODDRX1F or output register, buffer, 0.2 ns trace)
-     - 1.9
-     - 4.8
+   * - I/O register to SRAM pin, clock and signals alike (ODDRX1F or output register, buffer, 0.7 ns trace)
+     - 2.4
+     - 5.3
      - (a)
    * - Skew between the forwarded clock and any other output at the SRAM
      - 0.5
@@ -24,7 +26,7 @@ SRAM
      - (a)
    * - SRAM clock to output, tCO
      - 1.0
-     - 3.0
+     - 3.1
      - (a)
    * - SRAM output hold, tDOH
      - 1.5
@@ -35,44 +37,47 @@ SRAM
      -
      - (a)
    * - Trace back to the FPGA
-     - 0.2
-     - 0.2
+     - 0.7
+     - 0.7
      - (a)
    * - FPGA input register setup and hold at the I/O cell
      - 0.5, 0.8
      -
      - (a)
-   * - DELAYG, 96 taps of 25 ps (2.4 ns), plus or minus 25%
-     - 1.8
-     - 3.0
+   * - DELAYF tap, 25 ps plus or minus 25%
+     - 0.01875
+     - 0.03125
      - (a)
 
 The period is 8.14 ns. A command leaves the I/O registers at time 0 and the SRAM samples it at 4.07 ns plus the clock's output delay, so address, data and controls have 4.07 - 0.5 - 1.4 = 2.17 ns of setup and 4.07 - 0.5 - 0.4 = 3.17 ns of hold at the SRAM.
 
-For reads, the SRAM edge that launches the word is at 1.5 periods (12.21 ns) plus the clock's output delay. The FPGA can capture at 2 periods or at 3 periods, 4.07 ns or 12.21 ns after that SRAM edge at the FPGA.
+For reads, the SRAM edge that launches the word is at 1.5 periods (12.21 ns) plus the clock's output delay. The FPGA can capture at 2 periods or at 3 periods, 4.07 ns or 12.21 ns after that SRAM edge at the FPGA. At 2 periods setup fails by 4.07 - 5.3 - 3.1 - 0.7 - 0.5 = -5.53 ns, so we capture at 3 periods, where the next word is already launched half a period before the capture:
 
-.. list-table:: Read capture (ns, positive is met)
+.. list-table:: Read capture at 3 periods with n taps (ns, positive is met)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 35 35
 
-   * - Capture
+   * - Taps
      - Setup (slow)
      - Hold (fast)
-     - Result
-   * - 2 periods, no delay
-     - 4.07 - 4.8 - 3.0 - 0.2 - 0.5 = -4.43
-     - not reached
-     - fails
-   * - 3 periods, no delay
-     - 12.21 - 4.8 - 3.0 - 0.2 - 0.5 = +3.71
-     - 1.9 + 1.5 + 0.2 - 4.07 - 0.8 = -1.27
-     - fails on hold
-   * - 3 periods, DELAYG 2.4 ns
-     - 3.71 - 3.0 = +0.71
-     - -1.27 + 1.8 = +0.53
-     - met
+   * - none
+     - 12.21 - 5.3 - 3.1 - 0.7 - 0.5 = +2.61
+     - 2.4 + 1.5 + 0.7 - 4.07 - 0.8 = -0.27
+   * - n
+     - 2.61 - 0.03125 n
+     - -0.27 + 0.01875 n
+   * - 58 (default)
+     - +0.80
+     - +0.82
+   * - 96 (the earlier fixed delay)
+     - -0.39
+     - +1.53
 
-At the later edge the next word is already launched half a period before the capture, so the hold check compares the fastest round trip (1.9 + 1.5 + 0.2 = 3.6 ns) with half a period plus the input hold (4.87 ns). The fixed input delay moves the whole data eye later by more than that 1.27 ns shortfall and still leaves setup margin at the slow corner. We therefore capture three periods after the address and put a DELAYG of 96 taps (``DATA_DELAY`` in ``sram_io``) on each data input. The controller's read pipeline is aligned to this (``READ_LATENCY``). The unit testbench models the board with a 2.5 ns output delay, 0.2 ns return, tCO 3.0 ns and tDOH 1.5 ns, and drives the data bus unknown between tDOH and tCO, so a wrong capture edge shows up as unknown data.
+The eye is 2.34 ns wide before the delay, and the spread of the delay line takes 0.0125 ns per tap from it. Both sides are met from 15 to 83 taps, and they are equal at 57.6 taps, so the default is 58. The earlier board figures (0.2 ns traces, tCO 3.0 ns) give +3.71 and -1.27 ns before the delay and balance at 100 taps, which shows why the count must follow the board rather than be frozen in the shell.
+
+Each data input therefore passes a DELAYF whose tap count comes from the SRAM controller's register (unit 3, word 9, 58 after a ``clk_mem`` reset, ``DATA_DELAY`` in ``sram_io``). When the register changes, the delay lines step one tap at a time towards it. Reads issued while they move are marked stale, so a new count can be written while fetches run. The controller's read pipeline is aligned to the 3-period capture (``READ_LATENCY``).
+
+The unit testbench runs the board at three settings. The nominal run models a 2.5 ns output delay, 0.2 ns return, tCO 3.0 ns and tDOH 1.5 ns. The slow and fast runs use the figures above at their corners, with the FPGA's setup added to tCO and its hold taken from tDOH, and the tap scaled to 31 and 19 ps. The model drives the data bus unknown between tDOH and tCO, so a capture outside the eye shows up as unknown data (``make -C verif/unit/shell sram sram_slow sram_fast``). With the default the slow and fast runs pass, and with 96 taps the slow run fails on 5,418 words.
 
 The bus turnaround uses tOEHZ 3.5 ns and tOELZ 0.5 ns (a), and is derived in the SRAM controller section.
 
@@ -118,7 +123,7 @@ The margin is large on both sides, so the phase needs no trimming within these f
 RGMII
 -----
 
-The PHY runs with its internal receive and transmit delays off (plain RGMII timing), and the shell adds no input delay. Receive data changes within 0.5 ns of each RXC edge at the pins (a). RXC enters on a PCLK pin and reaches the IDDRX1F cells through the global network with an insertion delay of 1.5 to 3.0 ns (a), which centres the capture in the 4 ns bit.
+The PHY runs with its internal receive and transmit delays off (plain RGMII timing), so receive data changes within 0.5 ns of each RXC edge at the pins (a). RXC enters on a PCLK pin and reaches the IDDRX1F cells through the global network with an insertion delay of 1.5 to 3.0 ns (a). Without help the capture edge lands too late at the slowest insertion, so every receive data input and RX_CTL passes a DELAYG of 16 taps (``RX_DELAY`` in ``rgmii_io``), 0.30 to 0.50 ns, which moves the data eye later by about the shortfall.
 
 .. list-table:: RGMII (ns)
    :header-rows: 1
@@ -127,11 +132,16 @@ The PHY runs with its internal receive and transmit delays off (plain RGMII timi
    * - Direction
      - Setup
      - Hold
-   * - Receive, data valid 0.5 to 3.5 ns after RXC, capture 1.5 to 3.0 ns after it, IDDRX1F setup 0.3 and hold 0.6 (a)
-     - 1.5 - 0.3 - 0.5 = +0.7
+   * - Receive without delay, data valid 0.5 to 3.5 ns after RXC, capture 1.5 to 3.0 ns after it, IDDRX1F setup 0.3 and hold 0.6 (a)
+     - 1.5 - 0.5 - 0.3 = +0.7
      - 3.5 - 3.0 - 0.6 = -0.1
+   * - Receive with 16 taps, 0.50 ns at the slow corner and 0.30 ns at the fast corner
+     - 1.5 - 0.5 - 0.50 - 0.3 = +0.2
+     - 3.5 + 0.30 - 3.0 - 0.6 = +0.2
    * - Transmit, TXC from an ODDRX1F on the 90 degree ``clk_sys`` copy, so it rises 2.0 ns after each data change, 0.3 ns output skew, PHY needs 1.0 and 1.0 (a)
      - 2.0 - 0.3 - 1.0 = +0.7
      - 2.0 - 0.3 - 1.0 = +0.7
 
-Transmit meets the PHY's figures because the data ODDRX1F cells and the TXC ODDRX1F have identical output paths and only the PLL's 90 degree phase separates them. Receive fails by 0.1 ns at the latest assumed insertion delay, with 0.7 ns to spare at the earliest, so the real insertion delay of the RXC path decides it. If the datasheet figure is above 2.9 ns the PHY's receive delay must be turned on together with an input delay on the data pins that moves the eye by the same amount.
+Transmit meets the PHY's figures because the data ODDRX1F cells and the TXC ODDRX1F have identical output paths and only the PLL's 90 degree phase separates them. Receive has 0.2 ns on each side over the whole insertion range. Turning the PHY's receive delay on instead, with an equal delay on the data, would move clock and data together and leave the -0.1 ns of hold as it is, so that arrangement is not used.
+
+``make -C verif/unit/shell rgmii`` drives the receive pins edge-aligned, with each data change placed 0.5 ns before or after the PHY's edge at random, and delays RXC by the insertion. It checks setup and hold at every IDDRX1F input on both edges and every received byte, once at 1.5 ns with 31 ps taps and once at 3.0 ns with 19 ps taps. Both pass, and without the delay the 3.0 ns run fails on hold (0.5 ns after the edge against 0.6 ns).

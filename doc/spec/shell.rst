@@ -258,7 +258,7 @@ The epoch advances at every assertion of the capture domain's reset, so once for
 
 The PPS monitor clears ``pps_good`` when 1.1 s (137,500,000 cycles) pass without a PPS latch arriving. While the ADC clock is lost no latches arrive, so ``pps_good`` also falls 1.1 s into an outage.
 
-The boot number for the register endpoint is built as the register protocol section asks. The PHY is held in reset for 10 ms after configuration, then ``shell_registers`` reads the PHY's status register (address 1 of PHY 0) every millisecond until link up. The low 20 bits of a free-running ``clk_sys`` count are captured at the first link up and form bits 31:12, and bits 11:0 count endpoint resets from 1. The endpoint is held in reset until the capture.
+The boot number for the register endpoint is built as the register protocol section asks. The PHY is held in reset for 10 ms after configuration. The shell watches its own ``gm_rx_*`` outputs with a CRC check on ``clk_rx`` (``frame_check``), and at the end of the first frame whose FCS is good the low 20 bits of a free-running ``clk_sys`` count are captured as bits 31:12, while bits 11:0 count endpoint resets from 1. The endpoint is held in reset until the capture, so that first frame is not answered if it is a register request, and the host sends it again. The PHY's link-up and the first frame's arrival are set by the PHY and the network, with no relation to ``clk_sys``, so the count varies over all its values from one power-up to the next. (An earlier version captured at the first PHY status poll showing link, on a 1 ms grid, which repeated the value across power cycles about half the time.)
 
 Sample capture
 --------------
@@ -294,73 +294,73 @@ Each access gets a 4-bit tag. The hub fails an access at once, without raising a
 Registers (unit 0)
 ------------------
 
-Addresses are byte offsets within the unit, and an unused address reads zero.
+Addresses are word indices within the unit, as in every other unit (status is word 1, register address 0x0001), and an unused word reads zero. An access is registered, decoded into one strobe per word and answered three cycles after it arrives.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 8 82
 
-   * - Address
+   * - Word
      - Access
      - Contents
-   * - 0x000
+   * - 0
      - R
      - identity, 0x5348454C
-   * - 0x004
+   * - 1
      - R
-     - bit 0 ``adc_clock_good``, 1 ``pps_good``, 2 ADC PLL lock, 3 PHY link seen, 15:8 epoch, 21:16 reset requests (adc, dsp, eng, mem, sys, rx)
-   * - 0x008
+     - bit 0 ``adc_clock_good``, 1 ``pps_good``, 2 ADC PLL lock, 3 boot number captured, 15:8 epoch, 21:16 reset requests (adc, dsp, eng, mem, sys, rx)
+   * - 2
      - W
      - reset command: bits 5:0 select the domains (adc, dsp, eng, mem, sys, rx). A reset of ``clk_sys`` starts 8192 cycles later, so the write is answered first.
-   * - 0x00C
+   * - 3
      - RW
      - reset length in ``clk_sys`` cycles, 16 at least, 64 after reset
-   * - 0x010
+   * - 4
      - R
      - ADC clock losses since configuration
-   * - 0x014, 0x018, 0x01C
+   * - 5, 6, 7
      - R
      - latest PPS latch: count, ``index[31:0]``, and ``{8'b0, epoch, index[47:32]}``
-   * - 0x020
+   * - 8
      - R
      - boot number
-   * - 0x024
+   * - 9
      - RW
      - LEDs 3:0. LED 0 also shows ``adc_clock_good`` and LED 1 ``pps_good``.
-   * - 0x028
+   * - 10
      - RW
      - ``fe_control[7:0]``
-   * - 0x02C
+   * - 11
      - RW
      - bit 0 holds the PHY in reset
-   * - 0x030
+   * - 12
      - RW
      - ADC SPI: a write sends the low ``length`` bits, most significant first. Read: bit 31 busy, 23:0 bits received.
-   * - 0x034
+   * - 13
      - RW
      - front-end SPI: a write sends the low ``length`` bits. Read: bit 31 busy.
-   * - 0x038, 0x03C
+   * - 14, 15
      - RW
      - ADC and front-end SPI lengths in bits, 24 and 32 after reset
-   * - 0x040
+   * - 16
      - RW
      - MDIO: write bit 28 read, 25:21 PHY, 20:16 register, 15:0 data. Read: bit 31 busy, 15:0 last data read.
-   * - 0x050
+   * - 20
      - W
      - flash command with address: bits 31:24 opcode, 23:0 address
-   * - 0x054
+   * - 21
      - W
      - flash command without address: bits 7:0 opcode
-   * - 0x058
+   * - 22
      - RW
      - flash byte: a write sends bits 7:0, a read returns the last byte received
-   * - 0x05C
+   * - 23
      - RW
      - flash word: a write sends bits 31:0 as four bytes, bits 31:24 first. A read returns the last 32 bits received.
-   * - 0x060
+   * - 24
      - W
      - raise the flash chip select and close the command
-   * - 0x064
+   * - 25
      - RW
      - read: bit 0 busy, 1 refused, 2 command open. A write clears the refused flag.
 
@@ -393,12 +393,12 @@ A command opens the chip select and data bytes follow it until the host closes i
 I/O cells
 ---------
 
-Every interface register sits in an I/O cell. The ADC pairs and RGMII receive use IDDRX1F, RGMII transmit and both forwarded clocks (SRAM clock and TXC) use ODDRX1F. The SRAM address, controls, write data and output enables use one OFS1P3DX per pin, and the read data one DELAYG and one IFS1P3DX per pin, with each data pin's TRELLIS_IO instantiated so that its output enable register drives the pad's T input directly. Plain registers marked ``syn_useioff`` would be packed as well, but yosys merges identical registers (the 36 output enables, and CE with ADSC), and a merged register cannot sit in several I/O cells. The PPS input is a single plain register marked ``syn_useioff``. nextpnr stops with an error if it cannot put a register marked this way into an I/O cell, so a successful place and route shows that every one of them is there.
+Every interface register sits in an I/O cell. The ADC pairs and RGMII receive use IDDRX1F, the RGMII receive inputs behind a DELAYG of 16 taps, RGMII transmit and both forwarded clocks (SRAM clock and TXC) use ODDRX1F. The SRAM address, controls, write data and output enables use one OFS1P3DX per pin, and the read data one DELAYF and one IFS1P3DX per pin, with each data pin's TRELLIS_IO instantiated so that its output enable register drives the pad's T input directly. Plain registers marked ``syn_useioff`` would be packed as well, but yosys merges identical registers (the 36 output enables, and CE with ADSC), and a merged register cannot sit in several I/O cells. The PPS input is a single plain register marked ``syn_useioff``. nextpnr stops with an error if it cannot put a register marked this way into an I/O cell, so a successful place and route shows that every one of them is there.
 
 Verification
 ------------
 
-The unit testbenches run under Icarus with ``make -C verif/unit/shell`` (one target each, or ``all``), and each fails unless it prints ``PASS``. ``make -C verif/unit/shell lint`` runs Verilator over the whole shell with every warning on.
+The unit testbenches run under Icarus with ``make -C verif/unit/shell`` (one target each, or ``all``), and each fails unless it prints ``PASS``. ``make -C verif/unit/shell test BUILD=<dir>`` runs every one of them, reports each, and exits non-zero if any failed. ``make -C verif/unit/shell lint`` runs Verilator over the whole shell with every warning on.
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +410,15 @@ The unit testbenches run under Icarus with ``make -C verif/unit/shell`` (one tar
    * - ``cdc_fifo``
      - order, full and empty, and 40 resets of one side or the other in mid-traffic, with no transfer accepted or delivered in reset
      - pass, 5,836 words
+   * - ``ram``
+     - the block RAM wrapper in five shapes (36 x 512, 71 x 512, 20 x 1024, 8 x 2048, 30 x 64) against a reference array with the read enables toggled at random, once as its behavioural model and once through a DP16KD model of the wrapper's configuration
+     - pass, 112,241 words each
    * - ``sram``
-     - 1.5 ms of ring writes at 51.2 Mwords/s with eight fetch ports and the snapshot port against a timed SRAM model that flags bus contention, undriven writes and unknown read data. Every word not marked stale must be the word written for its time and channel, words below the valid-from position must be stale, a fetch that was safe when requested must not be stale, and no ring word may be refused while ``clk_mem`` runs. It resets ``clk_mem`` alone during a fetch and a snapshot, ``clk_eng`` alone in mid-fetch and ``clk_dsp`` alone, then breaks the ring and changes the epoch.
+     - 1.5 ms of ring writes at 51.2 Mwords/s with eight fetch ports and the snapshot port against a timed SRAM model that flags bus contention, undriven writes and unknown read data. Every word not marked stale must be the word written for its time and channel, words below the valid-from position must be stale, a fetch that was safe when requested must not be stale, and no ring word may be refused while ``clk_mem`` runs. It reads every unit 3 register by word address, resets ``clk_mem`` alone during a fetch and a snapshot, ``clk_eng`` alone in mid-fetch and ``clk_dsp`` alone, then breaks the ring and changes the epoch.
      - pass, reads 59.8 Mwords/s
+   * - ``sram_slow``, ``sram_fast``
+     - 300 us of the same traffic on the board of the I/O budget at its slow and fast corners, the unit 3 registers, and two changes of the read data delay (62 and back to 58 taps), after which every delay line must be at the written count
+     - pass
    * - ``capture``
      - IDDRX1F capture, the sample FIFO and index reassembly across a capture reset (index back to 0, new epoch, same latency) and a reader reset, and the PPS latch offset, count and epoch
      - pass, 6,930 samples
@@ -425,5 +431,14 @@ The unit testbenches run under Icarus with ``make -C verif/unit/shell`` (one tar
    * - ``flash``
      - allowed commands reach the pins byte for byte, and program, erase, chip erase, status writes and stray data bytes aimed at the golden region never lower the chip select
      - pass
+   * - ``registers``
+     - every word of the unit 0 table read at its word address, the read and write words written and read back with their pins, the reset command with its mask, and unused words (26 to 39, 0x044, 0x100) reading zero
+     - pass
+   * - ``boot``
+     - the whole shell over ten power-ups (the oscillator stopped and restarted), with the PHY reset shortened to 100 us, the link up 120 to 220 us after configuration and a frame with a bad FCS ahead of the first good one. The ten boot numbers must differ and each must show one endpoint reset.
+     - pass, ten distinct values
+   * - ``rgmii``
+     - edge-aligned receive data at the earliest and latest RXC insertion with slow and fast taps, setup and hold at every IDDRX1F input and every byte received
+     - pass
 
-Each testbench was run once against a copy of the RTL with a planted fault (write turnaround removed, valid-from check removed, read latency off by one, the reset check in the hub removed, the block boundary in the sample reader moved, the golden check in the flash engine removed), and each failed. The RGMII and MDIO engines, the shell registers and the shell's top level are not covered by a unit testbench.
+Each testbench was run once against a copy of the RTL with a planted fault (write turnaround removed, valid-from check removed, read latency off by one, the reset check in the hub removed, the block boundary in the sample reader moved, the golden check in the flash engine removed, two DP16KD data inputs swapped in the RAM wrapper, the RAM output register bypassed in its model), and each failed. The newer tests were also run against the shell as it was before their fixes, and failed there: ``registers`` on byte offsets (27 errors), ``sram_slow`` with the fixed 96-tap delay (5,418 wrong words), ``boot`` with the capture on the link poll (the same value in nine of ten power-ups, with the poll period shortened to 100 us like the PHY reset), and ``rgmii`` without the input delay (hold 0.5 ns against 0.6 ns at 3.0 ns insertion). The MDIO and SPI engines and the RGMII transmit path are not covered by a unit testbench.

@@ -48,18 +48,19 @@ module register_hub #(
         endcase
     endfunction
 
-    localparam IDLE = 2'd0, LOCAL = 2'd1, REMOTE = 2'd2, DECODE = 2'd3;
+    localparam IDLE = 3'd0, LOCAL = 3'd1, REMOTE = 3'd2, DECODE = 3'd3, ISSUE = 3'd4;
 
-    reg  [1:0] state;
+    reg  [2:0] state;
     reg  [2:0] domain;
     reg  [3:0] tag;
     reg  [7:0] timer;
 
     // The access is decoded from registers one cycle after its request
     reg  [3:0] unit;
-    wire [2:0] target      = domain_of(unit);
+    reg  [2:0] target;
     wire       clock_ok    = adc_clock_good || target == 3'd4;
     wire       reachable   = target != 3'd0 && !domain_in_reset[target] && clock_ok && send_ready[target];
+    reg        reachable_q;
     reg  [35:0] answer;
     integer d;
     always @* begin
@@ -70,23 +71,30 @@ module register_hub #(
 
     assign bridge_busy = (state == REMOTE) ? (6'd1 << domain) : 6'd0;
 
-    // An answer is matched against the tag in the cycle before it is used
+    // An answer is matched against the tag in the cycle before it is used,
+    // and so are the reasons to give up on an open access.
     reg        answer_hit;
     reg [31:0] answer_data;
+    reg        abandon;
 
     always @(posedge clk)
         if (rst) begin
             answer_hit  <= 1'b0;
             answer_data <= 32'd0;
+            abandon     <= 1'b0;
         end else begin
             answer_hit  <= state == REMOTE && answer_valid[domain] && answer[35:32] == tag && !answer_hit;
             answer_data <= answer[31:0];
+            abandon     <= state == REMOTE && (timer == TIMEOUT[7:0] - 8'd2 || domain_in_reset[domain] ||
+                                               (!adc_clock_good && domain != 3'd4));
         end
 
     always @(posedge clk)
         if (rst) begin
             state            <= IDLE;
             unit             <= 4'd0;
+            target           <= 3'd0;
+            reachable_q      <= 1'b0;
             domain           <= 3'd0;
             tag              <= 4'd0;
             timer            <= 8'd0;
@@ -109,6 +117,7 @@ module register_hub #(
                 IDLE:
                     if (bus_request) begin
                         unit             <= bus_address[15:12];
+                        target           <= domain_of(bus_address[15:12]);
                         local_write      <= bus_write;
                         local_address    <= bus_address[11:0];
                         local_write_data <= bus_write_data;
@@ -116,11 +125,16 @@ module register_hub #(
                     end
 
                 DECODE: begin
+                        reachable_q <= reachable;
+                        state       <= ISSUE;
+                    end
+
+                ISSUE: begin
                         state <= IDLE;
                         if (unit == 4'd0) begin
                             local_request <= 1'b1;
                             state         <= LOCAL;
-                        end else if (!reachable) begin
+                        end else if (!reachable_q) begin
                             bus_reply     <= 1'b1;
                             bus_error     <= 1'b1;
                             bus_read_data <= 32'd0;
@@ -147,8 +161,7 @@ module register_hub #(
                         bus_reply     <= 1'b1;
                         bus_read_data <= answer_data;
                         state         <= IDLE;
-                    end else if (timer == TIMEOUT[7:0] - 8'd1 || domain_in_reset[domain] ||
-                                 (!adc_clock_good && domain != 3'd4)) begin
+                    end else if (abandon) begin
                         bus_reply     <= 1'b1;
                         bus_error     <= 1'b1;
                         bus_read_data <= 32'd0;

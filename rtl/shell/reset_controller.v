@@ -16,7 +16,7 @@ module reset_controller #(
     input  wire       adc_lock,
     input  wire       heartbeat,
     input  wire       pps_event,
-    input  wire       link_up,
+    input  wire       frame_good,
 
     // Register command: domains by bit (adc, dsp, eng, mem, sys, rx)
     input  wire       command,
@@ -33,7 +33,8 @@ module reset_controller #(
     output reg  [7:0] epoch,
     output reg  [31:0] boot_number,
     output reg  [15:0] adc_losses,
-    output wire       adc_lock_seen
+    output wire       adc_lock_seen,
+    output reg        boot_ready
 );
 
     // Power-up reset, released on clk_sys
@@ -152,10 +153,12 @@ module reset_controller #(
             epoch <= epoch + 1'b1;
 
     // PHY reset after configuration, then the boot number: a free-running
-    // count captured at the first link up, and the count of endpoint resets.
+    // count captured at the end of the first received frame with a good FCS,
+    // and the count of endpoint resets. The PHY's link-up and the first
+    // frame's arrival are not tied to any clock here, so the count varies
+    // from one power-up to the next.
     reg [20:0] phy_timer;
     reg [19:0] free_count;
-    reg        captured;
     reg [11:0] endpoint_resets;
 
     always @(posedge clk or posedge por_rst)
@@ -163,7 +166,7 @@ module reset_controller #(
             phy_timer       <= 21'd0;
             phy_reset_n     <= 1'b0;
             free_count      <= 20'd0;
-            captured        <= 1'b0;
+            boot_ready      <= 1'b0;
             endpoint_resets <= 12'd1;
             boot_number     <= 32'd0;
             endpoint_reset  <= 1'b1;
@@ -174,13 +177,13 @@ module reset_controller #(
             else
                 phy_reset_n <= 1'b1;
 
-            if (!captured && phy_reset_n && link_up) begin
-                captured    <= 1'b1;
+            if (!boot_ready && phy_reset_n && frame_good) begin
+                boot_ready  <= 1'b1;
                 boot_number <= {free_count, endpoint_resets};
             end
 
-            endpoint_reset <= !captured || reset_request[4];
-            if (captured && reset_request[4] && !endpoint_reset) begin
+            endpoint_reset <= !boot_ready || reset_request[4];
+            if (boot_ready && reset_request[4] && !endpoint_reset) begin
                 endpoint_resets       <= endpoint_resets == 12'd4095 ? 12'd1 : endpoint_resets + 1'b1;
                 boot_number[11:0]     <= endpoint_resets == 12'd4095 ? 12'd1 : endpoint_resets + 1'b1;
             end

@@ -1,5 +1,7 @@
 // RGMII pins: IDDRX1F on receive, ODDRX1F on transmit and for TXC
-module rgmii_io (
+module rgmii_io #(
+    parameter RX_DELAY = 16
+) (
     input  wire       clk_rx,
     input  wire       clk_sys,
     input  wire       clk_sys_90,
@@ -19,17 +21,25 @@ module rgmii_io (
 );
 
     // Receive: bits 3:0 and RX_DV on the rising edge, bits 7:4 and
-    // RX_DV xor RX_ER on the falling edge.
+    // RX_DV xor RX_ER on the falling edge. The PHY sends edge-aligned data,
+    // and RX_DELAY taps on every data input move the eye past the RXC
+    // insertion delay.
     wire [3:0] rise_data, fall_data;
     wire       rise_ctl, fall_ctl;
+    wire [4:0] rx_delayed;
 
     genvar b;
     generate
+        for (b = 0; b < 5; b = b + 1) begin : rx_delay
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) delay (
+                .A(b == 4 ? rgmii_rx_ctl : rgmii_rxd[b % 4]), .Z(rx_delayed[b]));
+        end
+
         for (b = 0; b < 4; b = b + 1) begin : rx_pin
-            IDDRX1F capture (.D(rgmii_rxd[b]), .SCLK(clk_rx), .RST(1'b0), .Q0(rise_data[b]), .Q1(fall_data[b]));
+            IDDRX1F capture (.D(rx_delayed[b]), .SCLK(clk_rx), .RST(1'b0), .Q0(rise_data[b]), .Q1(fall_data[b]));
         end
     endgenerate
-    IDDRX1F rx_control (.D(rgmii_rx_ctl), .SCLK(clk_rx), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
+    IDDRX1F rx_control (.D(rx_delayed[4]), .SCLK(clk_rx), .RST(1'b0), .Q0(rise_ctl), .Q1(fall_ctl));
 
     always @(posedge clk_rx) begin
         gm_rx_dv   <= rise_ctl;

@@ -177,7 +177,7 @@ module shell (
 
     // Reset controller and domain resets (adc, dsp, eng, mem, sys, rx)
     wire [5:0]  reset_request, bridge_busy, far_reset_seen;
-    wire        endpoint_reset, controller_phy_reset_n, heartbeat, link_up, adc_lock_seen;
+    wire        endpoint_reset, controller_phy_reset_n, heartbeat, frame_good, boot_ready, adc_lock_seen;
     wire [31:0] boot_number;
     wire [15:0] adc_losses;
     wire        reset_command;
@@ -187,11 +187,12 @@ module shell (
 
     reset_controller controller (
         .clk(clk_sys), .por(!sys_locked), .adc_lock(adc_locked), .heartbeat(heartbeat),
-        .pps_event(pps_strobe), .link_up(link_up),
+        .pps_event(pps_strobe), .frame_good(frame_good),
         .command(reset_command), .command_mask(reset_mask), .command_length(reset_length),
         .bridge_busy(bridge_busy), .reset_request(reset_request), .endpoint_reset(endpoint_reset),
         .phy_reset_n(controller_phy_reset_n), .adc_clock_good(adc_clock_good), .pps_good(pps_good),
-        .epoch(epoch), .boot_number(boot_number), .adc_losses(adc_losses), .adc_lock_seen(adc_lock_seen));
+        .epoch(epoch), .boot_number(boot_number), .adc_losses(adc_losses), .adc_lock_seen(adc_lock_seen),
+        .boot_ready(boot_ready));
 
     reset_sync adc_reset (.clk(clk_adc), .arst(reset_request[0]), .rst(rst_adc));
     reset_sync dsp_reset (.clk(clk_dsp), .arst(reset_request[1]), .rst(rst_dsp));
@@ -372,7 +373,7 @@ module shell (
         .reset_command(reset_command), .reset_mask(reset_mask), .reset_length(reset_length),
         .reset_state(reset_request), .adc_clock_good(adc_clock_good), .adc_lock(adc_lock_seen),
         .pps_good(pps_good), .epoch(epoch), .adc_losses(adc_losses), .boot_number(boot_number),
-        .pps_latch({pps_epoch, pps_count, pps_index}), .link_up(link_up),
+        .pps_latch({pps_epoch, pps_count, pps_index}), .boot_ready(boot_ready),
         .led(led), .fe_control(fe_control), .phy_reset_request(phy_reset_request),
         .adc_spi_sclk(adc_spi_sclk), .adc_spi_mosi(adc_spi_mosi), .adc_spi_cs_n(adc_spi_cs_n),
         .adc_spi_miso(adc_spi_miso), .fe_spi_sclk(fe_spi_sclk), .fe_spi_mosi(fe_spi_mosi),
@@ -392,5 +393,14 @@ module shell (
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
         .gm_rx_dv(gm_rx_dv), .gm_rx_er(gm_rx_er), .gm_rx_data(gm_rx_data),
         .gm_tx_en(gm_tx_en), .gm_tx_er(gm_tx_er), .gm_tx_data(gm_tx_data));
+
+    // The first good frame seeds the boot number
+    wire frame_good_rx;
+
+    frame_check frames (.clk(clk_rx), .rst(rst_rx), .rx_dv(gm_rx_dv), .rx_er(gm_rx_er), .rx_data(gm_rx_data),
+                        .good(frame_good_rx));
+
+    cdc_pulse frame_crossing (.src_clk(clk_rx), .src_rst(rst_rx), .src_pulse(frame_good_rx),
+                              .dst_clk(clk_sys), .dst_rst(rst_sys), .dst_pulse(frame_good));
 
 endmodule

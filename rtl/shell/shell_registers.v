@@ -1,8 +1,5 @@
 // Shell registers (unit 0) on clk_sys, with the SPI, MDIO and flash engines
-module shell_registers #(
-    parameter [4:0]  PHY_ADDRESS  = 5'd0,
-    parameter [19:0] LINK_POLL    = 20'd125000
-) (
+module shell_registers (
     input  wire        clk,
     input  wire        rst,
 
@@ -25,7 +22,7 @@ module shell_registers #(
     input  wire [15:0] adc_losses,
     input  wire [31:0] boot_number,
     input  wire [87:0] pps_latch,
-    output reg         link_up,
+    input  wire        boot_ready,
 
     // Pins
     output wire [3:0]  led,
@@ -50,29 +47,47 @@ module shell_registers #(
 
     localparam [31:0] IDENTITY = 32'h5348454c;
 
-    wire unused = &{1'b0, address_q[1:0], adc_spi_rx[31:24]};
-
-    // The access is registered once, so its decode starts from flip-flops
+    // Accesses are registered, then decoded into one strobe or select per
+    // word, and the read data are taken from those registers, so no path
+    // runs from the address through a decode into an engine or the hub.
     reg        request_q, write_q;
     reg [11:0] address_q;
     reg [31:0] data_q;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
             request_q <= 1'b0;
-            write_q   <= 1'b0;
-            address_q <= 12'd0;
-            data_q    <= 32'd0;
-        end else begin
+        else
             request_q <= request;
-            write_q   <= write;
-            address_q <= address;
-            data_q    <= write_data;
+
+    always @(posedge clk) begin
+        write_q   <= write;
+        address_q <= address;
+        data_q    <= write_data;
+    end
+
+    // Decode, by word address
+    reg [25:0] strobe;
+    reg [25:0] select;
+    reg        decoded;
+    reg [31:0] wdata;
+
+    integer k;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            strobe  <= 26'd0;
+            select  <= 26'd0;
+            decoded <= 1'b0;
+        end else begin
+            decoded <= request_q;
+            for (k = 0; k < 26; k = k + 1) begin
+                strobe[k] <= request_q && write_q && address_q == k[11:0];
+                select[k] <= request_q && !write_q && address_q == k[11:0];
+            end
         end
 
-    wire [9:0]  word    = address_q[11:2];
-    wire        writes  = request_q && write_q;
-    wire [31:0] wdata   = data_q;
+    always @(posedge clk)
+        wdata <= data_q;
 
     reg  [3:0] led_register;
     reg  [5:0] adc_spi_bits;
@@ -85,71 +100,39 @@ module shell_registers #(
     wire        adc_spi_busy, fe_spi_busy, mdio_busy, flash_busy, flash_refused, flash_open;
     wire [31:0] adc_spi_rx, flash_rx;
     wire [15:0] mdio_rx;
-    reg         poll_start;
 
     /* verilator lint_off PINCONNECTEMPTY */
     spi_master #(.HALF_PERIOD(8)) adc_spi (
-        .clk(clk), .rst(rst), .start(writes && word == 10'd12), .bits(adc_spi_bits), .hold(1'b0),
+        .clk(clk), .rst(rst), .start(strobe[12]), .bits(adc_spi_bits), .hold(1'b0),
         .release_cs(1'b0), .tx(wdata), .busy(adc_spi_busy), .rx(adc_spi_rx),
         .sclk(adc_spi_sclk), .mosi(adc_spi_mosi), .cs_n(adc_spi_cs_n), .miso(adc_spi_miso));
 
     spi_master #(.HALF_PERIOD(8)) fe_spi (
-        .clk(clk), .rst(rst), .start(writes && word == 10'd13), .bits(fe_spi_bits), .hold(1'b0),
+        .clk(clk), .rst(rst), .start(strobe[13]), .bits(fe_spi_bits), .hold(1'b0),
         .release_cs(1'b0), .tx(wdata), .busy(fe_spi_busy), .rx(),
         .sclk(fe_spi_sclk), .mosi(fe_spi_mosi), .cs_n(fe_spi_cs_n), .miso(1'b0));
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire mdio_host = writes && word == 10'd16;
-
     mdio_master mdio (
-        .clk(clk), .rst(rst), .start(mdio_host || poll_start),
-        .read(poll_start || wdata[28]), .phy(poll_start ? PHY_ADDRESS : wdata[25:21]),
-        .register(poll_start ? 5'd1 : wdata[20:16]), .write_data(wdata[15:0]),
+        .clk(clk), .rst(rst), .start(strobe[16]),
+        .read(wdata[28]), .phy(wdata[25:21]), .register(wdata[20:16]), .write_data(wdata[15:0]),
         .busy(mdio_busy), .read_data(mdio_rx),
         .mdc(phy_mdc), .mdio_out(phy_mdio_out), .mdio_drive(phy_mdio_drive), .mdio_in(phy_mdio_in));
 
     flash_access flash (
         .clk(clk), .rst(rst),
-        .command(writes && (word == 10'd20 || word == 10'd21)), .with_address(word == 10'd20),
-        .command_word(word == 10'd20 ? wdata : {wdata[7:0], 24'd0}),
-        .data(writes && (word == 10'd22 || word == 10'd23)),
-        .data_bytes(word == 10'd22 ? 3'd1 : 3'd4), .data_word(wdata),
-        .release_cs(writes && word == 10'd24), .clear(writes && word == 10'd25),
+        .command(strobe[20] || strobe[21]), .with_address(strobe[20]),
+        .command_word(strobe[20] ? wdata : {wdata[7:0], 24'd0}),
+        .data(strobe[22] || strobe[23]),
+        .data_bytes(strobe[22] ? 3'd1 : 3'd4), .data_word(wdata),
+        .release_cs(strobe[24]), .clear(strobe[25]),
         .busy(flash_busy), .refused(flash_refused), .open(flash_open), .received(flash_rx),
         .flash_clock(flash_clock), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
-
-    // Link poll for the boot number: BMSR bit 2, read every millisecond
-    // until the first link up, while the host cannot yet reach MDIO.
-    reg [19:0] poll_timer;
-    reg        polling;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            poll_timer <= 20'd0;
-            poll_start <= 1'b0;
-            polling    <= 1'b0;
-            link_up    <= 1'b0;
-        end else begin
-            poll_start <= 1'b0;
-            if (!link_up) begin
-                poll_timer <= poll_timer + 1'b1;
-                if (poll_timer == LINK_POLL && !mdio_busy) begin
-                    poll_timer <= 20'd0;
-                    poll_start <= 1'b1;
-                    polling    <= 1'b1;
-                end
-                if (polling && !mdio_busy && !poll_start) begin
-                    polling <= 1'b0;
-                    link_up <= mdio_rx[2];
-                end
-            end
-        end
 
     // Register file
     always @(posedge clk or posedge rst)
         if (rst) begin
             reply             <= 1'b0;
-            read_data         <= 32'd0;
             reset_command     <= 1'b0;
             reset_length      <= 16'd64;
             led_register      <= 4'd0;
@@ -158,43 +141,39 @@ module shell_registers #(
             adc_spi_bits      <= 6'd24;
             fe_spi_bits       <= 6'd32;
         end else begin
-            reply         <= request_q;
-            reset_command <= writes && word == 10'd2;
-            if (writes)
-                case (word)
-                    10'd3:  reset_length      <= wdata[15:0];
-                    10'd9:  led_register      <= wdata[3:0];
-                    10'd10: fe_control        <= wdata[7:0];
-                    10'd11: phy_reset_request <= wdata[0];
-                    10'd14: adc_spi_bits      <= wdata[5:0];
-                    10'd15: fe_spi_bits       <= wdata[5:0];
-                    default: ;
-                endcase
-
-            read_data <= 32'd0;
-            if (request_q && !write_q)
-                case (word)
-                    10'd0:  read_data <= IDENTITY;
-                    10'd1:  read_data <= {10'd0, reset_state, epoch, 4'd0, link_up, adc_lock, pps_good, adc_clock_good};
-                    10'd3:  read_data <= {16'd0, reset_length};
-                    10'd4:  read_data <= {16'd0, adc_losses};
-                    10'd5:  read_data <= pps_latch[79:48];
-                    10'd6:  read_data <= pps_latch[31:0];
-                    10'd7:  read_data <= {8'd0, pps_latch[87:80], pps_latch[47:32]};
-                    10'd8:  read_data <= boot_number;
-                    10'd9:  read_data <= {28'd0, led_register};
-                    10'd10: read_data <= {24'd0, fe_control};
-                    10'd11: read_data <= {31'd0, phy_reset_request};
-                    10'd12: read_data <= {adc_spi_busy, 7'd0, adc_spi_rx[23:0]};
-                    10'd13: read_data <= {fe_spi_busy, 31'd0};
-                    10'd14: read_data <= {26'd0, adc_spi_bits};
-                    10'd15: read_data <= {26'd0, fe_spi_bits};
-                    10'd16: read_data <= {mdio_busy || polling, 15'd0, mdio_rx};
-                    10'd22: read_data <= {24'd0, flash_rx[7:0]};
-                    10'd23: read_data <= flash_rx;
-                    10'd25: read_data <= {29'd0, flash_open, flash_refused, flash_busy};
-                    default: ;
-                endcase
+            reply         <= decoded;
+            reset_command <= request_q && write_q && address_q == 12'd2;
+            if (strobe[3])  reset_length      <= wdata[15:0];
+            if (strobe[9])  led_register      <= wdata[3:0];
+            if (strobe[10]) fe_control        <= wdata[7:0];
+            if (strobe[11]) phy_reset_request <= wdata[0];
+            if (strobe[14]) adc_spi_bits      <= wdata[5:0];
+            if (strobe[15]) fe_spi_bits       <= wdata[5:0];
         end
+
+    // Read data as an OR of selected words
+    always @(posedge clk)
+        read_data <=
+            ({32{select[0]}}  & IDENTITY) |
+            ({32{select[1]}}  & {10'd0, reset_state, epoch, 4'd0, boot_ready, adc_lock, pps_good, adc_clock_good}) |
+            ({32{select[3]}}  & {16'd0, reset_length}) |
+            ({32{select[4]}}  & {16'd0, adc_losses}) |
+            ({32{select[5]}}  & pps_latch[79:48]) |
+            ({32{select[6]}}  & pps_latch[31:0]) |
+            ({32{select[7]}}  & {8'd0, pps_latch[87:80], pps_latch[47:32]}) |
+            ({32{select[8]}}  & boot_number) |
+            ({32{select[9]}}  & {28'd0, led_register}) |
+            ({32{select[10]}} & {24'd0, fe_control}) |
+            ({32{select[11]}} & {31'd0, phy_reset_request}) |
+            ({32{select[12]}} & {adc_spi_busy, 7'd0, adc_spi_rx[23:0]}) |
+            ({32{select[13]}} & {fe_spi_busy, 31'd0}) |
+            ({32{select[14]}} & {26'd0, adc_spi_bits}) |
+            ({32{select[15]}} & {26'd0, fe_spi_bits}) |
+            ({32{select[16]}} & {mdio_busy, 15'd0, mdio_rx}) |
+            ({32{select[22]}} & {24'd0, flash_rx[7:0]}) |
+            ({32{select[23]}} & flash_rx) |
+            ({32{select[25]}} & {29'd0, flash_open, flash_refused, flash_busy});
+
+    wire unused = &{1'b0, adc_spi_rx[31:24], strobe[2], select[2], select[24:17], strobe[8:4], strobe[1:0], strobe[19:17]};
 
 endmodule

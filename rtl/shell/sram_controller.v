@@ -2,14 +2,17 @@
 // write FIFO and reads are taken in batches between them, engine fetches
 // oldest time first and snapshot reads last behind a token bucket. The
 // controller tracks which time words are readable (valid-from and committed
-// positions) and marks every word read outside that range as stale. Every
-// decision is made at one issue stage, in bus order.
+// positions) and marks every word read outside that range as stale. The bus
+// decision is made at one issue stage, in bus order. The range follows each
+// write two cycles behind the bus, so each read is judged two cycles after
+// its issue.
 module sram_controller #(
     parameter WRITE_BATCH   = 16,
     parameter READ_BATCH    = 8,
     parameter READ_LATENCY  = 5,
     parameter RETURN_LIMIT  = 8,
-    parameter PUBLISH_EVERY = 1024
+    parameter PUBLISH_EVERY = 1024,
+    parameter [6:0] DATA_DELAY = 7'd58
 ) (
     input  wire          clk,
     input  wire          rst,
@@ -57,6 +60,10 @@ module sram_controller #(
     output reg  [35:0]   io_write_data,
     input  wire [35:0]   io_read_data,
 
+    // Read data input delay
+    output reg  [6:0]    delay_taps,
+    input  wire          delay_adjusting,
+
     // Registers (unit 3)
     input  wire          rg_request,
     input  wire          rg_write,
@@ -66,26 +73,36 @@ module sram_controller #(
     output reg  [31:0]   rg_read_data
 );
 
-    // Ring word fields
+    // Ring word fields at the head of the write FIFO
     wire [35:0] w_data    = wq_word[35:0];
     wire [7:0]  w_channel = wq_word[43:36];
     wire [11:0] w_time    = wq_word[55:44];
-    wire [8:0]  w_piece   = wq_word[64:56];
-    wire [1:0]  w_slot    = wq_word[66:65];
-    wire        w_has     = wq_word[67];
-    wire        w_first   = wq_word[68];
-    wire        w_last    = wq_word[69];
-    wire        w_gap     = wq_word[70];
+
+    // Each written word is tracked one cycle after its issue, from registers
+    reg         track_valid;
+    reg  [26:0] track_word;
+
+    wire [11:0] t_time  = track_word[11:0];
+    wire [8:0]  t_piece = track_word[20:12];
+    wire [1:0]  t_slot  = track_word[22:21];
+    wire        t_has   = track_word[23];
+    wire        t_first = track_word[24];
+    wire        t_last  = track_word[25];
+    wire        t_gap   = track_word[26];
 
     // Readable range
     reg         range_valid;
     reg  [39:0] committed;
     reg  [39:0] valid_from;
     reg  [7:0]  epoch;
+    reg  [39:0] published_committed;
+    reg  [39:0] published_from;
+    reg  [7:0]  published_epoch;
 
-    assign pos_committed  = committed;
-    assign pos_valid_from = range_valid ? valid_from : committed;
-    assign pos_epoch      = epoch;
+    // Published a cycle late, together with pos_update
+    assign pos_committed  = published_committed;
+    assign pos_valid_from = published_from;
+    assign pos_epoch      = published_epoch;
 
     // Phase control
     localparam PHASE_WRITE = 1'b0, PHASE_READ = 1'b1;
@@ -128,7 +145,16 @@ module sram_controller #(
             end
         end
 
-    // Unit assembly and range tracking
+    always @(posedge clk)
+        track_word <= wq_word[70:44];
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            track_valid <= 1'b0;
+        else
+            track_valid <= do_write;
+
+    // Unit assembly, from the tracked word and the unit state only
     reg  [11:0] unit_time;
     reg  [8:0]  unit_count;
     reg         unit_open;
@@ -137,19 +163,62 @@ module sram_controller #(
     reg  [3:0]  unit_pieces;
 
     wire [35:0] upper_now = {
-        (w_has && w_slot == 2'd3) ? w_piece : unit_upper[35:27],
-        (w_has && w_slot == 2'd2) ? w_piece : unit_upper[26:18],
-        (w_has && w_slot == 2'd1) ? w_piece : unit_upper[17:9],
-        (w_has && w_slot == 2'd0) ? w_piece : unit_upper[8:0]};
-    wire [3:0]  pieces_now = (w_first ? 4'd0 : unit_pieces) | ({3'd0, w_has} << w_slot);
-    wire [39:0] unit_full  = {upper_now[27:0], unit_time};
-    wire [7:0]  unit_epoch = upper_now[35:28];
-    wire        continues  = range_valid && w_time == committed[11:0];
-    wire        in_unit    = unit_open && w_time == unit_time;
-    wire        intact_now = !w_gap && (w_first || (unit_intact && in_unit));
-    wire        word_ok    = !w_gap && (w_first ? continues : in_unit && unit_intact);
-    wire        complete   = intact_now && pieces_now == 4'hf &&
-                             (w_first ? 9'd1 : unit_count + 1'b1) == 9'd256;
+        (t_has && t_slot == 2'd3) ? t_piece : unit_upper[35:27],
+        (t_has && t_slot == 2'd2) ? t_piece : unit_upper[26:18],
+        (t_has && t_slot == 2'd1) ? t_piece : unit_upper[17:9],
+        (t_has && t_slot == 2'd0) ? t_piece : unit_upper[8:0]};
+    wire [3:0]  pieces_now = (t_first ? 4'd0 : unit_pieces) | ({3'd0, t_has} << t_slot);
+    wire        in_unit    = unit_open && t_time == unit_time;
+    wire        intact_now = !t_gap && (t_first || (unit_intact && in_unit));
+
+    always @(posedge clk)
+        if (track_valid) begin
+            unit_time   <= t_time;
+            unit_count  <= t_first ? 9'd1 : unit_count + 1'b1;
+            unit_upper  <= upper_now;
+            unit_pieces <= pieces_now;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            unit_open   <= 1'b0;
+            unit_intact <= 1'b0;
+        end else if (track_valid) begin
+            unit_open   <= !t_last;
+            unit_intact <= intact_now;
+        end
+
+    // The word's verdict, registered for the range update one cycle later
+    reg         judge_valid;
+    reg         judge_first;
+    reg         judge_last;
+    reg         judge_gap;
+    reg         judge_inside;
+    reg         judge_complete;
+    reg  [11:0] judge_time;
+    reg  [39:0] judge_full;
+    reg  [7:0]  judge_epoch;
+
+    always @(posedge clk) begin
+        judge_first    <= t_first;
+        judge_last     <= t_last;
+        judge_gap      <= t_gap;
+        judge_inside   <= in_unit && unit_intact;
+        judge_complete <= intact_now && pieces_now == 4'hf && !t_first && unit_count == 9'd255;
+        judge_time     <= t_time;
+        judge_full     <= {upper_now[27:0], t_time};
+        judge_epoch    <= upper_now[35:28];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            judge_valid <= 1'b0;
+        else
+            judge_valid <= track_valid;
+
+    // Range tracking
+    wire        continues = range_valid && judge_time == committed[11:0];
+    wire        word_ok   = !judge_gap && (judge_first ? continues : judge_inside);
 
     reg  [11:0] span;
     reg  [15:0] gap_count;
@@ -163,28 +232,23 @@ module sram_controller #(
             valid_from    <= 40'd0;
             epoch         <= 8'd0;
             span          <= 12'd0;
-            unit_open     <= 1'b0;
-            unit_intact   <= 1'b0;
-            unit_time     <= 12'd0;
-            unit_count    <= 9'd0;
-            unit_upper    <= 36'd0;
-            unit_pieces   <= 4'd0;
             gap_count     <= 16'd0;
             words_written <= 32'd0;
             range_changed <= 1'b0;
+            published_committed <= 40'd0;
+            published_from      <= 40'd0;
+            published_epoch     <= 8'd0;
         end else begin
-            range_changed <= 1'b0;
-            if (do_write) begin
+            range_changed       <= 1'b0;
+            published_committed <= committed;
+            published_from      <= range_valid ? valid_from : committed;
+            published_epoch     <= epoch;
+            if (judge_valid) begin
                 words_written <= words_written + 1'b1;
-                unit_time     <= w_time;
-                unit_count    <= w_first ? 9'd1 : unit_count + 1'b1;
-                unit_open     <= !w_last;
-                unit_upper    <= upper_now;
-                unit_pieces   <= pieces_now;
-                unit_intact   <= intact_now;
 
                 // A word that does not continue the range may overwrite a
-                // readable slot, so the range is dropped before its write.
+                // readable slot, so the range is dropped before any read
+                // issued after its write is judged.
                 if (range_valid && !word_ok) begin
                     range_valid   <= 1'b0;
                     valid_from    <= committed;
@@ -193,19 +257,19 @@ module sram_controller #(
                     gap_count     <= gap_count + 1'b1;
                 end
 
-                if (w_last) begin
+                if (judge_last) begin
                     range_changed <= 1'b1;
-                    if (complete)
-                        committed <= unit_full + 1'b1;
-                    if (complete && range_valid && continues && unit_epoch == epoch &&
-                        unit_full == committed) begin
+                    if (judge_complete)
+                        committed <= judge_full + 1'b1;
+                    if (judge_complete && range_valid && continues && judge_epoch == epoch &&
+                        judge_full == committed) begin
                         if (span != 12'd4095)
                             span <= span + 1'b1;
-                    end else if (complete) begin
+                    end else if (judge_complete) begin
                         range_valid <= 1'b1;
                         span        <= 12'd1;
-                        valid_from  <= unit_full;
-                        epoch       <= unit_epoch;
+                        valid_from  <= judge_full;
+                        epoch       <= judge_epoch;
                     end else if (range_valid) begin
                         range_valid <= 1'b0;
                         valid_from  <= committed;
@@ -234,6 +298,19 @@ module sram_controller #(
                 pos_publish <= 1'b0;
         end
 
+    // Engine requests are registered before any decision uses them. A request
+    // is cleared here as soon as its fetch starts, because the crossing drops
+    // it only two cycles later.
+    reg  [7:0]  eq_pending;
+    wire        fetch_start;
+    reg  [2:0]  best_port;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            eq_pending <= 8'd0;
+        else
+            eq_pending <= eq_valid & ~eq_ready & ~({7'd0, fetch_start} << best_port);
+
     // Oldest pending engine request, found by a scan over the ports. The
     // scanned port's time is registered before its age is compared, so the
     // port multiplexer and the compare sit in separate cycles.
@@ -253,46 +330,46 @@ module sram_controller #(
     reg  [2:0]  scan_best;
     reg  [15:0] scan_age;
     reg         scan_found;
-    reg  [2:0]  best_port;
     reg         best_found;
 
     wire [59:0] scan_entry = entry_of(scan_port);
     wire [15:0] seen_age   = committed[15:0] - seen_time;
     wire        seen_older = seen_valid && !eng_reset && (seen_port == 3'd0 || !scan_found || seen_age > scan_age);
 
+    always @(posedge clk) begin
+        seen_time <= scan_entry[23:8];
+        scan_age  <= seen_older ? seen_age : scan_age;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             scan_port  <= 3'd0;
             seen_port  <= 3'd0;
             seen_valid <= 1'b0;
-            seen_time  <= 16'd0;
-            scan_best  <= 3'd0;
-            scan_age   <= 16'd0;
             scan_found <= 1'b0;
+            scan_best  <= 3'd0;
             best_port  <= 3'd0;
             best_found <= 1'b0;
         end else begin
+            if (seen_older)
+                scan_best <= seen_port;
+            if (seen_port == 3'd7 && !eng_reset)
+                best_port <= seen_older ? 3'd7 : scan_best;
             scan_port  <= scan_port + 1'b1;
             seen_port  <= scan_port;
-            seen_valid <= eq_valid[scan_port];
-            seen_time  <= scan_entry[23:8];
+            seen_valid <= eq_pending[scan_port];
 
-            if (seen_older) begin
-                scan_best  <= seen_port;
-                scan_age   <= seen_age;
+            if (seen_older)
                 scan_found <= 1'b1;
-            end else if (seen_port == 3'd0) begin
+            else if (seen_port == 3'd0)
                 scan_found <= 1'b0;
-            end
 
-            if (eng_reset) begin
+            if (eng_reset)
                 best_found <= 1'b0;
-            end else if (seen_port == 3'd7) begin
-                best_port  <= seen_older ? 3'd7 : scan_best;
+            else if (seen_port == 3'd7)
                 best_found <= seen_older || scan_found;
-            end else if (best_found && eq_ready[best_port]) begin
+            else if (fetch_start)
                 best_found <= 1'b0;
-            end
         end
 
     // Active fetches, one from an engine and one snapshot
@@ -311,7 +388,9 @@ module sram_controller #(
     reg         snap_first;
 
     reg  [6:0]  tokens;
+    reg         has_token;
     reg  [11:0] token_credit;
+    reg         accepting;
 
     // Room in the return FIFO is judged a cycle early, one entry short, so
     // that the bus decision does not wait for the compare or for eng_reset.
@@ -323,85 +402,110 @@ module sram_controller #(
             return_room <= rr_level < RETURN_LIMIT - 1 && !eng_reset;
 
     wire        read_fetch  = fetch_active && return_room;
-    wire        read_snap   = snap_active && tokens != 7'd0;
+    wire        read_snap   = snap_active && has_token;
     assign read_ready = read_fetch || read_snap;
     wire        use_fetch   = read_fetch;
+    wire        fetch_read  = do_read && use_fetch;
+    wire        snap_read   = do_read && !use_fetch;
 
     wire [39:0] read_time    = use_fetch ? fetch_time : snap_time;
     wire [7:0]  read_channel = use_fetch ? fetch_channel : snap_channel;
+
     // A word is readable when its distance below committed is 1 to span,
     // where span is the range's length capped at 4095 because the slot of
-    // committed - 4096 is the one being rewritten.
-    //
-    // The range is captured with the word at issue and judged one stage
-    // later, so the subtract does not follow the fetch/snapshot choice.
+    // committed - 4096 is the one being rewritten. The range follows each
+    // write two cycles after its issue, so a read issued in cycle r is
+    // judged against the range of cycle r + 2, which has taken in every
+    // write issued before it. The distance is registered there and compared
+    // in cycle r + 3.
     reg  [39:0] check_time;
-    reg  [39:0] check_committed;
+    reg  [39:0] check_time_late;
+    reg  [39:0] check_age;
     reg  [11:0] check_span;
     reg         check_range;
-    wire [39:0] read_age = check_committed - check_time;
-    wire        readable = check_range && read_age[39:12] == 28'd0 && read_age[11:0] != 12'd0 &&
-                           read_age[11:0] <= check_span;
+    wire        readable = check_range && check_age[39:12] == 28'd0 && check_age[11:0] != 12'd0 &&
+                           check_age[11:0] <= check_span;
 
-    assign sq_ready = !snap_active;
+    always @(posedge clk) begin
+        check_time      <= read_time;
+        check_time_late <= check_time;
+        check_age       <= committed - check_time_late;
+        check_span      <= span;
+    end
 
     always @(posedge clk or posedge rst)
+        if (rst)
+            check_range <= 1'b0;
+        else
+            check_range <= range_valid && !delay_adjusting;
+
+    assign fetch_start = !eng_reset && !fetch_active && best_found && eq_pending[best_port];
+    assign sq_ready    = accepting && !snap_active;
+
+    // Fetch and snapshot fields
+    always @(posedge clk) begin
+        if (fetch_start) begin
+            fetch_port <= best_port;
+            {fetch_tag, fetch_channel, fetch_time, fetch_left} <= entry_of(best_port);
+            fetch_first <= 1'b1;
+        end else if (fetch_read) begin
+            fetch_time  <= fetch_time + 1'b1;
+            fetch_left  <= fetch_left - 1'b1;
+            fetch_first <= 1'b0;
+        end
+
+        if (sq_valid && sq_ready) begin
+            snap_channel <= sq_channel;
+            snap_time    <= sq_time;
+            snap_left    <= sq_count;
+            snap_first   <= 1'b1;
+        end else if (snap_read) begin
+            snap_time  <= snap_time + 1'b1;
+            snap_left  <= snap_left - 1'b1;
+            snap_first <= 1'b0;
+        end
+    end
+
+    // Fetch and snapshot control, and the token bucket
+    always @(posedge clk or posedge rst)
         if (rst) begin
-            fetch_active  <= 1'b0;
-            fetch_port    <= 3'd0;
-            fetch_tag     <= 4'd0;
-            fetch_channel <= 8'd0;
-            fetch_time    <= 40'd0;
-            fetch_left    <= 8'd0;
-            fetch_first   <= 1'b0;
-            eq_ready      <= 8'd0;
-            snap_active   <= 1'b0;
-            snap_channel  <= 8'd0;
-            snap_time     <= 40'd0;
-            snap_left     <= 8'd0;
-            snap_first    <= 1'b0;
-            tokens        <= 7'd0;
-            token_credit  <= 12'd0;
+            fetch_active <= 1'b0;
+            eq_ready     <= 8'd0;
+            snap_active  <= 1'b0;
+            tokens       <= 7'd0;
+            has_token    <= 1'b0;
+            token_credit <= 12'd0;
+            accepting    <= 1'b0;
         end else begin
-            eq_ready <= eng_reset ? 8'hff : 8'h00;
+            accepting <= 1'b1;
+            eq_ready  <= eng_reset ? 8'hff : 8'h00;
 
-            if (eng_reset) begin
+            if (eng_reset)
                 fetch_active <= 1'b0;
-            end else if (!fetch_active && best_found && !eq_ready[best_port] && eq_valid[best_port]) begin
-                fetch_active  <= 1'b1;
-                fetch_port    <= best_port;
-                {fetch_tag, fetch_channel, fetch_time, fetch_left} <= entry_of(best_port);
-                fetch_first   <= 1'b1;
+            else if (fetch_start) begin
+                fetch_active <= 1'b1;
                 eq_ready[best_port] <= 1'b1;
-            end else if (do_read && use_fetch) begin
-                fetch_time   <= fetch_time + 1'b1;
-                fetch_left   <= fetch_left - 1'b1;
-                fetch_first  <= 1'b0;
+            end else if (fetch_read)
                 fetch_active <= fetch_left != 8'd1;
-            end
 
-            if (sq_valid && sq_ready) begin
-                snap_active  <= 1'b1;
-                snap_channel <= sq_channel;
-                snap_time    <= sq_time;
-                snap_left    <= sq_count;
-                snap_first   <= 1'b1;
-            end else if (do_read && !use_fetch) begin
-                snap_time   <= snap_time + 1'b1;
-                snap_left   <= snap_left - 1'b1;
-                snap_first  <= 1'b0;
+            if (sq_valid && sq_ready)
+                snap_active <= 1'b1;
+            else if (snap_read)
                 snap_active <= snap_left != 8'd1;
-            end
 
             // 25 Mwords/s is 625/3072 of a word per 122.88 MHz cycle
             if (token_credit >= 12'd3072 - 12'd625) begin
                 token_credit <= token_credit + 12'd625 - 12'd3072;
-                if (tokens != 7'd64 && !(do_read && !use_fetch))
-                    tokens <= tokens + 1'b1;
+                if (tokens != 7'd64 && !snap_read) begin
+                    tokens    <= tokens + 1'b1;
+                    has_token <= 1'b1;
+                end
             end else begin
                 token_credit <= token_credit + 12'd625;
-                if (do_read && !use_fetch)
-                    tokens <= tokens - 1'b1;
+                if (snap_read) begin
+                    tokens    <= tokens - 1'b1;
+                    has_token <= tokens != 7'd1;
+                end
             end
         end
 
@@ -412,91 +516,84 @@ module sram_controller #(
     reg  [31:0]             words_read;
     reg  [31:0]             words_stale;
 
+    // Bus commands and the sideband, which need no reset
+    always @(posedge clk) begin
+        io_address    <= do_write ? {w_time, w_channel} : {read_time[11:0], read_channel};
+        io_write_data <= w_data;
+        side_word[9:0] <= use_fetch ?
+            {fetch_port, fetch_tag, fetch_first, fetch_left == 8'd1, 1'b0} :
+            {3'd0, 4'd0, snap_first, snap_left == 8'd1, 1'b0};
+        side_word[29:10] <= side_word[19:0];
+        side_word[39:30] <= {side_word[29:21], !readable};
+        side_word[10*READ_LATENCY-1:40] <= side_word[10*READ_LATENCY-11:30];
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            io_select     <= 1'b0;
-            io_write      <= 1'b0;
-            io_address    <= 20'd0;
-            io_write_data <= 36'd0;
-            side_valid    <= {READ_LATENCY{1'b0}};
-            side_fetch    <= {READ_LATENCY{1'b0}};
-            side_word     <= {10*READ_LATENCY{1'b0}};
+            io_select   <= 1'b0;
+            io_write    <= 1'b0;
+            side_valid  <= {READ_LATENCY{1'b0}};
+            side_fetch  <= {READ_LATENCY{1'b0}};
             words_read  <= 32'd0;
             words_stale <= 32'd0;
-            check_time      <= 40'd0;
-            check_committed <= 40'd0;
-            check_span      <= 12'd0;
-            check_range     <= 1'b0;
         end else begin
-            io_select     <= do_write || do_read;
-            io_write      <= do_write;
-            io_address    <= do_write ? {w_time, w_channel} : {read_time[11:0], read_channel};
-            io_write_data <= w_data;
-
+            io_select  <= do_write || do_read;
+            io_write   <= do_write;
             side_valid <= {side_valid[READ_LATENCY-2:0], do_read};
             side_fetch <= {side_fetch[READ_LATENCY-2:0], use_fetch};
-            side_word[9:0] <= use_fetch ?
-                {fetch_port, fetch_tag, fetch_first, fetch_left == 8'd1, 1'b0} :
-                {3'd0, 4'd0, snap_first, snap_left == 8'd1, 1'b0};
-            check_time      <= read_time;
-            check_committed <= committed;
-            check_span      <= span;
-            check_range     <= range_valid;
-            side_word[19:10] <= {side_word[9:1], !readable};
-            side_word[10*READ_LATENCY-1:20] <= side_word[10*READ_LATENCY-11:10];
-
             if (do_read)
                 words_read <= words_read + 1'b1;
-            if (side_valid[0] && !readable)
+            if (side_valid[2] && !readable)
                 words_stale <= words_stale + 1'b1;
         end
 
     // Read returns
     wire [9:0] side_last = side_word[10*READ_LATENCY-1 -: 10];
 
+    always @(posedge clk) begin
+        rr_word  <= {side_last, io_read_data};
+        sr_data  <= io_read_data;
+        sr_first <= side_last[2];
+        sr_last  <= side_last[1];
+        sr_stale <= side_last[0];
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             rr_valid <= 1'b0;
-            rr_word  <= 46'd0;
             sr_valid <= 1'b0;
-            sr_data  <= 36'd0;
-            sr_first <= 1'b0;
-            sr_last  <= 1'b0;
-            sr_stale <= 1'b0;
         end else begin
             rr_valid <= side_valid[READ_LATENCY-1] && side_fetch[READ_LATENCY-1] && !eng_reset;
-            rr_word  <= {side_last, io_read_data};
             sr_valid <= side_valid[READ_LATENCY-1] && !side_fetch[READ_LATENCY-1];
-            sr_data  <= io_read_data;
-            sr_first <= side_last[2];
-            sr_last  <= side_last[1];
-            sr_stale <= side_last[0];
         end
 
-    // Registers
+    // Registers, by word address
     always @(posedge clk or posedge rst)
         if (rst) begin
             rg_reply     <= 1'b0;
             rg_read_data <= 32'd0;
+            delay_taps   <= DATA_DELAY;
         end else begin
-            rg_reply <= rg_request;
+            rg_reply     <= rg_request;
+            rg_read_data <= 32'd0;
+            if (rg_request && rg_write && rg_address == 12'd9)
+                delay_taps <= rg_write_data[6:0];
             if (rg_request && !rg_write)
-                case (rg_address[11:2])
-                    10'd0:   rg_read_data <= committed[31:0];
-                    10'd1:   rg_read_data <= {24'd0, committed[39:32]};
-                    10'd2:   rg_read_data <= pos_valid_from[31:0];
-                    10'd3:   rg_read_data <= {24'd0, pos_valid_from[39:32]};
-                    10'd4:   rg_read_data <= {23'd0, range_valid, epoch};
-                    10'd5:   rg_read_data <= words_written;
-                    10'd6:   rg_read_data <= words_read;
-                    10'd7:   rg_read_data <= words_stale;
-                    10'd8:   rg_read_data <= {16'd0, gap_count};
+                case (rg_address)
+                    12'd0:   rg_read_data <= committed[31:0];
+                    12'd1:   rg_read_data <= {24'd0, committed[39:32]};
+                    12'd2:   rg_read_data <= pos_valid_from[31:0];
+                    12'd3:   rg_read_data <= {24'd0, pos_valid_from[39:32]};
+                    12'd4:   rg_read_data <= {23'd0, range_valid, epoch};
+                    12'd5:   rg_read_data <= words_written;
+                    12'd6:   rg_read_data <= words_read;
+                    12'd7:   rg_read_data <= words_stale;
+                    12'd8:   rg_read_data <= {16'd0, gap_count};
+                    12'd9:   rg_read_data <= {24'd0, delay_adjusting, delay_taps};
                     default: rg_read_data <= 32'd0;
                 endcase
-            else
-                rg_read_data <= 32'd0;
         end
 
-    wire unused = &{1'b0, rg_write_data, pos_publish_ready, rg_address[1:0], scan_entry[59:24], scan_entry[7:0], side_word[0]};
+    wire unused = &{1'b0, rg_write_data[31:7], pos_publish_ready, scan_entry[59:24], scan_entry[7:0], side_word[20]};
 
 endmodule

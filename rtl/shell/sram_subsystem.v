@@ -78,30 +78,9 @@ module sram_subsystem (
         .rw_time(rw_time), .rw_epoch(rw_epoch), .rw_first(rw_first), .rw_last(rw_last),
         .fifo_valid(front_valid), .fifo_ready(front_ready), .fifo_word(front_word));
 
-    wire        fifo_valid, fifo_ready;
-    wire [70:0] fifo_word;
-
-    cdc_fifo #(.WIDTH(71), .DEPTH_LOG2(9)) ring_words (
+    cdc_fifo_block #(.WIDTH(71), .DEPTH_LOG2(9)) ring_words (
         .wr_clk(clk_dsp), .wr_rst(rst_dsp), .wr_valid(front_valid), .wr_ready(front_ready), .wr_data(front_word),
-        .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_valid(fifo_valid), .rd_ready(fifo_ready), .rd_data(fifo_word));
-
-    // A register after the FIFO keeps the RAM's slow output out of the
-    // controller's issue logic.
-    reg         slice_valid;
-    reg  [70:0] slice_word;
-
-    assign fifo_ready = !slice_valid || wq_ready;
-    assign wq_valid   = slice_valid;
-    assign wq_word    = slice_word;
-
-    always @(posedge clk_mem or posedge rst_mem)
-        if (rst_mem) begin
-            slice_valid <= 1'b0;
-            slice_word  <= 71'd0;
-        end else if (fifo_ready) begin
-            slice_valid <= fifo_valid;
-            slice_word  <= fifo_word;
-        end
+        .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_valid(wq_valid), .rd_ready(wq_ready), .rd_data(wq_word));
 
     // Fetches
     wire [7:0]   eq_valid, eq_ready;
@@ -128,6 +107,8 @@ module sram_subsystem (
     wire        io_select, io_write;
     wire [19:0] io_address;
     wire [35:0] io_write_data, io_read_data;
+    wire [6:0]  delay_taps;
+    wire        delay_adjusting;
 
     sram_controller controller (
         .clk(clk_mem), .rst(rst_mem),
@@ -142,6 +123,7 @@ module sram_subsystem (
         .pos_publish(publish), .pos_publish_ready(publish_ready),
         .io_select(io_select), .io_write(io_write), .io_address(io_address),
         .io_write_data(io_write_data), .io_read_data(io_read_data),
+        .delay_taps(delay_taps), .delay_adjusting(delay_adjusting),
         .rg_request(rg_request), .rg_write(rg_write), .rg_address(rg_address),
         .rg_write_data(rg_write_data), .rg_reply(rg_reply), .rg_read_data(rg_read_data));
 
@@ -175,7 +157,8 @@ module sram_subsystem (
 
     // Pins
     sram_io pins (
-        .clk(clk_mem),
+        .clk(clk_mem), .rst(rst_mem),
+        .delay_taps(delay_taps), .delay_adjusting(delay_adjusting),
         .io_select(io_select), .io_write(io_write), .io_address(io_address),
         .io_write_data(io_write_data), .io_read_data(io_read_data),
         .sram_clk(sram_clk), .sram_address(sram_address), .sram_data(sram_data),

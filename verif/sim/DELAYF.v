@@ -1,4 +1,4 @@
-// Behavioural DELAYF with its tap count loaded from DEL_VALUE and moved by MOVE
+// Behavioural DELAYF with its tap count loaded from DEL_VALUE and moved by MOVE, tap size from +tap_ps (25 ps)
 `timescale 1ns/1ps
 module DELAYF #(
     parameter DEL_MODE  = "USER_DEFINED",
@@ -13,7 +13,12 @@ module DELAYF #(
 );
 
     integer taps;
-    initial taps = DEL_VALUE;
+    integer tap_ps;
+    initial begin
+        taps = DEL_VALUE;
+        if (!$value$plusargs("tap_ps=%d", tap_ps))
+            tap_ps = 25;
+    end
 
     always @(negedge LOADN)
         taps = DEL_VALUE;
@@ -29,6 +34,6 @@ module DELAYF #(
     assign CFLAG = (DIRECTION && taps == 0) || (!DIRECTION && taps == 127);
 
     always @(A)
-        Z <= #(taps * 0.025) A;
+        Z <= #(taps * tap_ps * 0.001) A;
 
 endmodule

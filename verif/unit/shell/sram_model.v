@@ -18,6 +18,13 @@ module sram_model #(
     input  wire        fpga_driving
 );
 
+    // Output timing, which a testbench may set for its corner
+    real t_co, t_doh;
+    initial begin
+        t_co  = T_CO;
+        t_doh = T_DOH;
+    end
+
     reg [35:0] memory [0:(1<<20)-1];
     reg [35:0] out_q;
     reg        read_q;
@@ -40,8 +47,8 @@ module sram_model #(
     // one edge, and a read returns its word after the following edge.
     always @(posedge clk) begin
         if (read_q) begin
-            out_q <= #(T_DOH) 36'bx;
-            out_q <= #(T_CO) memory[read_address];
+            out_q <= #(t_doh) 36'bx;
+            out_q <= #(t_co) memory[read_address];
         end
         read_q <= 1'b0;
         if (!ce_n && !adsc_n) begin

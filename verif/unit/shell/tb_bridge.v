@@ -29,10 +29,10 @@ module tb_bridge;
 
     reset_controller #(.PHY_RESET_CYCLES(100)) controller (
         .clk(clk_sys), .por(!sys_locked), .adc_lock(adc_lock), .heartbeat(heartbeat), .pps_event(1'b0),
-        .link_up(1'b1), .command(command), .command_mask(command_mask), .command_length(16'd16),
+        .frame_good(1'b1), .command(command), .command_mask(command_mask), .command_length(16'd16),
         .bridge_busy(bridge_busy), .reset_request(reset_request), .endpoint_reset(endpoint_reset),
         .phy_reset_n(phy_reset_n), .adc_clock_good(adc_clock_good), .pps_good(pps_good), .epoch(epoch),
-        .boot_number(boot_number), .adc_losses(adc_losses), .adc_lock_seen(adc_lock_seen));
+        .boot_number(boot_number), .adc_losses(adc_losses), .adc_lock_seen(adc_lock_seen), .boot_ready());
 
     wire rst_adc, rst_dsp, rst_eng, rst_mem, rst_sys;
     reset_sync adc_reset (.clk(clk_adc), .arst(reset_request[0]), .rst(rst_adc));

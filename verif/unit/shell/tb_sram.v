@@ -50,6 +50,9 @@ module tb_sram;
     wire [19:0]  sram_address;
     wire [35:0]  sram_data;
 
+    reg          rg_request = 0, rg_write = 0;
+    reg  [11:0]  rg_address = 0;
+    reg  [31:0]  rg_write_data = 0;
     wire         rg_reply;
     wire [31:0]  rg_read_data;
 
@@ -69,30 +72,51 @@ module tb_sram;
         .sq_valid(sq_valid), .sq_ready(sq_ready), .sq_channel(sq_channel), .sq_time(sq_time),
         .sq_count(sq_count), .sr_valid(sr_valid), .sr_data(sr_data), .sr_first(sr_first),
         .sr_last(sr_last), .sr_stale(sr_stale),
-        .rg_request(1'b0), .rg_write(1'b0), .rg_address(12'd0), .rg_write_data(32'd0),
+        .rg_request(rg_request), .rg_write(rg_write), .rg_address(rg_address), .rg_write_data(rg_write_data),
         .rg_reply(rg_reply), .rg_read_data(rg_read_data),
         .sram_clk(sram_clk), .sram_address(sram_address), .sram_data(sram_data),
         .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adsc_n(sram_adsc_n));
 
-    // Board: outputs reach the SRAM 2.5 ns after the I/O cell, data return in 0.2 ns
-    wire        clk_board, ce_board, we_board, oe_board, adsc_board, fpga_drive_board;
-    wire [19:0] address_board;
-    wire [35:0] data_to_sram, data_from_sram;
+    // Board. The nominal case has outputs reaching the SRAM 2.5 ns after the
+    // I/O cell and data returning in 0.2 ns. The slow and fast corners use the
+    // board of the I/O budget (0.7 ns traces, tCO 3.1 ns) with the I/O and
+    // tap figures at their extremes, and fold the input register's setup and
+    // hold into the model's output window, so a capture outside the eye
+    // returns unknown data.
+    real out_delay = 2.5, back_delay = 0.2;
+    reg [8*8-1:0] corner;
+    initial begin
+        if (!$value$plusargs("corner=%s", corner)) corner = "nominal";
+        if (corner == "slow") begin
+            out_delay = 5.3; back_delay = 0.7;
+            sram.t_co = 3.1 + 0.5;
+        end else if (corner == "fast") begin
+            out_delay = 2.4; back_delay = 0.7;
+            sram.t_doh = 1.5 - 0.8;
+        end
+        $display("corner %0s: out %0.2f ns, back %0.2f ns, tCO %0.2f ns, tDOH %0.2f ns", corner, out_delay, back_delay,
+            sram.t_co, sram.t_doh);
+    end
+
+    reg         clk_board, ce_board, we_board, oe_board, adsc_board, fpga_drive_board;
+    reg  [19:0] address_board;
+    reg  [35:0] data_to_sram;
+    wire [35:0] data_from_sram;
     wire        sram_driving;
 
-    assign #2.5 clk_board        = sram_clk;
-    assign #2.5 address_board    = sram_address;
-    assign #2.5 ce_board         = sram_ce_n;
-    assign #2.5 we_board         = sram_we_n;
-    assign #2.5 oe_board         = sram_oe_n;
-    assign #2.5 adsc_board       = sram_adsc_n;
-    assign #2.5 data_to_sram     = sram_data;
-    assign #2.5 fpga_drive_board = !dut.pins.pin[0].tristate_q;
+    always @(sram_clk)     clk_board     <= #(out_delay) sram_clk;
+    always @(sram_address) address_board <= #(out_delay) sram_address;
+    always @(sram_ce_n)    ce_board      <= #(out_delay) sram_ce_n;
+    always @(sram_we_n)    we_board      <= #(out_delay) sram_we_n;
+    always @(sram_oe_n)    oe_board      <= #(out_delay) sram_oe_n;
+    always @(sram_adsc_n)  adsc_board    <= #(out_delay) sram_adsc_n;
+    always @(sram_data)    data_to_sram  <= #(out_delay) sram_data;
+    always @(dut.pins.pin[0].tristate_q) fpga_drive_board <= #(out_delay) !dut.pins.pin[0].tristate_q;
 
-    wire [35:0] returned;
-    wire        returned_driving;
-    assign #0.2 returned         = data_from_sram;
-    assign #0.2 returned_driving = sram_driving;
+    reg  [35:0] returned;
+    reg         returned_driving;
+    always @(data_from_sram) returned         <= #(back_delay) data_from_sram;
+    always @(sram_driving)   returned_driving <= #(back_delay) sram_driving;
     assign sram_data = returned_driving ? returned : 36'bz;
 
     sram_model sram (
@@ -345,6 +369,73 @@ module tb_sram;
         end
     endtask
 
+    // Register access to unit 3 on clk_mem, by word address
+    reg [31:0] register_value;
+    task register_access(input write, input [11:0] address, input [31:0] data);
+        begin
+            @(posedge clk_mem);
+            rg_request <= 1; rg_write <= write; rg_address <= address; rg_write_data <= data;
+            @(posedge clk_mem) rg_request <= 0;
+            while (!rg_reply) @(posedge clk_mem);
+            register_value = rg_read_data;
+        end
+    endtask
+
+    task register_check(input [11:0] address, input [31:0] expected);
+        begin
+            register_access(0, address, 0);
+            if (register_value !== expected) begin
+                fail("register read wrong");
+                $display("    word %0d read %h, expected %h", address, register_value, expected);
+            end
+        end
+    endtask
+
+    task register_sweep;
+        begin
+            disturbing = 1;
+            disturb_all;
+            hold_writer = 1;
+            #20000;
+            register_check(0, dut.controller.committed[31:0]);
+            register_check(1, {24'd0, dut.controller.committed[39:32]});
+            register_check(2, dut.controller.pos_valid_from[31:0]);
+            register_check(3, {24'd0, dut.controller.pos_valid_from[39:32]});
+            register_check(4, {23'd0, dut.controller.range_valid, dut.controller.epoch});
+            register_check(5, dut.controller.words_written);
+            register_check(8, {16'd0, dut.controller.gap_count});
+            register_check(9, {25'd0, 7'd58});
+            register_check(10, 0);
+            hold_writer = 0;
+            #3000 disturb_all;
+            disturbing = 0;
+        end
+    endtask
+
+    // A new tap count moves every data delay to it, and reads in the
+    // meantime are marked stale.
+    task tap_change(input [6:0] taps);
+        begin
+            disturbing = 1;
+            disturb_all;
+            register_access(1, 9, taps);
+            #2000;
+            while (dut.pins.delay_adjusting) @(posedge clk_mem);
+            if (dut.pins.pin[0].delay.taps != taps || dut.pins.pin[35].delay.taps != taps)
+                fail("data delay not at the written tap count");
+            register_check(9, {25'd0, taps});
+            #3000 disturb_all;
+            disturbing = 0;
+        end
+    endtask
+
+    // Watchdog, so that a stalled fetch port cannot hang the run
+    initial begin
+        #((RUN_US + 500) * 1000.0);
+        $display("FAIL tb_sram (still running at %0d us)", RUN_US + 500);
+        $finish;
+    end
+
     real    t0;
     integer read_start, read_end;
 
@@ -364,6 +455,21 @@ module tb_sram;
             cycles, ready_cycles, read_cycles, write_cycles, wq_cycles, entry_cycles);
         $display("reads %0.1f Mwords/s with writes at 51.2 Mwords/s", (read_end - read_start) / ($realtime - t0) * 1000.0);
         if ((read_end - read_start) / ($realtime - t0) * 1000.0 < 34.8) fail("read rate under 34.8 Mwords/s");
+
+        // Short run at a timing corner: registers and a tap change, then stop
+        if ($test$plusargs("short")) begin
+            register_sweep;
+            tap_change(7'd62);
+            tap_change(7'd58);
+            #20000;
+            if (sram.errors != 0) fail("SRAM model errors");
+            if (safe_done < 10) fail("too few fetches completed");
+            $display("corner %0s: fetches %0d (%0d safe), words good %0d stale %0d, snapshots %0d", corner,
+                fetches_done, safe_done, words_good, words_stale, snaps_done);
+            if (errors == 0) $display("PASS tb_sram");
+            else $display("FAIL tb_sram (%0d errors)", errors);
+            $finish;
+        end
         engines_flat_out = 0;
         #20000;
         for (p = 0; p < 8; p = p + 1) e_disturbed[p] = 1;
@@ -373,6 +479,8 @@ module tb_sram;
         #100000;
         $display("snapshot words %0.1f Mwords/s", (snap_words - read_start) / ($realtime - t0) * 1000.0);
         if ((snap_words - read_start) / ($realtime - t0) * 1000.0 > 25.5) fail("snapshot rate over 25 Mwords/s");
+
+        register_sweep;
 
         // clk_mem alone during fetches and a snapshot
         while (!(s_busy && e_busy[2] && e_got[2] > 0)) @(posedge clk_mem);
