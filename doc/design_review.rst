@@ -140,8 +140,8 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R26
      - minor
      - The boot number's varying part is captured on the 1 ms PHY poll grid, so a link-up spread of 1 ms gives one or two values and repeats across power cycles about half the time.
-     - Capture the free-running count at the first received frame with a good FCS.
-     - Open: ten power-ups with spread link-up, ten distinct values.
+     - The free-running count is captured at the end of the first received frame with a good FCS.
+     - Shell testbench ``boot``: ten power-ups give ten distinct values, where the old capture gave one value nine times (pass).
    * - R27
      - minor
      - The power unit's 256-cycle restart sweep ends before the triggering frame's last write-backs. Channel 247 reads at cycle 239 and writes back at cycle 258, after its address was cleared at cycle 247, so its old state returns.
@@ -150,13 +150,13 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R28
      - minor
      - The SRAM read eye has 1.24 ns of total slack, and with 0.7 ns traces and a 3.1 ns clock-to-output the fixed 96-tap input delay gives -0.39 ns of setup. The delay sits in the frozen shell.
-     - A DELAYF whose tap count is loaded from a shell register, with a default derived from the board.
-     - Open: shell SRAM unit test at those figures.
+     - A DELAYF on each data pin with its tap count in unit 3 word 9, default 58 taps for +0.80 and +0.82 ns of setup and hold.
+     - Shell testbenches ``sram_slow`` and ``sram_fast`` (5,418 wrong words at the old 96 taps on the slow corner, none now).
    * - R29
      - minor
      - The RGMII receive fallback (PHY delay on and an equal data delay) cancels itself, leaving -0.1 ns of hold, -0.6 ns with the delay spread.
-     - PHY receive delay off and a fixed 16-tap input delay on the data.
-     - Open: receive budget with the datasheet insertion delay, harness driven edge-aligned.
+     - PHY receive delay off and a fixed 16-tap input delay on the data, giving +0.2 and +0.2 ns.
+     - Shell testbench ``rgmii`` at the latest assumed clock insertion delay, and the receive budget in ``spec/io_budget.rst``.
    * - R30
      - minor
      - Tracking covers 3 bits over retries up to 2.59 s. With the ADC clock 10 ppm off, the first retry is 3.19 bits off and every retry fails, so a synchronized cell is released.
@@ -181,7 +181,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - Units 0 and 3 use byte offsets where every other unit uses word addresses, so a host reading unit 0 status at 0x0001 reads zero.
      - Word addresses in every unit.
-     - Open: register sweep of every unit against its table.
+     - Shell testbench ``registers`` reads every word of the unit 0 and 3 tables (27 errors before the fix).
    * - R35
      - minor
      - The scheduler's window table gives +166.7 and +154.7 bits where its own L values are 169.4 and 157.4 bits.

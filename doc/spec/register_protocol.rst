@@ -184,7 +184,7 @@ The boot number must change at every endpoint reset and at every configuration o
    * - Bits
      - Source
    * - 31:12
-     - Low 20 bits of a free-running 125 MHz cycle count, captured when the PHY first reports link up after configuration. The reset controller keeps the PHY in reset after configuration, so this always follows an autonegotiation with the link partner, whose timing is set by the partner's own clock and varies by milliseconds from one power-up to the next. The endpoint is held in reset until the capture, which costs nothing because no packet can arrive before link up.
+     - Low 20 bits of a free-running 125 MHz cycle count, captured at the end of the first received frame with a good FCS after configuration. That frame's arrival follows the link partner's autonegotiation and its own traffic, so it varies by far more than the 8 ns count step from one power-up to the next, whereas a capture at link up falls on the PHY poll grid and repeated about half the time. The endpoint is held in reset until the capture, so a register request that is itself the first good frame is lost and the host's retry covers it.
    * - 11:0
      - Count of endpoint resets since configuration, kept by the reset controller outside the endpoint's reset. It starts at 1 and goes from 4095 back to 1.
 
