@@ -241,7 +241,7 @@ False events without any tone of the channel's own, in 2,048 channel-seconds per
      - 0
      - 19
 
-A tone two slots long (462 samples) at 20 dB, repeated every TDMA frame, gave no event in 512 channel-seconds (``--case long_tone_20db``). Noise alone at ``M`` = 144 and 152 (256 channel-seconds each) gave no event either. The one false event at 0 dB C/I lies inside a tone, cut short by the interferer after more than 144 samples and reported more than 64 samples before the real end. The adjacent cell pulls the frequency by about 1 kHz at 12 dB below the carrier, because its GMSK spectrum reaches the tone's side of the filter. The level error at 9 dB is the noise in the summed power.
+A tone two slots long (462 samples) at 20 dB, repeated every TDMA frame, gave no event in 512 channel-seconds (``--case long_tone_20db``). Noise alone at ``M`` = 144 and 152 (256 channel-seconds each) gave no event either. The one false event at 0 dB C/I lies inside a tone, cut short by the interferer after more than 144 samples and reported more than 64 samples before the real end. The adjacent cell pulls the frequency by about 1 kHz at 12 dB below the carrier, because its GMSK spectrum reaches the tone's side of the filter. A stronger neighbour on the channel above pulls it by some kilohertz, beyond the sync-burst engine's correction. The estimate is left as it is, and the scheduler sends a failed acquisition far from 0 Hz once more at 0 Hz (cell scheduler section, "Engine results"). The level error at 9 dB is the noise in the summed power.
 
 The model takes a frame at a time (``DspUnit::push_frame``, channels in the channelizer's bit-reversed order) or a sample at a time (``DspUnit::push``), with the same results. On the shared 2 GHz machine, under a load of 8 to 14 from other jobs, ``make -C verif/unit/dsp speed`` measured 17 to 28 M channel samples per processor-second with whole frames and all four outputs collected, and 10 to 14 M one sample at a time. The target of 20 M per second is met by whole frames only on the quieter runs.
 

@@ -29,9 +29,12 @@ All times are sample indices. Cell timing is kept in units of 1/16 ADC sample (5
    * - 1102 bits
      - 3,333,262
      - tone end to SCH start
-   * - 8 bits
-     - 24,198
-     - consistency window
+   * - 16 bits
+     - 48,396
+     - consistency window of tone events
+   * - 4 bits
+     - 12,099
+     - match of an acquisition with a synchronized context
 
 Each context holds ``base``, the predicted start of the first tail bit of the next SCH burst it wants, and after synchronization ``fn``, the frame number of that burst. Frame numbers count modulo the hyperframe (2,715,648). A context therefore knows the frame number of any frame: frame ``fn + k`` starts at ``base + k`` frames.
 
@@ -40,9 +43,11 @@ Tone events
 
 The FCCH burst is 148 zero bits (3 tail, 142 fixed, 3 tail), all of which the detector sees as the tone, so we take ``te_index`` as the start of the FCCH's first tail bit plus 148 bits. The SCH sits on TS0 of the next frame, 1250 bits after the FCCH starts, so its predicted start is ``te_index * 16 + 3,333,262`` in 1/16 sample (``te_index`` plus 208,328.86 samples).
 
-The event is compared with every context on the same channel. Let ``d`` be the distance between the new prediction and the context's ``base``. The event is consistent with the context if ``|d|`` is below 2^28 samples (5.2 s) and ``|d|`` modulo one frame lies within 8 bits (1512 samples) of zero or of a whole frame. The remainder is computed by 11 conditional subtractions of the frame period times 1024, 512, ..., 1, exactly as the model does. A consistent event refreshes the first such context (lowest number). An unsynchronized context without a job at an engine takes the new prediction, frequency and level and gets a new acquisition job, replacing any that was still waiting. A synchronized context, or one whose job is at an engine, only records the refresh time.
+The event is compared with every context on the same channel. Let ``d`` be the distance between the new prediction and the context's ``base``. The event is consistent with the context if ``|d|`` is below 2^28 samples (5.2 s) and ``|d|`` modulo one frame lies within 16 bits (48,396 sixteenths, 3024.75 samples) of zero or of a whole frame. The remainder is computed by 11 conditional subtractions of the frame period times 1024, 512, ..., 1, exactly as the model does. A consistent event refreshes the first such context (lowest number). An unsynchronized context without a job at an engine takes the new prediction, frequency and level and gets a new acquisition job, replacing any that was still waiting. A synchronized context, or one whose job is at an engine, only records the refresh time.
 
-An event that matches no context opens the lowest-numbered free context. A second cell on one channel with different timing therefore gets its own context, unless its frames lie within 8 bits of the first cell's, in which case the two are taken for one cell. When no context is free, the event takes over the unsynchronized context with the oldest refresh, provided that it has gone at least 102 ms (20 stamp units) without one. A real cell being acquired is refreshed about every 46 ms, so only contexts opened by false tones or by vanished cells are taken. If none qualifies, the event is dropped and counted (``no room``). Events are ignored while control bit 0 is clear.
+The window matches the acquisition's search range of +-16 bits, because the detector's tone ends scatter widely under fading. Through the system model, 11.8% of the tones of faded cells ended more than 8 bits from their FCCH and 2.5% more than 16 bits (1,343 tones of faded seeds 1 and 2, ``akebia_stats run SCENARIO --trace 256``). With the former window of 8 bits each such tone of a synchronized cell opened a second context, whose acquisition decoded the same SCH again.
+
+An event that matches no context opens the lowest-numbered free context. A second cell on one channel with different timing therefore gets its own context, unless its frames lie within 16 bits of the first cell's, in which case the two are taken for one cell. When no context is free, the event takes over the unsynchronized context with the oldest refresh, provided that it has gone at least 102 ms (20 stamp units) without one. A real cell being acquired is refreshed about every 46 ms, so only contexts opened by false tones or by vanished cells are taken. If none qualifies, the event is dropped and counted (``no room``). Events are ignored while control bit 0 is clear.
 
 Jobs
 ----
@@ -103,9 +108,11 @@ The scheduler reads the sync-burst engine's result record. Only the fields below
 
 The result belongs to the context that the scheduler sent to that engine. If that context was released meanwhile (or the epoch changed), the result is discarded and counted as an orphan.
 
-On success (status 0) a type-1 record is written, the context becomes synchronized and takes the BSIC, the power and its frequency plus the residual, and its failure count returns to zero. Its next tracking job is 204 frames (four multiframes, 941.5 ms) after the measured burst, which is again an SCH frame. A slot-phase update is sent.
+On success (status 0) of an acquisition, the scheduler first looks for a synchronized context on the same channel with the same BSIC whose ``base`` lies within 4 bits (12,099 sixteenths) of the measured burst start modulo one frame, computed as for tone events. Such a context already holds the cell, so the acquired context is released without a record or a slot-phase update. A tone that misses the consistency window therefore costs one acquisition and never a second synchronized context. Otherwise, and on every successful tracking decode, a type-1 record is written, the context becomes synchronized and takes the BSIC, the power and its frequency plus the residual, and its failure count returns to zero. Its next tracking job is 204 frames (four multiframes, 941.5 ms) after the measured burst, which is again an SCH frame. A slot-phase update is sent.
 
-Any other status is a failed attempt. Status 2 (stale fetch) and 3 (fetch timeout) are counted as fetch failures and all others as decode failures. A synchronized context tries again 51 frames later. An unsynchronized one waits for its next tone event.
+Any other status is a failed attempt. Status 2 (stale fetch) and 3 (fetch timeout) are counted as fetch failures and all others as decode failures. A synchronized context tries again 51 frames later. An unsynchronized one waits for its next tone event, with one exception below.
+
+An acquisition that fails with a decode failure while the context's frequency lies outside -1024 to +1023 Hz is sent once more for the same burst at 0 Hz (``retried`` set, same window and deadline). A failure of that second job is a failed attempt as above. A tone event that refreshes the context clears ``retried``. The reason is a stronger cell on the channel above. Its GMSK spectrum reaches into the detector's band above the tone, which the two-tap filter does not suppress, and pulls the tone's lag-1 phase. A cell at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger had every tone read about 2.5 kHz high (+2,336 to +2,834 Hz for a cell at -194 Hz), outside the engine's frequency correction, so every acquisition failed. Cell and oscillator offsets are a few hundred hertz, so 0 Hz lies within the engine's reach of every real cell. For a cell whose tone reads right the retry costs one job of 0.55 ms after a failure that would have released its context anyway.
 
 Release
 -------
@@ -127,7 +134,7 @@ Release
    * - Takeover by a new tone, unsynchronized only
      - more than 20 stamp units (102 ms)
 
-A stamp unit is 1024 time words (5.12 ms) and the stamp is ``pos_committed[25:10]``. A refresh is a consistent tone event or a successful decode. On release the pending job is dropped, a job at an engine is orphaned, and a synchronized context withdraws its slot phase. With the requirement of 40 cells, up to 24 contexts are left for cells that have just vanished and for false tones, and the takeover rule keeps false tones from holding contexts that a new cell needs.
+A stamp unit is 1024 time words (5.12 ms) and the stamp is ``pos_committed[25:10]``. A refresh is a consistent tone event or a successful decode. A context is also released when its acquisition decodes a cell that a synchronized context already holds (Engine results). On release the pending job is dropped, a job at an engine is orphaned, and a synchronized context withdraws its slot phase. With the requirement of 40 cells, up to 24 contexts are left for cells that have just vanished and for false tones, and the takeover rule keeps false tones from holding contexts that a new cell needs.
 
 An unsynchronized context is released at its first failed or missed attempt. Nothing is lost for a real cell, because its next FCCH comes 10 or 11 frames (46 or 51 ms) later and opens a context again. A context opened by a false tone, on the other hand, is gone as soon as its acquisition fails, about one frame after the tone. Under fading a cell's own carrier gives false tones in series (a deep notch in its spectrum can pass for a tone), and with three attempts per context 40 faded cells kept all 64 contexts in use for 94% of the time, so that real tones found no room (``akebia_stats``, the identification run record). An acquisition takes an engine for about 0.55 ms, so even several hundred false tones a second cost the engines little.
 
@@ -164,7 +171,9 @@ An update is sent after every successful decode and a withdrawal when a synchron
 Epoch, reset and enables
 ------------------------
 
-After ``rst_eng`` the scheduler sweeps its context RAM and counters clear, which takes 64 cycles, and no tone, power or result is accepted until then. Job and report outputs are held low during reset, and the report queue is emptied. The first ring-position update or tone event sets the epoch without a record. A later input whose epoch is ahead of the current one (modulo 256, by 1 to 127) discards every context, orphans the jobs at engines and writes a type-6 record. A tone event that brings a new epoch also sets ``pos_committed`` to zero until the new epoch's positions arrive. Inputs from an older epoch are ignored.
+After ``rst_eng`` the scheduler sweeps its context RAM and counters clear, which takes 64 cycles, and no tone, power or result is accepted until then. Job and report outputs are held low during reset, and the report queue is emptied. The first ring-position update or tone event sets the epoch without a record. A later input whose epoch differs from the current one in any way discards every context, orphans the jobs at engines and writes a type-6 record. A tone event that brings a new epoch also sets ``pos_committed`` to zero until the new epoch's positions arrive. Epochs are never compared by order, because an 8-bit epoch wraps. Sixteen capture-reset packets of eight writes move it by 128, and an order comparison would then take every later input for an old one and ignore it. Note that a tone event of the old epoch still queued behind a change made by ring positions changes the epoch back, and the next positions change it once more. That costs two extra type-6 records and nothing else, because the table is empty at both changes. The power unit holds its outputs for 16 frames after a capture reset, so the ring path brings the new epoch at least 40 us after the last tone of the old one, and such a tone is rare.
+
+A ring-position update whose ``pos_valid_from`` equals ``pos_committed`` describes an empty range. It sets the epoch while none is known and is otherwise ignored, epoch and position alike. The SRAM controller publishes such a range after a reset of ``rst_mem`` alone, with epoch 0 and position 0, until it has written a whole time word again. Taken as a position, it moved ``pos_committed`` back to 0 in the same epoch, so every refresh stamp looked 2^16 units old and every context was released with its pending job. In another epoch it would discard the table. A gap in the ring also leaves an empty range for a moment, and ignoring it loses nothing, because no word becomes readable then. After a lost ADC clock, ``rst_eng`` is released while the controller still publishes the old epoch as an empty range, and the scheduler takes that epoch, so the new epoch's first positions write the type-6 record that marks the restart.
 
 Report records
 --------------
@@ -244,7 +253,7 @@ Unit 4. Addresses are word addresses within the unit.
      - a write copies context ``data[5:0]`` to the window, and a read gives ``{done, 25'b0, context[5:0]}``
    * - 0x004
      - R
-     - window: ``{used, synced, pending, at_engine, fails[3:0], channel[7:0], 2'b0, bsic[5:0], 8'b0}``
+     - window: ``{used, synced, pending, at_engine, fails[3:0], channel[7:0], 2'b0, bsic[5:0], retried, 7'b0}``
    * - 0x005
      - R
      - window: ``fn`` of the next burst
@@ -275,19 +284,19 @@ Counters are 32 bits, wrap, and clear only on reset. The window holds a copy tak
 Deadlines
 ---------
 
-No burst may miss its deadline. A job becomes ready when its last word is committed and is due 3996 words after its first, so it has 3996 - 133 = 3863 words (19.3 ms) to reach an engine in acquisition and 19.4 ms in tracking. A cell gives at most one job per FCCH, and FCCH bursts are at least 10 frames (46.2 ms) apart. A synchronized cell gives one job per 51 or 204 frames. So with N cells and no false tones, no more than N jobs can become ready within any 46.2 ms.
+No burst may miss its deadline. A job becomes ready when its last word is committed and is due 3996 words after its first, so it has 3996 - 133 = 3863 words (19.3 ms) to reach an engine in acquisition and 19.4 ms in tracking. A cell gives at most one tracking job per 51 or 204 frames and, per FCCH, one acquisition job and at most one retry at 0 Hz, which becomes ready only when the first attempt's result is in. FCCH bursts are at least 10 frames (46.2 ms) apart. So with N cells and no false tones, no more than 2N jobs can become ready within any 46.2 ms.
 
-The worst case is N jobs ready at the same instant. With E engines and a job time t (fetch plus processing) at most, earliest-deadline-first dispatch starts the last of them after ``(ceil(N / E) - 1) * t``, which must stay under 19.3 ms. For 40 cells and 4 engines that is ``9 t <= 19.3 ms``, so t must not exceed 2.1 ms, and the backlog is gone long before the next FCCH. False tones add one job each. With t = 1.5 ms, a burst of up to 12 false tones in the same 46 ms still fits. The scheduler itself takes about 3 us for a pass or a tone event (64 contexts at 3 cycles each), which is small against t. The testbench case ``forty`` aligns 40 cells on distinct channels to within 3 bits, so that all 40 acquisition jobs become ready together, and checks that none misses with t = 1.5 ms. Run with ``--latency 2.5e-3`` instead, the same case reports 8 misses and fails, as the bound predicts (the ninth and tenth rounds start after 20 ms).
+The worst case is N jobs ready at the same instant. With E engines and a job time t (fetch plus processing) at most, earliest-deadline-first dispatch starts the last of them after ``(ceil(N / E) - 1) * t``, which must stay under 19.3 ms. For 40 cells and 4 engines that is ``9 t <= 19.3 ms``, so t must not exceed 2.1 ms. If every one of those jobs fails with its tone outside -1024 to +1023 Hz, 80 jobs share the same deadlines and ``19 t <= 19.3 ms`` asks for t under 1.0 ms. The sync-burst engine takes 0.55 ms for an acquisition (its section, "Processing"), which meets both, and the backlog is gone long before the next FCCH. A false tone adds a job and usually a retry. At 0.55 ms per job, a burst of up to 52 false tones in the same 46 ms still fits besides the 40 cells. The scheduler itself takes about 3 us for a pass or a tone event (64 contexts at 3 cycles each), and about 4 us for the search after an acquisition succeeds, which is small against t. The testbench case ``forty`` aligns 40 cells on distinct channels to within 3 bits, so that all 40 acquisition jobs become ready together, and checks that none misses with t = 1.5 ms. Run with ``--latency 2.5e-3`` instead, the same case reports 8 misses and fails, as the bound predicts (the ninth and tenth rounds start after 20 ms).
 
 Model
 -----
 
-``akebia::Scheduler`` (``model/src/scheduler.h``) takes the same inputs in the order the RTL accepts them, with tone events and channel power in the power unit's own ``ToneEvent`` and ``PowerRecord``, and produces the same records, slot-phase updates and counters. The record layouts of types 1, 2 and 6 are packed and unpacked by ``akebia::sched`` in ``model/src/sched_records.h``. Because dispatch depends on engine availability, the model does not choose dispatches itself. It is told of each job that an engine takes (``dispatch``) and checks that the job is pending, ready, not overdue, has the earliest deadline of all ready jobs and carries exactly the expected fields. ``ready_jobs`` lists what it would allow. ``report_popped`` tells it how many record words have left, so that it makes the same drop decisions as the RTL. A top-level testbench can match type-1 records by channel, BSIC and burst time, which do not depend on dispatch order.
+``akebia::Scheduler`` (``model/src/scheduler.h``) takes the same inputs in the order the RTL accepts them (ring positions as ``pos_committed``, ``pos_valid_from`` and ``pos_epoch``), with tone events and channel power in the power unit's own ``ToneEvent`` and ``PowerRecord``, and produces the same records, slot-phase updates and counters. The record layouts of types 1, 2 and 6 are packed and unpacked by ``akebia::sched`` in ``model/src/sched_records.h``. Because dispatch depends on engine availability, the model does not choose dispatches itself. It is told of each job that an engine takes (``dispatch``) and checks that the job is pending, ready, not overdue, has the earliest deadline of all ready jobs and carries exactly the expected fields. ``ready_jobs`` lists what it would allow. ``report_popped`` tells it how many record words have left, so that it makes the same drop decisions as the RTL. A top-level testbench can match type-1 records by channel, BSIC and burst time, which do not depend on dispatch order.
 
 Verification
 ------------
 
-``make -C verif/unit/sched`` builds the RTL with Verilator against the model and runs six cases. Each presents one input at a time to a quiescent scheduler, plays four sync-burst engines that decode a burst when a scenario cell's SCH lies within their search range, and compares every job, record, slot-phase update and counter with the model. Every case fails on any mismatch and on any deadline miss.
+``make -C verif/unit/sched`` builds the RTL with Verilator against the model and runs nine cases. Each presents one input at a time to a quiescent scheduler, plays four sync-burst engines that decode a burst when a scenario cell's SCH lies within their search range and its frequency within 1 kHz of the job's, and compares every job, record, slot-phase update and counter with the model. Every case fails on any mismatch and on any deadline miss.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +313,12 @@ Verification
    * - faults
      - fetch and decode failures, a vanishing cell, reports blocked for 0.4 s (whole records dropped), status records, the context window, enable bits, power sweeps with divider 2
    * - epoch
-     - epoch changes seen first by ring positions and first by a tone event
+     - epoch changes seen first by ring positions and first by a tone event, and steps of +128 and +200, each of which must show in register 0x002 and leave no context in use
    * - reset
      - ``rst_eng`` twice in mid-traffic with a record half read, ports checked quiet during reset, a register read and a tone event in the first cycle after
+   * - duplicates
+     - 40 cells whose tone ends scatter as measured on faded cells (quantiles from -29.4 to +26.5 bits), 5 more appearing at 5.0 to 5.2 s, 20 false tones per second, and engines that find a burst up to 20 bits from an acquisition's start, so that tones beyond the window still decode their cell. At least one acquisition must find a synchronized cell again, a cell never holds two synchronized contexts, no event goes without room, and each cell is identified within 1 s
+   * - pulled
+     - 20 cells within +-300 Hz, half of them with every tone read 2.5 kHz high, each identified within 1 s through the retry at 0 Hz
+   * - ring_reset
+     - empty ranges of epoch 0, the run's own epoch, for 1 ms at 0.9 s and 1.5 s while jobs are pending. ``pos_committed`` (register 0x00d) must not move and no context may be released

@@ -148,35 +148,68 @@ void Scheduler::epoch_change(int epoch)
     emit(status.pack());
 }
 
-void Scheduler::positions(uint64_t committed, int epoch)
+void Scheduler::set_epoch(int epoch)
 {
-    epoch &= 0xff;
-    const int step = (epoch - epoch_) & 0xff;
-    if (epoch_known_ && (step & 0x80))
-        return;
-    committed_ = committed & kMask40;
     if (!epoch_known_) {
         epoch_ = epoch;
         epoch_known_ = true;
-    } else if (step != 0) {
+    } else if (epoch != epoch_) {
         epoch_change(epoch);
     }
+}
+
+// An empty range carries no position, only the SRAM controller's epoch, which is taken while
+// none is known. The controller publishes one with epoch 0 and position 0 after its own reset.
+void Scheduler::positions(uint64_t committed, uint64_t valid_from, int epoch)
+{
+    if (((valid_from ^ committed) & kMask40) != 0) {
+        positions(committed, epoch);
+    } else if (!epoch_known_) {
+        epoch_ = epoch & 0xff;
+        epoch_known_ = true;
+    }
+}
+
+void Scheduler::positions(uint64_t committed, int epoch)
+{
+    committed_ = committed & kMask40;
+    set_epoch(epoch & 0xff);
     pass();
+}
+
+// Timing of a and b alike modulo one frame, within the window
+bool Scheduler::aligned(uint64_t a, uint64_t b, uint64_t window)
+{
+    uint64_t distance = (a - b) & kMask52;
+    if (distance >> 51)
+        distance = (~distance + 1) & kMask52;
+    if (distance >> 32)
+        return false;
+    uint64_t modulus = kFrame1024 & 0xffffffffull;
+    for (int i = 0; i <= 10; ++i) {
+        if (distance >= modulus)
+            distance -= modulus;
+        modulus >>= 1;
+    }
+    return distance < window || distance > kFrame - window;
+}
+
+// A synchronized context already holding the cell that an acquisition has just decoded
+bool Scheduler::duplicate(const Context& c, uint64_t timing, int bsic) const
+{
+    for (const Context& other : contexts_)
+        if (other.used && other.synced && other.channel == c.channel && other.bsic == bsic &&
+            aligned(timing, other.base, kMatchWindow))
+            return true;
+    return false;
 }
 
 void Scheduler::tone(const ToneEvent& event)
 {
     const int epoch = event.epoch & 0xff;
-    const int step = (epoch - epoch_) & 0xff;
-    if (!epoch_known_) {
-        epoch_ = epoch;
-        epoch_known_ = true;
-    } else if (step & 0x80) {
-        return;
-    } else if (step != 0) {
+    if (epoch_known_ && epoch != epoch_)
         committed_ = 0;
-        epoch_change(epoch);
-    }
+    set_epoch(epoch);
     if (!open_enable_)
         return;
     count(kEvents);
@@ -198,19 +231,7 @@ void Scheduler::tone(const ToneEvent& event)
         if (!c.used || c.channel != (event.channel & 0xff))
             continue;
 
-        // Distance to the context's timing, modulo one frame
-        uint64_t distance = (sch - c.base) & kMask52;
-        if (distance >> 51)
-            distance = (~distance + 1) & kMask52;
-        if (distance >> 32)
-            continue;
-        uint64_t modulus = kFrame1024 & 0xffffffffull;
-        for (int i = 0; i <= 10; ++i) {
-            if (distance >= modulus)
-                distance -= modulus;
-            modulus >>= 1;
-        }
-        if (!(distance < kWindow || distance > kFrame - kWindow))
+        if (!aligned(sch, c.base, kWindow))
             continue;
 
         c.stamp = now_stamp();
@@ -219,6 +240,7 @@ void Scheduler::tone(const ToneEvent& event)
             c.frequency = event.frequency & 0xffff;
             c.power = event.level & 0xffff;
             c.pending = true;
+            c.retried = false;
             job_window(c);
         }
         pass();
@@ -290,6 +312,11 @@ void Scheduler::result(int engine, const std::vector<uint32_t>& words)
     c.inflight = false;
     if (res_status_ == 0) {
         count(kSuccess);
+        if (!c.synced && duplicate(c, res_timing_, res_bsic_)) {
+            release(index);
+            pass();
+            return;
+        }
         sched::CellRecord cell;
         cell.acquisition = !c.synced;
         cell.epoch = epoch_;
@@ -315,8 +342,18 @@ void Scheduler::result(int engine, const std::vector<uint32_t>& words)
         emit_phase(c, res_timing_, false);
         job_window(c);
     } else {
-        count(res_status_ == 2 || res_status_ == 3 ? kFetch : kFailure);
-        fail(index);
+        // A failed decode of a tone far from 0 Hz is tried once more at 0 Hz, because a stronger
+        // neighbour on the channel above can pull the tone's frequency by some kilohertz.
+        const bool fetch = res_status_ == 2 || res_status_ == 3;
+        const int frequency = int(int16_t(uint16_t(c.frequency)));
+        count(fetch ? kFetch : kFailure);
+        if (!c.synced && !c.retried && !fetch && (frequency >= kRetryFrequency || frequency < -kRetryFrequency)) {
+            c.retried = true;
+            c.frequency = 0;
+            c.pending = true;
+        } else {
+            fail(index);
+        }
     }
     pass();
 }
@@ -431,7 +468,7 @@ uint32_t Scheduler::read_register(int address) const
     case 0x004:
         return (uint32_t(s.used) << 31) | (uint32_t(s.synced) << 30) | (uint32_t(s.pending) << 29) |
                (uint32_t(s.inflight) << 28) | (uint32_t(s.fails & 15) << 24) |
-               (uint32_t(s.channel) << 16) | (uint32_t(s.bsic) << 8);
+               (uint32_t(s.channel) << 16) | (uint32_t(s.bsic) << 8) | (uint32_t(s.retried) << 7);
     case 0x005: return s.fn;
     case 0x006: return uint32_t(s.base >> 32);
     case 0x007: return uint32_t(s.base);

@@ -53,7 +53,8 @@ public:
     static constexpr uint64_t kFrames51 = sched_bits_q4(51 * 1250);
     static constexpr uint64_t kFrames204 = sched_bits_q4(204 * 1250);
     static constexpr uint64_t kToneToSch = sched_bits_q4(1250 - 148);
-    static constexpr uint64_t kWindow = sched_bits_q4(8);
+    static constexpr uint64_t kWindow = sched_bits_q4(16);
+    static constexpr uint64_t kMatchWindow = sched_bits_q4(4);
     static constexpr uint64_t kFrame1024 = sched_bits_q4(1250 * 1024);
     static constexpr int64_t kGuard = int64_t(3996) << 12;
 
@@ -66,6 +67,7 @@ public:
     static constexpr int kAcqTimeout = 96;
     static constexpr int kSyncTimeout = 288;
     static constexpr int kEvictAge = 20;
+    static constexpr int kRetryFrequency = 1024;    // Hz, a tone at least this far from 0 Hz gets a retry there
 
     enum Counter {
         kEvents, kOpened, kNoRoom, kJobsAcq, kJobsTrack, kSuccess, kFailure, kFetch,
@@ -80,6 +82,8 @@ public:
     void reset();
 
     // Inputs, in the order the RTL accepts them (tone events and channel power as the power unit sends them)
+    void positions(uint64_t committed, uint64_t valid_from, int epoch);
+    // The same for a range known to be readable
     void positions(uint64_t committed, int epoch);
     void tone(const ToneEvent& event);
     void power(const PowerRecord& word);
@@ -114,6 +118,7 @@ public:
         int stamp = 0;
         bool pending = false;
         bool inflight = false;
+        bool retried = false;    // acquisition sent again at 0 Hz
         uint64_t last = 0;       // last time word of the fetch, modulo 2^20
         uint64_t due = 0;        // last committed position for dispatch, modulo 2^20
     };
@@ -130,6 +135,9 @@ private:
 
     void pass();
     void epoch_change(int epoch);
+    void set_epoch(int epoch);
+    bool duplicate(const Context& c, uint64_t timing, int bsic) const;
+    static bool aligned(uint64_t a, uint64_t b, uint64_t window);
     void job_window(Context& c);
     void fail(int index);
     void release(int index);

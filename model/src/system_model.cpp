@@ -166,7 +166,7 @@ void SystemModel::frame(const ChannelizerFrame& done)
     }
 
     if (!outputs_.words.empty() && ring_.started()) {
-        scheduler_.positions(ring_.committed(), ring_.epoch());
+        scheduler_.positions(ring_.committed(), ring_.valid_from(), ring_.epoch());
         drain(now);
         dispatch(now);
     }

@@ -595,6 +595,7 @@ struct Totals {
     long tones = 0;
     double tone_error = 0.0;
     int duplicated = 0;
+    int reacquired = 0;
     double full_share = 0.0;
     int full_runs = 0;
     std::vector<double> times;
@@ -650,6 +651,7 @@ int summarize(const std::vector<std::string>& paths)
                 t.tones += tones;
                 t.tone_error += tones * std::stod(map["tone_bias_bits"]);
                 t.duplicated += std::stoi(map["acq_records"]) > 1 ? 1 : 0;
+                t.reacquired += std::stoi(map["ok"]) > 1 ? 1 : 0;
                 if (map["required"] == "1") {
                     ++t.required;
                     auto& entry = t.classes[cell_class(map)];
@@ -710,11 +712,13 @@ int summarize(const std::vector<std::string>& paths)
 
     std::printf("\n| Kind | False tone events per run | Events without room per run | Runs with all 64 contexts in use |"
                 " Share of time with all in use | Mean tone end error (bits) | Cells acquired more than once |"
-                " Weaker co-channel cells identified |\n|---|---|---|---|---|---|---|---|\n");
+                " Cells decoded by more than one acquisition | Weaker co-channel cells identified |\n"
+                "|---|---|---|---|---|---|---|---|---|\n");
     for (auto& [kind, t] : totals)
-        std::printf("| %s | %.0f | %.0f | %d | %.3f | %+.2f | %d | %d of %d |\n", kind.c_str(),
+        std::printf("| %s | %.0f | %.0f | %d | %.3f | %+.2f | %d | %d | %d of %d |\n", kind.c_str(),
                     double(t.false_tones) / t.runs, double(t.no_room) / t.runs, t.full_runs, t.full_share / t.runs,
-                    t.tones ? t.tone_error / t.tones : 0.0, t.duplicated, t.optional_identified, t.optional);
+                    t.tones ? t.tone_error / t.tones : 0.0, t.duplicated, t.reacquired, t.optional_identified,
+                    t.optional);
 
     for (auto& [kind, t] : totals)
         for (const std::string& miss : t.misses)

@@ -63,7 +63,8 @@ void constants()
     // n bits are round(n 196608 / 65) sixteenths
     check(sched_bits_q4(1250) == kFrame, "frame constant", double(sched_bits_q4(1250)), double(kFrame));
     check(Scheduler::kFrame == kFrame && Scheduler::kFrames51 == kFrames51 && Scheduler::kFrames204 == kFrames204 &&
-              Scheduler::kToneToSch == kToneToSch && Scheduler::kWindow == 24198,
+              Scheduler::kToneToSch == kToneToSch && Scheduler::kWindow == 48396 &&
+              Scheduler::kMatchWindow == 12099,
           "cell timing constants");
 }
 
@@ -71,7 +72,7 @@ void constants()
 void readiness()
 {
     Scheduler s;
-    s.positions(39000, 0);
+    s.positions(39000, 0, 0);
     s.tone(tone(7, 10000000, 123));
     const Scheduler::Context& c = s.context(0);
     check(c.used && c.base == 10000000ull * 16 + kToneToSch, "SCH predicted 1102 bits after the tone's end",
@@ -81,9 +82,9 @@ void readiness()
     const uint64_t last = last_word(0, start), first = first_word(0, start);
     check(last == 40001 && first == 39868, "acquisition window of the fetch", double(last), 40001);
 
-    s.positions(last, 0);
+    s.positions(last, 0, 0);
     check(s.ready_jobs().empty(), "not ready while the last word is uncommitted");
-    s.positions(last + 1, 0);
+    s.positions(last + 1, 0, 0);
     const auto jobs = s.ready_jobs();
     check(jobs.size() == 1, "ready once the last word is committed", double(jobs.size()), 1);
     if (!jobs.empty()) {
@@ -93,9 +94,9 @@ void readiness()
               "acquisition job fields", double(job.start), double(start));
     }
 
-    s.positions(first + 3996, 0);
+    s.positions(first + 3996, 0, 0);
     check(s.ready_jobs().size() == 1 && s.counter(Scheduler::kMissed) == 0, "still due at T_first + 3996");
-    s.positions(first + 3997, 0);
+    s.positions(first + 3997, 0, 0);
     check(s.ready_jobs().empty() && s.counter(Scheduler::kMissed) == 1, "dropped as a miss past T_first + 3996",
           s.counter(Scheduler::kMissed), 1);
     check(!s.context(0).used && s.counter(Scheduler::kReleased) == 1,
@@ -106,11 +107,11 @@ void readiness()
 void earliest_deadline()
 {
     Scheduler s;
-    s.positions(30000, 0);
+    s.positions(30000, 0, 0);
     s.tone(tone(9, 10005000));
     s.tone(tone(3, 10000000));
     s.tone(tone(5, 10000000));
-    s.positions(41000, 0);
+    s.positions(41000, 0, 0);
     const auto jobs = s.ready_jobs();
     check(jobs.size() == 3, "three ready jobs", double(jobs.size()), 3);
     if (jobs.size() == 3)
@@ -126,9 +127,9 @@ void earliest_deadline()
 void success()
 {
     Scheduler s;
-    s.positions(39000, 0);
+    s.positions(39000, 0, 0);
     s.tone(tone(7, 10000000, 123));
-    s.positions(41000, 0);
+    s.positions(41000, 0, 0);
     const auto jobs = s.ready_jobs();
     std::string why;
     check(!jobs.empty() && s.dispatch(1, jobs[0], &why), "dispatch of the acquisition job");
@@ -158,9 +159,9 @@ void success()
           "slot phase after a success");
 
     const uint64_t start = (timing + kFrames204) >> 4;
-    s.positions(last_word(1, start), 0);
+    s.positions(last_word(1, start), 0, 0);
     check(s.ready_jobs().empty(), "tracking job waits for its last word");
-    s.positions(last_word(1, start) + 1, 0);
+    s.positions(last_word(1, start) + 1, 0, 0);
     const auto next = s.ready_jobs();
     check(next.size() == 1 && next[0].kind == 1 && next[0].start == start && next[0].frequency == 163,
           "tracking job fields", next.empty() ? -1.0 : double(next[0].start), double(start));
@@ -170,12 +171,12 @@ void success()
 void release()
 {
     Scheduler s;
-    s.positions(39000, 0);
+    s.positions(39000, 0, 0);
     uint64_t te = 10000000;
     for (int attempt = 1; attempt <= 2; ++attempt) {
         s.tone(tone(7, te));
         const uint64_t start = (te * 16 + kToneToSch) / 16;
-        s.positions(last_word(0, start) + 1, 0);
+        s.positions(last_word(0, start) + 1, 0, 0);
         const auto jobs = s.ready_jobs();
         std::string why;
         if (jobs.empty() || !s.dispatch(0, jobs[0], &why)) {
@@ -192,9 +193,9 @@ void release()
 
     // Synchronized: 8 failed attempts, 51 frames apart, with tones keeping it refreshed
     Scheduler t;
-    t.positions(39000, 0);
+    t.positions(39000, 0, 0);
     t.tone(tone(7, 10000000));
-    t.positions(41000, 0);
+    t.positions(41000, 0, 0);
     std::string why;
     t.dispatch(0, t.ready_jobs().at(0), &why);
     const uint64_t timing = 10000000ull * 16 + kToneToSch;
@@ -202,7 +203,7 @@ void release()
     uint64_t base = timing + kFrames204;
     for (int attempt = 1; attempt <= 8; ++attempt) {
         const uint64_t start = base >> 4;
-        t.positions(last_word(1, start) + 1, 0);
+        t.positions(last_word(1, start) + 1, 0, 0);
         t.tone(tone(7, (base - kToneToSch) / 16));
         const auto jobs = t.ready_jobs();
         if (jobs.empty() || jobs[0].start != start || !t.dispatch(0, jobs[0], &why)) {
@@ -221,23 +222,23 @@ void release()
     // No refresh for more than 96 stamp units releases an unsynchronized context. The tone lies
     // late enough that its job is not yet overdue, because a miss would release it first.
     Scheduler u;
-    u.positions(40 * 1024, 0);
+    u.positions(40 * 1024, 0, 0);
     u.tone(tone(7, 34800000));
-    u.positions(136 * 1024, 0);
+    u.positions(136 * 1024, 0, 0);
     check(u.context(0).used, "kept at 96 stamp units");
-    u.positions(137 * 1024, 0);
+    u.positions(137 * 1024, 0, 0);
     check(!u.context(0).used, "released past 96 stamp units");
 
     // And more than 288 units a synchronized one
     Scheduler v;
-    v.positions(39 * 1024, 0);
+    v.positions(39 * 1024, 0, 0);
     v.tone(tone(7, 10000000));
-    v.positions(40 * 1024, 0);
+    v.positions(40 * 1024, 0, 0);
     v.dispatch(0, v.ready_jobs().at(0), &why);
     v.result(0, result(0, 0, 0, 7, 21, 1001, timing, 0, 5000, 2560));
-    v.positions(40 * 1024 + 288 * 1024, 0);
+    v.positions(40 * 1024 + 288 * 1024, 0, 0);
     check(v.context(0).used, "synchronized context kept at 288 stamp units");
-    v.positions(40 * 1024 + 289 * 1024, 0);
+    v.positions(40 * 1024 + 289 * 1024, 0, 0);
     check(!v.context(0).used, "synchronized context released past 288 stamp units");
 }
 
@@ -246,27 +247,27 @@ void takeover()
 {
     // Jobs not yet overdue at 121 x 1024 words, so no context goes by a miss
     Scheduler s;
-    s.positions(100 * 1024, 0);
+    s.positions(100 * 1024, 0, 0);
     for (int k = 0; k < 64; ++k)
         s.tone(tone(k, 31000000 + uint64_t(k) * 1000));
     check(s.counter(Scheduler::kOpened) == 64, "64 contexts open", s.counter(Scheduler::kOpened), 64);
-    s.positions(120 * 1024, 0);
+    s.positions(120 * 1024, 0, 0);
     s.tone(tone(100, 31500000));
     check(s.counter(Scheduler::kNoRoom) == 1, "no room at 20 stamp units", s.counter(Scheduler::kNoRoom), 1);
-    s.positions(121 * 1024, 0);
+    s.positions(121 * 1024, 0, 0);
     s.tone(tone(100, 31600000));
     check(s.counter(Scheduler::kOpened) == 65 && s.context(0).used && s.context(0).channel == 100,
           "takeover of the oldest context past 20 stamp units", s.context(0).channel, 100);
 }
 
-// Within 8 bits (1512 samples) of the context's timing modulo one frame (Tone events)
+// Within 16 bits (3024.75 samples) of the context's timing modulo one frame (Tone events)
 void consistency()
 {
-    const int64_t offsets[] = {1512, -1512, 1513, -1513, 236308 + 1500, 2 * 236308 - 1530};
+    const int64_t offsets[] = {3024, -3024, 3025, -3025, 236308 + 3000, 2 * 236308 - 3050};
     const bool same[] = {true, true, false, false, true, false};
     for (int n = 0; n < 6; ++n) {
         Scheduler s;
-        s.positions(30000, 0);
+        s.positions(30000, 0, 0);
         s.tone(tone(7, 10000000));
         s.tone(tone(7, uint64_t(10000000 + offsets[n])));
         char text[80];
@@ -276,43 +277,191 @@ void consistency()
 
     // Another channel never matches
     Scheduler s;
-    s.positions(30000, 0);
+    s.positions(30000, 0, 0);
     s.tone(tone(7, 10000000));
     s.tone(tone(8, 10000000));
     check(s.counter(Scheduler::kOpened) == 2, "same timing on another channel opens a context");
+}
+
+// Synchronizes context 0 on channel 7 with BSIC 21 from a tone at te; returns the measured start
+uint64_t synchronize(Scheduler& s, uint64_t te)
+{
+    s.tone(tone(7, te));
+    const uint64_t start = (te * 16 + kToneToSch) / 16;
+    s.positions(last_word(0, start) + 1, 0, 0);
+    std::string why;
+    const auto jobs = s.ready_jobs();
+    if (jobs.empty() || !s.dispatch(0, jobs[0], &why))
+        check(false, "acquisition of the first context");
+    const uint64_t timing = te * 16 + kToneToSch + 200;
+    s.result(0, result(0, 0, 0, 7, 21, 1001, timing, 0, 5000, 2560));
+    return timing;
+}
+
+// An acquisition that finds a synchronized cell again releases its context (Engine results)
+void duplicates()
+{
+    // Tone 20 bits off the synchronized context, which opens a second context
+    const uint64_t te = 10000000;
+    const int64_t bit = 189;
+    const int64_t offsets[] = {0, 4 * bit - 20, -4 * bit + 20, 4 * bit + 10, 0};
+    const int bsics[] = {21, 21, 21, 21, 22};
+    const bool released[] = {true, true, true, false, false};
+    for (int n = 0; n < 5; ++n) {
+        Scheduler s;
+        s.positions(39000, 0, 0);
+        const uint64_t timing = synchronize(s, te);
+        const uint64_t later = te + 10 * 236308 + 20 * 189;
+        s.tone(tone(7, later));
+        check(s.context(1).used, "a tone 20 bits off opens a second context");
+        const uint64_t start = (later * 16 + kToneToSch) / 16;
+        s.positions(last_word(0, start) + 1, 0, 0);
+        const auto jobs = s.ready_jobs();
+        std::string why;
+        if (jobs.empty() || jobs[0].context != 1 || !s.dispatch(1, jobs[0], &why)) {
+            check(false, "acquisition of the second context");
+            continue;
+        }
+        const std::size_t records = s.reports.size();
+        const uint64_t decoded = timing + 11 * kFrame + uint64_t(offsets[n] * 16);
+        s.result(1, result(0, 0, 1, 7, bsics[n], 1012, decoded, 0, 5000, 2560));
+        char text[120];
+        std::snprintf(text, sizeof text, "decode %lld samples off with BSIC %d %s", (long long)offsets[n], bsics[n],
+                      released[n] ? "releases the new context" : "keeps it");
+        check(s.context(1).used != released[n] && (s.reports.size() == records) == released[n], text,
+              s.context(1).used, !released[n]);
+        check(s.context(0).used && s.context(0).synced, "the synchronized context stays");
+    }
+
+    // A synchronized cell's tone within 16 bits only refreshes its context
+    Scheduler s;
+    s.positions(39000, 0, 0);
+    synchronize(s, te);
+    s.tone(tone(7, te + 10 * 236308 + 15 * 189));
+    check(s.counter(Scheduler::kOpened) == 1, "tone 15 bits off refreshes the synchronized context",
+          s.counter(Scheduler::kOpened), 1);
+}
+
+// One retry at 0 Hz after a failed acquisition far from it (Engine results)
+void retry()
+{
+    const int frequencies[] = {2500, 1024, 1023, -1024, -1025, 2500};
+    const int statuses[] = {1, 4, 4, 1, 1, 2};
+    const bool retried[] = {true, true, false, false, true, false};
+    for (int n = 0; n < 6; ++n) {
+        Scheduler s;
+        s.positions(39000, 0, 0);
+        s.tone(tone(7, 10000000, frequencies[n]));
+        s.positions(41000, 0, 0);
+        std::string why;
+        auto jobs = s.ready_jobs();
+        if (jobs.empty() || !s.dispatch(0, jobs[0], &why)) {
+            check(false, "first acquisition");
+            continue;
+        }
+        const SchedulerJob first = jobs[0];
+        s.result(0, result(0, statuses[n], 0, 7, 0, 0, 0, 0, 0, 0));
+        jobs = s.ready_jobs();
+        char text[120];
+        std::snprintf(text, sizeof text, "status %d at %d Hz %s", statuses[n], frequencies[n],
+                      retried[n] ? "is sent again at 0 Hz" : "releases the context");
+        const bool again = jobs.size() == 1 && jobs[0].start == first.start && jobs[0].frequency == 0 &&
+                           jobs[0].kind == 0 && s.context(0).used;
+        check(again == retried[n] && s.context(0).used == retried[n], text, again, retried[n]);
+        if (!again)
+            continue;
+        s.dispatch(2, jobs[0], &why);
+        s.result(2, result(0, 4, 0, 7, 0, 0, 0, 0, 0, 0));
+        check(!s.context(0).used && s.ready_jobs().empty(), "a failed retry releases the context");
+    }
+
+    // A success at 0 Hz keeps the residual as the cell's frequency
+    Scheduler s;
+    s.positions(39000, 0, 0);
+    s.tone(tone(7, 10000000, 2500));
+    s.positions(41000, 0, 0);
+    std::string why;
+    for (int attempt = 0; attempt < 2; ++attempt) {
+        const auto jobs = s.ready_jobs();
+        if (jobs.empty() || !s.dispatch(0, jobs[0], &why)) {
+            check(false, "acquisition and its retry dispatched", attempt, 2);
+            return;
+        }
+        if (attempt == 0)
+            s.result(0, result(0, 1, 0, 7, 0, 0, 0, 0, 0, 0));
+    }
+    s.result(0, result(0, 0, 0, 7, 21, 1001, 10000000ull * 16 + kToneToSch, -150, 5000, 2560));
+    check(s.context(0).synced && int(int16_t(uint16_t(s.context(0).frequency))) == -150,
+          "frequency after a retry", int(int16_t(uint16_t(s.context(0).frequency))), -150);
 }
 
 // Epoch changes (Epoch, reset and enables)
 void epoch()
 {
     Scheduler s;
-    s.positions(30000, 5);
+    s.positions(30000, 0, 5);
     check(s.reports.empty() && s.epoch() == 5, "first input sets the epoch without a record");
     s.tone(tone(7, 10000000, 0, 5));
-    s.positions(31000, 6);
-    check(!s.context(0).used, "a newer epoch discards every context");
+    s.positions(31000, 0, 6);
+    check(!s.context(0).used, "a change of epoch discards every context");
     check(s.reports.size() == 1, "one status record", double(s.reports.size()), 1);
     if (!s.reports.empty()) {
         const auto& r = s.reports[0];
         check(r.size() == 19 && r[0] == 0x06011300u && r[1] == 6u << 24 && r[2] == 0 && r[5] == 0x01050000u,
               "status record of an epoch change", r.size() > 5 ? r[5] : 0, 0x01050000u);
     }
-    s.positions(50000, 5);
-    check(s.committed() == 31000 && s.epoch() == 6, "an older epoch is ignored", double(s.committed()), 31000);
     s.tone(tone(7, 20000000, 0, 7));
     check(s.epoch() == 7 && s.reports.size() == 2, "a tone brings the next epoch", s.epoch(), 7);
     check(s.committed() == 0, "committed position cleared by a tone of a new epoch", double(s.committed()), 0);
     check(s.context(0).used && s.ready_jobs().empty(), "the tone opens a context that waits for positions");
+
+    // Jumps of 128 and 200 and a step back each clear the table, whatever their order
+    const int steps[] = {128, 200, 255};
+    int epoch = 7;
+    for (int step : steps) {
+        s.positions(40000, 0, epoch);
+        s.tone(tone(7, 10000000, 0, epoch));
+        const std::size_t records = s.reports.size();
+        epoch = (epoch + step) & 0xff;
+        s.positions(41000, 0, epoch);
+        char text[80];
+        std::snprintf(text, sizeof text, "an epoch step of %d clears the table", step);
+        check(!s.context(0).used && s.epoch() == epoch && s.committed() == 41000 && s.reports.size() == records + 1,
+              text, s.epoch(), epoch);
+    }
+
+    // An empty range (committed equal to valid-from) sets only an unknown epoch
+    Scheduler e;
+    e.positions(500, 500, 9);
+    check(e.read_register(0x002) == 0x109 && e.committed() == 0 && e.reports.empty(),
+          "an empty range sets an unknown epoch without a record or a position", e.read_register(0x002), 0x109);
+    e.positions(30000, 29000, 9);
+    e.tone(tone(7, 10000000, 0, 9));
+    e.positions(0, 0, 9);
+    check(e.committed() == 30000 && e.context(0).used, "an empty range of the same epoch is ignored",
+          e.committed(), 30000);
+    e.positions(0, 0, 0);
+    check(e.epoch() == 9 && e.committed() == 30000 && e.context(0).used && e.reports.empty(),
+          "an empty range of another epoch is ignored", e.committed(), 30000);
+    e.positions(30010, 30000, 9);
+    check(e.committed() == 30010 && e.context(0).used, "positions resume after an empty range");
+
+    // After an empty range has set the epoch, the first positions of another one change it
+    Scheduler f;
+    f.positions(0, 0, 0);
+    f.positions(17, 16, 1);
+    check(f.epoch() == 1 && f.reports.size() == 1, "positions of a new epoch after an empty range",
+          double(f.reports.size()), 1);
 }
 
 // Fetch failures, decode failures and orphans (Engine results)
 void accounting()
 {
     Scheduler s;
-    s.positions(39000, 0);
+    s.positions(39000, 0, 0);
     s.tone(tone(7, 10000000));
     s.tone(tone(9, 10000000));
-    s.positions(41000, 0);
+    s.positions(41000, 0, 0);
     std::string why;
     auto jobs = s.ready_jobs();
     s.dispatch(0, jobs.at(0), &why);
@@ -324,13 +473,13 @@ void accounting()
 
     // A result for a context that went away with an epoch change is an orphan
     s.tone(tone(7, 10000000 + 2363077));
-    s.positions(41000 + 9300, 0);
+    s.positions(41000 + 9300, 0, 0);
     jobs = s.ready_jobs();
     if (jobs.empty() || !s.dispatch(2, jobs.at(0), &why)) {
         check(false, "dispatch before the epoch change");
         return;
     }
-    s.positions(60000, 1);
+    s.positions(60000, 0, 1);
     const std::size_t records = s.reports.size();
     s.result(2, result(0, 0, jobs[0].context, 7, 21, 1001, 160000000, 0, 5000, 2560));
     check(s.counter(Scheduler::kOrphan) == 1 && s.reports.size() == records, "orphan result discarded",
@@ -341,7 +490,7 @@ void accounting()
 void records()
 {
     Scheduler s;
-    s.positions(1000, 4);
+    s.positions(1000, 0, 4);
     PowerRecord word;
     word.channel = 200;
     word.power = 15360;
@@ -359,7 +508,7 @@ void records()
 
     // Divider 2 passes every other sweep, a sweep ending with channel 255
     Scheduler d;
-    d.positions(1000, 0);
+    d.positions(1000, 0, 0);
     d.write_register(0x001, 2);
     int passed = 0;
     for (int sweep = 0; sweep < 4; ++sweep)
@@ -376,7 +525,7 @@ void records()
 
     // A record that does not fit in the 512-word queue is dropped whole
     Scheduler q;
-    q.positions(1000, 0);
+    q.positions(1000, 0, 0);
     for (int n = 0; n < 86; ++n) {
         PowerRecord w;
         w.channel = n;
@@ -387,14 +536,14 @@ void records()
 
     // A status request carries reason 2 and 256 pos_committed
     Scheduler r;
-    r.positions(1000, 3);
+    r.positions(1000, 0, 3);
     r.write_register(0x002, 1);
     check(r.reports.size() == 1 && r.reports[0][5] == (2u << 24 | 3u << 16) && r.reports[0][2] == 256000u,
           "status record on request", r.reports.empty() ? 0 : r.reports[0][2], 256000);
 
     // Control bit 0 clear ignores tone events, bit 1 clear stops type-2 records
     Scheduler off;
-    off.positions(30000, 0);
+    off.positions(30000, 0, 0);
     off.write_register(0x000, 0);
     off.tone(tone(7, 10000000));
     off.power(word);
@@ -413,6 +562,8 @@ int main()
     release();
     takeover();
     consistency();
+    duplicates();
+    retry();
     epoch();
     accounting();
     records();

@@ -11,7 +11,8 @@ module scheduler #(
     parameter integer FETCH_LAST_ACQ    = 32034,
     parameter integer FETCH_FIRST_TRACK = 323,
     parameter integer FETCH_LAST_TRACK  = 29765,
-    parameter integer WINDOW_BITS       = 8,
+    parameter integer WINDOW_BITS       = 16,
+    parameter integer MATCH_BITS        = 4,
     parameter integer ACQ_FAIL_LIMIT    = 1,
     parameter integer SYNC_FAIL_LIMIT   = 8,
     parameter integer ACQ_TIMEOUT       = 96,     // units of 1024 time words
@@ -104,6 +105,8 @@ module scheduler #(
     localparam [51:0] DUE_TRACK   = FETCH_FIRST_TRACK * 16 + GUARD_Q4;
     localparam [51:0] WINDOW_Q4   = bits_q4(WINDOW_BITS);
     localparam [51:0] FRAME_LESS_WINDOW = FRAME_Q4 - WINDOW_Q4;
+    localparam [51:0] MATCH_Q4    = bits_q4(MATCH_BITS);
+    localparam [51:0] FRAME_LESS_MATCH = FRAME_Q4 - MATCH_Q4;
     localparam [51:0] FRAME_1024_Q4 = bits_q4(1250 * 1024);
     localparam [21:0] HYPERFRAME  = 22'd2715648;
 
@@ -148,7 +151,10 @@ module scheduler #(
         S_T_FIRST   = 6'd37,
         S_T_DIFF    = 6'd38,
         S_JOB_END   = 6'd39,
-        S_FAIL_BASE = 6'd40;
+        S_FAIL_BASE = 6'd40,
+        S_M_CHECK   = 6'd41,
+        S_M_END     = 6'd42,
+        S_M_RESUME  = 6'd43;
 
     localparam [2:0]
         K_TONE     = 3'd0,
@@ -157,7 +163,8 @@ module scheduler #(
         K_DISPATCH = 3'd3,
         K_SNAPSHOT = 3'd4,
         K_POWER    = 3'd5,
-        K_OTHER    = 3'd6;
+        K_OTHER    = 3'd6,
+        K_MATCH    = 3'd7;
 
     // Counter numbers
     localparam [3:0]
@@ -216,12 +223,13 @@ module scheduler #(
     reg        cell_inflight;
     reg [19:0] cell_last;
     reg [19:0] cell_due;
+    reg        cell_retry;
 
-    localparam integer CTX_BITS = 1 + 1 + 8 + 52 + 22 + 6 + 16 + 16 + 4 + 16 + 1 + 1 + 20 + 20;
+    localparam integer CTX_BITS = 1 + 1 + 8 + 52 + 22 + 6 + 16 + 16 + 4 + 16 + 1 + 1 + 20 + 20 + 1;
 
     wire [CTX_BITS-1:0] ctx_pack = {cell_used, cell_synced, cell_channel, cell_base, cell_fn, cell_bsic, cell_freq,
                                     cell_power, cell_fails, cell_stamp, cell_pending, cell_inflight,
-                                    cell_last, cell_due};
+                                    cell_last, cell_due, cell_retry};
 
     // Context RAM
     // The read data of a cycle that writes the same context is never used, so the
@@ -252,6 +260,11 @@ module scheduler #(
     reg [15:0] result_freq;
     reg [15:0] result_power;
     reg [15:0] result_snr;
+
+    // Search for a synchronized context that an acquisition has found again
+    reg [5:0]  owner;
+    reg        match_done;
+    reg        match_found;
 
     // Engines
     reg [3:0]  engine_busy;
@@ -306,7 +319,7 @@ module scheduler #(
                 op_a = hold;
                 op_b = TONE_TO_SCH;
             end
-            S_T_CHECK: begin
+            S_T_CHECK, S_M_CHECK: begin
                 op_a = hold;
                 op_b = ~cell_base;
                 op_c = 1'b1;
@@ -363,6 +376,13 @@ module scheduler #(
     wire        earlier = due_order[19];
     wire [4:0]  fails_next = {1'b0, cell_fails} + 5'd1;
     wire        fail_limit = cell_synced ? (fails_next >= SYNC_FAIL_LIMIT[4:0]) : (fails_next >= ACQ_FAIL_LIMIT[4:0]);
+
+    // Tone frequency outside -1024 to +1023 Hz, which gets a second acquisition at 0 Hz
+    wire        freq_far = cell_freq[15:10] != 6'd0 && cell_freq[15:10] != 6'h3f;
+    wire        fetch_fail = result_status == 8'd2 || result_status == 8'd3;
+    wire        in_window = (task_kind == K_MATCH) ?
+                            (distance[31:0] < MATCH_Q4[31:0] || distance[31:0] > FRAME_LESS_MATCH[31:0]) :
+                            (distance[31:0] < WINDOW_Q4[31:0] || distance[31:0] > FRAME_LESS_WINDOW[31:0]);
 
     reg  [5:0]  free_context;
     reg         free_found;
@@ -541,13 +561,13 @@ module scheduler #(
         endcase
     end
 
-    // Epoch of an input, compared with the current one
-    wire [7:0] te_epoch_step  = te_epoch - epoch;
-    wire [7:0] pos_epoch_step = pos_epoch - epoch;
-    wire       te_newer  = epoch_known && te_epoch_step != 8'd0 && !te_epoch_step[7];
-    wire       te_older  = epoch_known && te_epoch_step[7];
-    wire       pos_newer = epoch_known && pos_epoch_step != 8'd0 && !pos_epoch_step[7];
-    wire       pos_older = epoch_known && pos_epoch_step[7];
+    // Epoch of an input against the current one. Any difference is a change, because an
+    // order comparison of 8-bit epochs aliases. An empty range (valid-from equal to committed)
+    // carries no position and sets only an unknown epoch, because the SRAM controller publishes
+    // one with epoch 0 and position 0 after its own reset.
+    wire       te_changed  = epoch_known && te_epoch != epoch;
+    wire       pos_changed = epoch_known && pos_epoch != epoch;
+    wire       pos_empty   = pos_valid_from == pos_committed;
 
     wire sweep_pass = power_enable && sweep_divider != 8'd0 && sweep_count == 8'd0;
 
@@ -555,7 +575,7 @@ module scheduler #(
 
     // Handshakes
     assign te_ready = !rst_eng && state == S_IDLE && !new_epoch_pending && !snapshot_request
-                      && !status_request && !pass_due && !result_found && te_valid && !te_newer;
+                      && !status_request && !pass_due && !result_found && te_valid && !te_changed;
     assign cp_ready = !rst_eng && ((state == S_IDLE && !new_epoch_pending && !snapshot_request
                       && !status_request && !pass_due && !result_found && !te_valid && !sweep_pass)
                       || state == S_POWER);
@@ -584,6 +604,7 @@ module scheduler #(
             K_RESULT:   after_load = S_R_EVAL;
             K_PASS:     after_load = S_P_EVAL;
             K_DISPATCH: after_load = S_D_EVAL;
+            K_MATCH:    after_load = match_done ? S_M_RESUME : S_M_CHECK;
             default:    after_load = S_SNAPSHOT;
         endcase
         case (task_kind)
@@ -633,12 +654,16 @@ module scheduler #(
         end else begin
 
             // Ring positions
-            if (pos_update && !pos_older) begin
+            if (pos_update && pos_empty && !epoch_known) begin
+                epoch <= pos_epoch;
+                epoch_known <= 1'b1;
+            end
+            if (pos_update && !pos_empty) begin
                 if (!epoch_known) begin
                     epoch <= pos_epoch;
                     epoch_known <= 1'b1;
                 end
-                if (pos_newer) begin
+                if (pos_changed) begin
                     new_epoch_pending <= 1'b1;
                     new_epoch <= pos_epoch;
                 end
@@ -710,12 +735,12 @@ module scheduler #(
                             epoch <= te_epoch;
                             epoch_known <= 1'b1;
                         end
-                        if (te_newer) begin
+                        if (te_changed) begin
                             record_epoch <= epoch;
                             epoch <= te_epoch;
                             committed <= 40'd0;
                             state <= S_EPOCH;
-                        end else if (!te_older && open_enable) begin
+                        end else if (open_enable) begin
                             task_kind <= K_TONE;
                             hold <= {te_index, 4'd0};
                             event_channel <= te_channel;
@@ -738,7 +763,7 @@ module scheduler #(
 
                 S_LOADED: begin
                     {cell_used, cell_synced, cell_channel, cell_base, cell_fn, cell_bsic, cell_freq, cell_power, cell_fails,
-                     cell_stamp, cell_pending, cell_inflight, cell_last, cell_due} <= ctx_rdata;
+                     cell_stamp, cell_pending, cell_inflight, cell_last, cell_due, cell_retry} <= ctx_rdata;
                     state <= after_load;
                 end
 
@@ -757,7 +782,7 @@ module scheduler #(
 
                 S_T_NEXT: begin
                     if (ctx[6])
-                        state <= S_T_OPEN;
+                        state <= (task_kind == K_MATCH) ? S_M_END : S_T_OPEN;
                     else
                         state <= S_LOAD;
                 end
@@ -809,7 +834,10 @@ module scheduler #(
                 end
 
                 S_T_WINDOW: begin
-                    if (distance[31:0] < WINDOW_Q4[31:0] || distance[31:0] > FRAME_LESS_WINDOW[31:0]) begin
+                    if (in_window && task_kind == K_MATCH) begin
+                        match_found <= 1'b1;
+                        state <= S_M_END;
+                    end else if (in_window) begin
                         state <= S_T_REFRESH;
                     end else begin
                         ctx <= ctx + 7'd1;
@@ -824,6 +852,7 @@ module scheduler #(
                         cell_freq <= event_frequency;
                         cell_power <= event_level;
                         cell_pending <= 1'b1;
+                        cell_retry <= 1'b0;
                         state <= S_JOB_LAST;
                     end else begin
                         state <= S_STORE;
@@ -845,6 +874,7 @@ module scheduler #(
                         cell_stamp <= now_stamp;
                         cell_pending <= 1'b1;
                         cell_inflight <= 1'b0;
+                        cell_retry <= 1'b0;
                         count_index <= C_OPENED;
                         state <= S_JOB_LAST;
                     end else if (evict_found) begin
@@ -914,14 +944,57 @@ module scheduler #(
                     cell_inflight <= 1'b0;
                     count <= 1'b1;
                     hold <= result_timing;
-                    if (result_status == 8'd0) begin
+                    if (result_status == 8'd0 && cell_synced) begin
                         count_index <= C_SUCCESS;
                         record_type <= 3'd1;
                         record_length <= 5'd9;
                         state <= S_REC_CHECK;
+                    end else if (result_status == 8'd0) begin
+                        count_index <= C_SUCCESS;
+                        owner <= ctx[5:0];
+                        event_channel <= cell_channel;
+                        task_kind <= K_MATCH;
+                        match_done <= 1'b0;
+                        match_found <= 1'b0;
+                        ctx <= 7'd0;
+                        state <= S_T_NEXT;
+                    end else if (!cell_synced && !cell_retry && !fetch_fail && freq_far) begin
+                        count_index <= C_FAILURE;
+                        cell_retry <= 1'b1;
+                        cell_freq <= 16'd0;
+                        cell_pending <= 1'b1;
+                        state <= S_STORE;
                     end else begin
-                        count_index <= (result_status == 8'd2 || result_status == 8'd3) ? C_FETCH : C_FAILURE;
+                        count_index <= fetch_fail ? C_FETCH : C_FAILURE;
                         state <= S_FAIL;
+                    end
+                end
+
+                // Same cell as a synchronized context: the acquired context goes, else its record is written
+                S_M_CHECK: begin
+                    if (cell_used && cell_synced && cell_channel == event_channel && cell_bsic == result_bsic) begin
+                        state <= S_T_DIFF;
+                    end else begin
+                        ctx <= ctx + 7'd1;
+                        state <= S_T_NEXT;
+                    end
+                end
+
+                S_M_END: begin
+                    match_done <= 1'b1;
+                    ctx <= {1'b0, owner};
+                    state <= S_LOAD;
+                end
+
+                S_M_RESUME: begin
+                    cell_inflight <= 1'b0;
+                    if (match_found) begin
+                        state <= S_RELEASE;
+                    end else begin
+                        task_kind <= K_RESULT;
+                        record_type <= 3'd1;
+                        record_length <= 5'd9;
+                        state <= S_REC_CHECK;
                     end
                 end
 
@@ -1139,10 +1212,11 @@ module scheduler #(
     wire [15:0] window_power    = snapshot[CTX_BITS-107 -: 16];
     wire [3:0]  window_fails    = snapshot[CTX_BITS-123 -: 4];
     wire [15:0] window_stamp    = snapshot[CTX_BITS-127 -: 16];
-    wire        window_pending  = snapshot[41];
-    wire        window_inflight = snapshot[40];
-    wire [19:0] window_last     = snapshot[39:20];
-    wire [19:0] window_due      = snapshot[19:0];
+    wire        window_pending  = snapshot[42];
+    wire        window_inflight = snapshot[41];
+    wire [19:0] window_last     = snapshot[40:21];
+    wire [19:0] window_due      = snapshot[20:1];
+    wire        window_retry    = snapshot[0];
 
     // Register reads
     reg rg_read_pending;
@@ -1175,7 +1249,7 @@ module scheduler #(
                     12'h002: rg_read_data <= {23'd0, epoch_known, epoch};
                     12'h003: rg_read_data <= {snapshot_done, 25'd0, snapshot_select};
                     12'h004: rg_read_data <= {window_used, window_synced, window_pending, window_inflight, window_fails,
-                                              window_channel, 2'd0, window_bsic, 8'd0};
+                                              window_channel, 2'd0, window_bsic, window_retry, 7'd0};
                     12'h005: rg_read_data <= {10'd0, window_fn};
                     12'h006: rg_read_data <= {12'd0, window_base[51:32]};
                     12'h007: rg_read_data <= window_base[31:0];
@@ -1192,7 +1266,7 @@ module scheduler #(
         end
     end
 
-    wire unused = &{1'b0, pos_valid_from, er_first, er_data[255:128], rg_write_data[31:8], record_counter_index[4],
+    wire unused = &{1'b0, er_first, er_data[255:128], rg_write_data[31:8], record_counter_index[4],
                     past_due[18:0], past_last[18:0], due_order[18:0],
                     1'b0};
 

@@ -18,7 +18,10 @@ CASES := \
 	"--case churn --seed 3 --length 8.0 --false-rate 40" \
 	"--case faults --seed 4 --length 2.5 --false-rate 10 --fault-rate 0.2 --power-every 2000" \
 	"--case epoch --seed 5 --length 3.0 --false-rate 5" \
-	"--case reset --seed 6 --length 2.2 --false-rate 5 --power-every 3000"
+	"--case reset --seed 6 --length 2.2 --false-rate 5 --power-every 3000" \
+	"--case duplicates --seed 7 --length 6.5 --false-rate 20 --jitter 1 --search 20" \
+	"--case pulled --seed 8 --length 2.5 --false-rate 5" \
+	"--case ring_reset --seed 9 --length 2.2"
 
 all: test
 

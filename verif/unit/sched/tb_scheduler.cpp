@@ -38,6 +38,7 @@ struct Cell {
     double vanish = 1e18;
     double detect = 0.9;       // chance that the detector reports an FCCH
     double decode = 0.95;      // chance that an SCH decodes
+    int pull = 0;              // Hz added to every tone's frequency
     double identified = -1;    // absolute time of the first report
 };
 
@@ -63,7 +64,20 @@ struct Options {
     double fault_rate = 0;                // share of jobs that end in a fetch or decode fault
     int power_every = 0;                  // ticks between power sweeps, 0 for none
     bool allow_misses = false;
+    double jitter = 0;                    // tone end spread, bits (0 for uniform +-2 bits)
+    double search = 16;                   // bits around an acquisition's start in which the engine finds a burst
 };
+
+// Tone end error in bits at quantiles of the faded identification runs (seeds 1 and 2, 1,343 tones)
+double tone_jitter(double u)
+{
+    static const double quantile[] = {0, 0.01, 0.025, 0.05, 0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9, 0.95, 0.975, 0.99, 1.0};
+    static const double bits[] = {-29.4, -9.5, -9.1, -6.8, -6.0, -1.4, -0.8, -0.4, 0.0, 0.6, 2.1, 2.8, 6.8, 9.4, 15.1, 19.8, 26.5};
+    int k = 0;
+    while (k < 15 && u > quantile[k + 1])
+        ++k;
+    return bits[k] + (bits[k + 1] - bits[k]) * (u - quantile[k]) / (quantile[k + 1] - quantile[k]);
+}
 
 template <size_t N>
 uint64_t field(const VlWide<N>& wide, int low, int width)
@@ -107,6 +121,7 @@ public:
     int errors_ = 0;
     bool rp_hold_ = false;
 
+    double ring_reset_until_ = 0;   // empty positions of epoch 0 until then, as after a memory reset
     std::vector<Cell> cells_;
     std::multimap<double, Tone> tones_;
     EngineSlot engines_[4];
@@ -118,6 +133,9 @@ public:
     std::vector<PhaseUpdate> rtl_phases_;
     size_t phases_compared_ = 0;
     uint64_t jobs_ = 0;
+    uint64_t retries_ = 0;
+    uint64_t duplicates_ = 0;  // acquisitions of a cell already synchronized, whose context went
+    int worst_contexts_ = 0;   // synchronized contexts of one cell, most at any tick
 
     std::function<void(Bench&)> hook;
 
@@ -232,6 +250,8 @@ public:
             job.burst = int(field(dut_->jb_burst, 2 * port, 2));
             job.epoch = int(field(dut_->jb_epoch, 8 * port, 8));
             std::string why;
+            if (job.kind == 0 && model_.context(job.context).retried)
+                ++retries_;
             if (!model_.dispatch(port, job, &why))
                 error("job mismatch: " + why);
             if (port < 4)
@@ -284,7 +304,7 @@ public:
         const Cell* found = nullptr;
         double burst = 0;
         uint32_t fn = 0;
-        const double range = (job.kind == 0 ? 16.0 : 4.0) * kBit;
+        const double range = (job.kind == 0 ? options_.search : 4.0) * kBit;
         const double start = double(job.start) + origin_;
         for (const Cell& cell : cells_) {
             if (cell.channel != job.channel)
@@ -296,6 +316,9 @@ public:
             uint32_t frame = uint32_t((uint64_t(cell.fn0) + uint64_t(k)) % kHyperframe);
             int t3 = frame % 51;
             if (t3 % 10 != 1 || t3 == 51)
+                continue;
+            // The engine's frequency estimate covers about 1 kHz around the job's frequency
+            if (std::abs(cell.frequency - int(int16_t(job.frequency))) > 1000)
                 continue;
             found = &cell;
             burst = when;
@@ -350,19 +373,30 @@ public:
             }
             dut_->er_first = 0;
             dut_->er_last = 0;
+            const int context = int((words[0] >> 8) & 63);
+            const bool acquired = words[0] >> 24 == 0 && ((words[0] >> 16) & 0xff) == 0 &&
+                                  model_.context(context).used && !model_.context(context).synced;
             model_.result(e, words);
+            if (acquired && !model_.context(context).used)
+                ++duplicates_;
             settle();
         }
     }
 
     void positions()
     {
+        const uint64_t committed = committed_at(now_);
+        positions(committed, committed > 4096 ? committed - 4096 : 0, epoch_);
+    }
+
+    void positions(uint64_t committed, uint64_t valid_from, int epoch)
+    {
         settle();
         dut_->pos_update = 1;
-        dut_->pos_committed = committed_at(now_);
-        dut_->pos_valid_from = 0;
-        dut_->pos_epoch = epoch_;
-        model_.positions(committed_at(now_), epoch_);
+        dut_->pos_committed = committed;
+        dut_->pos_valid_from = valid_from;
+        dut_->pos_epoch = epoch;
+        model_.positions(committed, valid_from, epoch);
         cycle();
         dut_->pos_update = 0;
         settle();
@@ -508,10 +542,12 @@ public:
                 continue;
             Tone tone;
             double jitter = (uniform(random_) - 0.5) * 4.0 * kBit;
+            if (options_.jitter > 0)
+                jitter = tone_jitter(uniform(random_)) * kBit;
             double tone_end = start + 148 * kBit + jitter;
             tone.deliver = tone_end + 2000;
             tone.event.channel = cell.channel;
-            tone.event.frequency = cell.frequency + int((uniform(random_) - 0.5) * 100);
+            tone.event.frequency = cell.frequency + cell.pull + int((uniform(random_) - 0.5) * 100);
             tone.event.level = 0x2000 + int(uniform(random_) * 0x800);
             tone.end = tone_end;
             tones_.insert({tone.deliver, tone});
@@ -547,7 +583,10 @@ public:
             ++ticks;
             if (hook)
                 hook(*this);
-            positions();
+            if (now_ < ring_reset_until_)
+                positions(0, 0, 0);
+            else
+                positions();
             while (!tones_.empty() && tones_.begin()->first <= now_) {
                 Tone tone = tones_.begin()->second;
                 tones_.erase(tones_.begin());
@@ -587,6 +626,21 @@ public:
         if (!options_.allow_misses && model_.counter(Scheduler::kMissed) != 0)
             error("deadline misses: " + std::to_string(model_.counter(Scheduler::kMissed)));
     }
+
+    // Synchronized contexts that hold one cell, the most over all cells
+    void count_contexts()
+    {
+        for (const Cell& cell : cells_) {
+            int held = 0;
+            for (int c = 0; c < Scheduler::kContexts; ++c) {
+                const Scheduler::Context& context = model_.context(c);
+                held += context.used && context.synced && context.channel == cell.channel && context.bsic == cell.bsic;
+            }
+            worst_contexts_ = std::max(worst_contexts_, held);
+        }
+    }
+
+    uint32_t rtl_counter(int index) { return reg_access(false, 0x010 + index, 0); }
 
     // Every cell seen for at least 1.2 s must be reported within 1 s of appearing
     int check_identified(double window = 1.0)
@@ -689,15 +743,28 @@ int run_case(Options options)
                 b.reg_access(true, 0x000, 0x3);
         };
     } else if (options.name == "epoch") {
-        // Two capture resets, the first seen in the ring positions and the second in a tone event
+        // Capture resets seen first in the ring positions and first in a tone event, and jumps of
+        // 128 and 200, which an order comparison of epochs would take for older ones
         for (int i = 0; i < 8; ++i)
             bench.add_cell(bench.make_cell(100 + 3 * i, 0, 10 * s));
         bench.add_false_tones(options.false_rate);
         bench.hook = [](Bench& b) {
             int tick = int(std::llround(b.now_ / kTick));
-            if (tick == int(0.8 * kSecond / kTick)) {
+            if (tick == int(0.8 * kSecond / kTick) || tick == int(2.2 * kSecond / kTick) ||
+                tick == int(2.6 * kSecond / kTick)) {
                 b.origin_ = b.now_;
-                b.epoch_ = (b.epoch_ + 1) & 0xff;
+                const int step = tick == int(0.8 * kSecond / kTick) ? 1 : tick == int(2.2 * kSecond / kTick) ? 128 : 200;
+                b.epoch_ = (b.epoch_ + step) & 0xff;
+                b.positions(b.committed_at(b.now_) + 1, 0, b.epoch_);
+                const uint32_t known = b.reg_access(false, 0x002, 0);
+                if (known != (0x100u | uint32_t(b.epoch_)))
+                    b.error("epoch step of " + std::to_string(step) + " not taken, epoch register " +
+                            std::to_string(known));
+                for (int c = 0; c < Scheduler::kContexts; ++c) {
+                    b.reg_access(true, 0x003, c);
+                    if (b.reg_access(false, 0x004, 0) >> 31)
+                        b.error("context " + std::to_string(c) + " kept over an epoch step of " + std::to_string(step));
+                }
             }
             if (tick == int(1.9 * kSecond / kTick)) {
                 // A tone of the new epoch arrives before the ring positions do
@@ -792,6 +859,52 @@ int run_case(Options options)
             else
                 b.model_.tone(event);
         };
+    } else if (options.name == "duplicates") {
+        // Forty cells with the tone end spread of faded cells, and five more from 5 s on
+        for (int i = 0; i < 45; ++i) {
+            Cell cell = bench.make_cell(2 + 5 * i, i < 40 ? 0.01 * s * i : 5.0 * s + 0.05 * s * (i - 40), 20 * s);
+            cell.frequency = int((uniform(bench.random_) - 0.5) * 600);
+            bench.add_cell(cell);
+        }
+        bench.add_false_tones(options.false_rate);
+        bench.hook = [](Bench& b) {
+            if (int(std::llround(b.now_ / kTick)) % 50 == 0)
+                b.count_contexts();
+        };
+    } else if (options.name == "pulled") {
+        // Half of the cells have every tone read 2.5 kHz high, as under a stronger neighbour above
+        for (int i = 0; i < 20; ++i) {
+            Cell cell = bench.make_cell(20 + 9 * i, 0.02 * s * i, 10 * s);
+            cell.frequency = int((uniform(bench.random_) - 0.5) * 600);
+            cell.pull = (i % 2) ? 2500 : 0;
+            bench.add_cell(cell);
+        }
+        bench.add_false_tones(options.false_rate);
+    } else if (options.name == "ring_reset") {
+        // Resets of the memory domain alone: the controller publishes empty ranges of epoch 0,
+        // the epoch of this run, while jobs are pending. No context may go.
+        bench.epoch_ = 0;
+        for (int i = 0; i < 12; ++i) {
+            Cell cell = bench.make_cell(30 + 13 * i, 0.01 * s * i, 10 * s);
+            cell.decode = 1.0;
+            bench.add_cell(cell);
+        }
+        bench.hook = [](Bench& b) {
+            static uint32_t released = 0;
+            static uint64_t committed = 0;
+            int tick = int(std::llround(b.now_ / kTick));
+            for (double at : {0.9, 1.5}) {
+                if (tick == int(at * kSecond / kTick)) {
+                    released = b.rtl_counter(9);
+                    committed = b.reg_access(false, 0x00d, 0);
+                    b.ring_reset_until_ = b.now_ + 0.001 * kSecond;
+                }
+                if (tick == int(at * kSecond / kTick) + 50 && b.reg_access(false, 0x00d, 0) != committed)
+                    b.error("ring position moved by an empty range");
+                if (tick == int((at + 0.03) * kSecond / kTick) && b.rtl_counter(9) != released)
+                    b.error("contexts released across a reset of the memory domain");
+            }
+        };
     } else {
         std::printf("unknown case %s\n", options.name.c_str());
         return 1;
@@ -803,14 +916,24 @@ int run_case(Options options)
 
     if (options.name != "faults" && options.name != "epoch" && options.name != "reset")
         bench.check_identified();
+    if (options.name == "duplicates") {
+        if (bench.worst_contexts_ > 1)
+            bench.error("a cell held " + std::to_string(bench.worst_contexts_) + " synchronized contexts");
+        if (bench.model_.counter(Scheduler::kNoRoom) != 0)
+            bench.error("tone events without room: " + std::to_string(bench.model_.counter(Scheduler::kNoRoom)));
+    }
+    if (options.name == "duplicates" && bench.duplicates_ == 0)
+        bench.error("no acquisition found a synchronized cell again");
+    if (options.name == "pulled" && bench.retries_ == 0)
+        bench.error("no acquisition was retried at 0 Hz");
 
     std::printf("%s seed %u: %.2f s, %llu cycles, %llu jobs, %zu records, opened %u, released %u, "
-                "no room %u, misses %u, errors %d\n",
+                "no room %u, misses %u, retries %llu, duplicates released %llu, errors %d\n",
                 options.name.c_str(), options.seed, options.length, (unsigned long long)bench.cycles_,
                 (unsigned long long)bench.jobs_, bench.rtl_reports_.size(),
                 bench.model_.counter(Scheduler::kOpened), bench.model_.counter(Scheduler::kReleased),
                 bench.model_.counter(Scheduler::kNoRoom), bench.model_.counter(Scheduler::kMissed),
-                bench.errors_);
+                (unsigned long long)bench.retries_, (unsigned long long)bench.duplicates_, bench.errors_);
     return bench.errors_ ? 1 : 0;
 }
 
@@ -837,6 +960,10 @@ int main(int argc, char** argv)
             options.fault_rate = std::stod(value);
         else if (key == "--power-every")
             options.power_every = std::stoi(value);
+        else if (key == "--jitter")
+            options.jitter = std::stod(value);
+        else if (key == "--search")
+            options.search = std::stod(value);
     }
     return run_case(options);
 }

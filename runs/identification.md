@@ -1,6 +1,6 @@
 # Identification of 40 cells within 1 s, system model
 
-The requirement is that with 40 cells every cell received at least 9 dB above the noise and interference in its channel is identified within 1 s. Through the system model it is met under TU50 fading and missed by 9 cells of 740 in static scenarios. Over 20 seeds of each kind, 98.8% of the required cells are identified in static scenarios and 100% under fading. The first run of these statistics found 78.6% and 89.5%, and three causes behind the difference, which were fixed in the channelizer, the power unit and the scheduler. Every cell still missed has a neighbour 5 to 7 dB stronger on the channel above, and its acquisitions fail because the tone's frequency estimate is pulled by that neighbour (below).
+The requirement is that with 40 cells every cell received at least 9 dB above the noise and interference in its channel is identified within 1 s. Through the system model it is now met in static scenarios and under TU50 fading, with 740 of 740 required cells identified in each over 20 seeds. The first run of these statistics found 78.6% and 89.5%, and three causes behind the difference, which were fixed in the channelizer, the power unit and the scheduler (98.8% and 100%). The last 9 static misses had a stronger neighbour on the channel above that pulled the tone's frequency estimate, and under fading duplicate contexts filled the table for 40% of each run. Both were fixed in the scheduler (below, "Frequency pull and duplicate contexts").
 
 ```
 make -C model BUILD=/work/main/build/stats
@@ -33,7 +33,7 @@ C/(N+I) is the cell's mean power over the noise and interference in its own 200 
 
 A cell is identified by a type-1 record that carries its channel and BSIC and whose burst start lies within 3 bits (567 samples) of the truth for the record's frame number, 3 bits being the timing error that a tracking job still covers. The time to identification is the moment the record leaves the scheduler, counted from the first ADC sample. Any other type-1 record is a false identification.
 
-## Results
+## Results of the first fixes
 
 "Before" is the first run, with the Kaiser prototype, ``TONE_MAGNITUDE`` 160, ``END_LAG`` 22 and three attempts per unsynchronized context. "After" has all three fixes below. Both use the same 40 scenarios.
 
@@ -82,12 +82,46 @@ scheduler cases failed: 0
 
 With the Kaiser prototype the same check reports -4.38 dB for the adjacent carrier and fails.
 
+## Frequency pull and duplicate contexts
+
+"Before" is the state above, "after" adds three scheduler changes: a retry at 0 Hz, a consistency window of 16 bits instead of 8, and the release of an acquired context that a synchronized one already holds. The power unit, the engines and the 40 scenarios are the same, and both columns come from the command above, the "before" one on the previous scheduler and model.
+
+| Kind | Identified, before | Identified, after | Median time (ms), before / after | Worst time (ms), before / after | Worst timing error (samples), before / after | False identifications | Deadline misses | Stale fetches |
+|---|---|---|---|---|---|---|---|---|
+| static | 731 (0.988) | 740 (1.000) | 30.4 / 29.2 | 524.4 / 56.2 | 31.4 / 31.4 | 0 / 0 | 0 / 0 | 0 / 0 |
+| faded | 740 (1.000) | 740 (1.000) | 36.7 / 34.8 | 373.9 / 263.9 | 283.9 / 283.9 | 0 / 0 | 0 / 0 | 0 / 0 |
+
+| Over 20 runs | Static, before | Static, after | Faded, before | Faded, after |
+|---|---|---|---|---|
+| Required cells with a stronger neighbour above, identified | 65 of 74 | 74 of 74 | 74 of 74 | 74 of 74 |
+| Acquisition jobs (retries included) | 979 | 764 | 1,718 | 1,434 |
+| Decode failures | 246 | 24 | 452 | 646 |
+| Tone events dropped for lack of a context | 0 | 0 | 602 | 0 |
+| Runs with all 64 contexts in use, mean share of the run | 0, 0.000 | 0, 0.000 | 20, 0.399 | 0, 0.000 |
+| Cells with more than one acquisition record | 2 | 0 | 375 | 0 |
+| Cells decoded by more than one acquisition | 2 | 0 | 347 | 1 |
+
+The probes gave the same as before: `stats_adjacent.scn` 14 of 14 cells, each at its first acquisition, `stats_adjacent_range.scn` 16 of 16 required cells, `stats_noise.scn` no tone event, and one isolated cell 0, 1, 1 and 1 false tone events static, TU3, TU50 and TU120.
+
+**Frequency pull.** The detector takes the tone's frequency from the lag-1 phase of its filtered samples. The two-tap filter has its zero at -132.3 kHz and passes everything above the tone (gain 1.94 at +100 kHz against 2 at the tone), so the lower edge of a stronger carrier on the channel above, which the channelizer passes near +90 to +140 kHz, adds a lag-1 phase well above the tone's to the sum. A cell at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger read about 2.5 kHz high on every tone, out of the engine's correction, so each acquisition failed with status 1 or 4. We left the detector as it is. A prefilter that also suppresses the band above the tone needs another tap or a narrower band, which changes the noise statistics on which the thresholds were chosen, and the power unit has no multiplier or block RAM left (10 of 10 each). The scheduler now sends a failed acquisition once more, for the same burst, at 0 Hz when the tone read outside -1024 to +1023 Hz. The cell on channel 194 of `stats_static_1` shows it: its first tone came at 33.9 ms, the acquisition at the pulled frequency found no burst, the retry at 0 Hz decoded, and the cell was identified at 39.1 ms. Static runs now need fewer acquisitions in all, because the 9 cells no longer fail at each of their 21 or 22 FCCH.
+
+**Duplicate contexts.** The tone ends of faded cells scatter more than the 8-bit window allowed. On faded seeds 1 and 2, 1,343 tones ended 0.68 bits late on average with a spread of 5.25 bits, and 11.8% of them lay more than 8 bits and 2.5% more than 16 bits from their FCCH (`akebia_stats run SCENARIO --trace 256` against the scenario's cell timing). Each such tone of a synchronized cell opened a second context, whose acquisition within +-16 bits decoded the same SCH. The window is now 16 bits, the acquisition's own search range, and an acquisition whose BSIC and timing (within 4 bits modulo a frame) match a synchronized context on the same channel releases its context without a record. Under fading the table no longer fills, and no tone event is dropped. Faded runs show 194 more decode failures than before, which we take to be failed retries at 0 Hz of false tones and of faded tones (the result files do not count retries apart). They cost the engines 0.55 ms each and caused no deadline miss.
+
+The RTL and the model were changed alike. `make -C verif/unit/sched test` runs nine cases, three of them new: `duplicates` (40 cells with the measured tone-end quantiles, 5 more at 5.0 s, engines that find a burst up to 20 bits away), `pulled` (half of 20 cells read 2.5 kHz high) and `ring_reset`. The model's scheduler tests cover the new rules. Some lines from those runs:
+
+```
+duplicates seed 7: 6.50 s, 173902659 cycles, 687 jobs, 290 records, opened 332, released 287, no room 0, misses 0, retries 95, duplicates released 80, errors 0
+pulled seed 8: 2.50 s, 66347332 cycles, 89 jobs, 59 records, opened 29, released 9, no room 0, misses 0, retries 18, duplicates released 0, errors 0
+scheduler cases failed: 0
+test_spec_scheduler: 0 failure(s)
+```
+
+With the release rule removed from both the RTL and the model, `duplicates` fails with a cell holding 4 synchronized contexts, 317 tone events without room and the 5 new cells never identified. Without the retry, `pulled` fails with the 10 pulled cells never identified.
+
 ## What remains
 
-**Frequency pull from a stronger neighbour above.** All 9 static misses are cells at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger on the channel above. Every FCCH of theirs gives an event, but all 21 or 22 acquisitions fail, with status 1 or 4. The tone's frequency estimate is pulled by the neighbour's spectrum, for example +2,336 to +2,834 Hz for the cell on channel 194 of `stats_static_1`, whose offset is -194 Hz, and the engine derotates the burst by that. With the acquisition job's frequency replaced by 0 Hz in a scratch copy of the system model (not kept), all 259 required cells of the 7 static scenarios with a miss were identified, the 9 missed ones included. The cells' true offsets lie within +-300 Hz, so 0 Hz is close to the truth, and this shows only that the frequency handed to the engine is what fails. The fix belongs in the detector's frequency estimate, in the engine's acquisition (for example a second attempt at 0 Hz) or in how the scheduler passes the tone's frequency on. None of these was made here. No faded cell was missed this way, perhaps because under fading the pull varies from tone to tone, which was not checked.
-
-**Duplicate contexts under fading.** A faded cell's tone ends scatter by more than the scheduler's 8-bit consistency window (568 of 800 faded cells had a tone more than 8 bits off), so a synchronized cell's later tone can open a second context, which is then acquired again. 375 of 800 faded cells were acquired more than once, and the table is full for 40% of a faded run, with 30 tone events a run dropped for lack of room. No required cell was lost to it in 1 s, but longer runs were not checked.
+No required cell is missed in these scenarios. The detector's estimate is still pulled by a stronger neighbour above, and the retry rests on the cells lying within the engine's reach of 0 Hz, which holds for offsets of a few hundred hertz. A cell more than about 1 kHz from 0 Hz with such a neighbour would still be missed. The scenarios' offsets stay within +-300 Hz, and larger ones were not tried. The retry adds a job after every failed acquisition far from 0 Hz, false tones included, and the deadline analysis in the scheduler section now allows for it.
 
 ## Not run or not checked
 
-The statistics come from the model chain, whose units are exact but whose hand-over times are simplified (the model section of the specification lists how). Nothing here was run on the RTL beyond the unit testbenches. The scenarios have no clock drift, no CW or GMSK interferers and no cells closer than 9 dB in their own channel other than the weaker co-channel cells. Fading is TU50 only, and the TU3 and TU120 counts of false tones come from one seed each. The 5 s system-information target is not measured, because the BCCH engines are not in the model chain. The threshold sweep used seed 1 only, and 240 was also tried on faded seeds 2 and 3.
+The statistics come from the model chain, whose units are exact but whose hand-over times are simplified (the model section of the specification lists how). Nothing here was run on the RTL beyond the unit testbenches. The scenarios have no clock drift, no CW or GMSK interferers and no cells closer than 9 dB in their own channel other than the weaker co-channel cells. Fading is TU50 only, and the TU3 and TU120 counts of false tones come from one seed each. The 5 s system-information target is not measured, because the BCCH engines are not in the model chain. The threshold sweep used seed 1 only, and 240 was also tried on faded seeds 2 and 3. Runs longer than 1 s, which would show whether duplicate contexts build up over time, were not made. The detector's own statistics (`make -C verif/unit/dsp stats`) were not run again, because the power unit did not change.
