@@ -346,6 +346,8 @@ int main(int argc, char** argv)
     std::setvbuf(stdout, nullptr, _IOLBF, 0);
     VerilatedContext context;
     context.threads(TB_THREADS);
+    // The delay-cell models read their tap size from a plusarg
+    context.commandArgs(argc, argv);
     int failures = 0;
     std::string name = argv[1];
     try {
