@@ -125,13 +125,13 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R23
      - serious
      - A tone matches a context only within 8 bits, and the detector's end error spread (6.8 channel samples at 9 dB) makes 8.5% of a synchronized cell's tones miss. Each miss opens a new context whose acquisition finds the same SCH, giving 1.8 synchronized duplicates per cell per second, so the spare contexts fill in 0.35 s with 40 cells.
-     - A decode that matches a synchronized context on the same channel, BSIC and timing releases the duplicate, and the window is widened.
-     - Open: scheduler case with measured tone jitter, 40 cells plus 5 new ones at 5 s.
+     - The tone window widens to 16 bits, and an acquisition that decodes the BSIC and timing (within 4 bits) of a synchronized context on the same channel releases its own context.
+     - Scheduler testbench case ``duplicates`` (40 cells with measured faded tone jitter, 5 new cells at 5 s), and the identification statistics (cells acquired more than once, 375 of 800 faded before, none after).
    * - R24
      - minor
      - The 8-bit epoch aliases. Sixteen packets of eight capture-reset writes move it by 128, after which the scheduler treats every input as older. 256 ADC losses with no PPS between them bring it back to a value the packetizer still holds a latch for.
      - Units clear their state on any change of the epoch, never on an order comparison, and the packetizer clears its latches on a change.
-     - Open: epoch jumps of +128 and +200 and 256 advances.
+     - Scheduler testbench case ``epoch`` with steps of +128 and +200 (pass). The packetizer's part and the 256-advance case are open.
    * - R25
      - minor
      - The MAC answers only the last requester. Host B's request 150 cycles after host A's changes the destination, so A's response is lost and A retries after 20 ms. An ARP request during execution does the same.
@@ -190,5 +190,10 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R36
      - serious
      - A cell at 9.5 to 11.1 dB with a neighbour 5.4 to 7.0 dB stronger on the channel above has every tone detected, but the neighbour pulls the tone's frequency estimate by about 2.5 kHz (channel 194 of static seed 1 reads +2,336 to +2,834 Hz against -194 Hz), so every acquisition fails. Nine of 740 static cells are missed within 1 s.
-     - Open.
-     - Model identification statistics, static scenarios.
+     - An acquisition that fails while its tone reads outside -1024 to +1023 Hz is sent once more for the same burst at 0 Hz. A cell more than about 1 kHz off with such a neighbour would still be missed, and the detector's estimate itself is unchanged.
+     - Scheduler testbench case ``pulled`` (all 10 pulled cells missed without the retry), and the static identification statistics (731 to 740 of 740).
+   * - R37
+     - serious
+     - After a reset of the memory domain alone, the SRAM controller publishes an empty range (epoch 0, position 0). The scheduler took it as a real position, so every context looked 2^16 stamp units old and was released with its jobs, and six pending SCH jobs never reached an engine.
+     - Position updates with an empty range are ignored, except that they set the epoch while none is known.
+     - Scheduler testbench case ``ring_reset``, and the top-level case ``tb_ci_reset_mem`` (fails with the rule removed, passes with it).
