@@ -36,7 +36,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - serious
      - The 122.88 MHz domain is reset while an engine has 60 of 116 fetch words, and the engine waits for ever. A short 76.8 MHz reset lets a burst's tail land in an emptied FIFO and shifts every later fetch.
      - Fetches carry a tag and a 100 us timeout. Every multi-word unit crossing a FIFO is marked at its first and last word, and a partial unit is dropped.
-     - Shell SRAM testbench with resets of clk_mem and clk_eng alone in mid-fetch (pass), and the top-level cases ``tb_ci_reset_eng`` (pass) and ``tb_ci_reset_mem`` (fails, six pending SCH jobs are lost, listed in the README).
+     - Shell SRAM testbench with resets of clk_mem and clk_eng alone in mid-fetch (pass), and the top-level cases ``tb_ci_reset_eng`` and ``tb_ci_reset_mem`` (pass, the second after the fix of R37).
    * - R6
      - serious
      - A 10 us reset of the 122.88 MHz domain drops two ring words whose addresses still hold data 20.48 ms old, which then pass as valid. The published position also jumps, which a gray-coded counter cannot carry.
