@@ -39,8 +39,7 @@ constexpr uint16_t kMacStatus = 0x9000;
 constexpr uint16_t kMacHostIp = 0x9006;
 constexpr uint16_t kMacBadFrames = 0x9021;
 constexpr uint16_t kSchedStatusRequest = 0x4002;
-// The shell decodes byte addresses (word 2 is 0x008), unlike the other units
-constexpr uint16_t kShellReset = 0x0008;
+constexpr uint16_t kShellReset = 0x0002;
 
 }  // namespace
 
