@@ -99,6 +99,9 @@ module mac_frame_parser (
                               (ip_sum[15:0] == 16'hFFFE && ip_sum[16]);
 
     reg         header, summed, at_end, at_judge, past_judge;
+
+    // IP and UDP drop verdicts, settled a byte ahead of the judging byte
+    reg         drop_ip, drop_udp;
     wire [5:0]  at       = position;
 
     wire active   = state == RUN && fetched;
@@ -256,6 +259,8 @@ module mac_frame_parser (
                             address_ours <= window[31:0] == our_ip;
                             if (udp_length_bad)
                                 bad_udp <= 1'b1;
+                            drop_ip  <= !bad_other && !is_arp && bad_ip;
+                            drop_udp <= !bad_other && !is_arp && !bad_ip && (bad_udp || udp_length_bad);
                         end
                         6'd42:
                             if (bad_other) begin
@@ -273,10 +278,10 @@ module mac_frame_parser (
                                     arp_request <= 1'b1;
                                     arp_update  <= 1'b1;
                                 end
-                            end else if (bad_ip) begin
+                            end else if (drop_ip) begin
                                 event_ip <= 1'b1;
                                 state <= DONE;
-                            end else if (bad_udp) begin
+                            end else if (drop_udp) begin
                                 event_udp <= 1'b1;
                                 state <= DONE;
                             end

@@ -132,14 +132,27 @@ module mac_packetizer #(
     wire [31:0] source_ip;
     wire [17:0] events;
 
+    // The bridge's request fields come from across the die, so they are
+    // registered before the address decode.
+    reg        register_request, register_write;
+    reg [11:0] register_address;
+    reg [31:0] register_write_data;
+
+    always @(posedge clk_sys) begin
+        register_request    <= rg_request && !rst_sys;
+        register_write      <= rg_write;
+        register_address    <= rg_address;
+        register_write_data <= rg_write_data;
+    end
+
     mac_registers #(
         .DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP), .DEFAULT_PORT(DEFAULT_PORT),
         .DEFAULT_REPORT_PORT(DEFAULT_REPORT_PORT), .DEFAULT_CAPTURE_PORT(DEFAULT_CAPTURE_PORT),
         .COUNTERS(18), .FAST(5)
     ) u_registers (
         .clk_sys(clk_sys), .rst_sys(rst_sys),
-        .rg_request(rg_request), .rg_write(rg_write), .rg_address(rg_address),
-        .rg_write_data(rg_write_data), .rg_reply(rg_reply), .rg_read_data(rg_read_data),
+        .rg_request(register_request), .rg_write(register_write), .rg_address(register_address),
+        .rg_write_data(register_write_data), .rg_reply(rg_reply), .rg_read_data(rg_read_data),
         .our_mac(our_mac), .our_ip(our_ip), .register_port(register_port),
         .host_ip(host_ip), .report_port(report_port), .capture_port(capture_port),
         .report_enable(report_enable), .capture_enable(capture_enable),
