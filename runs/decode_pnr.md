@@ -76,3 +76,29 @@ This run has the smaller sync-burst engines (4,211 LUTs each), the MAC with bloc
 The slices took clk_eng from 1.4% to 30% margin and clk_sys from failing to passing, with less than 1% margin. clk_mem still fails on both seeds on the same kind of path as before, from the memory-domain reset register across the die into the shell's fetch-order and snapshot logic (seed 1: 8 cells, 1.66 ns of logic and 7.60 ns of routing). The clk_sys paths now run through the shell's flash engine (seed 1) and the packetizer's report write (seed 2), five to six LUT levels each. Both seeds pass the crossing check.
 
 ![Placement of run 2, seed 1](decode_run2_placement.png)
+
+## Run 4 (commit 508e3d6, seeds 1 and 2 side by side)
+
+This run adds the shell's pipelined memory and system decisions (`runs/shell_ooc.md`, runs 7 to 9), its word-addressed registers, DELAYF on the SRAM data and the boot-number capture, and the scheduler with the retry, duplicate release and empty-range rules. (Run 3 was started on the shell change alone and stopped when the scheduler change landed.) Synthesis took 4 minutes and the two seeds routed side by side in 19 minutes.
+
+| Clock | Target (MHz) | Run 2, seed 1 | Run 4, seed 1 | Run 4, seed 2 |
+|---|---|---|---|---|
+| clk_dsp | 102.4 | 119.43 | 120.21 | 112.92 |
+| clk_eng | 76.8 | 99.77 | 90.24 | 89.60 |
+| clk_mem | 122.88 | 107.96 fail | 133.82 | 129.15 |
+| clk_sys | 125.0 | 126.15 | 124.77 fail | 119.89 fail |
+| clk_adc | 51.2 | 171.09 | 171.70 | 210.08 |
+| clk_rx | 125.0 | 191.90 | 173.16 | 178.51 |
+
+TRELLIS_COMB is 39,608 (47%), TRELLIS_FF 39,087, DP16KD 64 and MULT18X18D 46. Both seeds pass the crossing check.
+
+clk_mem now passes on both seeds. Its worst path is the controller's own fetch-order decision from `committed` to `best_port` (23 cells, 3.18 ns of logic and 4.29 ns of routing), with 8% margin. clk_sys fails by 0.2% on seed 1 and 4% on seed 2, on two paths that cross from one unit into another's logic:
+
+```
+seed 1  u_mac.u_parser.state -> u_mac.u_parser.event_udp      8 LUT levels of the parser's drop-reason chain, 5.54 ns routing
+seed 2  u_shell.rg_sys_address -> u_mac.u_registers.host_known  the bridge's address into the MAC's decode, 6.60 ns routing
+```
+
+The fix taken into the next run registers the MAC's register-bus inputs on entry and computes the parser's IP and UDP drop verdicts one byte earlier (MAC testbench, 287 checks, pass).
+
+![Placement of run 4, seed 1](decode_run4_placement.png)
