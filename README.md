@@ -34,14 +34,15 @@ Figures below come from the runs named with them, on the commits they give.
 | Decode main path RTL (shell, channelizer, power unit and tone detector, scheduler, 4 sync-burst engines, MAC and packetizer, register endpoint) | built at full size | unit testbenches pass against the bit-exact model (`make unit`) |
 | BCCH engines (Decode), C/I engines, slot-power profiler and snapshot reader (Interference) | specified, model interfaces fixed, not built | `doc/spec/bcch_engine.rst`, `ci_engine.rst`, `profiler.rst` |
 | Interference image | not built | |
-| Top-level scenarios | 9 of 10 pass | `tb_ci_reset_mem` fails (known issues) |
-| Identification within 1 s, 40 cells at 9 dB or more, model | met faded, missed static | 740 of 740 faded, 731 of 740 static over 20 seeds each (`runs/identification.md`) |
+| Top-level scenarios | 10 of 10 pass | `make tb` on commit 508e3d6; `tb_ci_cells` identifies 8 cells with every report field equal to the model's |
+| Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s | not measured | needs the BCCH engines |
-| clk_dsp 102.4 MHz in the full device | met | 122.22 MHz, run 1 on commit efc98e8 (`runs/decode_pnr.md`) |
-| clk_eng 76.8 MHz in the full device | met | 77.88 MHz, run 1 |
-| clk_mem 122.88 MHz in the full device | not met | 105.30 MHz, run 1 |
-| clk_sys 125 MHz in the full device | not met | 96.18 MHz, run 1 |
-| Clock crossings bounded in the routed delays | met on run 1 | `pnr/check_crossings.py`, 18 clock pairs |
+| clk_dsp 102.4 MHz in the full device | met | 120.21 and 112.92 MHz on seeds 1 and 2, run 4 on commit 508e3d6 (`runs/decode_pnr.md`) |
+| clk_eng 76.8 MHz in the full device | met | 90.24 and 89.60 MHz, run 4 |
+| clk_mem 122.88 MHz in the full device | met | 133.82 and 129.15 MHz, run 4 |
+| clk_sys 125 MHz in the full device | not met | 124.77 and 119.89 MHz, run 4 |
+| clk_adc and clk_rx in the full device | met | 171.70 and 173.16 MHz on seed 1, run 4 |
+| Clock crossings bounded in the routed delays | met on runs 1, 2 and 4 | `pnr/check_crossings.py`, 18 clock pairs |
 | Hold timing | not checked | nextpnr reports setup only |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
@@ -55,21 +56,22 @@ Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
 | Power unit and tone detector | 3,905 (4,000) | 148.8 (136.5) |
 | Scheduler | 2,899 (3,000) | 113.3 (102.4) |
 | Sync-burst engine | 4,211 (2,800) | 109.7 (102.4) |
-| MAC and packetizer | 3,302 LUT4 (3,000) | clk_sys 170.2, clk_rx 188.8 (167) |
+| MAC and packetizer | 3,302 LUT4 (3,000) | clk_sys 170.6 and 170.2, clk_rx 188.8 and 207.1 (167) |
 | Register endpoint | 1,484 | 168.0 (167) |
-| Shell, in a pinned harness | about 6,180 (3,900) | clk_mem 110.9 (163.9), clk_sys 127.5 (166.7) |
+| Shell, in a pinned harness | about 6,160 (3,900) | clk_mem 125.1 and 132.4 (163.9), clk_sys 164.4 and 166.3 (166.7) |
 
 Verilator runs the whole image at 7.9 ms of simulated time per minute on one thread (`runs/verilator_speed.md`).
 
 ## Known issues
 
 - Not built: the BCCH equalizer and decoder, the C/I engine, the slot-power profiler and the snapshot reader, and with them the Interference image and the 5 s system-information target.
-- clk_mem and clk_sys fail in the full device (run 1). The causes are the shell's memory-domain reset fan-out and fetch-order decision, and a block RAM output feeding the packetizer; the fixes are in progress and recorded in `runs/decode_pnr.md`.
+- clk_sys misses 125 MHz in the full device by 0.2% and 4% (run 4) on paths from the shell's register bridge into the MAC and through the MAC parser's drop-reason chain. Both are fixed in the RTL and not yet placed and routed.
+- Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz) and the sync-burst engine's margin are short of a third above their clocks; in the full device clk_mem passes with 5 to 9% margin.
 - The shell is not yet confined to its own region, and its placement is not frozen between images.
-- Identification within 1 s is missed for 9 of 740 static cells: a neighbour 5 to 7 dB stronger on the channel above pulls the tone's frequency estimate by about 2.5 kHz, so the SCH acquisition fails (review finding R36).
-- `tb_ci_reset_mem` fails: after a reset of the 122.88 MHz domain alone, six pending SCH jobs never reach an engine.
-- The sync-burst engine takes 4,211 LUTs against an estimate of 2,800 after three attempts, limited by the multiplier operand selection; the shell about 6,180 against 3,900; the MAC 3,302 against 3,000.
-- Hold timing is not analysed.
-- The four-state check and the netlist smoke test do not run on the real image yet: the first stops on a declaration order in `rtl/shell/shell_registers.v`, the second needs a MULT18X18D simulation model.
-- The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it yet.
-- Findings R23, R24, R26 to R31 and R34 of the review table are open.
+- Hold timing is not analysed, because nextpnr reports setup only.
+- Only seeds 1 and 2 have been routed; the release asks for four.
+- Over their estimates after three attempts each: the sync-burst engine (4,211 LUTs against 2,800, limited by the multiplier operand selection), the shell (about 6,160 against 3,900) and the MAC (3,302 against 3,000).
+- The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36).
+- The four-state check and the netlist smoke test have not yet run on the real image.
+- The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it.
+- Open review findings: R24 (packetizer part), R27, R30 and R31 (see `doc/design_review.rst`).
