@@ -70,7 +70,7 @@ Verilator runs the whole image at 7.9 ms of simulated time per minute on one thr
 - The shell is not yet confined to its own region, and its placement is not frozen between images.
 - Hold timing is not analysed, because nextpnr reports setup only.
 - Only seeds 1 and 2 have been routed; the release asks for four.
-- Over their estimates after three attempts each: the sync-burst engine (4,211 LUTs against 2,800, limited by the multiplier operand selection), the shell (about 6,160 against 3,900) and the MAC (3,302 against 3,000).
+- Over their LUT estimates: the sync-burst engine (4,211 against 2,800 after three attempts, limited by the multiplier operand selection), the shell (about 6,160 against 3,900, not yet worked on for area) and the MAC (3,302 against 3,000, with no waste found in one pass).
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36).
 - The four-state check and the netlist smoke test have not yet run on the real image.
 - The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it.
