@@ -273,16 +273,23 @@ module channelizer #(
 
     // counters and registers
     reg [31:0] frame_count, restart_count, drop_count;
+    reg        frame_event, drop_event;
 
+    // Events are registered before they count, so the sweep control does
+    // not run into a 32-bit carry chain.
     always @(posedge clk) begin
         if (rst) begin
             frame_count   <= 32'd0;
             restart_count <= 32'd0;
             drop_count    <= 32'd0;
+            frame_event   <= 1'b0;
+            drop_event    <= 1'b0;
         end else begin
-            frame_count   <= frame_count + {31'd0, out_valid & out_last};
+            frame_event   <= out_valid & out_last;
+            drop_event    <= push & ~queue_push;
+            frame_count   <= frame_count + {31'd0, frame_event};
             restart_count <= restart_count + {31'd0, restart_event};
-            drop_count    <= drop_count + {31'd0, push & ~queue_push};
+            drop_count    <= drop_count + {31'd0, drop_event};
         end
     end
 
