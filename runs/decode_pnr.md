@@ -102,3 +102,27 @@ seed 2  u_shell.rg_sys_address -> u_mac.u_registers.host_known  the bridge's add
 The fix taken into the next run registers the MAC's register-bus inputs on entry and computes the parser's IP and UDP drop verdicts one byte earlier (MAC testbench, 287 checks, pass).
 
 ![Placement of run 4, seed 1](decode_run4_placement.png)
+
+## Run 5 (commit 94573db, seeds 1 to 4 side by side)
+
+This run adds the registered register-bus inputs of the MAC and its earlier drop verdicts. The four seeds routed side by side in 21 to 23 minutes. TRELLIS_COMB is 39,701 (47%), and every seed passes the crossing check.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 124.22 | 99.09 fail | 100.29 fail | 125.25 |
+| clk_eng | 76.8 | 97.92 | 90.38 | 92.68 | 92.49 |
+| clk_mem | 122.88 | 120.37 fail | 127.16 | 129.94 | 121.64 fail |
+| clk_sys | 125.0 | 125.96 | 129.60 | 127.29 | 126.94 |
+| clk_adc | 51.2 | 198.41 | 185.05 | 163.13 | 145.88 |
+| clk_rx | 125.0 | 164.85 | 159.11 | 167.76 | 139.39 |
+
+clk_sys now passes on every seed, but no seed passes every clock. clk_dsp and clk_mem each miss on two seeds by 1 to 3%:
+
+```
+seeds 2, 3  u_channelizer.branch -> u_channelizer.drop_count     38 cells (the sweep control into a 32-bit carry chain), 3.00 ns logic, 7.09 ns routing
+seeds 1, 4  u_shell.sram.controller.snap_read -> snap_left       5 to 7 cells, 1.1 to 1.5 ns logic, 6.7 to 7.2 ns routing
+```
+
+The channelizer path ends in a statistics counter, so the next run counts a registered drop event instead. The shell path is the snapshot port's counter, which is idle in Decode but kept because the shell netlist is shared. Its routing runs between the snapshot port's registers and the controller, placed up to 27 tiles apart, which the shell's region constraint (not yet written) is meant to prevent. It is not changed for the next run.
+
+![Placement of run 5, seed 1](decode_run5_placement.png)
