@@ -127,17 +127,114 @@ Running
    * - ``standin``
      - The harness's own cases
    * - ``fourstate``
-     - Icarus run of the image for 40 us (``verif/tb/fourstate/tb_fourstate.v``, with a small SRAM), failing on any unknown or floating control output after 20 us. On the stand-in shell it takes 6 s.
+     - Icarus run of the real image to 50 us after the last reset falls (below), about 3 minutes
    * - ``netlist-smoke``
-     - ``build/syn/decode.json`` written out by yosys and run in Verilator on the first 3 ms of ``cells``, whose first 40 records must equal the RTL's, in order
+     - The synthesized netlist in Verilator on ``cells`` against the RTL (below), about 20 minutes when built
    * - ``speed``, ``full``
      - Speed measurement and the 1 s and 5 s runs, outside CI
 
 A single case runs as ``build/tb/image/Vtop tests/cases/tb_ci_cells.txt``, and any setting of the case can be overridden on the command line (``duration_ms=3 print=200``).
 
+Four-state run
+--------------
+
+``verif/tb/fourstate/tb_fourstate.v`` runs the whole Decode image in Icarus, with the behavioural primitives of ``verif/sim``. Icarus starts every register and memory at X, so the run shows what reset leaves undefined at the pins. The board is simple: nominal clocks (DCO 19,532 ps, oscillator 40 ns, RXC 8 ns), random ADC data that changes 4 ns after each DCO edge, one GPS pulse at 1 us, an idle receive side, MDIO pulled up and an SRAM of 4K words, initialized to zero, with the pipelined read of the real part.
+
+Checking starts when the last of the six domain resets falls. The ADC-derived domains wait for 1 ms of good ADC clock, so this is at 1,004.8 us, and the run lasts 50 us longer. In that window every output pin, every output enable and the value each bidirectional pin drives while it is enabled must be 0 or 1 at every change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Signals
+   * - SRAM
+     - ``sram_clk``, ``sram_address``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_adsc_n``, the 36 data output enables (``sram_io`` ``pin[b].tristate_q``) and the data driven while enabled (``out_q``)
+   * - Ethernet
+     - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``, ``phy_mdc``, ``phy_reset_n``, the MDIO enable (``mdio_drive``) and the MDIO data while enabled
+   * - Control
+     - ``adc_spi_sclk``, ``adc_spi_mosi``, ``adc_spi_cs_n``, ``fe_spi_sclk``, ``fe_spi_mosi``, ``fe_spi_cs_n``, ``fe_control``, ``led``
+   * - Flash
+     - ``flash_cs_n``, ``flash_mosi`` and the configuration clock behind ``USRMCLK``
+
+The address and transmit data are checked even while the SRAM is deselected and TX_CTL is low, because an unknown pin is unknown to the board whatever the strobe says. The run names each group the first time it is unknown. It fails on any unknown group, when a reset is still asserted at 1.5 ms, and when the pins change fewer than 100 times in the window. It fails as well when the image does not elaborate. A plain ``-g2012`` run on the image takes about 3 minutes of one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 38 20
+
+   * - Image
+     - Result
+     - Wall clock
+   * - RTL as committed
+     - Fails. ``sram_address`` and ``rgmii_txd`` are unknown from the release on.
+     - 2 min 48 s
+   * - ``sram_controller.v`` holding ``io_address`` between accesses from a zero start, and ``mac_transmit.v`` sending zero data while idle (build copies only)
+     - Passes, with 24,814 pin changes checked
+     - 3 min 3 s
+   * - As above, with ``led[0]`` forced to X once ``rst_dsp`` falls
+     - Fails on ``led`` only
+     - 2 min 54 s
+
+The two unknown groups of the committed RTL are both registers without reset that load every idle cycle. ``sram_controller`` takes ``{read_time, read_channel}`` into ``io_address`` whenever it does not write, and these are unknown until the first fetch. ``mac_transmit`` loads ``b_byte`` into ``gm_tx_data`` whenever it is not sending the FCS, and it is unknown until the first frame. The SRAM and the PHY ignore both while CE is high and TX_CTL is low, but the pins are outputs after reset and the run stays failed until both have a value.
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs the synthesized Decode netlist in the same harness as the RTL. The netlist comes from the project's own ``make syn`` into ``$(BUILD)/syn`` (4.4 minutes when the RTL has changed), and yosys writes it out with ``write_verilog``. Verilator builds it with the cell models below and the harness, and the RTL image and the netlist each run the whole ``cells`` case (21.5 ms).
+
+The harness already checks every ring word and every report against the model, so the test compares what the two runs end with. It passes when both end with the same failures (none for ``cells``), the same checker summary (ring words checked, none wrong, records checked by type, cells identified, tone events) and the same first 40 report records, word for word and in order. It fails when either build fails, when the RTL sends fewer than 40 records and when any of the three differs. ``SMOKE_ARGS`` passes settings to both runs, by default ``wall_s=1800`` because the netlist needs about 19 minutes where the case allows 15. ``SMOKE_ARGS=duration_ms=1.5 SMOKE_RECORDS=0`` gives a one-minute check of the first 20,908 ring words alone, because reports start only after the PHY's 10 ms reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Cell
+     - Model
+     - Modes
+   * - LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
+     - ``verif/tb/sim/fabric_cells.v``
+     - Every parameter value of the netlist. A flip-flop starts from its set or reset value, as after configuration.
+   * - DP16KD
+     - ``verif/tb/sim/DP16KD.v``
+     - Widths 1 to 36 with both ports alike, NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, synchronous and asynchronous reset, INITVAL. The 36-bit shape writes on port A and reads on port B, as ``ram_sdp_outreg`` and yosys use it.
+   * - MULT18X18D
+     - ``verif/tb/sim/MULT18X18D.v``
+     - Combinational, with SIGNEDA and SIGNEDB. Elaboration stops on any input, pipeline or output register, on the bypass and on the shift inputs.
+   * - ``$_TBUF_``
+     - ``verif/tb/sim/TBUF.v``
+     - The MDIO driver
+   * - TRELLIS_IO, EHXPLLL, DELAYF, DELAYG, IDDRX1F, ODDRX1F, USRMCLK
+     - ``verif/sim``
+     - As for the RTL
+
+The netlist holds 64 DP16KD and 18 MULT18X18D. Every multiplier uses the default parameters, so none of its registers is in use. The DP16KD come in NOREG shapes of 36, 18 and 9 bits from yosys's memory mapping (READBEFOREWRITE at 18 and 9, nine of them with INITVAL) and in OUTREG shapes of 36, 18, 9 and 2 bits from ``ram_sdp_outreg``. Yosys's own simulation library is not used, because its DP16KD and MULT18X18D are black boxes and Verilator rejects its TRELLIS_IO, which compares an enable with Z, on a top-level pin.
+
+Building the netlist takes the synthesis, 8 s of ``write_verilog``, 3.3 minutes of verilation and 8.3 CPU minutes of compilation (4.4 minutes on two jobs). The netlist runs 6 to 8 times slower than the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Run
+     - Result
+     - Wall clock
+   * - ``cells``, 21.5 ms, RTL and netlist side by side
+     - Passes. Both pass the case with 1,044,830 ring words and 294 records, all 294 equal in order.
+     - 21 min, netlist 19.2 min
+   * - ``cells`` on the netlist alone, stopped by the case's own 900 s limit at 18.6 ms
+     - 897,310 ring words and 213 records, every record equal to the RTL's first 213, 1,201 SRAM reads, five cells identified
+     - 15 min
+   * - First 1.5 ms of ``cells``, ring words only
+     - 20,908 ring words in each, none wrong, in the same 3,168,510 evaluations
+     - 55 s (RTL 9 s)
+   * - As above, with bit 4 of the MULT18X18D product inverted whenever both operands are odd
+     - Fails. No ADC sample start reproduces the netlist's first ring words, so it checks none against the RTL's 20,908.
+     - 62 s
+
 Not covered
 -----------
 
-The netlist smoke test has not run. It needs the synthesized netlist and a simulation model of MULT18X18D (``verif/tb/sim/MULT18X18D.v``), which yosys's ECP5 cell library does not provide and which is not written.
+The netlist runs without delays, so the smoke test says nothing about timing, and only ``cells`` is run on it. The four-state run covers 50 us after reset with an idle Ethernet receive side, so the register endpoint, the MDIO master and the SPI masters are seen only idle.
 
 The BCCH engines are not built, so system information and R1 and R15 are not tested here. The host cannot place a request on a given clock cycle from the pins, so the access after a reset is only brought within about 0.4 us of the release. A reset of the 102.4 MHz or the capture domain alone by register is not among the cases. Type-6 records written on request are checked for their count and header only, because their index and counters follow the moment of the write.

@@ -99,41 +99,72 @@ $(BUILD)/standin/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(STANDIN_RTL) $(SIM_C
 	verilator $(VERILATOR_FLAGS) --top-module standin_top --Mdir $(BUILD)/standin/obj \
 	  -o ../Vtop $(STANDIN_RTL) $(SIM_CELLS) $(HARNESS)
 
-# Four-state run in Icarus, the real image unless FOURSTATE_SHELL names the stand-in
-FOURSTATE_SHELL ?=
+# Four-state run of the real image in Icarus, from power-up to 50 us after the last reset falls
 fourstate:
 	@mkdir -p $(BUILD)/fourstate
-	iverilog -g2012 -o $(BUILD)/fourstate/tb_fourstate.vvp -s tb_fourstate -I$(ROOT)/rtl/chan \
-	  $(CURDIR)/fourstate/tb_fourstate.v $(if $(FOURSTATE_SHELL),$(filter-out $(SHELL_FILES),$(RTL)) $(FOURSTATE_SHELL),$(RTL)) \
-	  $(SIM_CELLS) 2>&1 | tee $(BUILD)/fourstate/build.log | grep -v "warning" | head -20
-	@test -f $(BUILD)/fourstate/tb_fourstate.vvp
-	cd $(ROOT) && time vvp -n $(BUILD)/fourstate/tb_fourstate.vvp | tee $(BUILD)/fourstate/run.log | tail -15
+	@rm -f $(BUILD)/fourstate/tb_fourstate.vvp $(BUILD)/fourstate/run.log
+	@echo "iverilog: tb_fourstate with $(words $(RTL)) RTL files, log in $(BUILD)/fourstate"
+	@iverilog -g2012 -o $(BUILD)/fourstate/tb_fourstate.vvp -s tb_fourstate -I$(ROOT)/rtl/chan \
+	  $(CURDIR)/fourstate/tb_fourstate.v $(RTL) $(SIM_CELLS) > $(BUILD)/fourstate/build.log 2>&1 || \
+	  { grep -v "warning" $(BUILD)/fourstate/build.log | head -20; echo "FAILED fourstate: image did not elaborate"; exit 1; }
+	@cd $(ROOT) && start=$$(date +%s) && vvp -n $(BUILD)/fourstate/tb_fourstate.vvp > $(BUILD)/fourstate/run.log 2>&1; \
+	  grep -v "^fourstate: [0-9]* us$$" $(BUILD)/fourstate/run.log | tail -40; \
+	  echo "fourstate: vvp ran for $$(( $$(date +%s) - start )) s"
 	@grep -q "^PASSED fourstate" $(BUILD)/fourstate/run.log
 
-# Synthesized netlist against the RTL on the first records of a short case
-NETLIST_JSON ?= $(ROOT)/build/syn/decode.json
-YOSYS_CELLS  := $(shell yosys-config --datdir)/ecp5
-SMOKE_CASE   := $(ROOT)/tests/cases/tb_ci_cells.txt
+# Synthesized netlist against the RTL on the cells case. Both runs must end with the same
+# failures, the same checker summary with no wrong ring word, and the same first reports.
+NETLIST_JSON ?= $(BUILD)/syn/decode.json
+NETLIST_CELLS := $(CURDIR)/sim/fabric_cells.v $(CURDIR)/sim/DP16KD.v $(CURDIR)/sim/MULT18X18D.v $(CURDIR)/sim/TBUF.v \
+  $(addprefix $(ROOT)/verif/sim/,DELAYF.v DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v TRELLIS_IO.v USRMCLK.v)
+SMOKE_CASE    ?= $(ROOT)/tests/cases/tb_ci_cells.txt
+SMOKE_ARGS    ?= wall_s=1800
 SMOKE_RECORDS ?= 40
+SMOKE_DIR      = $(BUILD)/netlist
 
-netlist-smoke: $(BUILD)/netlist/Vtop $(BUILD)/image/Vtop
-	cd $(ROOT) && $(BUILD)/image/Vtop $(SMOKE_CASE) duration_ms=3 records=$(BUILD)/netlist/rtl.txt > $(BUILD)/netlist/rtl.log 2>&1 || true
-	cd $(ROOT) && $(BUILD)/netlist/Vtop $(SMOKE_CASE) duration_ms=3 records=$(BUILD)/netlist/netlist.txt > $(BUILD)/netlist/netlist.log 2>&1 || true
-	@tail -3 $(BUILD)/netlist/netlist.log
-	@n=$$(wc -l < $(BUILD)/netlist/rtl.txt); test $$n -ge $(SMOKE_RECORDS) || { echo "RTL gave $$n records"; exit 1; }
-	@head -$(SMOKE_RECORDS) $(BUILD)/netlist/rtl.txt > $(BUILD)/netlist/rtl.head
-	@head -$(SMOKE_RECORDS) $(BUILD)/netlist/netlist.txt > $(BUILD)/netlist/netlist.head
-	@cmp -s $(BUILD)/netlist/rtl.head $(BUILD)/netlist/netlist.head && echo "netlist-smoke: first $(SMOKE_RECORDS) records equal" || \
-	  { echo "netlist-smoke: records differ"; diff $(BUILD)/netlist/rtl.head $(BUILD)/netlist/netlist.head | head; exit 1; }
+netlist-smoke:
+	@mkdir -p $(SMOKE_DIR)
+	@rm -f $(SMOKE_DIR)/rtl.* $(SMOKE_DIR)/netlist.*
+	@$(MAKE) --no-print-directory $(BUILD)/image/Vtop > $(SMOKE_DIR)/rtl-build.log 2>&1 || \
+	  { tail -5 $(SMOKE_DIR)/rtl-build.log; echo "FAILED netlist-smoke: RTL image did not build"; exit 1; }
+	@$(MAKE) --no-print-directory $(BUILD)/netlist/Vtop > $(SMOKE_DIR)/build.log 2>&1 || \
+	  { grep -E "%Error|ERROR|error:" $(SMOKE_DIR)/build.log | head -10; echo "FAILED netlist-smoke: netlist did not build"; exit 1; }
+	@cd $(ROOT) && $(BUILD)/image/Vtop $(SMOKE_CASE) records=$(SMOKE_DIR)/rtl.records $(SMOKE_ARGS) \
+	  > $(SMOKE_DIR)/rtl.log 2>&1 & \
+	  cd $(ROOT) && $(BUILD)/netlist/Vtop $(SMOKE_CASE) records=$(SMOKE_DIR)/netlist.records $(SMOKE_ARGS) \
+	  > $(SMOKE_DIR)/netlist.log 2>&1; wait
+	@for run in rtl netlist; do \
+	  echo "$$run: $$(grep -o "simulated .* per minute)" $(SMOKE_DIR)/$$run.log)"; \
+	  grep "^FAIL" $(SMOKE_DIR)/$$run.log | sed "s/^FAIL [0-9.]* us //" > $(SMOKE_DIR)/$$run.failures; \
+	  grep -o "ring words checked .*" $(SMOKE_DIR)/$$run.log > $(SMOKE_DIR)/$$run.summary; \
+	  head -$(SMOKE_RECORDS) $(SMOKE_DIR)/$$run.records > $(SMOKE_DIR)/$$run.head 2>/dev/null; done
+	@cat $(SMOKE_DIR)/netlist.summary; fail=0; \
+	  grep -q "(0 wrong)" $(SMOKE_DIR)/rtl.summary || { echo "no clean ring summary from the RTL"; fail=1; }; \
+	  cmp -s $(SMOKE_DIR)/rtl.summary $(SMOKE_DIR)/netlist.summary || \
+	    { echo "summaries differ"; diff $(SMOKE_DIR)/rtl.summary $(SMOKE_DIR)/netlist.summary; fail=1; }; \
+	  cmp -s $(SMOKE_DIR)/rtl.failures $(SMOKE_DIR)/netlist.failures || \
+	    { echo "failures differ"; diff $(SMOKE_DIR)/rtl.failures $(SMOKE_DIR)/netlist.failures | head; fail=1; }; \
+	  test $$(wc -l < $(SMOKE_DIR)/rtl.head) -ge $(SMOKE_RECORDS) || { echo "RTL sent under $(SMOKE_RECORDS) records"; fail=1; }; \
+	  cmp -s $(SMOKE_DIR)/rtl.head $(SMOKE_DIR)/netlist.head || \
+	    { echo "first records differ"; diff $(SMOKE_DIR)/rtl.head $(SMOKE_DIR)/netlist.head | head -6; fail=1; }; \
+	  if [ $$fail -eq 0 ]; then echo "PASSED netlist-smoke: summaries, failures and first $(SMOKE_RECORDS) records equal"; \
+	  else echo "FAILED netlist-smoke"; exit 1; fi
+
+$(BUILD)/syn/decode.json: FORCE
+	@$(MAKE) --no-print-directory -C $(ROOT) BUILD=$(BUILD) syn
 
 $(BUILD)/netlist/decode_netlist.v: $(NETLIST_JSON)
 	@mkdir -p $(BUILD)/netlist
-	yosys -q -p "read_json $(NETLIST_JSON); write_verilog -noattr $@"
+	yosys -q -p "read_json $(NETLIST_JSON); hierarchy -top decode_top; write_verilog -noattr $@"
 
-$(BUILD)/netlist/Vtop: $(BUILD)/netlist/decode_netlist.v $(MODEL_LIB) $(HARNESS) $(HEADERS) $(SIM_CELLS)
-	verilator $(VERILATOR_FLAGS) --top-module decode_top --Mdir $(BUILD)/netlist/obj -I$(YOSYS_CELLS) \
-	  -o ../Vtop $(BUILD)/netlist/decode_netlist.v $(YOSYS_CELLS)/cells_sim.v $(CURDIR)/sim/MULT18X18D.v \
-	  $(SIM_CELLS) $(HARNESS)
+# The netlist verilates to about 85 files of 2 to 3 MB. Each is compiled alone at -O1, or -O0 for
+# the slow path, which takes about 9 CPU minutes, because Verilator's default of a few large groups
+# at -Os did not finish in 7 minutes on two jobs.
+NETLIST_FLAGS := $(subst -O2 ,,$(VERILATOR_FLAGS)) --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0
+
+$(BUILD)/netlist/Vtop: $(BUILD)/netlist/decode_netlist.v $(MODEL_LIB) $(HARNESS) $(HEADERS) $(NETLIST_CELLS)
+	verilator $(NETLIST_FLAGS) --top-module decode_top --Mdir $(BUILD)/netlist/obj \
+	  -o ../Vtop $(BUILD)/netlist/decode_netlist.v $(NETLIST_CELLS) $(HARNESS)
 
 $(BUILD)/image/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(SIM_CELLS)
 	@mkdir -p $(BUILD)/image

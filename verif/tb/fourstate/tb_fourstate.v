@@ -1,9 +1,10 @@
-// Four-state run of the image: no unknown or floating control output once reset is over
+// Four-state run of the image: no unknown or floating control output after reset
 `timescale 1ns/1ps
 module tb_fourstate;
 
-    parameter real SETTLED_NS = 20000.0;
-    parameter real END_NS     = 40000.0;
+    // Every domain leaves reset about 1.005 ms in, once the ADC clock has been good for 1 ms
+    parameter real RELEASE_LIMIT_NS = 1500000.0;
+    parameter real AFTER_RELEASE_NS = 50000.0;
 
     reg         adc_dco = 1'b0;
     reg  [11:0] adc_data = 12'd0;
@@ -26,7 +27,7 @@ module tb_fourstate;
     wire        flash_cs_n, flash_mosi;
 
     // Board clocks and noise on the ADC pins, changing away from the DCO edges
-    always #9.765625 adc_dco = !adc_dco;
+    always #9.766 adc_dco = !adc_dco;
     always #20.0 osc_25mhz = !osc_25mhz;
     always #4.0 rgmii_rxc = !rgmii_rxc;
     always @(adc_dco) adc_data <= #4.0 $random;
@@ -72,30 +73,110 @@ module tb_fourstate;
         .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1)
     );
 
-    // Control outputs, with the address and transmit data only while they are used
-    wire [31:0] controls = {sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adsc_n, rgmii_txc, rgmii_tx_ctl,
-                            phy_mdc, phy_reset_n, adc_spi_sclk, adc_spi_cs_n, fe_spi_sclk, fe_spi_cs_n,
-                            flash_cs_n, led, fe_control, 6'd0};
-    wire [23:0] qualified = {sram_ce_n ? 20'd0 : sram_address, rgmii_tx_ctl === 1'b0 ? 4'd0 : rgmii_txd};
-    integer unknown = 0;
-    integer changes = 0;
+    // Output enables of the SRAM data pins and the values they drive
+    wire [35:0] sram_tristate, sram_drive;
+    genvar b;
+    generate
+        for (b = 0; b < 36; b = b + 1) begin : sram_pin
+            assign sram_tristate[b] = dut.u_shell.sram.pins.pin[b].tristate_q;
+            assign sram_drive[b]    = dut.u_shell.sram.pins.pin[b].out_q;
+        end
+    endgenerate
 
-    always @(controls or qualified) begin
-        changes = changes + 1;
-        if ($realtime >= SETTLED_NS && (^controls === 1'bx || ^qualified === 1'bx)) begin
-            unknown = unknown + 1;
-            if (unknown <= 10)
-                $display("FAIL %0t ns: unknown control output %b %b", $realtime, controls, qualified);
+    integer changes = 0;
+    integer failed_groups = 0;
+    reg     finished = 1'b0;
+
+    // Resets of the six domains
+    wire [5:0] resets = {dut.u_shell.rst_adc, dut.rst_dsp, dut.rst_eng, dut.rst_mem, dut.rst_sys, dut.rst_rx};
+    reg        released = 1'b0;
+
+    always @(resets)
+        if (!released && resets === 6'b000000) begin
+            released = 1'b1;
+            $display("fourstate: every reset released at %0.0f ns", $realtime);
+        end
+
+    // Every output pin and output enable, and what each bidirectional pin drives while enabled
+    unknown_watch #("sram_clk", 1)      w_sram_clk (released, sram_clk);
+    unknown_watch #("sram_address", 20) w_sram_address (released, sram_address);
+    unknown_watch #("sram_ce_n", 1)     w_sram_ce_n (released, sram_ce_n);
+    unknown_watch #("sram_we_n", 1)     w_sram_we_n (released, sram_we_n);
+    unknown_watch #("sram_oe_n", 1)     w_sram_oe_n (released, sram_oe_n);
+    unknown_watch #("sram_adsc_n", 1)   w_sram_adsc_n (released, sram_adsc_n);
+    unknown_watch #("sram_data enable", 36) w_sram_enable (released, sram_tristate);
+    unknown_watch #("sram_data driven", 36) w_sram_driven (released, sram_drive & ~sram_tristate);
+    unknown_watch #("rgmii_txc", 1)     w_rgmii_txc (released, rgmii_txc);
+    unknown_watch #("rgmii_tx_ctl", 1)  w_rgmii_tx_ctl (released, rgmii_tx_ctl);
+    unknown_watch #("rgmii_txd", 4)     w_rgmii_txd (released, rgmii_txd);
+    unknown_watch #("phy_mdc", 1)       w_phy_mdc (released, phy_mdc);
+    unknown_watch #("phy_mdio enable", 1) w_mdio_enable (released, dut.u_shell.mdio_drive);
+    unknown_watch #("phy_mdio driven", 1) w_mdio_driven (released, dut.u_shell.mdio_out & dut.u_shell.mdio_drive);
+    unknown_watch #("phy_reset_n", 1)   w_phy_reset_n (released, phy_reset_n);
+    unknown_watch #("adc_spi_sclk", 1)  w_adc_spi_sclk (released, adc_spi_sclk);
+    unknown_watch #("adc_spi_mosi", 1)  w_adc_spi_mosi (released, adc_spi_mosi);
+    unknown_watch #("adc_spi_cs_n", 1)  w_adc_spi_cs_n (released, adc_spi_cs_n);
+    unknown_watch #("fe_spi_sclk", 1)   w_fe_spi_sclk (released, fe_spi_sclk);
+    unknown_watch #("fe_spi_mosi", 1)   w_fe_spi_mosi (released, fe_spi_mosi);
+    unknown_watch #("fe_spi_cs_n", 1)   w_fe_spi_cs_n (released, fe_spi_cs_n);
+    unknown_watch #("fe_control", 8)    w_fe_control (released, fe_control);
+    unknown_watch #("led", 4)           w_led (released, led);
+    unknown_watch #("flash_cs_n", 1)    w_flash_cs_n (released, flash_cs_n);
+    unknown_watch #("flash_mosi", 1)    w_flash_mosi (released, flash_mosi);
+    unknown_watch #("flash clock", 1)   w_flash_clock (released, dut.u_shell.flash_clock_pin.mclk);
+
+    initial begin
+        #(RELEASE_LIMIT_NS);
+        if (!released) begin
+            $display("FAIL resets still asserted at %0.0f ns: %b", $realtime, resets);
+            $fatal(1, "fourstate check failed");
         end
     end
 
+    always #250000.0 $display("fourstate: %0.0f us", $realtime / 1000.0);
+
     initial begin
-        #(END_NS);
-        $display("fourstate: %0d control output changes, %0d unknown after %0.0f ns", changes, unknown, SETTLED_NS);
-        if (unknown != 0 || changes < 100)
+        wait (released);
+        #(AFTER_RELEASE_NS);
+        finished = 1'b1;
+        #0.001;
+        $display("fourstate: %0d output changes, %0d pins or groups unknown in the %0.0f ns after release",
+                 changes, failed_groups, AFTER_RELEASE_NS);
+        if (failed_groups != 0 || changes < 100)
             $fatal(1, "fourstate check failed");
         $display("PASSED fourstate");
         $finish;
     end
+
+endmodule
+
+// Reports a pin or group of pins the first time it is unknown once checking is on
+module unknown_watch #(
+    parameter NAME  = "",
+    parameter WIDTH = 1
+) (
+    input wire             check,
+    input wire [WIDTH-1:0] value
+);
+
+    integer unknown = 0;
+    real    last_ns = 0.0;
+
+    always @(value or check) begin
+        if (check)
+            tb_fourstate.changes = tb_fourstate.changes + 1;
+        if (check && ^value === 1'bx) begin
+            if (unknown == 0) begin
+                $display("FAIL %0.0f ns: %0s unknown (%b)", $realtime, NAME, value);
+                tb_fourstate.failed_groups = tb_fourstate.failed_groups + 1;
+            end
+            unknown = unknown + 1;
+            last_ns = $realtime;
+        end
+    end
+
+    always @(posedge tb_fourstate.finished)
+        if (unknown != 0)
+            $display("     %0s unknown at %0d of its changes, the last at %0.0f ns, now %b", NAME, unknown, last_ns, value);
 
 endmodule

@@ -24,6 +24,11 @@ build/tb/t3/image_standin/Vtop tests/cases/tb_ci_cells.txt duration_ms=4
 | `--threads 1`, ADC pins without noise windows | 4 ms | 21.8 s | 11.0 |
 | `--threads 1`, the CI cases `cells` and `pps` (12.5 ms) | 12.5 ms | 63 s and 68 s | 11.8 and 11.0 |
 | `--threads 1`, real shell, `build/tb/image/Vtop tests/cases/tb_ci_errors.txt mdio_delay_ns=280` | 13 ms | 98.8 s | 7.9 |
+| `--threads 1`, synthesized netlist (`make netlist-smoke`), first 1.5 ms of `cells` | 1.5 ms | 55.3 s | 1.63 |
+| `--threads 1`, real shell, RTL, the same 1.5 ms | 1.5 ms | 8.8 s | 10.2 |
+| `--threads 1`, synthesized netlist, the whole `cells` case beside its RTL run | 21.5 ms | 1150 s | 1.12 |
+
+The netlist rows are the flattened yosys netlist with the cell models of `verif/tb/sim`, with each of its about 85 files of 2 to 3 MB compiled alone at -O1 (-O0 for the slow path). That took 4.4 minutes on two jobs after about 3.5 minutes of verilation. The default build, at -Os in two large groups, was stopped unfinished after 7 minutes, so its time and speed were not measured. Both runs take the same 3,168,510 evaluations for 1.5 ms, so the netlist's 6.3 times longer wall clock is all in the evaluation of its 71,000 cells. The whole case ran at 1.12 ms per minute, on a machine loaded by other jobs.
 
 Threads make it slower. Each evaluation does little work, and the threads meet at every one of them. `perf` on a 1.5 ms run puts 35% of the time in Verilator's trigger evaluation (`eval_triggers_vec__act` 22.8%, `__ico` 12.0%), about 10% in the harness's event queue and allocation, and the model chain below 1%.
 
