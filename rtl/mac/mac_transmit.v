@@ -540,8 +540,9 @@ module mac_transmit (
         end else begin
             gm_tx_en   <= b_enable;
             gm_tx_er   <= 1'b0;
+            // Idle cycles send zero, so the pins are known before the first frame
             if (!b_fcs)
-                gm_tx_data <= b_byte;
+                gm_tx_data <= b_enable ? b_byte : 8'h00;
             else
                 case (b_fcs_index)
                     2'd0: gm_tx_data <= fcs[7:0];

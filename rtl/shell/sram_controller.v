@@ -384,6 +384,15 @@ module sram_controller #(
     reg         snap_active;
     reg  [7:0]  snap_channel;
     reg  [39:0] snap_time;
+
+    // The address pins follow the read fields even while idle, so the fields
+    // start at zero to keep the pins known from configuration on.
+    initial begin
+        fetch_channel = 8'd0;
+        fetch_time    = 40'd0;
+        snap_channel  = 8'd0;
+        snap_time     = 40'd0;
+    end
     reg  [7:0]  snap_left;
     reg         snap_first;
 
