@@ -243,7 +243,7 @@ module reg_endpoint (
     // so the registered results are valid by the lookup.
     reg  [3:0]  match_host;
     reg  [3:0]  match_session;
-    integer     j;
+    integer     j, k, r;
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1) begin
             match_host[j]    <= entry_ip[j] == request_ip && entry_port[j] == request_port;
@@ -262,17 +262,17 @@ module reg_endpoint (
         free_index   = 2'd0;
         oldest_index = 2'd0;
         free_any     = 1'b0;
-        for (j = 3; j >= 0; j = j - 1) begin
-            if (session_found[j])
-                match_index = j[1:0];
-            if (host_found[j])
-                own_index = j[1:0];
-            if (!entry_valid[j]) begin
-                free_index = j[1:0];
+        for (k = 3; k >= 0; k = k - 1) begin
+            if (session_found[k])
+                match_index = k[1:0];
+            if (host_found[k])
+                own_index = k[1:0];
+            if (!entry_valid[k]) begin
+                free_index = k[1:0];
                 free_any   = 1'b1;
             end
-            if (entry_rank[j] == 2'd3)
-                oldest_index = j[1:0];
+            if (entry_rank[k] == 2'd3)
+                oldest_index = k[1:0];
         end
     end
 
@@ -413,8 +413,8 @@ module reg_endpoint (
             entry_valid  <= 4'd0;
             entry_cached <= 4'd0;
             last_session <= 16'd0;
-            for (j = 0; j < 4; j = j + 1)
-                entry_rank[j] <= j[1:0];
+            for (r = 0; r < 4; r = r + 1)
+                entry_rank[r] <= r[1:0];
         end else begin
             bus_request <= 1'b0;
             read_valid  <= fetch_issue;
@@ -648,9 +648,9 @@ module reg_endpoint (
                         last_session                <= session_next;
                     end
                     if (do_touch) begin
-                        for (j = 0; j < 4; j = j + 1)
-                            if (entry_rank[j] < entry_rank[touch_index])
-                                entry_rank[j] <= entry_rank[j] + 2'd1;
+                        for (r = 0; r < 4; r = r + 1)
+                            if (entry_rank[r] < entry_rank[touch_index])
+                                entry_rank[r] <= entry_rank[r] + 2'd1;
                         entry_rank[touch_index] <= 2'd0;
                     end
                     rs_host_ip   <= request_ip;
