@@ -47,6 +47,8 @@ Figures below come from the runs named with them, on the commits they give.
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
 | Planted-bug check | 6 of 6 rows caught | `verif/mutation/table.csv` |
+| Four-state check, whole image in Icarus | passes | `make -C verif/tb fourstate`, 24,814 pin changes, no unknown pin after reset |
+| Netlist smoke test | passed once | all 294 records of the cells case equal between the synthesized netlist and the RTL |
 
 Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
 
@@ -72,6 +74,7 @@ Verilator runs the whole image at 7.9 ms of simulated time per minute on one thr
 - Only seeds 1 and 2 have been routed; the release asks for four.
 - Over their LUT estimates: the sync-burst engine (4,211 against 2,800 after three attempts, limited by the multiplier operand selection), the shell (about 6,160 against 3,900, not yet worked on for area) and the MAC (3,302 against 3,000, with no waste found in one pass).
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36).
-- The four-state check and the netlist smoke test have not yet run on the real image.
+- The netlist smoke test (`make -C verif/tb netlist-smoke`, about 33 minutes with synthesis) last passed on the netlist of the tree at 12:41, before the MAC and channelizer timing changes; it has not been re-run since. Top-level line coverage is not measured.
 - The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it.
 - Open review findings: R24 (packetizer part), R27, R30 and R31 (see `doc/design_review.rst`).
+- CI takes about 10 minutes on this machine (clean clone, `.ci/run`).
