@@ -74,7 +74,7 @@ Verilator runs the whole image at 7.9 ms of simulated time per minute on one thr
 - Only seeds 1 and 2 have been routed; the release asks for four.
 - Over their LUT estimates: the sync-burst engine (4,211 against 2,800 after three attempts, limited by the multiplier operand selection), the shell (about 6,160 against 3,900, not yet worked on for area) and the MAC (3,302 against 3,000, with no waste found in one pass).
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36).
-- The netlist smoke test (`make -C verif/tb netlist-smoke`, about 33 minutes with synthesis) last passed on the netlist of the tree at 12:41, before the MAC and channelizer timing changes; it has not been re-run since. Top-level line coverage is not measured.
+- The netlist smoke test (`make -C verif/tb netlist-smoke`, about 33 minutes with synthesis) passed once on a netlist synthesized before the last MAC, channelizer and shell changes, and has not been re-run since. Top-level line coverage is not measured.
 - The behavioural PLL model measures its input period in whole picoseconds, so the testbench runs the ADC clock 12.8 ppm slow and cannot drift it.
 - Open review findings: R24 (packetizer part), R27, R30 and R31 (see `doc/design_review.rst`).
 - CI takes about 10 minutes on this machine (clean clone, `.ci/run`).
