@@ -3,6 +3,8 @@ BUILD   := build
 TRELLIS ?= /usr/local/share/trellis/database
 IODB    := $(TRELLIS)/ECP5/LFE5U-85F/iodb.json
 SEEDS   ?= 1 2 3 4
+# Seed whose bitstream is packed
+SEED    ?= 2
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
 RTL_SHELL  := $(sort $(wildcard rtl/shell/*.v))
@@ -74,8 +76,8 @@ $(BUILD)/pnr/decode-seed%.crossings: $(BUILD)/pnr/decode-seed%.json pnr/crossing
 	  --list pnr/crossings.csv | tee $@.log
 	mv $@.log $@
 
-$(BUILD)/pnr/decode.bit: $(BUILD)/pnr/decode-seed1.json
-	ecppack --compress $(BUILD)/pnr/decode-seed1.config $@
+$(BUILD)/pnr/decode.bit: $(BUILD)/pnr/decode-seed$(SEED).json
+	ecppack --compress $(BUILD)/pnr/decode-seed$(SEED).config $@
 
 # Planted-bug check
 mutation:

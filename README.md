@@ -20,7 +20,7 @@ Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make -k pnr` | place and route of the Decode image on seeds 1 to 4, the crossing check of each and the bitstream of seed 1; nextpnr exits non-zero on a failing clock, so `-k` keeps the other seeds going |
+| `make -k pnr` | place and route of the Decode image on seeds 1 to 4, the crossing check of each and the bitstream of the committed seed 2; nextpnr exits non-zero on a failing clock, so `-k` keeps the other seeds going |
 | `make model` | the register protocol's Murphi models (needs the `rumur` package) |
 | `make -C verif/tb full` | the 1 s and 5 s 40-cell runs of the whole image in Verilator (about 2 and 10 hours) |
 | `make -C model` then `build/model/bin/akebia_stats` | the identification statistics of `runs/identification.md` |
@@ -37,12 +37,14 @@ Figures below come from the runs named with them, on the commits they give.
 | Top-level scenarios | 10 of 10 pass | `make tb` on commit 508e3d6; `tb_ci_cells` identifies 8 cells with every report field equal to the model's |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s | not measured | needs the BCCH engines |
-| clk_dsp 102.4 MHz in the full device | met | 120.21 and 112.92 MHz on seeds 1 and 2, run 4 on commit 508e3d6 (`runs/decode_pnr.md`) |
-| clk_eng 76.8 MHz in the full device | met | 90.24 and 89.60 MHz, run 4 |
-| clk_mem 122.88 MHz in the full device | met | 133.82 and 129.15 MHz, run 4 |
-| clk_sys 125 MHz in the full device | not met | 124.77 and 119.89 MHz, run 4 |
-| clk_adc and clk_rx in the full device | met | 171.70 and 173.16 MHz on seed 1, run 4 |
-| Clock crossings bounded in the routed delays | met on runs 1, 2 and 4 | `pnr/check_crossings.py`, 18 clock pairs |
+| Every clock in the full device, committed seed 2 | met | run 6 on commit ca07536 (`runs/decode_pnr.md`): nextpnr exits 0 with no allow-fail option, and the bitstream packs |
+| Every clock on another seed | not met | run 6 seed 4 fails clk_sys (108.05 MHz); seeds 1 and 3 were still routing when recorded |
+| clk_dsp 102.4 MHz | met on seed 2 | 109.04 MHz (seed 2), 117.04 (seed 4) |
+| clk_eng 76.8 MHz | met on seeds 2 and 4 | 92.17, 89.41 MHz |
+| clk_mem 122.88 MHz | met on seeds 2 and 4 | 123.87, 123.05 MHz, under 1% margin |
+| clk_sys 125 MHz | met on seed 2 | 127.00 MHz (seed 2), 108.05 fail (seed 4) |
+| clk_adc and clk_rx | met | 170.62 and 184.13 MHz on seed 2 |
+| Clock crossings bounded in the routed delays | met on every routed seed of runs 1 to 6 | `pnr/check_crossings.py`, 18 clock pairs |
 | Hold timing | not checked | nextpnr reports setup only |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
@@ -67,11 +69,10 @@ Verilator runs the whole image at 7.9 ms of simulated time per minute on one thr
 ## Known issues
 
 - Not built: the BCCH equalizer and decoder, the C/I engine, the slot-power profiler and the snapshot reader, and with them the Interference image and the 5 s system-information target.
-- clk_sys misses 125 MHz in the full device by 0.2% and 4% (run 4) on paths from the shell's register bridge into the MAC and through the MAC parser's drop-reason chain. Both are fixed in the RTL and not yet placed and routed.
+- Only seed 2 of run 6 meets every clock; seed 4 fails clk_sys on the system reset's fan-out into the MAC, and clk_mem passes by under 1%. The fixes planned are the shell's region constraint, a localized `rst_sys` in the MAC and a pipelined snapshot counter in the SRAM controller. The four-state fixes and the endpoint's loop variables came after run 6 and are not yet placed and routed.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz) and the sync-burst engine's margin are short of a third above their clocks; in the full device clk_mem passes with 5 to 9% margin.
 - The shell is not yet confined to its own region, and its placement is not frozen between images.
 - Hold timing is not analysed, because nextpnr reports setup only.
-- Only seeds 1 and 2 have been routed; the release asks for four.
 - Over their LUT estimates: the sync-burst engine (4,211 against 2,800 after three attempts, limited by the multiplier operand selection), the shell (about 6,160 against 3,900, not yet worked on for area) and the MAC (3,302 against 3,000, with no waste found in one pass).
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36).
 - The netlist smoke test (`make -C verif/tb netlist-smoke`, about 33 minutes with synthesis) passed once on a netlist synthesized before the last MAC, channelizer and shell changes, and has not been re-run since. Top-level line coverage is not measured.

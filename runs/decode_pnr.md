@@ -126,3 +126,22 @@ seeds 1, 4  u_shell.sram.controller.snap_read -> snap_left       5 to 7 cells, 1
 The channelizer path ends in a statistics counter, so the next run counts a registered drop event instead. The shell path is the snapshot port's counter, which is idle in Decode but kept because the shell netlist is shared. Its routing runs between the snapshot port's registers and the controller, placed up to 27 tiles apart, which the shell's region constraint (not yet written) is meant to prevent. It is not changed for the next run.
 
 ![Placement of run 5, seed 1](decode_run5_placement.png)
+
+## Run 6 (commit ca07536, seeds 1 to 4 side by side)
+
+This run counts registered events in the channelizer. Seed 2 meets every clock, with no allow-fail option (nextpnr exit code 0), passes the crossing check, and its configuration packs into a bitstream with `ecppack --compress` (1.13 MB, not kept). Seed 4 fails clk_sys. Seeds 1 and 3 were still routing when this record was written; their post-placement estimates were below every clock, so they are expected to fail.
+
+| Clock | Target (MHz) | Seed 2 | Seed 4 |
+|---|---|---|---|
+| clk_dsp | 102.4 | 109.04 | 117.04 |
+| clk_eng | 76.8 | 92.17 | 89.41 |
+| clk_mem | 122.88 | 123.87 | 123.05 |
+| clk_sys | 125.0 | 127.00 | 108.05 fail |
+| clk_adc | 51.2 | 170.62 | 209.34 |
+| clk_rx | 125.0 | 184.13 | 167.28 |
+
+TRELLIS_COMB is 39,621 (47%), TRELLIS_FF 39,137, DP16KD 64, MULT18X18D 46 and TRELLIS_IO 113. Seed 2 is the committed seed (`make pnr` packs its bitstream).
+
+The margins are thin: clk_mem passes by 0.2 to 0.8% and clk_sys by 1.6% on seed 2, and seed 4's clk_sys path runs from the system-domain reset register across 32 tiles into the MAC transmitter's synchronous resets (2.55 ns on `rst_sys` alone). The planned fixes are the shell's region constraint, which keeps the shell's registers beside its I/O instead of spread over the die, a replicated or localized `rst_sys` in the MAC, and the snapshot counter path of run 5. Hold was not analysed.
+
+![Placement of run 6, seed 2](decode_run6_placement.png)
