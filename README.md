@@ -38,7 +38,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s | not measured | needs the BCCH engines |
 | Every clock in the full device, committed seed 2 | met | run 6 on commit ca07536 (`runs/decode_pnr.md`): nextpnr exits 0 with no allow-fail option, and the bitstream packs |
-| Every clock on another seed | not met | run 6 seed 4 fails clk_sys (108.05 MHz); seeds 1 and 3 were still routing when recorded |
+| Every clock on another seed | not met | run 6 seeds 1 and 3 fail clk_mem (120.0, 120.5 MHz) and seed 3 clk_dsp (102.06), seed 4 fails clk_sys (108.05) |
 | clk_dsp 102.4 MHz | met on seed 2 | 109.04 MHz (seed 2), 117.04 (seed 4) |
 | clk_eng 76.8 MHz | met on seeds 2 and 4 | 92.17, 89.41 MHz |
 | clk_mem 122.88 MHz | met on seeds 2 and 4 | 123.87, 123.05 MHz, under 1% margin |
@@ -69,7 +69,7 @@ Verilator runs the whole image at 7.9 ms of simulated time per minute on one thr
 ## Known issues
 
 - Not built: the BCCH equalizer and decoder, the C/I engine, the slot-power profiler and the snapshot reader, and with them the Interference image and the 5 s system-information target.
-- Only seed 2 of run 6 meets every clock; seed 4 fails clk_sys on the system reset's fan-out into the MAC, and clk_mem passes by under 1%. The fixes planned are the shell's region constraint, a localized `rst_sys` in the MAC and a pipelined snapshot counter in the SRAM controller. The four-state fixes and the endpoint's loop variables came after run 6 and are not yet placed and routed.
+- Only seed 2 of run 6 meets every clock: seeds 1 and 3 miss clk_mem by about 2%, seed 3 misses clk_dsp by 0.3%, and seed 4 fails clk_sys on the system reset's fan-out into the MAC. The fixes planned are the shell's region constraint, a localized `rst_sys` in the MAC and a pipelined snapshot counter in the SRAM controller. The four-state fixes and the endpoint's loop variables came after run 6 and are not yet placed and routed.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz) and the sync-burst engine's margin are short of a third above their clocks; in the full device clk_mem passes with 5 to 9% margin.
 - The shell is not yet confined to its own region, and its placement is not frozen between images.
 - Hold timing is not analysed, because nextpnr reports setup only.

@@ -129,16 +129,16 @@ The channelizer path ends in a statistics counter, so the next run counts a regi
 
 ## Run 6 (commit ca07536, seeds 1 to 4 side by side)
 
-This run counts registered events in the channelizer. Seed 2 meets every clock, with no allow-fail option (nextpnr exit code 0), passes the crossing check, and its configuration packs into a bitstream with `ecppack --compress` (1.13 MB, not kept). Seed 4 fails clk_sys. Seeds 1 and 3 were still routing when this record was written; their post-placement estimates were below every clock, so they are expected to fail.
+This run counts registered events in the channelizer. Seed 2 meets every clock, with no allow-fail option (nextpnr exit code 0), passes the crossing check, and its configuration packs into a bitstream with `ecppack --compress` (1.13 MB, not kept). Seeds 1, 3 and 4 each fail one or two clocks, and all four seeds pass the crossing check.
 
-| Clock | Target (MHz) | Seed 2 | Seed 4 |
-|---|---|---|---|
-| clk_dsp | 102.4 | 109.04 | 117.04 |
-| clk_eng | 76.8 | 92.17 | 89.41 |
-| clk_mem | 122.88 | 123.87 | 123.05 |
-| clk_sys | 125.0 | 127.00 | 108.05 fail |
-| clk_adc | 51.2 | 170.62 | 209.34 |
-| clk_rx | 125.0 | 184.13 | 167.28 |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 107.56 | 109.04 | 102.06 fail | 117.04 |
+| clk_eng | 76.8 | 93.69 | 92.17 | 95.39 | 89.41 |
+| clk_mem | 122.88 | 120.00 fail | 123.87 | 120.47 fail | 123.05 |
+| clk_sys | 125.0 | 131.94 | 127.00 | 128.44 | 108.05 fail |
+| clk_adc | 51.2 | 167.53 | 170.62 | 160.51 | 209.34 |
+| clk_rx | 125.0 | 173.16 | 184.13 | 174.67 | 167.28 |
 
 TRELLIS_COMB is 39,621 (47%), TRELLIS_FF 39,137, DP16KD 64, MULT18X18D 46 and TRELLIS_IO 113. Seed 2 is the committed seed (`make pnr` packs its bitstream).
 
