@@ -89,7 +89,7 @@ var
   req: array[ReqSlot] of Request;
   rsp: array[RspSlot] of Response;
 
--- helpers
+-- functions
 
 function req_free(): boolean;
 begin

@@ -59,7 +59,7 @@ def kind_of(path):
     return "flow"
 
 
-# Verilog scanning helpers
+# Verilog scanning
 
 OPERAND = r"(?:\d+'[sS]?[dDhHbBoO][0-9a-fA-F_]+|[A-Za-z_][\w.]*(?:\[[^\[\]]+\])?|\d+)"
 SIZED = re.compile(r"(\d+)'([sS]?)([dDhHbBoO])([0-9a-fA-F_]+)\b")
