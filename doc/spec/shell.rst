@@ -252,7 +252,7 @@ Resets and monitors
 
 The reset controller runs on ``clk_sys`` from the system PLL's lock. It keeps one reset request per domain (``adc``, ``dsp``, ``eng``, ``mem``, ``sys``, ``rx``) and each domain releases its own reset through a ``reset_sync`` on its own clock. A request is raised at once by power-up, by a register command or, for the four ADC-derived domains, by a lost ADC clock. It is dropped only when the domain's register bridge has no access open.
 
-Every domain reset has the same style. It is asserted asynchronously, at once, and released synchronously on the domain's own clock by its ``reset_sync``, so every register of the domain leaves reset on the same edge. The one exception is the MAC transmitter, whose state takes ``rst_sys`` through a register of its own and so enters and leaves reset one cycle late. Its output registers take ``rst_sys`` itself, so the pins are idle from the first cycle of the reset. Registers that control a port or a crossing (FIFO pointers, handshake toggles, valid and ready flags) take the reset asynchronously, so a port is quiet from the moment of the request, even with the domain's clock stopped. Datapath and state registers take it synchronously, which lets yosys map them to the flip-flops' synchronous reset and keeps the asynchronous reset net small. Both uses see the same release edge, so lint's SYNCASYNCNET message on each reset net is waived for this reason (``verif/lint/waivers.csv``).
+Every domain reset has the same style. It is asserted asynchronously, at once, and released synchronously on the domain's own clock by its ``reset_sync``. Inside the shell every register of the domain leaves reset on the same edge. A reset net that reaches every unit crosses the die within one cycle only on some seeds, so each unit outside the shell (channelizer, power unit, scheduler, each engine, the profiler's two halves and the MAC's receiver, parser, registers, response, report and capture parts) takes its reset from a local copy (``reset_copy``), which enters and leaves reset one cycle late. The MAC transmitter makes its own copy the same way, and its output registers take ``rst_sys`` itself, so the pins are idle from the first cycle of the reset. The one-cycle shift does not show at the ports. A unit's register bus passes a ``register_slice`` on the domain reset, so a request in the first cycle after the reset reaches the unit in its own first cycle out of reset. The MAC's input ports are stream slices on ``rst_sys``, and ``rq_valid`` is gated by it, so they are quiet in every cycle of the reset and take a word in the first cycle after it. The receiver delays ``gm_rx_*`` by one more register, so a frame that starts in the first cycle after ``rst_rx`` still meets an idle cycle first. The shell's own SRAM controller registers its bus fields before the decode, so unit 3 answers a cycle later than before. Registers that control a port or a crossing (FIFO pointers, handshake toggles, valid and ready flags) take the reset asynchronously, so a port is quiet from the moment of the request, even with the domain's clock stopped. Datapath and state registers take it synchronously, which lets yosys map them to the flip-flops' synchronous reset and keeps the asynchronous reset net small. Both uses see the same release edge, so lint's SYNCASYNCNET message on each reset net is waived for this reason (``verif/lint/waivers.csv``).
 
 .. list-table::
    :header-rows: 1

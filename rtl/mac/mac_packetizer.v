@@ -132,6 +132,53 @@ module mac_packetizer #(
     wire [31:0] source_ip;
     wire [17:0] events;
 
+    // Local rst_sys copies, one per part, a cycle late. The register request
+    // below is registered once too, so it still meets its part out of reset.
+    wire registers_reset, parser_reset, response_reset, report_reset, capture_reset;
+
+    reset_copy u_registers_reset (.clk(clk_sys), .rst_in(rst_sys), .rst_out(registers_reset));
+    reset_copy u_parser_reset (.clk(clk_sys), .rst_in(rst_sys), .rst_out(parser_reset));
+    reset_copy u_response_reset (.clk(clk_sys), .rst_in(rst_sys), .rst_out(response_reset));
+    reset_copy u_report_reset (.clk(clk_sys), .rst_in(rst_sys), .rst_out(report_reset));
+    reset_copy u_capture_reset (.clk(clk_sys), .rst_in(rst_sys), .rst_out(capture_reset));
+
+    // The input ports are slices on rst_sys itself, so that each holds ready
+    // low in every cycle of the reset and takes a word in the first cycle
+    // after it, while its part behind sees its copy a cycle late.
+    wire        parser_rq_valid;
+    wire        report_valid, report_ready, report_first, report_last;
+    wire [31:0] report_record;
+    wire        capture_valid, capture_ready, capture_first, capture_last;
+    wire [35:0] capture_word;
+    wire        response_valid, response_ready, response_first, response_last;
+    wire [7:0]  response_byte;
+    wire [31:0] response_host_ip;
+    wire [15:0] response_host_port;
+
+    assign rq_valid = parser_rq_valid && !rst_sys;
+
+    stream_slice #(.WIDTH(34)) u_report_input (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(rp_valid), .in_ready(rp_ready), .in_data({rp_first, rp_last, rp_data}),
+        .out_valid(report_valid), .out_ready(report_ready),
+        .out_data({report_first, report_last, report_record})
+    );
+
+    stream_slice #(.WIDTH(38)) u_capture_input (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(cap_valid), .in_ready(cap_ready), .in_data({cap_first, cap_last, cap_data}),
+        .out_valid(capture_valid), .out_ready(capture_ready),
+        .out_data({capture_first, capture_last, capture_word})
+    );
+
+    stream_slice #(.WIDTH(58)) u_response_input (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(rs_valid), .in_ready(rs_ready),
+        .in_data({rs_first, rs_last, rs_data, rs_host_ip, rs_host_port}),
+        .out_valid(response_valid), .out_ready(response_ready),
+        .out_data({response_first, response_last, response_byte, response_host_ip, response_host_port})
+    );
+
     // The bridge's request fields come from across the die, so they are
     // registered before the address decode.
     reg        register_request, register_write;
@@ -150,7 +197,7 @@ module mac_packetizer #(
         .DEFAULT_REPORT_PORT(DEFAULT_REPORT_PORT), .DEFAULT_CAPTURE_PORT(DEFAULT_CAPTURE_PORT),
         .COUNTERS(18), .FAST(5)
     ) u_registers (
-        .clk_sys(clk_sys), .rst_sys(rst_sys),
+        .clk_sys(clk_sys), .rst_sys(registers_reset),
         .rg_request(register_request), .rg_write(register_write), .rg_address(register_address),
         .rg_write_data(register_write_data), .rg_reply(rg_reply), .rg_read_data(rg_read_data),
         .our_mac(our_mac), .our_ip(our_ip), .register_port(register_port),
@@ -170,12 +217,12 @@ module mac_packetizer #(
     wire        event_other, event_ip, event_udp, event_request, event_arp_busy;
 
     mac_frame_parser u_parser (
-        .clk_sys(clk_sys), .rst_sys(rst_sys),
+        .clk_sys(clk_sys), .rst_sys(parser_reset),
         .write_pointer_gray(write_pointer_gray), .slot_lengths(slot_lengths),
         .read_pointer_gray(read_pointer_gray),
         .buffer_address(rx_read_address), .buffer_data(rx_read_data),
         .our_mac(our_mac), .our_ip(our_ip), .register_port(register_port), .host_ip(host_ip),
-        .rq_valid(rq_valid), .rq_data(rq_data), .rq_first(rq_first), .rq_last(rq_last),
+        .rq_valid(parser_rq_valid), .rq_data(rq_data), .rq_first(rq_first), .rq_last(rq_last),
         .rq_good(rq_good), .rq_host_ip(rq_host_ip), .rq_host_port(rq_host_port),
         .arp_busy(arp_pending), .arp_request(arp_request),
         .arp_mac(arp_mac), .arp_ip(arp_ip),
@@ -195,10 +242,10 @@ module mac_packetizer #(
     wire [7:0]  response_data;
 
     mac_response u_response (
-        .clk_sys(clk_sys), .rst_sys(rst_sys),
-        .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_data(rs_data),
-        .rs_first(rs_first), .rs_last(rs_last),
-        .rs_host_ip(rs_host_ip), .rs_host_port(rs_host_port),
+        .clk_sys(clk_sys), .rst_sys(response_reset),
+        .rs_valid(response_valid), .rs_ready(response_ready), .rs_data(response_byte),
+        .rs_first(response_first), .rs_last(response_last),
+        .rs_host_ip(response_host_ip), .rs_host_port(response_host_port),
         .requester_write(requester_write), .requester_ip(source_ip),
         .requester_mac(source_mac),
         .pending(response_pending), .length(response_length),
@@ -214,9 +261,9 @@ module mac_packetizer #(
     wire [31:0] report_data;
 
     mac_report #(.IMAGE(IMAGE), .FLUSH_CYCLES(FLUSH_CYCLES)) u_report (
-        .clk_sys(clk_sys), .rst_sys(rst_sys),
-        .rp_valid(rp_valid), .rp_ready(rp_ready), .rp_data(rp_data),
-        .rp_first(rp_first), .rp_last(rp_last),
+        .clk_sys(clk_sys), .rst_sys(report_reset),
+        .rp_valid(report_valid), .rp_ready(report_ready), .rp_data(report_record),
+        .rp_first(report_first), .rp_last(report_last),
         .pps_strobe(pps_strobe), .pps_index(pps_index), .pps_epoch(pps_epoch),
         .pps_count(pps_count), .adc_clock_good(adc_clock_good), .pps_good(pps_good),
         .pending(report_pending), .words(report_words), .done(report_done),
@@ -231,9 +278,9 @@ module mac_packetizer #(
     wire [71:0]  capture_data;
 
     mac_capture u_capture (
-        .clk_sys(clk_sys), .rst_sys(rst_sys),
-        .cap_valid(cap_valid), .cap_ready(cap_ready), .cap_data(cap_data),
-        .cap_first(cap_first), .cap_last(cap_last),
+        .clk_sys(clk_sys), .rst_sys(capture_reset),
+        .cap_valid(capture_valid), .cap_ready(capture_ready), .cap_data(capture_word),
+        .cap_first(capture_first), .cap_last(capture_last),
         .pending(capture_pending), .payload(capture_payload), .done(capture_done),
         .read_address(capture_address), .read_data(capture_data),
         .event_dropped(event_units_dropped)

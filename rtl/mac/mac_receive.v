@@ -45,15 +45,25 @@ module mac_receive (
 
     /* verilator lint_on SYNCASYNCNET */
     wire flush = flush_chain[1];
-    wire reset = rst_rx | flush;
 
-    // input registers
-    reg       dv, er;
-    reg [7:0] data;
+    // rst_rx comes from the shell across the die, so the receiver takes it
+    // from a register of its own, a cycle late
+    wire receive_reset;
+    reset_copy u_receive_reset (.clk(clk_rx), .rst_in(rst_rx), .rst_out(receive_reset));
+
+    wire reset = receive_reset | flush;
+
+    // Input registers, two deep so that the receiver sees the pins a cycle
+    // later than before, in step with its late reset copy
+    reg       dv_early, er_early, dv, er;
+    reg [7:0] data_early, data;
     always @(posedge clk_rx) begin
-        dv   <= gm_rx_dv;
-        er   <= gm_rx_er;
-        data <= gm_rx_data;
+        dv_early   <= gm_rx_dv;
+        er_early   <= gm_rx_er;
+        data_early <= gm_rx_data;
+        dv         <= dv_early;
+        er         <= er_early;
+        data       <= data_early;
     end
 
     // read pointer from clk_sys

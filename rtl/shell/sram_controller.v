@@ -587,6 +587,24 @@ module sram_controller #(
             sr_valid <= side_valid[READ_LATENCY-1] && !side_fetch[READ_LATENCY-1];
         end
 
+    // The bridge's fields come from across the die, so they are registered
+    // before the decode
+    reg        register_request, register_write;
+    reg [11:0] register_address;
+    reg [31:0] register_write_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            register_request <= 1'b0;
+        else
+            register_request <= rg_request;
+
+    always @(posedge clk) begin
+        register_write      <= rg_write;
+        register_address    <= rg_address;
+        register_write_data <= rg_write_data;
+    end
+
     // Registers, by word address
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -594,12 +612,12 @@ module sram_controller #(
             rg_read_data <= 32'd0;
             delay_taps   <= DATA_DELAY;
         end else begin
-            rg_reply     <= rg_request;
+            rg_reply     <= register_request;
             rg_read_data <= 32'd0;
-            if (rg_request && rg_write && rg_address == 12'd9)
-                delay_taps <= rg_write_data[6:0];
-            if (rg_request && !rg_write)
-                case (rg_address)
+            if (register_request && register_write && register_address == 12'd9)
+                delay_taps <= register_write_data[6:0];
+            if (register_request && !register_write)
+                case (register_address)
                     12'd0:   rg_read_data <= committed[31:0];
                     12'd1:   rg_read_data <= {24'd0, committed[39:32]};
                     12'd2:   rg_read_data <= pos_valid_from[31:0];
@@ -614,6 +632,6 @@ module sram_controller #(
                 endcase
         end
 
-    wire unused = &{1'b0, rg_write_data[31:7], pos_publish_ready, scan_entry[59:24], scan_entry[7:0], side_word[20]};
+    wire unused = &{1'b0, register_write_data[31:7], pos_publish_ready, scan_entry[59:24], scan_entry[7:0], side_word[20]};
 
 endmodule

@@ -152,13 +152,28 @@ module decode_top (
     wire [17:0] ch_i, ch_q;
     wire [40:0] ch_frame;
 
-    channelizer u_channelizer (
+    wire        channelizer_reset;
+    wire        channelizer_request, channelizer_write, channelizer_reply;
+    wire [11:0] channelizer_address;
+    wire [31:0] channelizer_write_data, channelizer_read_data;
+
+    reset_copy u_channelizer_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(channelizer_reset));
+
+    register_slice u_channelizer_registers (
         .clk(clk_dsp), .rst(rst_dsp),
+        .rg_request(rg_dsp_request[1]), .rg_write(rg_dsp_write), .rg_address(rg_dsp_address),
+        .rg_write_data(rg_dsp_write_data), .rg_reply(rg_dsp_reply[1]), .rg_read_data(rg_dsp_read_data[32*1 +: 32]),
+        .unit_request(channelizer_request), .unit_write(channelizer_write), .unit_address(channelizer_address),
+        .unit_write_data(channelizer_write_data), .unit_reply(channelizer_reply), .unit_read_data(channelizer_read_data)
+    );
+
+    channelizer u_channelizer (
+        .clk(clk_dsp), .rst(channelizer_reset),
         .in_valid(smp_valid), .in_i(smp_i), .in_q(smp_q), .in_index(smp_index), .in_epoch(smp_epoch),
         .out_valid(ch_valid), .out_channel(ch_channel), .out_i(ch_i), .out_q(ch_q),
         .out_frame(ch_frame), .out_epoch(ch_epoch), .out_first(ch_first), .out_last(ch_last),
-        .rg_request(rg_dsp_request[1]), .rg_write(rg_dsp_write), .rg_address(rg_dsp_address),
-        .rg_write_data(rg_dsp_write_data), .rg_reply(rg_dsp_reply[1]), .rg_read_data(rg_dsp_read_data[32*1 +: 32])
+        .rg_request(channelizer_request), .rg_write(channelizer_write), .rg_address(channelizer_address),
+        .rg_write_data(channelizer_write_data), .rg_reply(channelizer_reply), .rg_read_data(channelizer_read_data)
     );
 
     // Channel power, requantizer and tone detector
@@ -171,8 +186,23 @@ module decode_top (
     wire [15:0] cp_power;
     wire [40:0] cp_frame;
 
-    dsp_unit u_dsp (
+    wire        dsp_reset;
+    wire        dsp_request, dsp_write, dsp_reply;
+    wire [11:0] dsp_address;
+    wire [31:0] dsp_write_data, dsp_read_data;
+
+    reset_copy u_dsp_reset (.clk(clk_dsp), .rst_in(rst_dsp), .rst_out(dsp_reset));
+
+    register_slice u_dsp_registers (
         .clk(clk_dsp), .rst(rst_dsp),
+        .rg_request(rg_dsp_request[2]), .rg_write(rg_dsp_write), .rg_address(rg_dsp_address),
+        .rg_write_data(rg_dsp_write_data), .rg_reply(rg_dsp_reply[2]), .rg_read_data(rg_dsp_read_data[32*2 +: 32]),
+        .unit_request(dsp_request), .unit_write(dsp_write), .unit_address(dsp_address),
+        .unit_write_data(dsp_write_data), .unit_reply(dsp_reply), .unit_read_data(dsp_read_data)
+    );
+
+    dsp_unit u_dsp (
+        .clk(clk_dsp), .rst(dsp_reset),
         .ch_valid(ch_valid), .ch_channel(ch_channel), .ch_i(ch_i), .ch_q(ch_q), .ch_frame(ch_frame),
         .ch_epoch(ch_epoch), .ch_first(ch_first), .ch_last(ch_last),
         .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_data(rw_data), .rw_channel(rw_channel),
@@ -182,8 +212,8 @@ module decode_top (
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_channel(cp_channel), .cp_power(cp_power),
         .cp_frame(cp_frame), .cp_epoch(cp_epoch),
         .pw_valid(), .pw_channel(), .pw_power(), .pw_frame(), .pw_epoch(),
-        .rg_request(rg_dsp_request[2]), .rg_write(rg_dsp_write), .rg_address(rg_dsp_address),
-        .rg_write_data(rg_dsp_write_data), .rg_reply(rg_dsp_reply[2]), .rg_read_data(rg_dsp_read_data[32*2 +: 32])
+        .rg_request(dsp_request), .rg_write(dsp_write), .rg_address(dsp_address),
+        .rg_write_data(dsp_write_data), .rg_reply(dsp_reply), .rg_read_data(dsp_read_data)
     );
 
     assign rg_dsp_reply[0]                = 1'b0;
@@ -231,8 +261,23 @@ module decode_top (
     wire         rp_valid, rp_ready, rp_first, rp_last;
     wire [31:0]  rp_data;
 
+    wire        scheduler_reset;
+    wire        scheduler_request, scheduler_write, scheduler_reply;
+    wire [11:0] scheduler_address;
+    wire [31:0] scheduler_write_data, scheduler_read_data;
+
+    reset_copy u_scheduler_reset (.clk(clk_eng), .rst_in(rst_eng), .rst_out(scheduler_reset));
+
+    register_slice u_scheduler_registers (
+        .clk(clk_eng), .rst(rst_eng),
+        .rg_request(rg_eng_request[4]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),
+        .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[4]), .rg_read_data(rg_eng_read_data[32*4 +: 32]),
+        .unit_request(scheduler_request), .unit_write(scheduler_write), .unit_address(scheduler_address),
+        .unit_write_data(scheduler_write_data), .unit_reply(scheduler_reply), .unit_read_data(scheduler_read_data)
+    );
+
     scheduler #(.IMAGE(0), .BLOCK_ENGINES(4)) u_scheduler (
-        .clk_eng(clk_eng), .rst_eng(rst_eng),
+        .clk_eng(clk_eng), .rst_eng(scheduler_reset),
         .te_valid(tone_valid), .te_ready(tone_ready), .te_channel(tone_channel), .te_index(tone_index),
         .te_frequency(tone_frequency), .te_level(tone_level), .te_epoch(tone_epoch),
         .cp_valid(power_valid), .cp_ready(power_ready), .cp_channel(power_channel), .cp_power(power_level),
@@ -245,8 +290,8 @@ module decode_top (
         .er_valid(er_valid), .er_ready(er_ready), .er_data(er_data), .er_first(er_first), .er_last(er_last),
         .rp_valid(rp_valid), .rp_ready(rp_ready), .rp_data(rp_data), .rp_first(rp_first), .rp_last(rp_last),
         .ph_valid(), .ph_ready(1'b1), .ph_channel(), .ph_start(), .ph_epoch(), .ph_withdraw(),
-        .rg_request(rg_eng_request[4]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),
-        .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[4]), .rg_read_data(rg_eng_read_data[32*4 +: 32])
+        .rg_request(scheduler_request), .rg_write(scheduler_write), .rg_address(scheduler_address),
+        .rg_write_data(scheduler_write_data), .rg_reply(scheduler_reply), .rg_read_data(scheduler_read_data)
     );
 
     // Sync-burst engines, each behind a register slice on its fetch port so
@@ -254,13 +299,12 @@ module decode_top (
     genvar engine;
     generate
         for (engine = 0; engine < 4; engine = engine + 1) begin : sync_engine
-            // Each engine takes rst_eng from a register beside it, a cycle
-            // late, because the shared net crossed the die into the engines'
-            // synchronous resets within one cycle only on some seeds. The
-            // keep stops yosys merging the eight copies back into one.
-            (* keep *) reg engine_reset;
-            (* keep *) always @(posedge clk_eng)
-                engine_reset <= rst_eng;
+            wire        engine_reset;
+            wire        unit_request, unit_write, unit_reply;
+            wire [11:0] unit_address;
+            wire [31:0] unit_write_data, unit_read_data;
+
+            reset_copy u_engine_reset (.clk(clk_eng), .rst_in(rst_eng), .rst_out(engine_reset));
 
             wire        request_valid, request_ready;
             wire [3:0]  request_tag;
@@ -333,9 +377,17 @@ module decode_top (
                 .fr_data(word_data), .fr_first(word_first), .fr_last(word_last), .fr_stale(word_stale),
                 .er_valid(result_valid), .er_ready(result_ready), .er_data(result_data),
                 .er_first(result_first), .er_last(result_last),
+                .rg_request(unit_request), .rg_write(unit_write), .rg_address(unit_address),
+                .rg_write_data(unit_write_data), .rg_reply(unit_reply), .rg_read_data(unit_read_data)
+            );
+
+            register_slice u_registers (
+                .clk(clk_eng), .rst(rst_eng),
                 .rg_request(rg_eng_request[5 + engine]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),
                 .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[5 + engine]),
-                .rg_read_data(rg_eng_read_data[32*(5 + engine) +: 32])
+                .rg_read_data(rg_eng_read_data[32*(5 + engine) +: 32]),
+                .unit_request(unit_request), .unit_write(unit_write), .unit_address(unit_address),
+                .unit_write_data(unit_write_data), .unit_reply(unit_reply), .unit_read_data(unit_read_data)
             );
         end
     endgenerate
@@ -343,9 +395,12 @@ module decode_top (
     // BCCH engines on ports 4 to 7, with the same slices as the sync-burst engines
     generate
         for (engine = 4; engine < 8; engine = engine + 1) begin : bcch
-            (* keep *) reg engine_reset;
-            (* keep *) always @(posedge clk_eng)
-                engine_reset <= rst_eng;
+            wire        engine_reset;
+            wire        unit_request, unit_write, unit_reply;
+            wire [11:0] unit_address;
+            wire [31:0] unit_write_data, unit_read_data;
+
+            reset_copy u_engine_reset (.clk(clk_eng), .rst_in(rst_eng), .rst_out(engine_reset));
 
             wire        request_valid, request_ready;
             wire [3:0]  request_tag;
@@ -417,9 +472,17 @@ module decode_top (
                 .fr_data(word_data), .fr_first(word_first), .fr_last(word_last), .fr_stale(word_stale),
                 .er_valid(result_valid), .er_ready(result_ready), .er_data(result_data),
                 .er_first(result_first), .er_last(result_last),
+                .rg_request(unit_request), .rg_write(unit_write), .rg_address(unit_address),
+                .rg_write_data(unit_write_data), .rg_reply(unit_reply), .rg_read_data(unit_read_data)
+            );
+
+            register_slice u_registers (
+                .clk(clk_eng), .rst(rst_eng),
                 .rg_request(rg_eng_request[6 + engine]), .rg_write(rg_eng_write), .rg_address(rg_eng_address),
                 .rg_write_data(rg_eng_write_data), .rg_reply(rg_eng_reply[6 + engine]),
-                .rg_read_data(rg_eng_read_data[32*(6 + engine) +: 32])
+                .rg_read_data(rg_eng_read_data[32*(6 + engine) +: 32]),
+                .unit_request(unit_request), .unit_write(unit_write), .unit_address(unit_address),
+                .unit_write_data(unit_write_data), .unit_reply(unit_reply), .unit_read_data(unit_read_data)
             );
         end
     endgenerate

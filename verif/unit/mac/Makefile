@@ -3,7 +3,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE  := $(ROOT)/verif/unit/mac
 BUILD ?= $(ROOT)/build/mac/unit
 OOC   ?= $(ROOT)/build/mac/ooc
-RTL   := $(wildcard $(ROOT)/rtl/mac/*.v) $(ROOT)/rtl/common/ram_sdp_outreg.v
+RTL   := $(wildcard $(ROOT)/rtl/mac/*.v) $(ROOT)/rtl/common/ram_sdp_outreg.v $(ROOT)/rtl/common/reset_copy.v $(ROOT)/rtl/common/stream_slice.v
 MODEL := $(ROOT)/model/src/packets.cpp
 
 test: $(BUILD)/Vmac_packetizer
