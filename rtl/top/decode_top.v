@@ -186,6 +186,11 @@ module decode_top (
     wire [15:0] cp_power;
     wire [40:0] cp_frame;
 
+    wire        ring_valid, ring_ready, ring_first, ring_last;
+    wire [35:0] ring_data;
+    wire [7:0]  ring_channel, ring_epoch;
+    wire [39:0] ring_time;
+
     wire        dsp_reset;
     wire        dsp_request, dsp_write, dsp_reply;
     wire [11:0] dsp_address;
@@ -205,8 +210,8 @@ module decode_top (
         .clk(clk_dsp), .rst(dsp_reset),
         .ch_valid(ch_valid), .ch_channel(ch_channel), .ch_i(ch_i), .ch_q(ch_q), .ch_frame(ch_frame),
         .ch_epoch(ch_epoch), .ch_first(ch_first), .ch_last(ch_last),
-        .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_data(rw_data), .rw_channel(rw_channel),
-        .rw_time(rw_time), .rw_epoch(rw_epoch), .rw_first(rw_first), .rw_last(rw_last),
+        .rw_valid(ring_valid), .rw_ready(ring_ready), .rw_data(ring_data), .rw_channel(ring_channel),
+        .rw_time(ring_time), .rw_epoch(ring_epoch), .rw_first(ring_first), .rw_last(ring_last),
         .te_valid(te_valid), .te_ready(te_ready), .te_channel(te_channel), .te_index(te_index),
         .te_frequency(te_frequency), .te_level(te_level), .te_epoch(te_epoch),
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_channel(cp_channel), .cp_power(cp_power),
@@ -214,6 +219,16 @@ module decode_top (
         .pw_valid(), .pw_channel(), .pw_power(), .pw_frame(), .pw_epoch(),
         .rg_request(dsp_request), .rg_write(dsp_write), .rg_address(dsp_address),
         .rg_write_data(dsp_write_data), .rg_reply(dsp_reply), .rg_read_data(dsp_read_data)
+    );
+
+    // The shell's ring-write front sits beside the SRAM pins, across the die
+    // from the power unit, so the stream is registered on the way.
+    stream_slice #(.WIDTH(94)) u_ring_slice (
+        .clk(clk_dsp), .rst(rst_dsp),
+        .in_valid(ring_valid), .in_ready(ring_ready),
+        .in_data({ring_first, ring_last, ring_data, ring_channel, ring_time, ring_epoch}),
+        .out_valid(rw_valid), .out_ready(rw_ready),
+        .out_data({rw_first, rw_last, rw_data, rw_channel, rw_time, rw_epoch})
     );
 
     assign rg_dsp_reply[0]                = 1'b0;

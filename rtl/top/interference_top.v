@@ -203,6 +203,11 @@ module interference_top (
     wire [35:0] pw_power;
     wire [40:0] pw_frame;
 
+    wire        ring_valid, ring_ready, ring_first, ring_last;
+    wire [35:0] ring_data;
+    wire [7:0]  ring_channel, ring_epoch;
+    wire [39:0] ring_time;
+
     wire        dsp_reset;
     wire        dsp_request, dsp_write, dsp_reply;
     wire [11:0] dsp_address;
@@ -222,8 +227,8 @@ module interference_top (
         .clk(clk_dsp), .rst(dsp_reset),
         .ch_valid(ch_valid), .ch_channel(ch_channel), .ch_i(ch_i), .ch_q(ch_q), .ch_frame(ch_frame),
         .ch_epoch(ch_epoch), .ch_first(ch_first), .ch_last(ch_last),
-        .rw_valid(rw_valid), .rw_ready(rw_ready), .rw_data(rw_data), .rw_channel(rw_channel),
-        .rw_time(rw_time), .rw_epoch(rw_epoch), .rw_first(rw_first), .rw_last(rw_last),
+        .rw_valid(ring_valid), .rw_ready(ring_ready), .rw_data(ring_data), .rw_channel(ring_channel),
+        .rw_time(ring_time), .rw_epoch(ring_epoch), .rw_first(ring_first), .rw_last(ring_last),
         .te_valid(te_valid), .te_ready(te_ready), .te_channel(te_channel), .te_index(te_index),
         .te_frequency(te_frequency), .te_level(te_level), .te_epoch(te_epoch),
         .cp_valid(cp_valid), .cp_ready(cp_ready), .cp_channel(cp_channel), .cp_power(cp_power),
@@ -232,6 +237,16 @@ module interference_top (
         .pw_epoch(pw_epoch),
         .rg_request(dsp_request), .rg_write(dsp_write), .rg_address(dsp_address),
         .rg_write_data(dsp_write_data), .rg_reply(dsp_reply), .rg_read_data(dsp_read_data)
+    );
+
+    // The shell's ring-write front sits beside the SRAM pins, across the die
+    // from the power unit, so the stream is registered on the way.
+    stream_slice #(.WIDTH(94)) u_ring_slice (
+        .clk(clk_dsp), .rst(rst_dsp),
+        .in_valid(ring_valid), .in_ready(ring_ready),
+        .in_data({ring_first, ring_last, ring_data, ring_channel, ring_time, ring_epoch}),
+        .out_valid(rw_valid), .out_ready(rw_ready),
+        .out_data({rw_first, rw_last, rw_data, rw_channel, rw_time, rw_epoch})
     );
 
     assign rg_dsp_reply[0]                = 1'b0;
@@ -603,14 +618,29 @@ module interference_top (
 
     cdc_sync #(.WIDTH(2)) u_source_reset (.clk(clk_sys), .d({rst_dsp, rst_eng}), .q(source_reset));
 
-    // The merger's output slice also registers the report FIFO's block RAM
-    // output before the packetizer's state logic.
+    // Both FIFOs' block RAM outputs are registered before the merger, whose
+    // ready depends on the first flag of the word it is offered.
+    wire        report_word_valid, report_word_ready, slot_word_valid, slot_word_ready;
+    wire [33:0] report_word, slot_word;
+
+    stream_slice #(.WIDTH(34)) u_report_input (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(report_fifo_valid), .in_ready(report_fifo_ready), .in_data(report_fifo_data),
+        .out_valid(report_word_valid), .out_ready(report_word_ready), .out_data(report_word)
+    );
+
+    stream_slice #(.WIDTH(34)) u_slot_input (
+        .clk(clk_sys), .rst(rst_sys),
+        .in_valid(slot_fifo_valid), .in_ready(slot_fifo_ready), .in_data(slot_fifo_data),
+        .out_valid(slot_word_valid), .out_ready(slot_word_ready), .out_data(slot_word)
+    );
+
     record_merge #(.WIDTH(32)) u_record_merge (
         .clk(clk_sys), .rst(rst_sys),
-        .a_valid(report_fifo_valid), .a_ready(report_fifo_ready), .a_data(report_fifo_data[31:0]),
-        .a_first(report_fifo_data[33]), .a_last(report_fifo_data[32]), .a_cut(source_reset[0]),
-        .b_valid(slot_fifo_valid), .b_ready(slot_fifo_ready), .b_data(slot_fifo_data[31:0]),
-        .b_first(slot_fifo_data[33]), .b_last(slot_fifo_data[32]), .b_cut(source_reset[1]),
+        .a_valid(report_word_valid), .a_ready(report_word_ready), .a_data(report_word[31:0]),
+        .a_first(report_word[33]), .a_last(report_word[32]), .a_cut(source_reset[0]),
+        .b_valid(slot_word_valid), .b_ready(slot_word_ready), .b_data(slot_word[31:0]),
+        .b_first(slot_word[33]), .b_last(slot_word[32]), .b_cut(source_reset[1]),
         .out_valid(report_valid), .out_ready(report_ready), .out_data(report_data),
         .out_first(report_first), .out_last(report_last)
     );
