@@ -251,3 +251,31 @@ clk_mem  rg_mem_address (46,6) -> (47,29) -> (50,52)              1.52 ns logic,
 Yosys merged the eight per-engine reset copies back into one register, which then drove every engine from (12,87). The copies now carry `keep` (commit ff44f4b, not yet routed). The placement picture shows the static placer splitting the sync-burst engines and the scheduler into two patches each at this fill, so paths inside one unit cross the die. The HeAP seeds were still in HeAP's main analytical placement (one iteration line, no progress figures) after 45 minutes and were stopped, so this run gives no comparison of the placers.
 
 ![Placement of run 10, seed 1](decode_run10_placement.png)
+
+## Run 11 (commit 1fbd276, seeds 1 to 4 side by side)
+
+This run is the first with the per-engine reset copies kept apart (commit ff44f4b), so that each of the eight engines takes `rst_eng` from a register of its own. TRELLIS_COMB is 62,580 (74%), TRELLIS_FF 55,901 (66%), DP16KD 106 and MULT18X18D 54. Seed 3 meets every clock, with nextpnr exiting 0, and its configuration packs (`ecppack --compress`, 1.61 MB, not kept). It is the first seed of the whole Decode image to do so.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 99.97 fail | 107.94 | 108.31 | 79.06 fail |
+| clk_eng | 76.8 | 85.98 | 57.75 fail | 79.35 | 90.09 |
+| clk_mem | 122.88 | 106.15 fail | 133.46 | 127.67 | 119.55 fail |
+| clk_sys | 125.0 | 92.72 fail | 128.17 | 131.79 | 128.72 |
+| clk_adc | 51.2 | 197.63 | 150.63 | 223.81 | 155.93 |
+| clk_rx | 125.0 | 135.17 | 111.69 fail | 161.68 | 150.83 |
+
+Every seed passes the hold and crossing checks. The engine resets are gone from the worst paths. What fails now is mostly units spread over the die, plus the receive reset:
+
+```
+clk_eng  bcch[7] inner -> fq_valid (37,29) -> (79,80) -> (52,31)      2.99 ns logic, 14.32 ns routing (seed 2)
+clk_dsp  channelizer sweep_next (28,48) -> drain_pending (78,11) -> tag_entry (56,54)   11.36 ns routing (seed 4)
+clk_dsp  channelizer fir multiply_re operand (96,20) -> MULT18X18D (18,10)              4.69 ns on one net (seed 1)
+clk_sys  u_mac.u_parser.state -> event_udp (11,15) -> (45,81)          5.05 ns on one net (seed 1)
+clk_rx   rst_rx (66,6) -> (5,6) -> receive buffer address               2.96 ns on rst_rx alone (seed 2)
+clk_mem  sram.controller committed (80,8) -> (80,47) -> scan age                         (seed 4)
+```
+
+In seed 3 the units each sit in one patch (picture), and in the failing seeds one BCCH engine, one sync-burst engine or the channelizer is drawn out over half the die. Two fixes follow for run 12. First, every unit outside the shell takes its domain reset from a kept copy beside it, with a register slice on its register bus and stream slices on the MAC's inputs, so the ports behave as before (commit ff75b8e), and the ring-write stream is registered on its way to the shell (commit 3bde077). Second, `pnr/floorplan.py` boxes the channelizer and each engine, which run 12 tries on two seeds beside four seeds without it.
+
+![Placement of run 11, seed 3](decode_run11_placement.png)

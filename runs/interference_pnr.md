@@ -28,3 +28,31 @@ clk_dsp  u_channelizer.branch -> drain_pending -> tag_push (LSR)        1.29 ns 
 The capture FIFO's block RAM output went straight into the packetizer, which the report path avoided with a register slice since run 2 of the Decode image. The same slice now follows the capture FIFO (not yet routed). The other paths are of the kinds seen in the whole Decode image: the register bus and reset nets crossing the die, and units split by the static placer at 70% fill (the picture shows the sync-burst engines in three patches).
 
 ![Placement of run 1, seed 1](interference_run1_placement.png)
+
+## Run 2 (commit 1fbd276, seeds 1 to 4 side by side)
+
+This run adds the capture FIFO's output slice, the kept engine reset copies and the snapshot reader's later fixes to run 1's tree. TRELLIS_COMB is 59,408 (71%), TRELLIS_FF 55,675, DP16KD 101 and MULT18X18D 54.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 99.99 fail | 90.88 fail | 100.35 fail | 106.20 |
+| clk_eng | 76.8 | 84.53 | 75.44 fail | 84.56 | 76.71 fail |
+| clk_mem | 122.88 | 105.41 fail | 99.18 fail | 98.15 fail | 100.66 fail |
+| clk_sys | 125.0 | 98.87 fail | 84.28 fail | 98.99 fail | 98.12 fail |
+| clk_adc | 51.2 | 207.25 | 195.85 | 196.31 | 186.05 |
+| clk_rx | 125.0 | 154.49 | 175.62 | 159.21 | 135.15 |
+
+No seed meets every clock. Every seed passes the hold and crossing checks. clk_sys misses by the same 1.0 ns on seeds 1, 3 and 4, which marks a path of logic rather than placement:
+
+```
+clk_sys  u_report_fifo block RAM -> record_merge first flag -> a_ready -> FIFO read enable   6.42 ns logic, 3.70 ns routing (seed 1)
+clk_eng  u_scheduler ctx_mem block RAM -> scan_used -> ctx_read -> ctx                      6.46 ns logic, 6.58 ns routing (seed 4)
+clk_mem  rg_mem_address -> u_profiler.reader continuous -> any_trigger -> recheck            2.12 ns logic, 8.07 ns routing (seed 3)
+clk_mem  u_shell.rst_mem -> pos_mem_update -> profiler reply -> bridge answer                3.49 ns on one net (seed 1)
+clk_dsp  u_shell rw_ready (97,69) -> u_dsp ring_drops (37,42)                                4.39 ns on one net (seed 4)
+clk_dsp  u_profiler code_chosen (57,61) -> (95,45) -> armed                                  3.00 and 2.54 ns on two nets (seed 3)
+```
+
+The merger's ready depends on the first flag of the word the report FIFO's block RAM offers it, so the RAM's clock-to-output and the merger's choice were in one cycle. Both FIFOs now feed the merger through stream slices, the ring-write stream is registered, and every unit takes a local reset copy and a register slice (commits ff75b8e and 3bde077), all for run 3. The scheduler's context RAM path is 0.3 ns short on seed 4 only.
+
+![Placement of run 2, seed 4](interference_run2_placement.png)
