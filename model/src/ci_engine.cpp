@@ -72,22 +72,50 @@ bool CiEngine::detected(int64_t signal, int64_t residual)
     return 2 * signal > 3 * residual;
 }
 
-// Five linear taps on GMSK and 8-bit ring words leave about S / 292 of residual on a clean
-// burst, so that much is taken off W, but never more than three quarters of it.
-int64_t CiEngine::corrected(int64_t signal, int64_t residual)
+// Five linear taps leave more of GMSK unexplained on random data than on the training bits
+// they were fitted to, so a share of S comes off, but never more than three quarters of W
+int64_t CiEngine::burst_corrected(int64_t signal, int64_t residual)
 {
-    int64_t floor = (signal >> 8) - (signal >> 11);
+    int64_t floor = (signal >> 8) + (signal >> 9);
     return std::max(residual - floor, residual >> 2);
 }
 
-int CiEngine::ratio(int64_t signal, int64_t residual)
+// The burst is rebuilt with the taps of the training's centre, so a frequency error or a
+// fading channel leaves a residual that grows away from it. Its least-squares fit by t y,
+// |A|^2 / B, comes off W. A is brought under 2^17 first, so the product fits the multiplier.
+int64_t CiEngine::drift_share(int64_t drift_i, int64_t drift_q, int64_t drift_energy)
 {
-    residual = corrected(signal, residual);
+    uint64_t re = uint64_t(drift_i < 0 ? -drift_i : drift_i);
+    uint64_t im = uint64_t(drift_q < 0 ? -drift_q : drift_q);
+    int shift = 0;
+    while ((re | im) >> 17) {
+        re >>= 1;
+        im >>= 1;
+        ++shift;
+    }
+    if (drift_energy == 0)
+        return 0;
+    unsigned __int128 numerator = (unsigned __int128)(re * re + im * im) << (2 * shift);
+    return int64_t(numerator / uint64_t(drift_energy));
+}
+
+bool CiEngine::burst_found(int64_t signal, int64_t residual)
+{
+    return kBurstSignalWeight * signal > kBurstTapWeight * burst_corrected(signal, residual);
+}
+
+int CiEngine::burst_ratio(int64_t signal, int64_t residual)
+{
+    residual = burst_corrected(signal, residual);
     if (residual == 0)
         return kCeiling;
-    int64_t carrier = kFreedom * signal - kTaps * residual;
-    int64_t interference = kResidualBits * residual;
-    return int(saturate(((logarithm(uint64_t(carrier)) - logarithm(uint64_t(interference))) * kOctaveDb) >> 8, 16));
+    int64_t carrier = kBurstSignalWeight * signal - kBurstTapWeight * residual;
+    int64_t interference = kBurstResidualWeight * residual;
+    int64_t ci = saturate(((logarithm(uint64_t(carrier)) - logarithm(uint64_t(interference))) * kOctaveDb) >> 8, 16);
+    // Wrong decisions lower W, and they grow below about 8 dB
+    if (ci < kDecisionKnee)
+        ci = std::max<int64_t>(ci - ((kDecisionKnee - ci) >> 4), kFloor);
+    return int(ci);
 }
 
 int CiEngine::uncorrected(int64_t signal, int64_t residual)
@@ -173,8 +201,7 @@ CiResult CiEngine::run(const CiJob& job, const std::vector<uint64_t>& words, CiT
     position0 = sign_extend(uint64_t(position0), 30);
     const int64_t frequency = saturate(job.frequency, 16);
     const int64_t increment = (-((frequency * kFrequencyScale) >> 9) - (int64_t(1) << 21)) & 0xffffff;
-    std::array<Complex, kGridLast + 1> r{};
-    for (int j = kGridFirst; j <= kGridLast; ++j) {
+    auto grid_sample = [&](int j) {
         int64_t position = position0 + j * kHalfBitStep;
         int base = int(position >> 19);
         int phase_index = int((position >> 14) & 31);
@@ -189,9 +216,14 @@ CiResult CiEngine::run(const CiJob& job, const std::vector<uint64_t>& words, CiT
         int angle = int(((int64_t(j) * increment) & 0xffffff) >> 15);
         int64_t s = sin_table[angle & 511];
         int64_t c = sin_table[(angle + 128) & 511];
-        r[j].i = (r_i * c - r_q * s + 8192) >> 14;
-        r[j].q = (r_i * s + r_q * c + 8192) >> 14;
-    }
+        Complex y;
+        y.i = (r_i * c - r_q * s + 8192) >> 14;
+        y.q = (r_i * s + r_q * c + 8192) >> 14;
+        return y;
+    };
+    std::array<Complex, kGridLast + 1> r{};
+    for (int j = kGridFirst; j <= kGridLast; ++j)
+        r[j] = grid_sample(j);
 
     // Correlation with the 16 middle training bits
     std::array<Complex, kCorrelationLags> h{};
@@ -245,11 +277,96 @@ CiResult CiEngine::run(const CiJob& job, const std::vector<uint64_t>& words, CiT
     result.power = power_level(power, gain_min);
     result.snr = uncorrected(signal, residual);
     result.lag = window - kNominalLag;
-    if (detected(signal, residual)) {
-        result.ci = ratio(signal, residual);
-    } else {
+    int64_t burst_signal = 0, burst_residual = 0;
+    std::array<uint8_t, kBurstBits> bit{};
+    if (!detected(signal, residual)) {
         result.status = 4;
         result.ci = kFloor;
+    } else {
+        // Bit-spaced samples of the whole burst at the window's lag
+        std::array<Complex, kBurstBits> observed{};
+        for (int m = kObservedFirst; m < kBurstBits; ++m)
+            observed[m] = grid_sample(2 * m - 8 + window);
+
+        // Decisions from 9-bit taps and samples, as the BCCH engine equalizes
+        const int scale = sch_shared::scale_of(best);
+        sch_shared::Complex tap[kTaps], reversed[kTaps];
+        for (int k = 0; k < kTaps; ++k) {
+            tap[k].i = saturate(sch_shared::round_shift(g[k].i, scale), 9);
+            tap[k].q = saturate(sch_shared::round_shift(g[k].q, scale), 9);
+        }
+        for (int k = 0; k < kTaps; ++k)
+            reversed[k] = tap[kTaps - 1 - k];
+        std::array<sch_shared::Complex, kBurstBits> scaled{};
+        for (int m = kObservedFirst; m < kBurstBits; ++m) {
+            scaled[m].i = saturate(sch_shared::round_shift(observed[m].i, scale), 9);
+            scaled[m].q = saturate(sch_shared::round_shift(observed[m].q, scale), 9);
+        }
+        for (int i = 0; i < gsm::kNormalTrainingBits; ++i)
+            bit[gsm::kNormalTrainingStart + i] = train[i];
+        const int training_end = gsm::kNormalTrainingStart + gsm::kNormalTrainingBits - 1;
+
+        // Backward half from the training, then the forward half
+        sch_shared::Trellis trellis;
+        trellis.start(bit[61] | (bit[62] << 1) | (bit[63] << 2) | (bit[64] << 3));
+        for (int m = gsm::kNormalTrainingStart - 1; m >= 0; --m) {
+            int branch[32];
+            for (int b = 0; b < 32; ++b)
+                branch[b] = sch_shared::branch_metric(scaled[m + 4], reversed, b);
+            trellis.step(branch);
+        }
+        std::vector<int> traced = trellis.trace(trellis.tail_state());
+        for (int t = 0; t < gsm::kNormalTrainingStart; ++t)
+            bit[gsm::kNormalTrainingStart - 1 - t] = uint8_t(traced[t]);
+        trellis.start(bit[86] | (bit[85] << 1) | (bit[84] << 2) | (bit[83] << 3));
+        for (int m = training_end + 1; m < kBurstBits; ++m) {
+            int branch[32];
+            for (int b = 0; b < 32; ++b)
+                branch[b] = sch_shared::branch_metric(scaled[m], tap, b);
+            trellis.step(branch);
+        }
+        traced = trellis.trace(trellis.tail_state());
+        for (int t = 0; t < kBurstBits - (training_end + 1); ++t)
+            bit[training_end + 1 + t] = uint8_t(traced[t]);
+
+        // Rebuilt burst and residual at full precision, with the products of a linear drift
+        // t y of the rebuilt signal, t = 2 n - 147 from the training's centre
+        Complex drift;
+        int64_t drift_energy = 0;
+        for (int n = kObservedFirst; n <= kBurstLast; ++n) {
+            Complex y;
+            for (int k = 0; k < kTaps; ++k) {
+                bool one = bit[n - k];
+                y.i += one ? -g[k].i : g[k].i;
+                y.q += one ? -g[k].q : g[k].q;
+            }
+            const Complex& x = observed[n];
+            const Complex e{x.i - y.i, x.q - y.q};
+            const int64_t t = 2 * n - kDriftCentre;
+            const Complex u{(t * y.i) >> 8, (t * y.q) >> 8};
+            burst_signal += energy(y);
+            burst_residual += energy(e);
+            if (trace) {
+                trace->burst_sample_i[n] = x.i;
+                trace->burst_sample_q[n] = x.q;
+            }
+            drift.i += u.i * e.i + u.q * e.q;
+            drift.q += u.i * e.q - u.q * e.i;
+            drift_energy += energy(u);
+        }
+        const int64_t explained = drift_share(drift.i, drift.q, drift_energy);
+        if (burst_found(burst_signal, burst_residual - explained)) {
+            result.ci = burst_ratio(burst_signal, burst_residual - explained);
+        } else {
+            result.status = 4;
+            result.ci = kFloor;
+        }
+        if (trace) {
+            trace->drift_i = drift.i;
+            trace->drift_q = drift.q;
+            trace->drift_energy = drift_energy;
+            trace->drift_explained = explained;
+        }
     }
 
     if (trace) {
@@ -261,6 +378,9 @@ CiResult CiEngine::run(const CiJob& job, const std::vector<uint64_t>& words, CiT
         }
         trace->signal = signal;
         trace->residual = residual;
+        trace->burst_signal = burst_signal;
+        trace->burst_residual = burst_residual;
+        trace->bits = bit;
         trace->training_power = power;
         for (int j = kGridFirst; j <= kGridLast; ++j) {
             trace->sample_i[j - kGridFirst] = r[j].i;

@@ -49,6 +49,15 @@ struct CiTrace {
     std::array<int64_t, 59> sample_q{};
     std::array<int64_t, 25> correlation_i{};   // h(l)
     std::array<int64_t, 25> correlation_q{};
+    int64_t burst_signal = 0;  // S and W over bits 4 to 144, zero unless found
+    int64_t burst_residual = 0;
+    int64_t drift_i = 0;       // A, B and |A|^2 / B of the drift term
+    int64_t drift_q = 0;
+    int64_t drift_energy = 0;
+    int64_t drift_explained = 0;
+    std::array<uint8_t, 148> bits{};     // training and decided bits, zero unless found
+    std::array<int64_t, 148> burst_sample_i{};   // r_n of bits 4 to 144
+    std::array<int64_t, 148> burst_sample_q{};
 };
 
 class CiEngine {
@@ -72,19 +81,37 @@ public:
     static constexpr int kGridFirst = 122;
     static constexpr int kGridLast = 180;
 
+    // Residual over the whole burst, the first samples on the grid for every lag
+    static constexpr int kBurstBits = 148;
+    static constexpr int kObservedFirst = 4;
+    static constexpr int kBurstLast = 144;
+    // C/I = (21 S - 5 W') / (16 W') over the 141 bits, and the knee of the decision correction
+    static constexpr int kBurstSignalWeight = 21;
+    static constexpr int kBurstTapWeight = 5;
+    static constexpr int kBurstResidualWeight = 16;
+    static constexpr int kDecisionKnee = 2048;
+    static constexpr int kDriftCentre = 147;
+
     static constexpr int kFloor = -32768;
     static constexpr int kCeiling = 32767;
     static constexpr int kPowerBase = 9728;
+    // Budget of a job without the burst pass, and what a found burst adds
     static constexpr int kJobCycles = 2646;
+    static constexpr int kBurstCycles = 10050;
 
     static SchFetch fetch_request(const CiJob& job);
 
     // Arithmetic of the record fields, exposed for the hand-worked tests
     static int64_t logarithm(uint64_t value);              // L, 1/256 octave, L(0) = 0
-    static bool detected(int64_t signal, int64_t residual);      // 2 S > 3 W
-    static int64_t corrected(int64_t signal, int64_t residual);  // W less the engine's own residual
-    static int ratio(int64_t signal, int64_t residual);    // C/I from S and W, status 0 only
-    static int uncorrected(int64_t signal, int64_t residual);
+    static bool detected(int64_t signal, int64_t residual);      // 2 S > 3 W, training bits
+    static int uncorrected(int64_t signal, int64_t residual);    // SNR, training bits
+    // Burst S and W less the drift share: W', 21 S > 5 W' and the C/I of status 0
+    static int64_t burst_corrected(int64_t signal, int64_t residual);
+    static bool burst_found(int64_t signal, int64_t residual);
+    static int burst_ratio(int64_t signal, int64_t residual);
+    // |A|^2 / B of the drift term, the part of W that a linear drift of the rebuilt signal explains
+    static int64_t drift_share(int64_t drift_i, int64_t drift_q, int64_t drift_energy);
+
     static int power_level(int64_t power, int gain_min);
 
     // One job on its fetched ring words (36 bits each, in order)

@@ -35,7 +35,7 @@ struct SystemOptions {
     int block_engines = 0;
     uint32_t burst_cycles = BcchEngine::kBurstCycles;
     uint32_t decode_cycles = BcchEngine::kDecodeCycles;
-    uint32_t ci_cycles = CiEngine::kJobCycles;
+    uint32_t ci_cycles = CiEngine::kJobCycles + CiEngine::kBurstCycles;
     bool keep_blocks = true;       // keep every block job and result in block_jobs()
 };
 

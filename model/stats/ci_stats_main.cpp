@@ -30,6 +30,9 @@ struct Sample {
     double ci = 0.0;
     int64_t signal = 0;
     int64_t residual = 0;
+    int64_t burst_signal = 0;
+    int64_t burst_residual = 0;
+    int64_t drift = 0;
     int window = 0;
     int tsc = 0;
     double fraction = 0.0;
@@ -95,6 +98,9 @@ Sample measure(const Point& point, uint64_t seed, int index)
     sample.ci = result.ci / 256.0;
     sample.signal = trace.signal;
     sample.residual = trace.residual;
+    sample.burst_signal = trace.burst_signal;
+    sample.burst_residual = trace.burst_residual;
+    sample.drift = trace.drift_explained;
     sample.window = trace.window;
     sample.tsc = job.tsc;
     sample.fraction = scene.fraction;
@@ -129,8 +135,10 @@ void dump(std::FILE* file, const char* interference, const char* channel, const 
     if (!file)
         return;
     for (const Sample& s : samples)
-        std::fprintf(file, "%s,%s,%.3f,%.4f,%.4f,%d,%.4f,%lld,%lld,%d,%d,%.3f\n", interference, channel,
-                     s.carrier_dbfs, s.truth, s.training, s.status, s.ci, (long long)s.signal, (long long)s.residual, s.window, s.tsc, s.fraction);
+        std::fprintf(file, "%s,%s,%.3f,%.4f,%.4f,%d,%.4f,%lld,%lld,%d,%d,%.3f,%lld,%lld,%lld\n", interference,
+                     channel, s.carrier_dbfs, s.truth, s.training, s.status, s.ci, (long long)s.signal,
+                     (long long)s.residual, s.window, s.tsc, s.fraction, (long long)s.burst_signal,
+                     (long long)s.burst_residual, (long long)s.drift);
 }
 
 }  // namespace
@@ -155,7 +163,7 @@ int main(int argc, char** argv)
             std::fprintf(stderr, "ci_stats: cannot write %s\n", argv[first + 3]);
             return 2;
         }
-        std::fprintf(csv, "interference,channel,carrier_dbfs,truth,training,status,ci,signal,residual,window,tsc,fraction\n");
+        std::fprintf(csv, "interference,channel,carrier_dbfs,truth,training,status,ci,signal,residual,window,tsc,fraction,burst_signal,burst_residual,drift\n");
     }
     if (per_step <= 0) {
         std::fprintf(stderr, "usage: ci_stats [floor|alone] [bursts per step] [threads] [seed] [csv]\n");
@@ -163,32 +171,39 @@ int main(int argc, char** argv)
     }
     const char* const names[] = {"noise", "co-channel", "adjacent"};
 
-    // Clean bursts: the reading against the truth and the engine's own residual W / S
+    // Clean bursts: the reading against the truth and the engine's own residual, S / W over the
+    // training bits and S / (W - D) over the burst
     if (floor_only) {
         std::printf("clean bursts %d per channel, seed %llu, threads %d\n", per_step, (unsigned long long)seed,
                     threads);
-        std::printf("%-7s %-12s %7s %7s %9s %9s %9s %9s\n", "channel", "carrier dBFS", "bursts", "truth", "reading",
-                    "S/W p5", "S/W p50", "S/W p95");
+        std::printf("%-7s %-12s %7s %7s %9s %9s %9s %9s %9s %9s %9s\n", "channel", "carrier dBFS", "bursts", "truth",
+                    "reading", "S/W p5", "S/W p50", "S/W p95", "burst p5", "burst p50", "burst p95");
         for (int faded = 0; faded < 2; ++faded) {
             const Point point{CiInterference::Noise, faded != 0, false, true};
             const std::vector<Sample> samples = run_point(point, 10 + faded, per_step, threads, seed);
             dump(csv, "clean", faded ? "tu50" : "static", samples);
-            for (int band = 0; band < 5; ++band) {
-                const double top = -12.0 - 10.0 * band;
-                std::vector<double> ratio;
+            // Five 10 dB bands of carrier level, then all of them
+            for (int band = 0; band < 6; ++band) {
+                const double top = band == 5 ? -12.0 : -12.0 - 10.0 * band;
+                const double bottom = band == 5 ? -62.0 : top - 10.0;
+                std::vector<double> ratio, whole;
                 double truth = 0.0, reading = 0.0;
                 for (const Sample& s : samples) {
-                    if (s.carrier_dbfs > top || s.carrier_dbfs <= top - 10.0 || s.residual <= 0)
+                    if (s.carrier_dbfs > top || s.carrier_dbfs <= bottom || s.residual <= 0 ||
+                        s.burst_residual - s.drift <= 0)
                         continue;
                     ratio.push_back(10.0 * std::log10(double(s.signal) / double(s.residual)));
+                    whole.push_back(10.0 * std::log10(double(s.burst_signal) / double(s.burst_residual - s.drift)));
                     truth += s.truth;
                     reading += s.ci;
                 }
                 std::sort(ratio.begin(), ratio.end());
+                std::sort(whole.begin(), whole.end());
                 const double n = double(std::max<std::size_t>(ratio.size(), 1));
-                std::printf("%-7s %5.0f to %3.0f %7zu %7.2f %9.2f %9.2f %9.2f %9.2f\n", faded ? "tu50" : "static", top,
-                            top - 10.0, ratio.size(), truth / n, reading / n, percentile(ratio, 0.05),
-                            percentile(ratio, 0.5), percentile(ratio, 0.95));
+                std::printf("%-7s %5.0f to %3.0f %7zu %7.2f %9.2f %9.2f %9.2f %9.2f %9.2f %9.2f %9.2f\n",
+                            faded ? "tu50" : "static", top, bottom, ratio.size(), truth / n, reading / n,
+                            percentile(ratio, 0.05), percentile(ratio, 0.5), percentile(ratio, 0.95),
+                            percentile(whole, 0.05), percentile(whole, 0.5), percentile(whole, 0.95));
             }
         }
         if (csv)

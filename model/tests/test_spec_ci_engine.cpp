@@ -40,27 +40,40 @@ void logarithm()
           double(CiEngine::logarithm(uint64_t(1) << 44)), 256 * 44 + 11);
 }
 
-// W' = max(W - (S >> 8) + (S >> 11), W >> 2), CI = ((L(17 S - 5 W') - L(22 W')) * 771) >> 8,
-// SNR = ((L(S) - L(W)) * 771) >> 8
+// Burst: W' = max(W - (S >> 8) - (S >> 9), W >> 2), CI = ((L(21 S - 5 W') - L(16 W')) * 771) >> 8,
+// less (2048 - CI) >> 4 below 2048. Training: SNR = ((L(S) - L(W)) * 771) >> 8
 void ratios()
 {
-    check(CiEngine::corrected(1000, 100) == 97, "W' of S 1000, W 100", double(CiEngine::corrected(1000, 100)), 97);
-    check(CiEngine::ratio(1000, 100) == 2313, "C/I of S 1000, W 100", CiEngine::ratio(1000, 100), 2313);
+    check(CiEngine::burst_corrected(1000000, 100000) == 94141, "W' of S 10^6, W 10^5",
+          double(CiEngine::burst_corrected(1000000, 100000)), 94141);
+    check(CiEngine::burst_ratio(1000000, 100000) == 2924, "C/I of S 10^6, W 10^5",
+          CiEngine::burst_ratio(1000000, 100000), 2924);
+    check(CiEngine::burst_ratio(300000, 20000) == 3412, "C/I of S 300000, W 20000",
+          CiEngine::burst_ratio(300000, 20000), 3412);
+    check(CiEngine::burst_corrected(int64_t(1) << 30, int64_t(1) << 21) == 524288, "W' clamped at W / 4",
+          double(CiEngine::burst_corrected(int64_t(1) << 30, int64_t(1) << 21)), 524288);
+    check(CiEngine::burst_ratio(int64_t(1) << 30, int64_t(1) << 21) == 8724, "C/I of S 2^30, W 2^21",
+          CiEngine::burst_ratio(int64_t(1) << 30, int64_t(1) << 21), 8724);
+    check(CiEngine::burst_ratio(1000, 1000) == -128, "0 dB loses a sixteenth of 8 dB at the knee",
+          CiEngine::burst_ratio(1000, 1000), -128);
+    check(!CiEngine::burst_found(1000, 5000) && CiEngine::burst_found(1000, 4000),
+          "a burst needs 21 S > 5 W'");
+    check(CiEngine::burst_ratio(1000, 4000) == -5043, "C/I of S 1000, W 4000", CiEngine::burst_ratio(1000, 4000),
+          -5043);
+    check(CiEngine::burst_ratio(343597383681, 1445122277380) == -32768, "knee saturates at -32768",
+          CiEngine::burst_ratio(343597383681, 1445122277380), -32768);
     check(CiEngine::uncorrected(1000, 100) == 2547, "SNR of S 1000, W 100", CiEngine::uncorrected(1000, 100), 2547);
-    check(CiEngine::corrected(int64_t(1) << 30, int64_t(1) << 24) == 13107200, "W' of S 2^30, W 2^24",
-          double(CiEngine::corrected(int64_t(1) << 30, int64_t(1) << 24)), 13107200);
-    check(CiEngine::ratio(int64_t(1) << 30, int64_t(1) << 24) == 4559, "C/I of S 2^30, W 2^24",
-          CiEngine::ratio(int64_t(1) << 30, int64_t(1) << 24), 4559);
-    check(CiEngine::corrected(int64_t(1) << 30, int64_t(1) << 21) == 524288, "W' clamped at W / 4",
-          double(CiEngine::corrected(int64_t(1) << 30, int64_t(1) << 21)), 524288);
-    check(CiEngine::ratio(int64_t(1) << 30, int64_t(1) << 21) == 8134, "C/I of S 2^30, W 2^21",
-          CiEngine::ratio(int64_t(1) << 30, int64_t(1) << 21), 8134);
-    check(CiEngine::ratio(301, 200) == -67, "C/I just above the threshold rounds down", CiEngine::ratio(301, 200),
-          -67);
+    check(CiEngine::drift_share(3, -4, 5) == 5, "drift share of A (3, -4), B 5", double(CiEngine::drift_share(3, -4, 5)), 5);
+    check(CiEngine::drift_share(int64_t(1) << 20, 0, int64_t(1) << 30) == 1024, "drift share after four shifts",
+          double(CiEngine::drift_share(int64_t(1) << 20, 0, int64_t(1) << 30)), 1024);
+    check(CiEngine::drift_share(-(int64_t(1) << 17) - 3, (int64_t(1) << 17) + 5, int64_t(1) << 20) == 32769,
+          "drift share of magnitudes truncated by one shift",
+          double(CiEngine::drift_share(-(int64_t(1) << 17) - 3, (int64_t(1) << 17) + 5, int64_t(1) << 20)), 32769);
+    check(CiEngine::drift_share(7, 7, 0) == 0, "drift share of B 0 is 0");
     check(CiEngine::detected(301, 200) && !CiEngine::detected(300, 200) && !CiEngine::detected(0, 0),
           "found only when 2 S > 3 W");
-    check(CiEngine::ratio(5, 0) == 32767 && CiEngine::uncorrected(5, 0) == 32767, "W of 0 gives 32767");
-    check(CiEngine::ratio(int64_t(1) << 20, 3) == 32767 && CiEngine::uncorrected(int64_t(1) << 20, 3) == 14209,
+    check(CiEngine::burst_ratio(5, 0) == 32767 && CiEngine::uncorrected(5, 0) == 32767, "W of 0 gives 32767");
+    check(CiEngine::burst_ratio(int64_t(1) << 20, 3) == 32767 && CiEngine::uncorrected(int64_t(1) << 20, 3) == 14209,
           "W' of 0 gives 32767, the SNR stays", CiEngine::uncorrected(int64_t(1) << 20, 3), 14209);
     check(CiEngine::power_level(0, 6) == 32382, "power of P 0 at gain 6", CiEngine::power_level(0, 6), 32382);
     check(CiEngine::power_level(int64_t(1) << 20, 10) == 23096, "power of P 2^20 at gain 10",
@@ -115,6 +128,40 @@ void records()
 }
 
 // A constant channel sample: phase j inc from grid sample 0, common gain scale, and the
+// Burst sums from the decided bits, taps and samples of the trace, and the C/I from them
+void burst_sums(const CiTrace& trace, const CiResult& result, int tsc)
+{
+    const auto& train = gsm::training_sequence(tsc);
+    bool training = true;
+    for (int i = 0; i < 26; ++i)
+        training = training && trace.bits[std::size_t(61 + i)] == train[std::size_t(i)];
+    check(training, "training bits 61 to 86 among the decided bits");
+    int64_t s = 0, w = 0, a_i = 0, a_q = 0, b = 0;
+    for (int n = 4; n <= 144; ++n) {
+        int64_t y_i = 0, y_q = 0;
+        for (int k = 0; k < 5; ++k) {
+            int x = 1 - 2 * trace.bits[std::size_t(n - k)];
+            y_i += x * trace.tap_i[std::size_t(k)];
+            y_q += x * trace.tap_q[std::size_t(k)];
+        }
+        const int64_t e_i = trace.burst_sample_i[std::size_t(n)] - y_i, e_q = trace.burst_sample_q[std::size_t(n)] - y_q;
+        const int64_t t = 2 * n - 147;
+        const int64_t u_i = int64_t(std::floor(double(t * y_i) / 256.0)), u_q = int64_t(std::floor(double(t * y_q) / 256.0));
+        s += y_i * y_i + y_q * y_q;
+        w += e_i * e_i + e_q * e_q;
+        a_i += u_i * e_i + u_q * e_q;
+        a_q += u_i * e_q - u_q * e_i;
+        b += u_i * u_i + u_q * u_q;
+    }
+    check(trace.burst_signal == s && trace.burst_residual == w, "burst S and W over bits 4 to 144",
+          double(trace.burst_residual), double(w));
+    check(trace.drift_i == a_i && trace.drift_q == a_q && trace.drift_energy == b, "drift sums A and B",
+          double(trace.drift_energy), double(b));
+    const int64_t d = CiEngine::drift_share(a_i, a_q, b);
+    check(d <= w && result.ci == CiEngine::burst_ratio(s, w - d), "C/I from S and W - |A|^2 / B", result.ci,
+          CiEngine::burst_ratio(s, w - d));
+}
+
 // back end recomputed from the grid samples
 void front_end()
 {
@@ -208,9 +255,11 @@ void front_end()
           double(trace.residual), double(w));
     const int status = 2 * s > 3 * w ? 0 : 4;
     check(result.status == status, "found when 2 S > 3 W", result.status, status);
-    check(result.ci == (status ? -32768 : CiEngine::ratio(s, w)) && result.snr == CiEngine::uncorrected(s, w) &&
-              result.power == CiEngine::power_level(p, 4),
-          "C/I, SNR and power fields", result.ci, CiEngine::ratio(s, w));
+    check(result.snr == CiEngine::uncorrected(s, w) && result.power == CiEngine::power_level(p, 4),
+          "SNR and power fields", result.snr, CiEngine::uncorrected(s, w));
+    check(status == 0 || result.ci == -32768, "C/I of -32768 without a burst", result.ci, -32768);
+    if (status == 0)
+        burst_sums(trace, result, job.tsc);
     check(trace.gain_min == 4, "random words, gain 4", trace.gain_min, 4);
 }
 
@@ -261,6 +310,8 @@ void registers()
 void bursts()
 {
     CiEngine engine;
+    CiTrace trace;
+    int tsc = 0;
     auto measure = [&](CiScene scene, CiBurst& burst) {
         burst = CiStimulus::burst(scene);
         CiJob job;
@@ -272,7 +323,8 @@ void bursts()
         std::vector<uint64_t> words;
         for (int w = 0; w < fetch.count; ++w)
             words.push_back(burst.ring.at(fetch.time + uint64_t(w)));
-        return engine.run(job, words);
+        tsc = job.tsc;
+        return engine.run(job, words, &trace);
     };
 
     CiScene scene;
@@ -284,6 +336,9 @@ void bursts()
     CiResult clean = measure(scene, burst);
     check(clean.status == 0 && clean.ci > 20 * 256 && std::abs(clean.lag) <= 3, "clean burst above 20 dB",
           clean.ci / 256.0, 20);
+    check(trace.burst_signal > 100 * trace.burst_residual, "clean burst decided with S / W above 20 dB",
+          double(trace.burst_signal) / double(trace.burst_residual), 100);
+    burst_sums(trace, clean, tsc);
 
     double sum = 0.0;
     int found = 0;
@@ -295,6 +350,7 @@ void bursts()
         if (result.status == 0) {
             sum += result.ci / 256.0 - burst.truth_db;
             ++found;
+            burst_sums(trace, result, tsc);
         }
     }
     check(found == 16 && std::fabs(sum / 16) < 1.5, "16 bursts at 10 dB in noise, mean error", sum / 16, 0.0);

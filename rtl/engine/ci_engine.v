@@ -1,7 +1,10 @@
 // C/I measurement engine. A job fetches a normal burst through the sync-burst engine's tracking
-// front end and interpolates and derotates only the 59 half-bit samples around the training
-// sequence. Five taps come from the correlation with the cell's training code, rebuild the 22
-// training bits that see no data, and the rebuilt and residual powers give C/I, SNR and power.
+// front end and interpolates the 59 half-bit samples around the training sequence. Five taps from
+// the correlation with the cell's training code rebuild the 22 training bits that see no data,
+// which gives detection, SNR and power. A found burst is then sampled once per bit at the
+// window's lag, its data bits are decided by a 16-state trellis on 9-bit copies of taps and
+// samples, and the C/I comes from the rebuilt and residual powers over bits 4 to 144, less the
+// part of the residual that a linear drift of the rebuilt signal explains.
 // All products go through one pipeline with two multipliers, fed one operation per cycle.
 module ci_engine (
     input wire clk,
@@ -65,23 +68,28 @@ module ci_engine (
     localparam [29:0] SPAN = 30'd116924434 + 30'd3145728;
     localparam signed [17:0] POWER_OFFSET = 18'sd12800 - GAIN_ZERO[8:0] * 18'sd512;
     // Grid samples 0 to 121 are skipped, only their position and phase advance
-    localparam [6:0] SKIPPED_LAST = 7'd121;
-    localparam [6:0] SAMPLES = 7'd59;
+    localparam [8:0] SKIPPED_LAST = 9'd121;
+    localparam [8:0] SAMPLES = 9'd59;
 
     // Pipeline operations
     localparam [3:0] OP_NONE = 4'd0, OP_INTERP = 4'd1, OP_SIN = 4'd2, OP_ROT_I = 4'd3, OP_ROT_Q = 4'd4,
                      OP_CORR = 4'd5, OP_SQUARE = 4'd6, OP_TAP = 4'd7, OP_SIGNAL = 4'd8, OP_NOISE = 4'd9,
-                     OP_SCALAR = 4'd10, OP_NCO = 4'd11;
+                     OP_SCALAR = 4'd10, OP_NCO = 4'd11, OP_SCALE = 4'd12, OP_BRANCH = 4'd13,
+                     OP_DRIFT = 4'd14, OP_MAGNITUDE = 4'd15;
 
     // Sequencer states, one-hot. Each name is the index of its bit.
-    localparam integer STATES = 28;
+    localparam integer STATES = 49;
     localparam integer
         S_IDLE = 0, S_SETUP0 = 1, S_SETUP1 = 2, S_SETUP2 = 3, S_REQUEST = 4, S_FETCH = 5,
         S_NCO = 6, S_NCO_DONE = 7, S_ADVANCE = 8, S_INTERP = 9, S_CORR = 10, S_SCAN = 11,
         S_SCAN_DONE = 12, S_POWER = 13, S_POWER_LOG = 14, S_TAPS_SETUP = 15, S_TAPS = 16,
         S_RESIDUAL_SETUP = 17, S_RESIDUAL = 18, S_COMBINE = 19, S_POWER_SCALE = 20,
         S_POWER_DONE = 21, S_SNR_DONE = 22, S_CI_DONE = 23, S_FAIL = 24, S_RESULT = 25,
-        S_DRAIN = 26, S_LOG = 27;
+        S_DRAIN = 26, S_LOG = 27, S_BURST_SETUP = 28, S_BURST_ADVANCE = 29, S_SCALE_SETUP = 30,
+        S_SCALE = 31, S_SCALE_TAPS = 32, S_SCALE_PASS = 33, S_TRAIN_BITS = 34, S_EQ_START = 35,
+        S_EQ_OBSERVE = 36, S_EQ_BRANCH = 37, S_EQ_STEP = 38, S_EQ_WAIT = 39, S_EQ_SAVE = 40,
+        S_TRACE = 41, S_BITS_LOAD = 42, S_BURST_RESIDUAL = 43, S_CI_KNEE = 44, S_DRIFT_ABS = 45,
+        S_DRIFT_NORMALIZE = 46, S_DIVIDE_SETUP = 47, S_DIVIDE = 48;
 
     integer k;
 
@@ -124,16 +132,16 @@ module ci_engine (
 
     reg [STATES-1:0] state;
     reg [4:0] combine_step;
-    // Scalar register of the logarithm and of the sums 17 S - 5 W' and 22 W', which need
+    // Scalar register of the logarithm and of the sums 21 S - 5 W' and 16 W', which need
     // four bits above the accumulators
-    reg [43:0] scalar_a;
+    reg [47:0] scalar_a;
     reg job_ready;
     reg [STATES-1:0] return_state;
     reg [7:0] status;
 
     // Memories
     reg [35:0] raw_memory [0:255];
-    reg [35:0] sample_memory [0:127];
+    reg [35:0] sample_memory [0:511];
 
     reg [7:0] raw_read_address;
     reg [35:0] raw_read;
@@ -141,12 +149,26 @@ module ci_engine (
     reg [7:0] raw_write_address;
     reg [35:0] raw_write_data;
 
-    reg [6:0] sample_read_address;
+    reg [8:0] sample_read_address;
     reg [35:0] sample_read;
     reg sample_write;
 
     reg [9:0] rom_address;
     wire [15:0] rom_data;
+
+    // Survivors of one trellis half at 0 to 60, training and decided bits at 64 + n
+    reg [15:0] decision_memory [0:255];
+    reg [7:0] decision_read_address;
+    reg [15:0] decision_read;
+    reg decision_write;
+    reg [7:0] decision_write_address;
+    reg [15:0] decision_write_data;
+
+    always @(posedge clk) begin
+        if (decision_write)
+            decision_memory[decision_write_address] <= decision_write_data;
+        decision_read <= decision_memory[decision_read_address];
+    end
 
     always @(posedge clk) begin
         if (raw_write)
@@ -170,11 +192,13 @@ module ci_engine (
     reg half_b, half_c;
     reg sign_b, sign_c, sign_d;
     reg write_b, write_c, write_d, write_e, write_f, write_g;
-    reg [6:0] index_b, index_c, index_d, index_e, index_f, index_g;
+    reg [8:0] index_b, index_c, index_d, index_e, index_f, index_g;
+    reg [4:0] bits_b;
 
     reg [3:0] issue_op;
     reg issue_clear, issue_last, issue_negate, issue_quadrature, issue_half, issue_sign, issue_write;
-    reg [6:0] issue_index;
+    reg [8:0] issue_index;
+    reg [4:0] issue_bits;
 
     reg scan_check, scan_compare, scan_update, scan_greater;
     wire pipe_busy = (issue_op != OP_NONE) || (op_b != OP_NONE) || (op_c != OP_NONE) ||
@@ -196,7 +220,7 @@ module ci_engine (
     reg signed [17:0] a0, b0, a1, b1;
     reg signed [35:0] p0, p1;
     reg signed [36:0] product_sum;
-    reg signed [39:0] acc0, acc1;
+    reg signed [43:0] acc0, acc1;
 
     reg signed [17:0] scalar_x, scalar_y;
 
@@ -206,6 +230,49 @@ module ci_engine (
     reg signed [17:0] tap_q [0:4];
     reg signed [17:0] replica_i, replica_q;
     reg signed [17:0] rebuilt_i, rebuilt_q;
+
+    // Drift term. u = (t y) >> 8 for t = 2 n - 147 is taken from a multiplier beside the
+    // pipeline, and u and the error are held for the three drift operations of each bit. Their
+    // operands reach stage D in cycles 6 to 8 of the bit, so u is taken in cycle 3 of it.
+    reg signed [8:0] drift_t;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg signed [26:0] drift_product_i, drift_product_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg signed [17:0] drift_u_i, drift_u_q;
+    reg signed [17:0] held_error_i, held_error_q;
+    reg signed [43:0] drift_re, drift_im;
+    reg [43:0] drift_energy;
+    reg [5:0] drift_shift;
+    reg energy_zero;
+    reg [35:0] numerator;
+    reg [40:0] remainder;
+    reg [43:0] quotient;
+    reg [6:0] divide_count;
+
+    // Trellis copies of the taps, and the branch replica from them in stages B and C
+    reg [3:0] scale;
+    reg signed [8:0] small_tap_i [0:4];
+    reg signed [8:0] small_tap_q [0:4];
+    reg signed [11:0] branch_part_i [0:2];
+    reg signed [11:0] branch_part_q [0:2];
+    reg signed [11:0] branch_replica_i, branch_replica_q;
+    reg [8:0] term_i [0:4];
+    reg [8:0] term_q [0:4];
+    reg [2:0] negations;
+    always @* begin
+        negations = 3'd0;
+        for (k = 0; k < 5; k = k + 1) begin
+            term_i[k] = small_tap_i[k] ^ {9{bits_b[k]}};
+            term_q[k] = small_tap_q[k] ^ {9{bits_b[k]}};
+            negations = negations + {2'b00, bits_b[k]};
+        end
+    end
+    function signed [11:0] widen9;
+        input [8:0] value;
+        begin
+            widen9 = {{3{value[8]}}, value};
+        end
+    endfunction
 
     // Stage C and D signals
     wire [7:0] raw_i = half_c ? raw_held[31:24] : raw_held[15:8];
@@ -217,6 +284,10 @@ module ci_engine (
     wire signed [17:0] held_q = sample_held[17:0];
     wire signed [17:0] error_i = data_i - rebuilt_i;
     wire signed [17:0] error_q = data_q - rebuilt_q;
+    wire signed [17:0] branch_error_i = data_i - {{6{branch_replica_i[11]}}, branch_replica_i};
+    wire signed [17:0] branch_error_q = data_q - {{6{branch_replica_q[11]}}, branch_replica_q};
+    // Scaling multiplies by 2^(14 - scale) and rounds in the accumulator like the rotation
+    wire signed [17:0] scale_unit = 18'sd16384 >>> scale;
     // The correlation is scaled by 1024, so (c + 8) >> 4 leaves the accumulators in the
     // same bits as the rotation and both write back without a data mux
     wire signed [17:0] unit = sign_d ? -18'sd1024 : 18'sd1024;
@@ -232,6 +303,16 @@ module ci_engine (
                 saturate16 = value[15:0];
             else
                 saturate16 = value[31] ? -16'sd32768 : 16'sd32767;
+        end
+    endfunction
+
+    function signed [8:0] saturate9;
+        input signed [17:0] value;
+        begin
+            if (value[17:8] == {10{value[17]}})
+                saturate9 = value[8:0];
+            else
+                saturate9 = value[17] ? -9'sd256 : 9'sd255;
         end
     endfunction
 
@@ -262,24 +343,24 @@ module ci_engine (
     // Stage G: one adder for both accumulators, rounding constants loaded on clear.
     // Q halves, the second rotation product and the residual go to acc1.
     wire second_g = quadrature_g || (op_g == OP_ROT_Q) || (op_g == OP_NOISE);
-    wire subtract_f = (op_f == OP_ROT_I);
-    reg signed [39:0] round_g;
+    wire subtract_f = (op_f == OP_ROT_I) || (op_f == OP_DRIFT && quadrature_f);
+    reg signed [43:0] round_g;
     always @* begin
         case (op_g)
-            OP_INTERP: round_g = 40'sd2048;
-            OP_ROT_I, OP_ROT_Q, OP_CORR: round_g = 40'sd8192;
+            OP_INTERP: round_g = 44'sd2048;
+            OP_ROT_I, OP_ROT_Q, OP_CORR, OP_SCALE: round_g = 44'sd8192;
             // Floor of the negated product in bits 32:9, less the quarter turn per half bit
-            OP_NCO: round_g = 40'sd511 - 40'sd1073741824;
-            default: round_g = 40'sd0;
+            OP_NCO: round_g = 44'sd511 - 44'sd1073741824;
+            default: round_g = 44'sd0;
         endcase
     end
-    wire signed [39:0] base = clear_g ? round_g : second_g ? acc1 : acc0;
-    wire [39:0] addend = {{3{product_sum[36]}}, product_sum};
+    wire signed [43:0] base = clear_g ? round_g : second_g ? acc1 : acc0;
+    wire [43:0] addend = {{7{product_sum[36]}}, product_sum};
     // A negated term subtracts, with its carry in through a spare low bit
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [40:0] sum = {base, 1'b1} + {addend ^ {40{negate_g}}, negate_g};
+    wire [44:0] sum = {base, 1'b1} + {addend ^ {44{negate_g}}, negate_g};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [39:0] next = sum[40:1];
+    wire signed [43:0] next = sum[44:1];
 
     // Pipeline control
     always @(posedge clk) begin
@@ -292,6 +373,7 @@ module ci_engine (
         sign_b <= issue_sign;
         write_b <= issue_write;
         index_b <= issue_index;
+        bits_b <= issue_bits;
 
         op_c <= op_b;
         clear_c <= clear_b;
@@ -346,11 +428,17 @@ module ci_engine (
         end
     end
 
-    // Stage B, memory outputs held
+    // Stage B, memory outputs held and the branch replica's partial sums
     always @(posedge clk) begin
         raw_held <= raw_read;
         sample_held <= sample_read;
         rom_held <= rom_data;
+        branch_part_i[0] <= widen9(term_i[0]) + widen9(term_i[1]);
+        branch_part_q[0] <= widen9(term_q[0]) + widen9(term_q[1]);
+        branch_part_i[1] <= widen9(term_i[2]) + widen9(term_i[3]);
+        branch_part_q[1] <= widen9(term_q[2]) + widen9(term_q[3]);
+        branch_part_i[2] <= widen9(term_i[4]) + {9'd0, negations};
+        branch_part_q[2] <= widen9(term_q[4]) + {9'd0, negations};
     end
 
     // Stage C
@@ -360,6 +448,8 @@ module ci_engine (
         coefficient <= rom_held;
         data_i <= held_i;
         data_q <= held_q;
+        branch_replica_i <= branch_part_i[0] + branch_part_i[1] + branch_part_i[2];
+        branch_replica_q <= branch_part_q[0] + branch_part_q[1] + branch_part_q[2];
         if (op_c == OP_SIN) begin
             sine <= rom_held;
             rotate_i <= interp_i;
@@ -395,6 +485,30 @@ module ci_engine (
                 b0 <= unit;
                 a1 <= quadrature_d ? data_q : 18'sd0;
                 b1 <= unit;
+            end
+            OP_SCALE: begin
+                a0 <= quadrature_d ? 18'sd0 : data_i;
+                b0 <= scale_unit;
+                a1 <= quadrature_d ? data_q : 18'sd0;
+                b1 <= scale_unit;
+            end
+            OP_BRANCH: begin
+                a0 <= branch_error_i;
+                b0 <= branch_error_i;
+                a1 <= branch_error_q;
+                b1 <= branch_error_q;
+            end
+            OP_DRIFT: begin
+                a0 <= drift_u_i;
+                b0 <= quadrature_d ? held_error_q : held_error_i;
+                a1 <= drift_u_q;
+                b1 <= quadrature_d ? held_error_i : held_error_q;
+            end
+            OP_MAGNITUDE: begin
+                a0 <= write_d ? drift_re[17:0] : drift_u_i;
+                b0 <= write_d ? drift_re[17:0] : drift_u_i;
+                a1 <= write_d ? drift_im[17:0] : drift_u_q;
+                b1 <= write_d ? drift_im[17:0] : drift_u_q;
             end
             OP_SIGNAL: begin
                 a0 <= rebuilt_i;
@@ -435,21 +549,29 @@ module ci_engine (
     end
 
     // Stage G and the sample writes from the settled accumulators
-    reg [6:0] sample_index;
+    reg [8:0] sample_index;
     reg [4:0] scan_lag;
+    reg write_small;
+    reg tap_write;
+    reg [2:0] tap_index;
+    reg branch_valid;
+    reg [4:0] branch_index;
+    reg [6:0] branch_value;
     always @(posedge clk) begin
         sample_write <= 1'b0;
         scan_check <= 1'b0;
+        write_small <= 1'b0;
+        tap_write <= 1'b0;
 
-        if (op_g != OP_NONE) begin
+        if (op_g != OP_NONE && op_g != OP_BRANCH && op_g != OP_DRIFT && op_g != OP_MAGNITUDE) begin
             if (second_g)
                 acc1 <= next;
             else
                 acc0 <= next;
         end
-        // The pipeline is empty during the scalar steps, so W' can take W's place
-        if (state[S_COMBINE] && combine_step == 5'd12)
-            acc1 <= scalar_a[39:0];
+        // The pipeline is empty during the scalar steps, so W - D and then W' can take W's place
+        if (state[S_COMBINE] && (combine_step == 5'd9 || combine_step == 5'd15))
+            acc1 <= scalar_a[43:0];
         if (op_g == OP_INTERP && last_g) begin
             interp_i <= acc0[29:12];
             interp_q <= next[29:12];
@@ -460,19 +582,113 @@ module ci_engine (
         end
         if (op_g == OP_CORR && last_g) begin
             sample_write <= 1'b1;
-            sample_index <= {1'b1, index_g[5:0]};
+            sample_index <= {3'b001, index_g[5:0]};
         end
         if (op_g == OP_SQUARE && last_g && write_g) begin
             scan_check <= 1'b1;
             scan_lag <= index_g[4:0];
         end
+        if (op_g == OP_SCALE && quadrature_g) begin
+            if (write_g) begin
+                sample_write <= 1'b1;
+                sample_index <= index_g;
+                write_small <= 1'b1;
+            end else begin
+                tap_write <= 1'b1;
+                tap_index <= index_g[2:0];
+            end
+        end
+        branch_valid <= (op_g == OP_BRANCH);
+        branch_index <= index_g[4:0];
+        branch_value <= (product_sum[36:14] != 23'd0) ? 7'd127 : product_sum[13:7];
+        if (rst)
+            branch_valid <= 1'b0;
     end
 
-    wire [35:0] sample_write_data = {acc0[31:14], acc1[31:14]};
+    // Sample writes from the settled accumulators, saturated to 9 bits for the trellis
+    wire signed [8:0] small_i = saturate9(acc0[31:14]);
+    wire signed [8:0] small_q = saturate9(acc1[31:14]);
+    wire [35:0] sample_write_data = write_small ?
+        {{9{small_i[8]}}, small_i, {9{small_q[8]}}, small_q} : {acc0[31:14], acc1[31:14]};
+    always @(posedge clk)
+        if (tap_write) begin
+            small_tap_i[tap_index] <= small_i;
+            small_tap_q[tap_index] <= small_q;
+        end
     always @(posedge clk) begin
         if (sample_write)
             sample_memory[sample_index] <= sample_write_data;
         sample_read <= sample_memory[sample_read_address];
+    end
+
+    // Add-compare-select, as the BCCH engine's unit. Branches arrive in the order s, 16 + s, and
+    // branch b reads its predecessor {b[4], b[3:1]} one cycle ahead, so the low one is held and
+    // the select happens a cycle after the high branch. The 10-bit metrics sit in two banks of
+    // distributed RAM, compared modulo 1024, and the banks swap after state 15.
+    reg acs_start;
+    reg [3:0] acs_start_state;
+    reg [15:0] acs_decision;
+    reg acs_tail_eight;
+    reg [9:0] metric_memory [0:31];
+    reg acs_bank;
+    reg acs_fresh;
+    reg [3:0] acs_first_state;
+    wire [3:0] predecessor = {branch_index[4], branch_index[3:1]};
+    wire [9:0] stored_metric = metric_memory[{acs_bank, predecessor}];
+    reg acs_read_valid;
+    reg [4:0] acs_read_index;
+    reg [6:0] acs_read_branch;
+    reg [9:0] acs_read_metric;
+    reg [6:0] acs_low_branch;
+    reg [9:0] acs_low_metric;
+    always @(posedge clk) begin
+        acs_read_valid <= branch_valid;
+        acs_read_index <= branch_index;
+        acs_read_branch <= branch_value;
+        acs_read_metric <= acs_fresh ? ((predecessor == acs_first_state) ? 10'd0 : 10'd128) : stored_metric;
+        if (acs_read_valid && !acs_read_index[4]) begin
+            acs_low_branch <= acs_read_branch;
+            acs_low_metric <= acs_read_metric;
+        end
+        if (rst)
+            acs_read_valid <= 1'b0;
+    end
+
+    wire [9:0] from_low = acs_low_metric + {3'd0, acs_low_branch};
+    wire [9:0] from_high = acs_read_metric + {3'd0, acs_read_branch};
+    wire [9:0] metric_difference = from_low - from_high;
+    wire acs_second = ~metric_difference[9] & (|metric_difference);
+    wire [9:0] chosen = acs_second ? from_high : from_low;
+    wire acs_select = acs_read_valid && acs_read_index[4];
+
+    // Tail state from metrics 8 and 0, compared a cycle after the select of state 8
+    reg [9:0] metric_zero;
+    reg [9:0] metric_eight;
+    reg eight_taken;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0] tail_difference = metric_eight - metric_zero;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always @(posedge clk) begin
+        eight_taken <= acs_select && (acs_read_index[3:0] == 4'd8);
+        if (eight_taken)
+            acs_tail_eight <= tail_difference[9];
+        if (acs_select) begin
+            metric_memory[{~acs_bank, acs_read_index[3:0]}] <= chosen;
+            acs_decision <= {acs_second, acs_decision[15:1]};
+            if (acs_read_index[3:0] == 4'd0)
+                metric_zero <= chosen;
+            if (acs_read_index[3:0] == 4'd8)
+                metric_eight <= chosen;
+            if (acs_read_index[3:0] == 4'd15) begin
+                acs_bank <= ~acs_bank;
+                acs_fresh <= 1'b0;
+            end
+        end
+        if (acs_start) begin
+            acs_bank <= 1'b0;
+            acs_fresh <= 1'b1;
+            acs_first_state <= acs_start_state;
+        end
     end
 
     // Window scan. The energy is held, compared and taken over in three cycles, which
@@ -487,7 +703,7 @@ module ci_engine (
         scan_compare <= scan_check;
         scan_update <= scan_compare;
         if (scan_check) begin
-            candidate <= acc0;
+            candidate <= acc0[39:0];
             candidate_lag <= scan_lag;
         end
         if (scan_compare)
@@ -534,13 +750,27 @@ module ci_engine (
     reg [23:0] phase;
     reg [23:0] increment;
     wire [23:0] phase_next = phase + increment;
-    reg [6:0] outer;
+    // The burst pass takes every other grid sample, from l* on
+    reg burst;
+    wire [29:0] position_step = burst ? position + {HALF_BIT[28:0], 1'b0} : position_next;
+    wire [23:0] phase_step = burst ? phase + {increment[22:0], 1'b0} : phase_next;
+    wire [8:0] samples_last = burst ? 9'd144 : SAMPLES;
+    reg [8:0] outer;
     reg [4:0] inner;
     reg [15:0] correlation_bits;
     reg [24:0] window;
     reg [4:0] lag;
-    reg found, noise_zero, interference_zero;
+    reg found, noise_zero, interference_zero, carrier_lost;
     reg [13:0] log_power, log_signal, log_noise, log_carrier, log_interference;
+
+    // Trellis sequencing
+    reg backward;
+    reg [1:0] step_cycle;
+    reg [3:0] trellis_state;
+    reg [15:0] survivor;
+    reg [25:0] train_shift;
+    // Bits n to n - 3 of the burst residual, bit n in bit 0
+    reg [3:0] history;
 
     reg [5:0] shift_count;
     reg log_zero;
@@ -559,62 +789,76 @@ module ci_engine (
 
     wire signed [17:0] power_below = POWER_OFFSET - $signed({4'd0, log_power}) + $signed({5'd0, gain_min, 9'd0});
     wire [8:0] tap_sample = position[27:19] - 9'd3 + {6'd0, inner[3:1]};
-    // Training bits n to n - 4 of the rebuilt sample, the one in use in bit 0
+    wire [16:0] knee = 17'd2048 - {result_ci[15], result_ci};
+    wire [16:0] knee_result = {result_ci[15], result_ci} - {4'd0, knee[16:4]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] scale_exponent = log_result[13:8] - 6'd10;
+    /* verilator lint_on UNUSEDSIGNAL */
+    // Bits n to n - 4 of the rebuilt sample, the one in use in bit 0
     reg [4:0] residual_bits;
     wire residual_bit = residual_bits[0];
 
     // Sample reads step from the address before. Each loop loads the address ahead of
     // its first read, less the step of that read.
-    reg [6:0] sample_step;
+    reg [8:0] sample_step;
     always @* begin
         (* parallel_case *)
         case (1'b1)
-            state[S_CORR]: sample_step = (inner == 5'd0) ? -7'd29 : inner[0] ? 7'd0 : 7'd2;
-            state[S_SCAN]: sample_step = (inner == 5'd0) ? -7'd7 : 7'd2;
-            state[S_POWER]: sample_step = (outer == 7'd0) ? 7'd0 : 7'd2;
-            state[S_TAPS]: sample_step = (inner == 5'd0) ? 7'd0 : 7'd2;
-            state[S_RESIDUAL]: sample_step = (inner == 5'd1 && outer != 7'd0) ? 7'd2 : 7'd0;
-            default: sample_step = 7'd0;
+            state[S_CORR]: sample_step = (inner == 5'd0) ? -9'd29 : inner[0] ? 9'd0 : 9'd2;
+            state[S_SCAN]: sample_step = (inner == 5'd0) ? -9'd7 : 9'd2;
+            state[S_POWER]: sample_step = (outer == 9'd0) ? 9'd0 : 9'd2;
+            state[S_TAPS]: sample_step = (inner == 5'd0) ? 9'd0 : 9'd2;
+            state[S_RESIDUAL]: sample_step = (inner == 5'd1 && outer != 9'd0) ? 9'd2 : 9'd0;
+            state[S_SCALE_TAPS]: sample_step = (inner[0] || outer == 9'd0) ? 9'd0 : 9'd2;
+            state[S_SCALE_PASS]: sample_step = (inner[0] || outer == 9'd0) ? 9'd0 : 9'd1;
+            state[S_EQ_OBSERVE]: sample_step = (step_cycle != 2'd0) ? 9'd0 : backward ? -9'd1 : 9'd1;
+            state[S_BURST_RESIDUAL]: sample_step = (inner == 5'd1 && outer != 9'd0) ? 9'd1 : 9'd0;
+            default: sample_step = 9'd0;
         endcase
     end
-    wire [6:0] sample_next = sample_read_address + sample_step;
+    wire [8:0] sample_next = sample_read_address + sample_step;
 
-    // Scalar steps, with S in acc0 and W in acc1. 2 S - 3 W - 1 is ((S - W) << 1) - W - 1, and its
-    // sign is clear exactly when 2 S > 3 W. W' = max(W - (S >> 8) + (S >> 11), W >> 2) comes next
-    // and replaces W in acc1. 17 S - 5 W' is ((4 S - W') << 2) + S - W' and 22 W' is
-    // (((W' << 2) + W') << 1 + W') << 1.
-    reg scalar_load, scalar_shift, scalar_add, scalar_noise, scalar_floor;
+    // Scalar steps. Steps 0 to 6 take the training S in acc0 and W in acc1. 2 S - 3 W - 1 is
+    // ((S - W) << 1) - W - 1, and its sign is clear exactly when 2 S > 3 W. From step 7 on the
+    // accumulators hold the burst's S and W, and W - D replaces W in acc1 at step 9.
+    // W' = max(W - D - (S >> 8) - (S >> 9), (W - D) >> 2) replaces it at step 15, then
+    // 21 S - 5 W' is ((((S << 2) + S - W') << 2) + S - W' and 16 W' is W' << 4.
+    reg scalar_load, scalar_shift, scalar_add, scalar_noise, scalar_floor, scalar_best;
     always @* begin
         scalar_load = 1'b0;
         scalar_shift = 1'b0;
         scalar_add = 1'b0;
         scalar_noise = 1'b0;
         scalar_floor = 1'b0;
+        scalar_best = 1'b0;
         if (state[S_POWER_LOG])
             scalar_load = 1'b1;
+        if (state[S_SCALE_SETUP])
+            scalar_best = 1'b1;
         if (state[S_LOG])
-            scalar_shift = !scalar_a[43];
+            scalar_shift = !scalar_a[47];
         if (state[S_COMBINE]) begin
             case (combine_step)
-                5'd0, 5'd4, 5'd12: scalar_load = 1'b1;
-                5'd5, 5'd6, 5'd20: begin
+                5'd0, 5'd4, 5'd15: scalar_load = 1'b1;
+                5'd5, 5'd7, 5'd24: begin
                     scalar_load = 1'b1;
                     scalar_noise = 1'b1;
                 end
-                5'd1, 5'd3, 5'd7, 5'd8, 5'd9, 5'd11, 5'd15, 5'd18, 5'd19, 5'd23, 5'd25: scalar_add = 1'b1;
-                5'd10: scalar_floor = 1'b1;
+                5'd1, 5'd3, 5'd8, 5'd10, 5'd11, 5'd12, 5'd14, 5'd18, 5'd19, 5'd22, 5'd23: scalar_add = 1'b1;
+                5'd9: ;
+                5'd13: scalar_floor = 1'b1;
                 default: scalar_shift = 1'b1;
             endcase
         end
     end
 
     // The addend is prepared one step ahead of its add, which keeps the step decode out of
-    // the 44-bit carry chain
-    reg [43:0] scalar_operand;
+    // the 48-bit carry chain
+    reg [47:0] scalar_operand;
     reg scalar_carry;
     always @(posedge clk) begin
         case (combine_step)
-            5'd0, 5'd14, 5'd18: begin
+            5'd0, 5'd18, 5'd22: begin
                 scalar_operand <= ~{4'd0, acc1};
                 scalar_carry <= 1'b1;
             end
@@ -622,24 +866,24 @@ module ci_engine (
                 scalar_operand <= ~{4'd0, acc1};
                 scalar_carry <= 1'b0;
             end
-            5'd6: begin
-                scalar_operand <= ~{12'd0, acc0[39:8]};
+            5'd7: begin
+                scalar_operand <= ~{4'd0, quotient};
                 scalar_carry <= 1'b1;
             end
-            5'd7: begin
-                scalar_operand <= {15'd0, acc0[39:11]};
-                scalar_carry <= 1'b0;
-            end
-            5'd8: begin
-                scalar_operand <= ~{6'd0, acc1[39:2]};
+            5'd9: begin
+                scalar_operand <= ~{12'd0, acc0[43:8]};
                 scalar_carry <= 1'b1;
             end
             5'd10: begin
-                scalar_operand <= {6'd0, acc1[39:2]};
-                scalar_carry <= 1'b0;
+                scalar_operand <= ~{13'd0, acc0[43:9]};
+                scalar_carry <= 1'b1;
             end
-            5'd22, 5'd24: begin
-                scalar_operand <= {4'd0, acc1};
+            5'd11: begin
+                scalar_operand <= ~{6'd0, acc1[43:2]};
+                scalar_carry <= 1'b1;
+            end
+            5'd13: begin
+                scalar_operand <= {6'd0, acc1[43:2]};
                 scalar_carry <= 1'b0;
             end
             default: begin
@@ -648,22 +892,80 @@ module ci_engine (
             end
         endcase
     end
-    wire [43:0] scalar_sum = scalar_a + scalar_operand + {43'd0, scalar_carry};
+    wire [47:0] scalar_sum = scalar_a + scalar_operand + {47'd0, scalar_carry};
     always @(posedge clk) begin
-        if (scalar_load)
+        if (scalar_best)
+            scalar_a <= {8'd0, best};
+        else if (scalar_load)
             scalar_a <= {4'd0, scalar_noise ? acc1 : acc0};
         else if (scalar_shift)
-            scalar_a <= {scalar_a[42:0], 1'b0};
+            scalar_a <= {scalar_a[46:0], 1'b0};
         else if (scalar_add)
             scalar_a <= scalar_sum;
         // W - F - (W >> 2) is cleared when negative, so adding W >> 2 back gives the larger of the two
-        else if (scalar_floor && scalar_a[43])
-            scalar_a <= 44'd0;
+        else if (scalar_floor && scalar_a[47])
+            scalar_a <= 48'd0;
+    end
+
+    // Drift products, held values, sums and the divider
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [42:0] trial = {1'b0, remainder[40:0], numerator[35]} - {1'b0, drift_energy[41:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire take = !trial[42] && !energy_zero;
+    wire signed [43:0] drift_sum = {{7{product_sum[36]}}, product_sum};
+    always @(posedge clk) begin
+        drift_product_i <= drift_t * rebuilt_i;
+        drift_product_q <= drift_t * rebuilt_q;
+        if (state[S_BURST_RESIDUAL] && inner == 5'd3) begin
+            drift_u_i <= drift_product_i[25:8];
+            drift_u_q <= drift_product_q[25:8];
+        end
+        if (op_d == OP_NOISE) begin
+            held_error_i <= error_i;
+            held_error_q <= error_q;
+        end
+
+        if (op_g == OP_DRIFT && !quadrature_g)
+            drift_re <= (clear_g ? 44'sd0 : drift_re) + drift_sum;
+        if (op_g == OP_DRIFT && quadrature_g)
+            drift_im <= (clear_g ? 44'sd0 : drift_im) + drift_sum;
+        if (op_g == OP_MAGNITUDE && !write_g)
+            drift_energy <= (clear_g ? 44'd0 : drift_energy) + drift_sum;
+        if (op_g == OP_MAGNITUDE && write_g)
+            drift_re <= drift_sum;
+
+        if (state[S_DRIFT_ABS]) begin
+            if (drift_re[43])
+                drift_re <= -drift_re;
+            if (drift_im[43])
+                drift_im <= -drift_im;
+            drift_shift <= 6'd0;
+            energy_zero <= (drift_energy == 44'd0);
+        end
+        if (state[S_DRIFT_NORMALIZE] && (drift_re[43:17] != 27'd0 || drift_im[43:17] != 27'd0)) begin
+            drift_re <= drift_re >>> 1;
+            drift_im <= drift_im >>> 1;
+            drift_shift <= drift_shift + 6'd1;
+        end
+
+        // Long division of |a|^2 2^(2 shift) by B, one numerator bit per cycle
+        if (state[S_DIVIDE_SETUP]) begin
+            numerator <= drift_re[35:0];
+            remainder <= 41'd0;
+            quotient <= 44'd0;
+            divide_count <= 7'd35 + {drift_shift, 1'b0};
+        end
+        if (state[S_DIVIDE]) begin
+            numerator <= {numerator[34:0], 1'b0};
+            remainder <= take ? trial[40:0] : {remainder[39:0], numerator[35]};
+            quotient <= {quotient[42:0], take};
+            divide_count <= divide_count - 7'd1;
+        end
     end
 
     // Taps enter at g_4 from stage D and rotate through the residual loop
     always @(posedge clk) begin
-        if (op_d == OP_TAP || state[S_RESIDUAL]) begin
+        if (op_d == OP_TAP || state[S_RESIDUAL] || state[S_BURST_RESIDUAL]) begin
             for (k = 0; k < 4; k = k + 1) begin
                 tap_i[k] <= tap_i[k + 1];
                 tap_q[k] <= tap_q[k + 1];
@@ -673,7 +975,7 @@ module ci_engine (
         end
     end
 
-    // Rebuilt sample, one tap per cycle with the sign of its training bit
+    // Rebuilt sample, one tap per cycle with the sign of its bit
     wire [17:0] replica_base_i = (inner == 5'd0) ? 18'd0 : replica_i;
     wire [17:0] replica_base_q = (inner == 5'd0) ? 18'd0 : replica_q;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -681,7 +983,7 @@ module ci_engine (
     wire [18:0] replica_sum_q = {replica_base_q, 1'b1} + {tap_q[0] ^ {18{residual_bit}}, residual_bit};
     /* verilator lint_on UNUSEDSIGNAL */
     always @(posedge clk) begin
-        if (state[S_RESIDUAL]) begin
+        if (state[S_RESIDUAL] || state[S_BURST_RESIDUAL]) begin
             replica_i <= replica_sum_i[18:1];
             replica_q <= replica_sum_q[18:1];
             if (inner == 5'd0) begin
@@ -700,8 +1002,11 @@ module ci_engine (
         issue_half <= 1'b0;
         issue_sign <= 1'b0;
         issue_write <= 1'b0;
-        issue_index <= 7'd0;
+        issue_index <= 9'd0;
+        issue_bits <= 5'd0;
         scan_reset <= 1'b0;
+        acs_start <= 1'b0;
+        decision_write <= 1'b0;
         cycles <= cycles + 20'd1;
 
         (* parallel_case *)
@@ -715,6 +1020,7 @@ module ci_engine (
                     frequency <= jb_frequency;
                     epoch <= jb_epoch;
                     tsc <= jb_tsc;
+                    burst <= 1'b0;
                     cycles <= 20'd0;
                     state <= one_hot(S_SETUP0);
                 end
@@ -782,15 +1088,15 @@ module ci_engine (
                 increment <= acc0[32:9];
                 phase <= 24'd0;
                 position <= grid_start;
-                outer <= 7'd0;
+                outer <= 9'd0;
                 state <= one_hot(S_ADVANCE);
             end
             state[S_ADVANCE]: begin
                 position <= position_next;
                 phase <= phase_next;
-                outer <= outer + 7'd1;
+                outer <= outer + 9'd1;
                 if (outer == SKIPPED_LAST) begin
-                    outer <= 7'd0;
+                    outer <= 9'd0;
                     inner <= 5'd0;
                     state <= one_hot(S_INTERP);
                 end
@@ -800,7 +1106,7 @@ module ci_engine (
             state[S_INTERP]: begin
                 inner <= inner + 5'd1;
                 if (!inner[4]) begin
-                    if (outer != SAMPLES) begin
+                    if (outer != samples_last) begin
                         raw_read_address <= tap_sample[8:1];
                         rom_address <= {2'b00, position[18:14], inner[3:1]};
                         issue_op <= OP_INTERP;
@@ -809,8 +1115,8 @@ module ci_engine (
                         issue_clear <= (inner[3:1] == 3'd0);
                         issue_last <= (inner == 5'd15);
                     end
-                end else if (outer != 7'd0) begin
-                    issue_index <= outer - 7'd1;
+                end else if (outer != 9'd0) begin
+                    issue_index <= burst ? 9'd127 + outer : outer - 9'd1;
                     issue_clear <= 1'b1;
                     if (inner == 5'd16) begin
                         rom_address <= {1'b1, phase[23:15]};
@@ -820,16 +1126,16 @@ module ci_engine (
                         issue_op <= OP_ROT_I;
                     end else begin
                         issue_op <= OP_ROT_Q;
-                        phase <= phase_next;
+                        phase <= phase_step;
                     end
                 end
                 if (inner == 5'd18) begin
                     inner <= 5'd0;
-                    position <= position_next;
-                    outer <= outer + 7'd1;
-                    if (outer == SAMPLES) begin
-                        outer <= 7'd0;
-                        return_state <= one_hot(S_CORR);
+                    position <= position_step;
+                    outer <= outer + 9'd1;
+                    if (outer == samples_last) begin
+                        outer <= 9'd0;
+                        return_state <= burst ? one_hot(S_SCALE_SETUP) : one_hot(S_CORR);
                         state <= one_hot(S_DRAIN);
                     end
                 end
@@ -848,9 +1154,9 @@ module ci_engine (
                     correlation_bits <= {correlation_bits[0], correlation_bits[15:1]};
                 inner <= inner + 5'd1;
                 if (inner == 5'd31) begin
-                    outer <= outer + 7'd1;
-                    if (outer == 7'd24) begin
-                        outer <= 7'd0;
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd24) begin
+                        outer <= 9'd0;
                         scan_reset <= 1'b1;
                         return_state <= one_hot(S_SCAN);
                         state <= one_hot(S_DRAIN);
@@ -869,8 +1175,8 @@ module ci_engine (
                 inner <= inner + 5'd1;
                 if (inner == 5'd4) begin
                     inner <= 5'd0;
-                    outer <= outer + 7'd1;
-                    if (outer == 7'd16) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd16) begin
                         return_state <= one_hot(S_SCAN_DONE);
                         state <= one_hot(S_DRAIN);
                     end
@@ -878,8 +1184,8 @@ module ci_engine (
             end
             state[S_SCAN_DONE]: begin
                 lag <= best_lag;
-                sample_read_address <= 7'd6 + {2'b00, best_lag};
-                outer <= 7'd0;
+                sample_read_address <= 9'd6 + {4'b0000, best_lag};
+                outer <= 9'd0;
                 state <= one_hot(S_POWER);
             end
 
@@ -887,9 +1193,9 @@ module ci_engine (
             state[S_POWER]: begin
                 sample_read_address <= sample_next;
                 issue_op <= OP_SQUARE;
-                issue_clear <= (outer == 7'd0);
-                outer <= outer + 7'd1;
-                if (outer == 7'd15) begin
+                issue_clear <= (outer == 9'd0);
+                outer <= outer + 9'd1;
+                if (outer == 9'd15) begin
                     return_state <= one_hot(S_POWER_LOG);
                     state <= one_hot(S_DRAIN);
                 end
@@ -902,7 +1208,7 @@ module ci_engine (
             // Taps g_k = h(l* + 2 k)
             state[S_TAPS_SETUP]: begin
                 log_power <= log_result;
-                sample_read_address <= {2'b10, lag};
+                sample_read_address <= {4'b0010, lag};
                 inner <= 5'd0;
                 state <= one_hot(S_TAPS);
             end
@@ -919,10 +1225,10 @@ module ci_engine (
             // Rebuilt sample n = 65 + outer over five cycles, and the sums for the sample
             // before it, S in acc0 and W in acc1
             state[S_RESIDUAL_SETUP]: begin
-                sample_read_address <= {2'b00, lag} - 7'd2;
+                sample_read_address <= {4'b0000, lag} - 9'd2;
                 window <= code[25:1];
                 residual_bits <= {code[0], code[1], code[2], code[3], code[4]};
-                outer <= 7'd0;
+                outer <= 9'd0;
                 inner <= 5'd0;
                 state <= one_hot(S_RESIDUAL);
             end
@@ -930,22 +1236,22 @@ module ci_engine (
                 sample_read_address <= sample_next;
                 inner <= inner + 5'd1;
                 residual_bits <= {1'b0, residual_bits[4:1]};
-                if (outer != 7'd0) begin
+                if (outer != 9'd0) begin
                     if (inner == 5'd0) begin
                         issue_op <= OP_SIGNAL;
-                        issue_clear <= (outer == 7'd1);
+                        issue_clear <= (outer == 9'd1);
                     end
                     if (inner == 5'd1) begin
                         issue_op <= OP_NOISE;
-                        issue_clear <= (outer == 7'd1);
+                        issue_clear <= (outer == 9'd1);
                     end
                 end
                 if (inner == 5'd4) begin
                     inner <= 5'd0;
                     window <= {1'b0, window[24:1]};
                     residual_bits <= {window[0], window[1], window[2], window[3], window[4]};
-                    outer <= outer + 7'd1;
-                    if (outer == 7'd22) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd22) begin
                         combine_step <= 5'd0;
                         return_state <= one_hot(S_COMBINE);
                         state <= one_hot(S_DRAIN);
@@ -953,12 +1259,14 @@ module ci_engine (
                 end
             end
 
-            // Detection, the residual floor, the four logarithms and the two sums
+            // Detection, the residual floor, the four logarithms and the two sums. Steps 7 on
+            // come after the burst pass.
             state[S_COMBINE]: begin
                 combine_step <= combine_step + 5'd1;
                 case (combine_step)
                     5'd4: begin
-                        found <= !scalar_a[43];
+                        found <= !scalar_a[47];
+                        carrier_lost <= 1'b0;
                         state <= one_hot(S_LOG);
                     end
                     5'd5: begin
@@ -968,20 +1276,250 @@ module ci_engine (
                     5'd6: begin
                         log_noise <= log_result;
                         noise_zero <= log_zero;
-                        if (!found || log_zero)
-                            state <= one_hot(S_POWER_SCALE);
+                        state <= found ? one_hot(S_BURST_SETUP) : one_hot(S_POWER_SCALE);
                     end
-                    5'd19, 5'd26:
+                    5'd23, 5'd28:
                         state <= one_hot(S_LOG);
-                    5'd20:
+                    // 21 S - 5 W' of zero or below, which reads as 2^47 or more, means no burst
+                    5'd24: begin
                         log_carrier <= log_result;
-                    5'd27: begin
+                        carrier_lost <= log_zero || log_result[13:8] == 6'd47;
+                    end
+                    5'd29: begin
                         log_interference <= log_result;
                         interference_zero <= log_zero;
                         state <= one_hot(S_POWER_SCALE);
                     end
                     default: ;
                 endcase
+            end
+
+            // Bit-spaced samples of the whole burst, grid samples l* + 2 s at 128 + s
+            state[S_BURST_SETUP]: begin
+                position <= grid_start;
+                phase <= 24'd0;
+                outer <= 9'd0;
+                burst <= 1'b1;
+                train_shift <= code;
+                state <= one_hot(S_BURST_ADVANCE);
+            end
+            state[S_BURST_ADVANCE]: begin
+                position <= position_next;
+                phase <= phase_next;
+                outer <= outer + 9'd1;
+                if (outer[4:0] == lag) begin
+                    position <= position;
+                    phase <= phase;
+                    outer <= 9'd0;
+                    inner <= 5'd0;
+                    state <= one_hot(S_INTERP);
+                end
+            end
+
+            // Trellis scale from the window energy, then 9-bit taps at full rounding
+            state[S_SCALE_SETUP]: begin
+                return_state <= one_hot(S_SCALE);
+                state <= one_hot(S_LOG);
+            end
+            state[S_SCALE]: begin
+                scale <= (!log_zero && log_result[13:8] >= 6'd12) ? scale_exponent[4:1] : 4'd0;
+                sample_read_address <= {4'b0010, lag};
+                outer <= 9'd0;
+                inner <= 5'd0;
+                state <= one_hot(S_SCALE_TAPS);
+            end
+            state[S_SCALE_TAPS]: begin
+                sample_read_address <= sample_next;
+                issue_op <= OP_SCALE;
+                issue_quadrature <= inner[0];
+                issue_clear <= 1'b1;
+                issue_index <= outer;
+                inner <= {4'd0, !inner[0]};
+                if (inner[0]) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd4) begin
+                        outer <= 9'd0;
+                        return_state <= one_hot(S_SCALE_PASS);
+                        state <= one_hot(S_DRAIN);
+                    end
+                end
+            end
+
+            // 9-bit samples of bits 4 to 147 at 272 + s
+            state[S_SCALE_PASS]: begin
+                sample_read_address <= sample_next;
+                issue_op <= OP_SCALE;
+                issue_quadrature <= inner[0];
+                issue_clear <= 1'b1;
+                issue_write <= 1'b1;
+                issue_index <= 9'd272 + outer;
+                inner <= {4'd0, !inner[0]};
+                if (inner[0]) begin
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd143) begin
+                        outer <= 9'd0;
+                        return_state <= one_hot(S_TRAIN_BITS);
+                        state <= one_hot(S_DRAIN);
+                    end
+                end
+            end
+
+            // Training bits 61 to 86 beside the decided bits
+            state[S_TRAIN_BITS]: begin
+                decision_write <= 1'b1;
+                decision_write_address <= 8'd125 + outer[7:0];
+                decision_write_data <= {15'd0, train_shift[0]};
+                train_shift <= {1'b0, train_shift[25:1]};
+                outer <= outer + 9'd1;
+                if (outer == 9'd25) begin
+                    backward <= 1'b1;
+                    state <= one_hot(S_EQ_START);
+                end
+            end
+
+            // Equalizer, backward half from bit 60 down to 0, then forward from 87 to 147
+            state[S_EQ_START]: begin
+                sample_read_address <= backward ? 9'd333 : 9'd354;
+                acs_start <= 1'b1;
+                acs_start_state <= backward ? code[3:0] : {code[22], code[23], code[24], code[25]};
+                outer <= 9'd0;
+                step_cycle <= 2'd0;
+                state <= one_hot(S_EQ_OBSERVE);
+            end
+            state[S_EQ_OBSERVE]: begin
+                sample_read_address <= sample_next;
+                step_cycle <= step_cycle + 2'd1;
+                if (step_cycle == 2'd2) begin
+                    step_cycle <= 2'd0;
+                    inner <= 5'd0;
+                    state <= one_hot(S_EQ_BRANCH);
+                end
+            end
+            // The observation's address is held over the 32 branches
+            state[S_EQ_BRANCH]: begin
+                issue_op <= OP_BRANCH;
+                issue_bits <= backward ? {inner[1], inner[2], inner[3], inner[4], inner[0]} : {inner[0], inner[4:1]};
+                issue_index <= {4'd0, inner[0], inner[4:1]};
+                inner <= inner + 5'd1;
+                if (inner == 5'd31) begin
+                    return_state <= one_hot(S_EQ_STEP);
+                    state <= one_hot(S_DRAIN);
+                end
+            end
+            state[S_EQ_STEP]:
+                state <= one_hot(S_EQ_WAIT);
+            state[S_EQ_WAIT]:
+                state <= one_hot(S_EQ_SAVE);
+            state[S_EQ_SAVE]: begin
+                decision_write <= 1'b1;
+                decision_write_address <= outer[7:0];
+                decision_write_data <= acs_decision;
+                outer <= outer + 9'd1;
+                step_cycle <= 2'd0;
+                if (outer == 9'd60) begin
+                    trellis_state <= acs_tail_eight ? 4'd8 : 4'd0;
+                    state <= one_hot(S_TRACE);
+                end else begin
+                    state <= one_hot(S_EQ_OBSERVE);
+                end
+            end
+
+            // Traceback, one step in four cycles
+            state[S_TRACE]: begin
+                decision_read_address <= outer[7:0] - 8'd1;
+                step_cycle <= step_cycle + 2'd1;
+                if (step_cycle == 2'd2)
+                    survivor <= decision_read;
+                if (step_cycle == 2'd3) begin
+                    trellis_state <= {survivor[trellis_state], trellis_state[3:1]};
+                    outer <= outer - 9'd1;
+                    decision_write <= 1'b1;
+                    decision_write_address <= backward ? 8'd125 - outer[7:0] : 8'd150 + outer[7:0];
+                    decision_write_data <= {15'd0, trellis_state[0]};
+                    if (outer == 9'd1) begin
+                        outer <= 9'd0;
+                        if (backward) begin
+                            backward <= 1'b0;
+                            state <= one_hot(S_EQ_START);
+                        end else begin
+                            state <= one_hot(S_BITS_LOAD);
+                        end
+                    end
+                end
+            end
+
+            // Bits 0 to 4, then the rebuilt burst from full-scale taps over bits n = 4 + outer,
+            // with the sums of the bit before it, S in acc0 and W in acc1
+            state[S_BITS_LOAD]: begin
+                decision_read_address <= 8'd64 + outer[7:0];
+                outer <= outer + 9'd1;
+                if (outer >= 9'd2) begin
+                    residual_bits <= {residual_bits[3:0], decision_read[0]};
+                    history <= {history[2:0], decision_read[0]};
+                end
+                if (outer == 9'd6) begin
+                    drift_t <= -9'sd141;
+                    sample_read_address <= 9'd127;
+                    outer <= 9'd0;
+                    inner <= 5'd0;
+                    state <= one_hot(S_BURST_RESIDUAL);
+                end
+            end
+            state[S_BURST_RESIDUAL]: begin
+                sample_read_address <= sample_next;
+                inner <= inner + 5'd1;
+                residual_bits <= {1'b0, residual_bits[4:1]};
+                if (inner == 5'd0)
+                    decision_read_address <= 8'd69 + outer[7:0];
+                if (outer != 9'd0) begin
+                    if (inner == 5'd0) begin
+                        issue_op <= OP_SIGNAL;
+                        issue_clear <= (outer == 9'd1);
+                    end
+                    if (inner == 5'd1) begin
+                        issue_op <= OP_NOISE;
+                        issue_clear <= (outer == 9'd1);
+                    end
+                    if (inner == 5'd2 || inner == 5'd3) begin
+                        issue_op <= OP_DRIFT;
+                        issue_quadrature <= inner[0];
+                        issue_clear <= (outer == 9'd1);
+                    end
+                    if (inner == 5'd4) begin
+                        issue_op <= OP_MAGNITUDE;
+                        issue_clear <= (outer == 9'd1);
+                    end
+                end
+                if (inner == 5'd4) begin
+                    inner <= 5'd0;
+                    residual_bits <= {history, decision_read[0]};
+                    history <= {history[2:0], decision_read[0]};
+                    drift_t <= drift_t + 9'sd2;
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd141) begin
+                        return_state <= one_hot(S_DRIFT_ABS);
+                        state <= one_hot(S_DRAIN);
+                    end
+                end
+            end
+
+            // |A|^2 / B of the drift term, A brought under 2^17 first
+            state[S_DRIFT_ABS]:
+                state <= one_hot(S_DRIFT_NORMALIZE);
+            state[S_DRIFT_NORMALIZE]: begin
+                if (drift_re[43:17] == 27'd0 && drift_im[43:17] == 27'd0) begin
+                    issue_op <= OP_MAGNITUDE;
+                    issue_write <= 1'b1;
+                    issue_clear <= 1'b1;
+                    return_state <= one_hot(S_DIVIDE_SETUP);
+                    state <= one_hot(S_DRAIN);
+                end
+            end
+            state[S_DIVIDE_SETUP]:
+                state <= one_hot(S_DIVIDE);
+            state[S_DIVIDE]: begin
+                if (divide_count == 7'd0)
+                    state <= one_hot(S_COMBINE);
             end
 
             // Levels in 1/256 dB
@@ -1015,10 +1553,17 @@ module ci_engine (
                 state <= one_hot(S_DRAIN);
             end
             state[S_CI_DONE]: begin
-                result_ci <= !found ? -16'sd32768 : interference_zero ? 16'sd32767 : saturate16(acc0[39:8]);
-                status <= found ? 8'd0 : 8'd4;
+                result_ci <= (!found || carrier_lost) ? -16'sd32768 : interference_zero ? 16'sd32767 :
+                             saturate16(acc0[39:8]);
+                status <= (found && !carrier_lost) ? 8'd0 : 8'd4;
                 count_pending <= 1'b1;
                 record_index <= 3'd0;
+                state <= one_hot(S_CI_KNEE);
+            end
+            // Wrong decisions lower W below about 8 dB, so a sixteenth of the distance to 8 dB is taken off
+            state[S_CI_KNEE]: begin
+                if (status == 8'd0 && !knee[16] && knee != 17'd0)
+                    result_ci <= (knee_result[16] != knee_result[15]) ? -16'sd32768 : knee_result[15:0];
                 state <= one_hot(S_RESULT);
             end
 
@@ -1050,22 +1595,24 @@ module ci_engine (
                 if (!pipe_busy) begin
                     state <= return_state;
                     if (return_state[S_CORR])
-                        sample_read_address <= 7'd31;
+                        sample_read_address <= 9'd31;
                     if (return_state[S_SCAN])
-                        sample_read_address <= 7'd71;
+                        sample_read_address <= 9'd71;
+                    if (return_state[S_SCALE_PASS])
+                        sample_read_address <= 9'd128;
                 end
             end
 
             // Q8 logarithm, zero for zero. The register shifts left until its top bit is set,
-            // and a value still without it after 43 shifts was zero, so no 44-bit compare is needed.
+            // and a value still without it after 47 shifts was zero, so no 48-bit compare is needed.
             state[S_LOG]: begin
                 shift_count <= shift_count + 6'd1;
-                if (scalar_a[43]) begin
+                if (scalar_a[47]) begin
                     log_zero <= 1'b0;
-                    log_result <= {6'd43 - shift_count, 8'd0} + {6'd0, log_fraction(scalar_a[42:39])};
+                    log_result <= {6'd47 - shift_count, 8'd0} + {6'd0, log_fraction(scalar_a[46:43])};
                     shift_count <= 6'd0;
                     state <= return_state;
-                end else if (shift_count == 6'd43) begin
+                end else if (shift_count == 6'd47) begin
                     log_zero <= 1'b1;
                     log_result <= 14'd0;
                     shift_count <= 6'd0;
@@ -1076,7 +1623,7 @@ module ci_engine (
             default: state <= one_hot(S_IDLE);
         endcase
 
-        if (state[S_COMBINE] && (combine_step == 5'd4 || combine_step == 5'd5 || combine_step == 5'd19 || combine_step == 5'd26))
+        if (state[S_COMBINE] && (combine_step == 5'd4 || combine_step == 5'd5 || combine_step == 5'd23 || combine_step == 5'd28))
             return_state <= one_hot(S_COMBINE);
 
         if (rst) begin

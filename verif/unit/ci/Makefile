@@ -45,12 +45,18 @@ $(BUILD)/unit/obj_dir/Vci_engine: $(RTL) ci_tb.cpp $(BUILD)/unit/libci.a | rtl-p
 test: lint xcheck $(BUILD)/unit/obj_dir/Vci_engine
 	$(BUILD)/unit/obj_dir/Vci_engine $(BURSTS) $(SEED)
 
-# Planted faults, each in a wrapper around a renamed copy of the engine; each must make the run fail
-PLANTS := record fetch reset
+# Planted faults, each in a wrapper around a renamed copy of the engine; each must make the run fail.
+# The drift fault takes u a cycle early inside the copy, so the last drift sum of each bit sees the next bit.
+PLANTS := record fetch reset drift
 plant: rtl-present $(BUILD)/unit/libci.a
 	@for p in $(PLANTS); do \
 	  dir=$(BUILD)/plant/$$p; mkdir -p $$dir; \
 	  sed 's/^\(\s*\)module\s\+ci_engine\b/\1module ci_engine_core/' $(TOP) > $$dir/ci_engine_core.v; \
+	  if [ $$p = drift ]; then \
+	    sed -i 's/\(S_BURST_RESIDUAL\] \&\& inner == 5.d\)3/\12/' $$dir/ci_engine_core.v; \
+	    grep -q "S_BURST_RESIDUAL\] && inner == 5.d2" $$dir/ci_engine_core.v \
+	      || { echo "FAIL: planted fault drift could not be applied"; exit 1; }; \
+	  fi; \
 	  verilator --cc --exe --build -j 1 --top-module ci_engine -DPLANT_$$p $(SEARCH) \
 	    -CFLAGS "-std=c++17 -O2 $(CPPFLAGS)" -LDFLAGS "$(BUILD)/unit/libci.a" --Mdir $$dir/obj_dir \
 	    $(abspath plant.v) $$dir/ci_engine_core.v $(filter-out $(TOP),$(RTL)) $(abspath ci_tb.cpp) > $$dir/verilator.log 2>&1 \

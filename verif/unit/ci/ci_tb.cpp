@@ -80,7 +80,7 @@ std::vector<Case> make_cases(int count, uint64_t seed)
         c.burst = int(random() % 4);
         c.start_error = int(random() % 379) - 189;
         c.stale_word = int(random() % 116);
-        c.reset_after = 1 + int(random() % 1200);
+        c.reset_after = 1 + int(random() % 12600);
         c.reset_length = 2 + int(random() % 3);
         const int r = int(random() % 20);
         if (r == 0)
@@ -114,7 +114,7 @@ std::vector<Case> make_cases(int count, uint64_t seed)
     if (count > 1)
         cases[1].reset_after = 40;      // in the fetch
     if (count > 5)
-        cases[5].reset_after = 1000;    // in the processing
+        cases[5].reset_after = 1000;    // in the training part
     return cases;
 }
 
@@ -157,7 +157,7 @@ int main(int argc, char** argv)
     int errors = 0, passed = 0, failed = 0, requests = 0, resets = 0, busy_reads = 0, busy_ones = 0;
     int statuses[5] = {0, 0, 0, 0, 0};
     int by_step[3][2] = {{0, 0}, {0, 0}, {0, 0}};
-    int floor_taken = 0, floor_clamped = 0, detection_margin = 0;
+    int floor_taken = 0, floor_clamped = 0, detection_margin = 0, knee_taken = 0, drift_scaled = 0;
     uint64_t longest = 0, total_cycles = 0;
     int measured_jobs = 0;
     double lowest = 1e9, highest = -1e9;
@@ -256,13 +256,18 @@ int main(int argc, char** argv)
         } else {
             CiTrace trace;
             expected = model.run(c.job, words, &trace);
-            // Which branch of the floor and of the detection rule the job took
-            const int64_t s = trace.signal, w = trace.residual;
-            if (expected.status == 0 && CiEngine::corrected(s, w) == (w >> 2) && w - ((s >> 8) - (s >> 11)) < (w >> 2))
+            // Which branch of the floor, the knee, the drift scaling and the detection rule the job took
+            const int64_t s = trace.burst_signal, w = trace.burst_residual - trace.drift_explained;
+            const int64_t floor = (s >> 8) + (s >> 9);
+            if (expected.status == 0 && w - floor < (w >> 2))
                 ++floor_clamped;
-            else if (expected.status == 0 && (s >> 8) - (s >> 11) > 0)
+            else if (expected.status == 0 && floor > 0)
                 ++floor_taken;
-            if (expected.status == 4 && s > w)
+            if (expected.status == 0 && expected.ci < CiEngine::kDecisionKnee)
+                ++knee_taken;
+            if (expected.status == 0 && (std::llabs(trace.drift_i) >> 17 || std::llabs(trace.drift_q) >> 17))
+                ++drift_scaled;
+            if (expected.status == 4 && trace.signal > trace.residual)
                 ++detection_margin;
         }
         const auto want = expected.record();
@@ -558,8 +563,10 @@ int main(int argc, char** argv)
         ++failed;
     }
 
-    if (count >= 120 && (floor_taken == 0 || floor_clamped == 0 || detection_margin == 0)) {
-        std::printf("coverage: the floor, its clamp or a burst between W and 1.5 W did not occur\n");
+    if (count >= 120 &&
+        (floor_taken == 0 || floor_clamped == 0 || detection_margin == 0 || knee_taken == 0 || drift_scaled == 0)) {
+        std::printf("coverage: the floor, its clamp, the knee, a drift sum of 2^17 or more or a burst between W "
+                    "and 1.5 W did not occur\n");
         ++errors;
         ++failed;
     }
@@ -570,8 +577,9 @@ int main(int argc, char** argv)
                 "model C/I %.1f to %.1f dB\n",
                 by_step[0][0], by_step[0][1], by_step[1][0], by_step[1][1], by_step[2][0], by_step[2][1], lowest,
                 highest);
-    std::printf("floor taken off W in %d measured jobs and clamped at W / 4 in %d, %d jobs with W < S <= 1.5 W\n",
-                floor_taken, floor_clamped, detection_margin);
+    std::printf("floor taken off W - D in %d measured jobs and clamped at (W - D) / 4 in %d, knee in %d, drift "
+                "sums scaled in %d, %d jobs with W < S <= 1.5 W\n",
+                floor_taken, floor_clamped, knee_taken, drift_scaled, detection_margin);
     std::printf("cycles from job to result: mean %.0f, largest %llu\n",
                 measured_jobs ? double(total_cycles) / measured_jobs : 0.0, (unsigned long long)longest);
     std::printf("register reads during jobs: %d, busy seen %d times\n", busy_reads, busy_ones);
