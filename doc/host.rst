@@ -106,7 +106,7 @@ An update runs in this order:
 
 Addresses outside the primary region (0x000000 to 0x3FFFFF) are refused before any request is sent. The shell itself refuses program and erase at 0x400000 and above, which covers the golden image, the free region and the jump page.
 
-A cut update is left as it is. When no response arrives after six tries 20 ms apart, or when the endpoint answers with status 3 or 4 (it was reset, so the flash engine was reset with it and its last command may be incomplete), the host stops with an error and the update must be run again from the start. Because the first bytes of the bitstream (header, preamble, ID check and the frame command) are programmed last, a primary region cut anywhere holds no bitstream header at 0x000100, so its load fails on the missing preamble and the device falls back to the golden image through the jump page.
+A cut update is left as it is. When no response arrives after six tries 20 ms apart, or when the endpoint answers with status 3 or 4 (it was reset, so the flash engine was reset with it and its last command may be incomplete), the host stops with an error and the update must be run again from the start. Because the first bytes of the bitstream (header, preamble, ID check and the frame command) are programmed last, a primary region cut before the program of its header page holds no bitstream header at 0x000100, so its load fails on the missing preamble and the device falls back to the golden image through the jump page. A cut inside that page's own program can leave part of the page written (see the top-level cases below), and the load then fails on the CRC16 of a frame that starts in that page.
 
 A loopback update of the blinker's primary image (``akebia_host --loopback flash-update build/flash/flash.bin``, 1,927,977 bytes) takes 1,492,279 requests, about a third of them for the read-back. On a board the count is much the same, apart from the status polls, whose number depends on the flash's real program and erase times, so an update takes about 1.5 million round trips. It has not been run on hardware.
 
@@ -155,14 +155,76 @@ Tests
 
 The fallback itself happens in the device's configuration logic, which neither the tests nor the testbenches contain, so it is not simulated. What the tests show is the state of the flash that the fallback depends on, read with the boot rule above.
 
-Top-level testbench hooks
+Top-level testbench cases
 -------------------------
 
-The same cases can run in the Verilator testbench once the flash model is attached there. These are the changes needed, not yet made:
+The same update code also runs against the Decode image in the Verilator testbench, where every request goes through the image's MAC, the register endpoint and the shell's flash engine, and the flash is driven from the image's pins.
 
-* The flash pins are ``flash_cs_n`` (ball AB2), ``flash_mosi`` (AE2) and ``flash_miso`` (AD2) on ``decode_top``. The flash clock has no port, because it leaves through ``USRMCLK``. It is the ``USRMCLKI`` input of ``u_shell.flash_clock_pin`` (the ``mclk`` wire of ``verif/sim/USRMCLK.v``).
-* ``tb_signals.vlt`` gets ``public_flat_rd -module "USRMCLK" -var "USRMCLKI"``, and ``Signals::bind`` finds the scope that has ``USRMCLKI`` and keeps a ``flash_clock`` pointer.
-* ``Pins`` in ``tb_sim.h`` gets ``flash_cs_n`` and ``flash_mosi`` (outputs), bound in ``tb_main.cpp`` to ``top.flash_cs_n`` and ``top.flash_mosi``.
-* ``tb_board.h`` gets a ``FlashPins`` class holding a ``SpiFlash`` whose ``observe()`` sets ``*pins.flash_miso = flash.pins(*pins.flash_cs_n, *signals.flash_clock, *pins.flash_mosi)``. ``tb_main.cpp`` calls it after ``top->eval()`` next to ``sram.observe()``, in place of the fixed ``flash_miso`` level of the case file. The flash clock changes only on ``clk_sys`` edges, so evaluating on clock edges is enough, and MISO changes on the falling flash clock, four ``clk_sys`` cycles before the shell samples it.
-* The update needs a ``host::Link`` over ``tb::Host``, whose ``receive`` runs the simulation loop until a response arrives or the timeout passes. That needs the loop of ``tb_main.cpp`` as a step function. The flash times must be scaled down (for example 7 us per page and 50 us per block) and the image kept to a few pages and one block, because the whole image takes about 1.4 million requests.
-* The cut cases then lose the PHY's frames from a chosen request on (link lost), or write unit 0 word 2 with the ``sys`` bit from a second session (endpoint reset), and check the flash model's memory as ``test_update`` does.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - In the testbench
+   * - Flash pins
+     - ``FlashPins`` (``verif/tb/tb_board.h``) holds the flash model of the host tests (``SpiFlash``) on ``flash_cs_n``, ``flash_mosi`` and ``flash_miso``. The flash clock has no port, because it leaves through ``USRMCLK``, so the harness reads the ``USRMCLKI`` net of ``u_shell.flash_clock_pin``, which ``tb_signals.vlt`` makes readable. After every evaluation of the image the three pins go to ``SpiFlash::pins``, which drives MISO back. The flash clock changes only on ``clk_sys`` edges, and MISO changes on its falling edge, four ``clk_sys`` cycles before the shell samples it. In a build without the net (the timing build, the netlist and the stand-in) the flash stays detached and ``flash_miso`` keeps the fixed level of the case file.
+   * - Flash times
+     - ``flash_page_us``, ``flash_sector_us`` and ``flash_block_us`` of the case file. The update cases use 7 us per page program and 50 us per 64 KB block erase.
+   * - Link
+     - ``tb::HostLink`` (``verif/tb/tb_update.h``) is a ``host::Link`` over the testbench's host. ``send`` puts a datagram into one UDP frame from port 40010, and ``receive`` runs the simulation loop one step at a time until a register response arrives or the timeout has passed in simulated time. ``tb_main.cpp`` keeps the body of its loop as that step function. The host's ``Session`` and ``FlashUpdater`` are compiled into the harness unchanged (``verif/tb/tb_update.cpp`` includes their sources) and run with the testbench host's 200 us timeout in place of 20 ms.
+   * - Flash contents
+     - An old primary at 0x000000, a golden bitstream at 0x400000 and the jump page naming it, generated as in ``test_update``. Before the update the boot rule must give the old primary.
+
+The new image is the first four pages of another generated bitstream: the 0xFF pad, the header page and two pages of frames. An update therefore erases block 0, programs three pages and reads 1 KB back, in 511 requests and 1.98 ms of simulated time, where the whole image would take about 1.4 million requests. The host's session opens at 10.02 ms, once the PHY has left its 10 ms reset and answered an ARP request.
+
+A cut case applies the boot rule of the flash image section to the flash it leaves. At power-up the device loads the image at 0x000000, and when that load fails (no preamble, a wrong ID code or a bad CRC16) it loads the image that the jump command in the last page names. The case passes when everything from 0x400000 up (golden region, free region and jump page) is equal byte for byte to its contents before the update, the primary region fails the bitstream check on its header page (0x000100 to 0x0001FF), there or on the CRC16 of a frame that starts in it, and the boot rule then gives the golden image at 0x400000. With the descending order the load fails on the header page for every cut before that page's program has ended. The small image cannot load even when it is complete, so a failure further up would say nothing about the order. A chip select left low by the cut is first raised after whole bytes, as the configuration logic does when it takes the pins at a reconfiguration, so a page program left open is counted in.
+
+.. list-table:: Run with ``make -C verif/tb test-decode JOBS=3``, the 22 Decode cases three at a time, after about 1 minute of build
+   :header-rows: 1
+   :widths: 20 30 38 12
+
+   * - Case
+     - Cut
+     - Result
+     - Wall clock
+   * - ``update_complete``
+     - none
+     - Verified by the host. Block 0 is equal word for word to the image and erased after it, and the rest of the flash is unchanged. 1 erase and 3 page programs.
+     - 20.0 s
+   * - ``update_link_erase``
+     - Requests lost from datagram 20 on, while the host polls the status during the block erase
+     - ``LinkLost`` after six tries, no bitstream header at 0x000100, golden image loaded
+     - 18.8 s
+   * - ``update_link_program``
+     - Requests lost from datagram 140 on, inside the program of page 2 of 3
+     - As above
+     - 20.6 s
+   * - ``update_reset``
+     - Datagram 150 runs inside the program of page 2 and its response is lost. A second session (port 40011) writes the ``sys`` bit of unit 0 word 2.
+     - ``SessionLost`` on status 3, with the low bits of the boot number one higher. No bitstream header at 0x000100, golden image loaded. A second update on a new session then completes and verifies.
+     - 22.9 s
+   * - ``update_reset_header``
+     - As ``update_reset``, at datagram 215, inside the program of the header page
+     - The load fails on the first frame's CRC16 at 0x0001CF, golden image loaded, and the second update verifies
+     - 26.0 s
+
+The shell's reset raises the chip select after whole bytes, so a page program that is open at an endpoint reset runs with the words received so far. In ``update_reset`` the flash has seen one page program when the reset is written and two after it. In the header page this writes the header and the preamble, which is why ``update_reset_header`` fails on a CRC16 rather than on the missing header. The fallback still holds there, because the missing end of the page differs from 0xFF in any real bitstream. A cut later in that page's program can leave the first frame whole, and the load then fails on the CRC16 of the second frame, which starts in the header page and ends in page 2. A run with the reset at datagram 245 (``tb_ci_update_reset.txt 'host=flash_update 4 endpoint_reset 245'``) shows this at 0x000260 and passes.
+
+Every case also runs its check on copies of the flash with a fault planted, and fails unless each is caught: a word flipped at 0x000200 after a complete update, and after a cut a golden byte flipped, the jump page naming 0x000000 and the old primary put back. These runs on bad input each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Failure
+   * - ``tb_ci_update_reset.txt 'host=flash_update 4 endpoint_reset 10'``, a reset before the erase
+     - The primary region holds a bitstream that loads, and power-up loads it
+   * - ``tb_ci_update_link_program.txt 'host=flash_update 4 link_lost 300'``, a cut during the read-back
+     - The primary fails outside the header page, CRC16 mismatch at 0x000413
+   * - ``update_link_program``, ``update_reset`` and ``update_reset_header`` on a copy of ``flash_update.cpp`` that programs the pages in ascending order
+     - The primary fails outside the header page, CRC16 mismatch at 0x0002F1, 0x0002F1 and 0x000382
+   * - ``tb_ci_update_complete.txt flash_block_us=20000``
+     - The case ended with a response awaited
+
+The five cases were also run once on the Interference image's build of the harness (``image=interference``) and passed with the same results. The fallback itself is not simulated here either, because the testbench does not contain the configuration logic.

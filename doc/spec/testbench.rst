@@ -1,7 +1,7 @@
 Top-level testbench
 ===================
 
-The top-level testbench runs the Decode image in Verilator, pin for pin, from a scenario of the bit-exact model's generator. A C++ harness (``verif/tb``) drives the board's clock pins, plays the ADC, the SRAM, the Ethernet PHY and the GPS receiver, and talks to the image as the host would. Every ring word the image writes and every report record it sends is checked against the model chain, which the harness runs in the same process on the same ADC samples, and every cell identification is checked against the scenario's truth. A case fails on any wrong word or field, on a record that the model did not make, on a model record that never arrived, on a protocol violation at any pin, on a crash and on reaching its wall-clock limit.
+The top-level testbench runs either image in Verilator, pin for pin, from a scenario of the bit-exact model's generator. A C++ harness (``verif/tb``) drives the board's clock pins, plays the ADC, the SRAM, the Ethernet PHY and the GPS receiver, and talks to the image as the host would. Every ring word the image writes and every report record it sends is checked against the model chain, which the harness runs in the same process on the same ADC samples, and every cell identification is checked against the scenario's truth. A case fails on any wrong word or field, on a record that the model did not make, on a model record that never arrived, on a protocol violation at any pin, on a crash and on reaching its wall-clock limit.
 
 Harness
 -------
@@ -78,6 +78,47 @@ The model chain is ``akebia::Channelizer``, ``akebia::DspUnit``, ``akebia::Sched
    * - Register protocol
      - Each response must carry the status the register protocol specifies, and a write with a side effect (a scheduler status request, register 0x4002) must give exactly one status record per write that ran.
 
+Interference image
+------------------
+
+The harness is built a second time on ``interference_top`` (``image_int``, compiled with ``TB_IMAGE=1``). Its net file is ``tb_signals.vlt`` with the top module renamed, together with ``verif/tb/tb_interference.vlt``, which makes the ports of ``profiler_unit`` readable. A case names its image (``image interference``, Decode when absent), and a case run on the build of the other image fails at once with a message naming both. The ring, report time, truth and identification checks are the same in both images. The model chain differs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Interference chain
+   * - Scheduler
+     - ``akebia::Scheduler`` in image 1 with four block engines, so every synchronized context asks for one kind-3 job per 51-multiframe, on the burst of frame 2 after its SCH on T3 = 1.
+   * - C/I engines
+     - One ``akebia::CiEngine`` per port 4 to 7 (``bcch_engines`` sets how many). A kind-3 job goes to the lowest idle port, which is port 4 because the models answer at once, and the result goes back to the scheduler, which makes the type-4 record.
+   * - Slot-power profiler
+     - ``akebia::SlotProfiler``, fed with the image's own ``pw_*`` samples and ``ph_*`` updates as ``profiler_unit`` takes them, sampled before every rising edge of its ``clk_dsp``, and given back one word of room for every word taken on ``sp_*``. It is reset when ``rst_dsp`` rises.
+   * - Snapshot reader
+     - ``akebia::SnapshotReader``, run once per window on the model's ring (below)
+
+The profiler model takes the image's inputs rather than the model chain's, because the model's engines answer at once, so its scheduler sends each slot phase update a few hundred microseconds before the image does (the sync-burst engine alone takes 0.34 ms), and an update that crosses a window boundary would then change a different window. The inputs are checked instead: every update that the profiler takes must be one that the model's scheduler made, with the same channel, start, epoch and withdrawal, each model update matched once. An update that lands within 100 samples of its channel's sample in a window's first frame is counted and noted, because the specification leaves free whether it takes effect in that window or the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - C/I records
+     - Type-4 records are matched like type-1 records, with the context number left out. A record is required as a type-1 record is (3 ms), except that the record of a cell whose own type-1 record was not required is not required either.
+   * - Slot-power records
+     - Every record on ``sp_*`` must equal the profiler model's next record word for word, with ``sp_first`` on its first word only. Every model record must also arrive in a report packet, matched by type, epoch, index and first channel, with words 3 and 4 and flag bit 0 left out, if its window started after the host armed the reports and 7 ms or more before the end of the run.
+   * - Capture packets
+     - The first packet of a window (flag bit 7) opens it. The first window of a trigger must start at the ``T0`` that the host read back (unit 14, registers 0x008 and 0x009), and a chained window where the last one ended, under the same trigger number. A trigger number is one more than the last or 1. The reader model is then given the window's channels, length and absolute ``T0`` and reads it at once from the model's ring, and its units are the packets that the window must have, in order. Every header field, the flags, every ring word and the padding word must equal the model's. A packet out of order is named with the place it came in.
+   * - Capture stream
+     - Packet counts run on by one (from zero after a ``clk_sys`` reset), no payload is above 1,464 bytes (320 ring words, so the MAC's 2 KB frame slot never overflows), no window is cut by the next, and no packet carries a stale word or ends its window early unless the case allows it (``allow_stale``, ``allow_abandon``). ``snapshot_windows`` and ``snapshot_rate`` set the whole windows and the Mwords/s, from the first packet to the last, that must arrive.
+   * - Trigger
+     - The decision read from ``STATUS`` must be 1 (admitted), ``C_now`` (0x00a) must be ``T0`` less the offset, and it may lie at most 2 time words after and 16 before the model ring's latest time word when the write was answered.
+   * - Counters
+     - When the host reads them (``host snapshot counters``), the reader's packets sent must lie between the packets received before the read and six more than those received after it (three in the capture FIFO, two in the MAC and one on the wire), the MAC must have dropped no capture packet or unit, and the scheduler's deadline misses (0x4018) must be zero.
+
 Resets
 ------
 
@@ -135,6 +176,16 @@ The new checks were each run once on a bad input and failed:
      - Three type-3 records checked, none with an erased position, against four and two required. The reset took the first SCH of the cell on channel 20, so its block never came.
    * - ``tb_ci_reset_mem_bcch.txt`` on a copy of the checker whose second decode keeps the model's power and SNR
      - Both erased blocks differ from the second decode in word 8.
+   * - ``tb_ci_int_cells.txt duration_ms=14`` on a copy of ``slot_profiler.v`` that inverts bit 0 of the last word of every record
+     - Every record on ``sp_*`` differs at word 70 (record 0 first, ``b1b1afb1`` against ``b1b1afb0``), and every type-5 record differs in its report, 65 failures.
+   * - ``tb_ci_int_snapshot.txt duration_ms=12`` on a copy of ``snapshot_reader.v`` that inverts bit 0 of the last word of every capture unit
+     - Ring word 319 of every full packet differs from the model's ring, 42 failures.
+   * - ``pps_compare.py`` on the Interference record file of ``pps`` with one timed offset raised by 2 and another type-1 record removed
+     - It names the record found in the Decode image only and the offsets 2 samples apart.
+   * - Each build on a case of the other image
+     - The case fails at once, naming both images.
+   * - ``tb_ci_int_cells.txt`` on a working tree whose C/I engine model measured the residual over the whole burst while the RTL still measured it over the training bits
+     - All six type-4 records differ from the model in word 7 (the C/I), and the case passed once the checker's engines were set to the training bits.
 
 Fetches after a ``clk_dsp`` or ``clk_mem`` reset may read ring words that were never written, across the gap that the reset leaves. The SRAM controller flags such words stale, so these cases pass a read of a never-written word (``allow_unwritten``) and count it, and the engines' results still have to equal the model's, which sees the same gap as a stale fetch.
 
@@ -214,8 +265,115 @@ The reset cases other than ``reset_sys`` and ``reset_rx`` use ``tests/cases/tb_r
 
 Stand-in cases (``tests/cases/tb_standin_*.txt``, ``make standin``) check the harness on ``verif/tb/standin/standin_top.v``, which stores the captured ADC samples by index in the SRAM through the shell's ``sram_io``, reads them back and echoes RGMII frames. Each ``tb_standin_bad_*`` case breaks one thing (bus turnaround, a read ahead of the writes, the ADC window, an FCS, the RGMII receive timing) and must fail.
 
+Interference cases
+~~~~~~~~~~~~~~~~~~
+
+The Interference cases are ``tests/cases/tb_ci_int_*.txt``. Every Decode case that does not need BCCH engines runs on the Interference build as well, with ``image=interference`` on its command line, and is named ``int_`` and the Decode name (``int_tb_ci_reset_mem``). Only ``bcch`` and ``reset_mem_bcch`` stay on Decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 40
+
+   * - Case
+     - Drives
+     - Passes when
+   * - ``int_cells``
+     - Six cells of ``tb_int_cells.scn`` whose FCCH on T3 = 0 falls between 10.4 and 11.9 ms, so that each C/I burst of frame 2 comes within the run. Channel 60 has a co-channel GMSK carrier 12 dB down, channel 90 a cell at -60 dBFS and channel 150 a faded cell. 24.5 ms.
+     - Every check above holds, with at least 5 type-4 and 32 type-5 records checked
+   * - ``int_snapshot``
+     - The nine cells of ``tb_cells.scn`` with a continuous snapshot of channels 0 to 124, 400 time words each, triggered at 10.3 ms with ``T0`` 400 words back, so that the reader runs at its cap while the sync-burst engines fetch. 20 ms.
+     - Every check above holds, with at least two whole windows, 24 Mwords/s or more and no deadline miss
+
+The PPS latency of the two images is compared on ``pps``. Every case of ``make test`` writes its records, and ``verif/tb/pps_compare.py`` pairs the type-1 records of ``tb_ci_pps`` and ``int_tb_ci_pps`` by epoch, channel, BSIC and frame number. It fails on a record found in one image only, on a difference in time validity or PPS count, on offsets more than one ADC sample apart and when fewer than four timed records are compared. It counts as the case ``pps_compare``. In the run below both images gave the same offset for all 8 timed records, a difference of 0 samples.
+
+The table gives each case's wall time in ``make -C verif/tb BUILD=/work/main/build/inttb JOBS=8 test`` on the working tree on top of commit 3690f2b, on a machine at a load average of 20 to 26, where a case simulated 14 to 16 ms per minute (about half the speed of an idle machine). The whole target took 9 min 20 s, of which the 17 Interference runs took 1,597 s of the 3,636 s of case time, and it ended with 39 passed, 0 failed and 1 listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 12 16
+
+   * - Interference run
+     - Wall (s)
+     - Decode run
+     - Wall (s)
+     - Result
+   * - ``tb_ci_int_cells``
+     - 94
+     -
+     -
+     - passes
+   * - ``tb_ci_int_snapshot``
+     - 75
+     -
+     -
+     - listed miss (below)
+   * - ``int_tb_ci_cells``
+     - 95
+     - ``tb_ci_cells``
+     - 82
+     - both pass
+   * - ``int_tb_ci_drift_adc``
+     - 95
+     - ``tb_ci_drift_adc``
+     - 99
+     - both pass
+   * - ``int_tb_ci_drift_fast``, ``int_tb_ci_drift_slow``
+     - 88, 88
+     - ``tb_ci_drift_fast``, ``tb_ci_drift_slow``
+     - 75, 75
+     - all pass
+   * - ``int_tb_ci_errors``, ``int_tb_ci_replay``
+     - 56, 58
+     - ``tb_ci_errors``, ``tb_ci_replay``
+     - 47, 52
+     - all pass
+   * - ``int_tb_ci_outage``
+     - 132
+     - ``tb_ci_outage``
+     - 151
+     - both pass
+   * - ``int_tb_ci_pps``
+     - 96
+     - ``tb_ci_pps``
+     - 87
+     - both pass, ``pps_compare`` passes
+   * - ``int_tb_ci_reset_adc``, ``_dsp``, ``_eng``, ``_mem``
+     - 111, 113, 112, 110
+     - ``tb_ci_reset_adc``, ``_dsp``, ``_eng``, ``_mem``
+     - 117, 124, 127, 120
+     - all pass
+   * - ``int_tb_ci_reset_rx``, ``_sys``
+     - 91, 90
+     - ``tb_ci_reset_rx``, ``_sys``
+     - 110, 108
+     - all pass
+   * - ``int_tb_ci_stall``
+     - 93
+     - ``tb_ci_stall``
+     - 84
+     - both pass
+   * -
+     -
+     - ``tb_ci_bcch``, ``tb_ci_reset_mem_bcch``
+     - 177, 155
+     - both pass
+   * -
+     -
+     - ``tb_ci_update_*`` (five cases)
+     - 46 to 56
+     - all pass
+
+``tb_ci_int_snapshot`` is listed in ``tests/cases/tb_known_misses.txt``. Shortly after its counter reads of unit 14 at 19.7 ms the reader sends one packet too many: after packet 110 of the window comes a packet with the header of packet 109 and 320 ring words that match no packet of the window and start as the ring does at channel 88, time word 3570, and then packet 111. Without the reads of unit 14 the case passes, and so it does with them on the top level of commit 1fbd276, before ``register_slice`` was placed in front of ``profiler_unit``. The 1 s run (``runs/full_runs.md``, run 7) shows the same fault six times under the host's reads of ``STATUS``.
+
+Flash update cases
+------------------
+
+The flash model of the host tests is attached to the image's flash pins, with its clock read from the ``USRMCLKI`` net behind ``USRMCLK``, and the ``update_*`` cases run the host program's own update code (``host/src/flash_update.cpp``) through the image's register endpoint and flash engine. A host program blocks on each response, so its link runs the harness loop one step at a time until the response arrives, and these cases open their own sessions without arming the reports. Their scenario is noise alone, which leaves no cell to identify, and every ring word is still checked against the model. A case sets the flash's page program and block erase times (``flash_page_us``, ``flash_block_us``) and the cut in its ``host flash_update`` line. The cases, the boot rule they check and their results are described in ``doc/host.rst``.
+
 Full-length runs
 ----------------
+
+``make full-int`` runs ``tests/cases/tb_full_int_forty_1s.txt``, the same 40 cells for 1 s on the Interference image with a continuous snapshot of channels 0 to 124 (400 time words) from 12 ms on, which the host triggers again whenever its chain ends, and its summary adds the capture stream, the snapshot and fetch read rates, the window counts and the type-4 and type-5 records.
 
 ``make full`` runs ``tests/cases/tb_full_forty_1s.txt`` and ``tb_full_forty_5s.txt``, the 40 cells of ``gen_forty.scn`` for 1 s and 5 s, and writes a summary of each (``verif/tb/full_summary.py``) beside its log and record file in ``$(BUILD)/full``. The 5 s run leaves out the pulse after 1000.3 ms, so records from 2100.3 ms until the pulse at 2500.3 ms must go out untimed. A summary gives each cell's first identification by the image and by the model chain of the same run (burst times), the deadline misses of the image's scheduler (counter 8, read at the end) and of the model, the SRAM write and read rates from the first write, the transmit link use with the 12-byte gaps, the timed and untimed records around every pulse gap over 1.1 s, and the type-3 records with the first burst of each system information type per cell. The summary script fails when a line it needs is missing from the log, and the target fails when either run fails. The figures are kept in ``runs/full_runs.md``.
 
@@ -229,7 +387,9 @@ Running
    * - Target (``make -C verif/tb``)
      - Does
    * - ``test``
-     - Builds the edge-clocked image and runs the CI cases, three at a time (``JOBS``), and prints ``N passed, M failed``. A case runs at 30 to 40 ms of simulated time per minute, and the 17 cases took 5.8 minutes with ``JOBS=2``. ``CASE_ARGS`` passes settings to every case.
+     - Builds both edge-clocked images side by side (half of ``JOBS`` each), runs the Interference cases, the shared cases on the Interference build and the Decode cases in one pool of ``JOBS``, then ``pps_compare``, and prints ``N passed, M failed, K listed misses``. Each case's wall time goes to ``logs/wall.txt``. ``CASE_ARGS`` passes settings to every case.
+   * - ``test-decode``
+     - The Decode build and its cases alone
    * - ``test-timing``
      - The same cases on the timing build. ``drift_adc`` and the reset cases, which set the DCO's frequency or time an access from the nets, fail there with a message that names the build they need.
    * - ``test-standin``
@@ -244,8 +404,10 @@ Running
      - Both builds side by side on ``cells``
    * - ``full``
      - The 1 s and 5 s runs with their summaries, outside CI
+   * - ``full-int``
+     - The 1 s run of the Interference image with its summary, outside CI
 
-A single case runs as ``build/tb/image/Vtop tests/cases/tb_ci_cells.txt``, and any setting of the case can be overridden on the command line (``duration_ms=3 print=200``, ``'adc_ppm_at=18 20000'``). Arguments that start with ``+`` go to the cell models (``+tap_ps=30``).
+A single case runs as ``build/tb/image/Vtop tests/cases/tb_ci_cells.txt`` (``build/tb/image_int/Vtop tests/cases/tb_ci_cells.txt image=interference`` on the other image), and any setting of the case can be overridden on the command line (``duration_ms=3 print=200``, ``'adc_ppm_at=18 20000'``). Arguments that start with ``+`` go to the cell models (``+tap_ps=30``).
 
 Four-state run
 --------------
@@ -350,3 +512,5 @@ Not covered
 The netlist runs without delays, so the smoke test says nothing about timing, and only ``cells`` is run on it. The four-state run covers 50 us after reset with an idle Ethernet receive side, so the register endpoint, the MDIO master and the SPI masters are seen only idle.
 
 The BCCH cases open one block per engine, so no engine is busy when a burst lands (the failing case of R1), and only a stale fetch, not a timed-out one, meets the ``clk_mem`` reset in ``reset_mem_bcch``. The first-cycle reads rely on RXC and ``clk_sys`` running at the same frequency between the latency measurement and the read, so the reset cases keep both at 0 ppm. In the capture reset no register sits behind the capture domain, so its first-cycle access is the FIFO write. In the ``clk_sys`` reset the record port is checked for ready but sees no transfer in its first cycle, because the FIFO in front of it comes out of the same reset empty. Type-6 records written on request are checked for their count and header only, because their index and counters follow the moment of the write.
+
+On the Interference image the profiler model runs on the image's own ``pw_*`` stream, which is not compared sample by sample with the power unit model's full-precision output, only through the ring words and type-2 records of the same unit. An update noted as landing near a window start is not exempted, so a case would fail if the image took it in the other window. The snapshot cases trigger by register in relative mode only, with an even window length. The level trigger, an abort, absolute ``T0``, refused triggers, host-written slot phases, the profiler's registers and a reset of any domain during a snapshot are covered by the unit testbench alone (``verif/unit/prof``), not at the top level.

@@ -1,16 +1,22 @@
-# Top-level testbench of the Decode image
+# Top-level testbench of the Decode and Interference images
 ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/tb
 JOBS    ?= 3
 THREADS ?= 1
 CASE_ARGS ?=
-CASES   ?= $(sort $(wildcard $(ROOT)/tests/cases/tb_ci_*.txt))
+CASES   ?= $(filter-out $(ROOT)/tests/cases/tb_ci_int_%,$(sort $(wildcard $(ROOT)/tests/cases/tb_ci_*.txt)))
+# Interference: its own cases, and the Decode cases that do not need BCCH engines run on it too
+INT_CASES    ?= $(sort $(wildcard $(ROOT)/tests/cases/tb_ci_int_*.txt))
+SHARED_NAMES ?= cells drift_adc drift_fast drift_slow errors outage pps replay reset_adc reset_dsp reset_eng \
+  reset_mem reset_rx reset_sys stall update_complete update_link_erase update_link_program update_reset \
+  update_reset_header
+SHARED_CASES := $(foreach n,$(SHARED_NAMES),$(ROOT)/tests/cases/tb_ci_$(n).txt)
 # Cases that fail for a reason listed in the README's known issues
 MISSES  ?= $(ROOT)/tests/cases/tb_known_misses.txt
 
 MODEL_LIB := $(BUILD)/model/libakebia.a
 HARNESS   := $(wildcard $(CURDIR)/tb_*.cpp)
-HEADERS   := $(wildcard $(CURDIR)/tb_*.h)
+HEADERS   := $(wildcard $(CURDIR)/tb_*.h) $(wildcard $(ROOT)/host/src/*.h $(ROOT)/host/src/*.cpp)
 INCLUDES  := -I$(CURDIR) -I$(ROOT)/model/src -I$(ROOT)/model/gsm -I$(ROOT)/model/gen
 SIM_CELLS := $(sort $(wildcard $(ROOT)/verif/sim/*.v))
 TOP_FILE  ?= $(ROOT)/rtl/top/decode_top.v
@@ -33,11 +39,57 @@ EDGE_CELLS := $(filter-out %/EHXPLLL.v %/DELAYF.v %/DELAYG.v,$(SIM_CELLS)) \
 
 ACTIVE ?= image
 
-.PHONY: image-standin image-probe image-build run-cases test-standin test test-timing standin model fourstate \
-  netlist-smoke speed full clean
+.PHONY: image-standin image-probe image-build run-cases run-both tally test-decode test-standin test test-timing \
+  standin model fourstate netlist-smoke speed full full-int clean
 
-# CI: one build, every case in parallel. A build that fails leaves every case failed.
+# CI: both images built side by side, then every case of both in one pool, and the PPS latency
+# of the two images compared. A build that fails leaves every case of its image failed.
 test:
+	@$(MAKE) --no-print-directory $(MODEL_LIB) > /dev/null
+	@$(MAKE) --no-print-directory image-build IMAGE_DIR=image JOBS=$(HALF_JOBS) & \
+	  $(MAKE) --no-print-directory image-build IMAGE_DIR=image_int JOBS=$(HALF_JOBS); wait
+	@$(MAKE) --no-print-directory run-both
+
+HALF_JOBS = $(shell echo $$(( ($(JOBS) + 1) / 2 )))
+
+# Runs as image folder, case file and log name; the shared cases get image=interference
+RUNS = $(foreach f,$(INT_CASES),image_int:$(f):$(basename $(notdir $(f)))) \
+  $(foreach f,$(SHARED_CASES),image_int:$(f):int_$(basename $(notdir $(f)))) \
+  $(foreach f,$(CASES),image:$(f):$(basename $(notdir $(f))))
+RUN_NAMES = $(foreach r,$(RUNS),$(word 3,$(subst :, ,$(r)))) pps_compare
+
+run-both:
+	@test -n "$(CASES)" -a -n "$(INT_CASES)" || { echo "no CI cases"; echo "0 passed, 1 failed"; exit 1; }
+	@rm -f $(BUILD)/logs/*.records $(BUILD)/logs/wall.txt
+	@cd $(ROOT) && printf '%s\n' $(RUNS) | xargs -P $(JOBS) -I{} sh -c \
+	  'dir=$$(echo {} | cut -d: -f1); file=$$(echo {} | cut -d: -f2); name=$$(echo {} | cut -d: -f3); \
+	   extra=; case $$name in int_*) extra=image=interference ;; esac; \
+	   if test -f $(BUILD)/logs/$$dir-build-failed; then echo "FAIL $$name (image did not build)"; \
+	   else start=$$(date +%s); \
+	     if $(BUILD)/$$dir/Vtop $$file $$extra records=$(BUILD)/logs/$$name.records $(CASE_ARGS) \
+	       > $(BUILD)/logs/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	     echo "$$result $$name"; echo "$$name $$(( $$(date +%s) - start ))" >> $(BUILD)/logs/wall.txt; fi' \
+	  | tee $(BUILD)/logs/summary.txt
+	@if python3 $(CURDIR)/pps_compare.py $(BUILD)/logs/tb_ci_pps.records $(BUILD)/logs/int_tb_ci_pps.records \
+	    > $(BUILD)/logs/pps_compare.log 2>&1; then echo "PASS pps_compare"; else echo "FAIL pps_compare"; fi \
+	  | tee -a $(BUILD)/logs/summary.txt
+	@$(MAKE) --no-print-directory tally NAMES="$(RUN_NAMES)"
+
+# Failing cases' first lines, and the count against the list of known misses
+tally:
+	@for n in $(NAMES); do grep -q "^PASS $$n$$" $(BUILD)/logs/summary.txt || \
+	   { echo "---- $$n"; grep -E "^FAIL|FAILED|PASSED" $(BUILD)/logs/$$n.log 2>/dev/null | head -12; }; done
+	@pass=0; fail=0; missed=0; for n in $(NAMES); do \
+	  listed=$$(grep -qx "$$n" $(MISSES) 2>/dev/null && echo yes); \
+	  if grep -q "^PASS $$n$$" $(BUILD)/logs/summary.txt; then \
+	    if [ -n "$$listed" ]; then echo "FAIL $$n passes but is listed as a miss in $(notdir $(MISSES))"; fail=$$((fail+1)); \
+	    else pass=$$((pass+1)); fi; \
+	  elif [ -n "$$listed" ]; then echo "MISS $$n (listed)"; missed=$$((missed+1)); \
+	  else fail=$$((fail+1)); fi; done; \
+	  echo "$$pass passed, $$fail failed, $$missed listed misses"; test $$fail -eq 0
+
+# The Decode cases alone on the Decode image, as before the Interference build
+test-decode:
 	@$(MAKE) --no-print-directory image-build IMAGE_DIR=image; $(MAKE) --no-print-directory run-cases IMAGE_DIR=image
 
 # The same cases on the behavioural PLL with Verilator's timing scheduler
@@ -52,9 +104,10 @@ test-standin:
 
 image-build:
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/logs/build-failed
+	@rm -f $(BUILD)/logs/build-failed $(BUILD)/logs/$(IMAGE_DIR)-build-failed
 	@$(MAKE) --no-print-directory $(BUILD)/$(IMAGE_DIR)/Vtop > $(BUILD)/logs/$(IMAGE_DIR)-build.log 2>&1 || \
-	  { touch $(BUILD)/logs/build-failed; grep -E "%Error|error:" $(BUILD)/logs/$(IMAGE_DIR)-build.log | head -10; }
+	  { touch $(BUILD)/logs/build-failed $(BUILD)/logs/$(IMAGE_DIR)-build-failed; \
+	    grep -E "%Error|error:" $(BUILD)/logs/$(IMAGE_DIR)-build.log | head -10; }
 
 run-cases:
 	@test ! -f $(BUILD)/logs/build-failed || { for f in $(CASES); do echo "FAIL $$(basename $$f .txt) (image did not build)"; done; \
@@ -186,6 +239,19 @@ $(BUILD)/image/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(EDGE_CELLS) $(C
 	verilator $(EDGE_FLAGS) --threads $(THREADS) --top-module decode_top --Mdir $(BUILD)/image/obj \
 	  -I$(ROOT)/rtl/chan -o ../Vtop $(CURDIR)/tb_signals.vlt $(RTL) $(EDGE_CELLS) $(HARNESS)
 
+# The Interference image on the same harness. Its net list is the Decode one on interference_top
+# with the profiler's ports added.
+INT_RTL := $(filter-out %/decode_top.v,$(RTL)) $(filter-out $(foreach f,$(PATCHED),%/$(notdir $(f))),\
+  $(sort $(wildcard $(ROOT)/rtl/prof/*.v)) $(ROOT)/rtl/top/interference_top.v)
+
+$(BUILD)/image_int/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(INT_RTL) $(EDGE_CELLS) $(CURDIR)/tb_signals.vlt \
+    $(CURDIR)/tb_interference.vlt
+	@mkdir -p $(BUILD)/image_int
+	sed 's/"decode_top"/"interference_top"/' $(CURDIR)/tb_signals.vlt > $(BUILD)/image_int/tb_signals.vlt
+	verilator $(EDGE_FLAGS) -CFLAGS -DTB_IMAGE=1 --threads $(THREADS) --top-module interference_top \
+	  --Mdir $(BUILD)/image_int/obj -I$(ROOT)/rtl/chan -o ../Vtop $(BUILD)/image_int/tb_signals.vlt \
+	  $(CURDIR)/tb_interference.vlt $(INT_RTL) $(EDGE_CELLS) $(HARNESS)
+
 $(BUILD)/image_timing/Vtop: $(MODEL_LIB) $(HARNESS) $(HEADERS) $(RTL) $(SIM_CELLS)
 	@mkdir -p $(BUILD)/image_timing
 	verilator $(VERILATOR_FLAGS) --threads $(THREADS) --top-module decode_top --Mdir $(BUILD)/image_timing/obj \
@@ -215,5 +281,18 @@ full: $(BUILD)/image/Vtop
 	    > /dev/null || fail=1; \
 	  echo "summary in $(BUILD)/full/$$name.summary.md"; done; test $$fail -eq 0
 
+# The same for the Interference image, with snapshots at the reader's cap
+FULL_INT_CASES ?= tb_full_int_forty_1s
+
+full-int: $(BUILD)/image_int/Vtop
+	@mkdir -p $(BUILD)/full
+	@cd $(ROOT) && fail=0; for name in $(FULL_INT_CASES); do \
+	  command="$(BUILD)/image_int/Vtop tests/cases/$$name.txt records=$(BUILD)/full/$$name.records"; \
+	  echo "$$command"; $$command > $(BUILD)/full/$$name.log 2>&1 || fail=1; tail -3 $(BUILD)/full/$$name.log; \
+	  python3 $(CURDIR)/full_summary.py --case tests/cases/$$name.txt --log $(BUILD)/full/$$name.log \
+	    --records $(BUILD)/full/$$name.records --command "$$command" --out $(BUILD)/full/$$name.summary.md \
+	    > /dev/null || fail=1; \
+	  echo "summary in $(BUILD)/full/$$name.summary.md"; done; test $$fail -eq 0
+
 clean:
-	rm -rf $(BUILD)/image $(BUILD)/image_timing $(BUILD)/standin $(BUILD)/logs $(BUILD)/full
+	rm -rf $(BUILD)/image $(BUILD)/image_int $(BUILD)/image_timing $(BUILD)/standin $(BUILD)/logs $(BUILD)/full

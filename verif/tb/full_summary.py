@@ -15,17 +15,19 @@ def fail(text):
 
 
 def parse_case(path):
-    pulses, duration = [], None
+    pulses, duration, image_name = [], None, "decode"
     with open(path) as case:
         for line in case:
             words = line.split("#")[0].split()
-            if words and words[0] == "pps_ms":
+            if words and words[0] == "image":
+                image_name = words[1]
+            elif words and words[0] == "pps_ms":
                 pulses = [float(w) for w in words[1:]]
             elif words and words[0] == "duration_ms":
                 duration = float(words[1])
     if duration is None:
         fail(f"{path} has no duration_ms")
-    return pulses, duration
+    return pulses, duration, image_name
 
 
 def parse_log(path):
@@ -58,6 +60,12 @@ def parse_log(path):
     system_information = re.findall(r"system information: type (\d+) on channel (\d+), BSIC (\d+), frame \d+, "
                                     r"burst 0 at ([\d.]+) ms", text)
     failures = re.findall(r"^FAIL .*$", text, re.M)
+    found["interference"] = re.search(
+        r"profiler samples (\d+), phase updates (\d+) \((\d+) near a window start\), records on sp_\* (\d+); "
+        r"capture packets (\d+), ring words (\d+), ([\d.]+) Mwords/s from ([\d.]+) to ([\d.]+) ms, largest payload "
+        r"(\d+) bytes, whole windows (\d+), short windows (\d+), stale packets (\d+)", text)
+    found["reader"] = re.search(r"snapshot: reader counters 0x010 to 0x017:([\d ]+), MAC capture packets sent (\d+), "
+                                r"dropped (\d+), units dropped (\d+), deadline misses (\d+)", text)
     return found, image_counters, cells, system_information, failures
 
 
@@ -84,7 +92,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    pulses, duration = parse_case(arguments.case)
+    pulses, duration, image_name = parse_case(arguments.case)
     found, image_counters, cells, system_information, failures = parse_log(arguments.log)
     simulated, wall, speed, writes, reads, frames_in, frames_out, bytes_out = found["run"].groups()
     simulated, wall = float(simulated), float(wall)
@@ -132,6 +140,33 @@ def main():
               f"| SRAM reads | {int(reads):,} words, {read_rate:.3f} M words/s |",
               f"| Frames sent by the image | {int(frames_out):,}, {int(bytes_out):,} bytes with preamble and FCS |",
               f"| Transmit link use, with 12-byte gaps, over the run | {100 * link:.3f}% |", ""]
+
+    # Snapshots, slot power and C/I
+    if image_name == "interference":
+        if not found["interference"] or not found["reader"]:
+            fail(f"{arguments.log} has no line for the capture stream or the reader's counters")
+        (samples, updates, near, sp_records, packets, words, rate, first_ms, last_ms, largest, whole, short,
+         stale) = found["interference"].groups()
+        reader_counters = found["reader"].group(1).split()
+        snapshot_rate = int(words) / (span_ms * 1e3) if span_ms > 0 else 0.0
+        fetch_rate = (int(reads) - int(words)) / (span_ms * 1e3) if span_ms > 0 else 0.0
+        type4 = [r for r in records if r[0] == 4]
+        type5 = [r for r in records if r[0] == 5]
+        lines += ["## Snapshots, slot power and C/I", "",
+                  "| Figure | Value |", "|---|---|",
+                  f"| Capture packets received | {int(packets):,}, largest payload {largest} bytes |",
+                  f"| Capture ring words | {int(words):,}, {float(rate):.3f} M words/s from {float(first_ms):.3f} "
+                  f"to {float(last_ms):.3f} ms |",
+                  f"| Snapshot reads over the run from the first write | {snapshot_rate:.3f} M words/s |",
+                  f"| Engine fetch reads (SRAM reads less capture words) | {fetch_rate:.3f} M words/s |",
+                  f"| Windows whole, cut short | {whole}, {short} |",
+                  f"| Packets with a stale word | {stale} |",
+                  f"| Reader counters 0x010 to 0x017 | {' '.join(reader_counters)} |",
+                  f"| MAC capture packets sent, dropped, units dropped | {found['reader'].group(2)}, "
+                  f"{found['reader'].group(3)}, {found['reader'].group(4)} |",
+                  f"| Type-4 (C/I) records | {len(type4)} |",
+                  f"| Type-5 (slot power) records | {len(type5)}, {sp_records} on the profiler's port |",
+                  f"| Slot phase updates | {updates}, {near} within 100 samples of a window start |", ""]
 
     # Report time across pulse gaps
     lines += ["## Report time across PPS gaps", ""]

@@ -6,7 +6,10 @@
 #include <vector>
 
 #include "generator.h"
+#include "tb_flash.h"
 #include "tb_sim.h"
+
+class VerilatedContext;
 
 namespace tb {
 
@@ -105,6 +108,35 @@ private:
     uint8_t* pin_;
     Clock clock_;
     Timer timer_;
+};
+
+// Configuration flash on the shell's flash pins. Its clock leaves the image through USRMCLK and
+// has no port, so it is read from the USRMCLKI net. Without that net the flash stays detached and
+// flash_miso keeps the case's fixed level.
+class FlashPins {
+public:
+    FlashPins(Sim& sim, Pins& pins, const FlashTiming& timing) : flash(timing), sim_(sim), pins_(pins) {}
+
+    // Defined with the update programs, which need the Verilated scopes
+    bool bind(VerilatedContext& context);
+    bool attached() const { return clock_ != nullptr; }
+
+    void observe()
+    {
+        if (!clock_)
+            return;
+        flash.advance(double(sim_.now - last_) * 1e-12);
+        last_ = sim_.now;
+        *pins_.flash_miso = flash.pins(*pins_.flash_cs_n, *clock_, *pins_.flash_mosi);
+    }
+
+    SpiFlash flash;
+
+private:
+    Sim& sim_;
+    Pins& pins_;
+    const uint8_t* clock_ = nullptr;
+    Time last_ = 0;
 };
 
 class Gps {

@@ -8,6 +8,7 @@
 
 #include "packets.h"
 #include "tb_clocks.h"
+#include "tb_update.h"
 
 namespace tb {
 
@@ -160,12 +161,32 @@ void Case::apply(const std::vector<std::string>& words, int line)
         spi_miso = int(number(1));
     else if (key == "flash_miso")
         flash_miso = int(number(1));
+    else if (key == "flash_page_us")
+        flash.page_program = number(1) * 1e-6;
+    else if (key == "flash_sector_us")
+        flash.sector_erase = number(1) * 1e-6;
+    else if (key == "flash_block_us")
+        flash.block_erase_64k = number(1) * 1e-6;
     else if (key == "bad_fcs")
         bad_fcs = number(1) != 0;
     else if (key == "block_engines")
         block_engines = int(number(1));
     else if (key == "bcch_engines")
         bcch_engines = int(number(1));
+    else if (key == "image" && words.size() > 1) {
+        if (words[1] != "decode" && words[1] != "interference")
+            throw std::runtime_error("case line " + std::to_string(line) + ": image decode or interference");
+        image = words[1] == "interference" ? 1 : 0;
+    } else if (key == "require")
+        required_records.push_back({int(number(1)), int(number(2))});
+    else if (key == "allow_stale")
+        allow_stale = number(1) != 0;
+    else if (key == "allow_abandon")
+        allow_abandon = number(1) != 0;
+    else if (key == "snapshot_rate")
+        snapshot_rate = number(1);
+    else if (key == "snapshot_windows")
+        snapshot_windows = int(number(1));
     else if (key == "require_invalid")
         require_invalid = number(1) != 0;
     else if (key == "allow_unwritten")
@@ -258,6 +279,9 @@ void Programs::setup(std::function<void()> next)
 
 void Programs::start()
 {
+    // A flash update opens its own sessions from drive()
+    if (flash_update_program(test_))
+        return;
     setup([this] {
         for (const auto& words : test_.programs)
             program(words);
@@ -290,6 +314,8 @@ void Programs::program(const std::vector<std::string>& words)
         first_read(words.size() > 1 ? words[1] : "", number(2));
     else if (name == "blocks")
         blocks(number(1), int(number(2)), int(number(3)));
+    else if (name == "snapshot" && snapshot_program)
+        snapshot_program(words);
     else
         sim_.log.fail(sim_.now, "host", "unknown program " + name);
 }
@@ -1090,6 +1116,12 @@ void Programs::standin(std::function<void(const Bytes&)> sent)
         sim_.at(sim_.now + to_time(2 * kUs), *loop);
     };
     (*loop)();
+}
+
+void Programs::drive(const std::function<bool()>& step)
+{
+    if (const auto* words = flash_update_program(test_))
+        run_flash_update(sim_, host_, phy_, flash_, *words, step);
 }
 
 void Programs::finish()

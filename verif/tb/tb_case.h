@@ -7,6 +7,7 @@
 
 #include "scenario.h"
 #include "tb_checker.h"
+#include "tb_flash.h"
 #include "tb_host.h"
 #include "tb_phy.h"
 #include "tb_signals.h"
@@ -15,6 +16,7 @@
 namespace tb {
 
 class EdgeCells;
+class FlashPins;
 
 // A board clock: frequency, and its offset as a constant or as points in time
 struct ClockSetting {
@@ -51,12 +53,20 @@ struct Case {
     double mdio_delay_ns = 10.0;
     int spi_miso = 0;
     int flash_miso = 1;
+    FlashTiming flash;
     bool bad_fcs = false;
     bool require_straddle = false;
     bool allow_unwritten = false;
     bool require_invalid = false;
     int block_engines = 4;
     int bcch_engines = 4;
+    // Image whose checker chain runs: 0 Decode, 1 Interference
+    int image = 0;
+    bool allow_stale = false;
+    bool allow_abandon = false;
+    double snapshot_rate = 0;
+    int snapshot_windows = 0;
+    std::vector<std::pair<int, int>> required_records;   // type, count
     std::string record_file;
     int failure_print_limit = 40;
     bool progress = false;
@@ -82,6 +92,13 @@ public:
     void attach(const Signals* signals, EdgeCells* cells) { signals_ = signals; cells_ = cells; }
     bool watching() const { return bool(watch_); }
     void observe() { watch_(); }
+
+    // Snapshot programs of the Interference image
+    std::function<void(const std::vector<std::string>&)> snapshot_program;
+
+    // Programs that run the loop themselves, one step at a time, before the loop runs to the end
+    void attach_flash(FlashPins* flash) { flash_ = flash; }
+    void drive(const std::function<bool()>& step);
 
 private:
     using Step = std::function<void(std::function<void()>)>;
@@ -121,6 +138,7 @@ private:
     std::function<void(const RegisterResponse*)> raw_check_;
     const Signals* signals_ = nullptr;
     EdgeCells* cells_ = nullptr;
+    FlashPins* flash_ = nullptr;
     std::function<void()> watch_;
 };
 

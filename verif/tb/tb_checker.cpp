@@ -36,12 +36,17 @@ double power_sum_db(const std::vector<double>& levels_db)
 Checker::Checker(Sim& sim, SampleStore& store, Adc& adc, const akebia::Scenario& scenario,
                  const akebia::Truth& truth, const std::vector<double>& pulses, const CheckerOptions& options)
     : sim_(sim), store_(store), adc_(adc), scenario_(scenario), truth_(truth), pulses_(pulses),
-      options_(options), scheduler_(akebia::Image::Decode, options.block_engines), ring_(4096 * 256)
+      options_(options),
+      scheduler_(options.image ? akebia::Image::Interference : akebia::Image::Decode, options.block_engines),
+      ring_(4096 * 256)
 {
     if (options.block_engines < 0 || options.block_engines > 4 || options.bcch_engines < 0 ||
         options.bcch_engines > options.block_engines)
         throw std::runtime_error("block engines 0 to 4, and BCCH engines no more than block engines");
-    bcch_.resize(size_t(options.bcch_engines));
+    if (options.image)
+        ci_.resize(size_t(options.bcch_engines));
+    else
+        bcch_.resize(size_t(options.bcch_engines));
     epochs_.push_back(Epoch{});
     channelizer_ = std::make_unique<akebia::Channelizer>();
     dsp_ = std::make_unique<akebia::DspUnit>();
@@ -287,6 +292,7 @@ void Checker::feed(Epoch& epoch, uint64_t until)
 
 void Checker::time_word_done(uint64_t time_word)
 {
+    latest_time_word_ = time_word;
     scheduler_.positions(time_word + 1, int(epochs_.size() - 1));
     drain_jobs();
 }
@@ -366,12 +372,55 @@ bool Checker::drain_block_jobs()
     return any;
 }
 
+// Kind-3 jobs to the first idle C/I engine. The models answer at once, so that is port 4
+// whenever the image's engines are all idle.
+bool Checker::drain_ci_jobs()
+{
+    bool any = false;
+    for (int guard = 0; guard < 64; ++guard) {
+        const std::vector<akebia::SchedulerJob> jobs = scheduler_.ready_block_jobs();
+        if (jobs.empty())
+            break;
+        int port = -1;
+        for (int e = 0; e < int(ci_.size()) && port < 0; ++e)
+            if (!scheduler_.engine_busy(akebia::Scheduler::kBlockPort + e))
+                port = akebia::Scheduler::kBlockPort + e;
+        if (port < 0)
+            break;
+        const akebia::SchedulerJob& job = jobs.front();
+        std::string why;
+        if (!scheduler_.dispatch(port, job, &why)) {
+            sim_.log.fail(sim_.now, "checker", "model scheduler refused its own C/I job: " + why);
+            break;
+        }
+        akebia::CiJob ci;
+        ci.context = job.context;
+        ci.channel = job.channel;
+        ci.start = job.start;
+        ci.frequency = int(int16_t(uint16_t(job.frequency)));
+        ci.epoch = job.epoch;
+        ci.tsc = job.tsc;
+        const akebia::SchFetch fetch = akebia::CiEngine::fetch_request(ci);
+        bool stale = false;
+        const std::vector<uint64_t> words = ring_words(job.channel, fetch.time, fetch.count, stale);
+        akebia::CiEngine& engine = ci_[size_t(port - akebia::Scheduler::kBlockPort)];
+        const akebia::CiResult result = stale ? akebia::CiEngine::failed(ci, 2) : engine.run(ci, words);
+        engine.account(result);
+        const auto record = result.record();
+        scheduler_.result(port, std::vector<uint32_t>(record.begin(), record.end()));
+        any = true;
+    }
+    return any;
+}
+
 // Engines of the model answer at once, on the model's own ring
 void Checker::drain_jobs()
 {
     for (int guard = 0; guard < 64; ++guard) {
         if (!bcch_.empty())
             drain_block_jobs();
+        if (!ci_.empty())
+            drain_ci_jobs();
         std::vector<akebia::SchedulerJob> jobs = scheduler_.ready_jobs();
         if (jobs.empty())
             break;
@@ -411,9 +460,9 @@ Checker::Key Checker::key_of(const std::vector<uint32_t>& words, int epoch_index
     const int type = int(words[0] >> 24);
     const uint64_t index = (uint64_t(words[1] & 0xffff) << 32) | words[2];
     int channel = -1;
-    if ((type == 1 || type == 3) && words.size() > 5)
+    if ((type == 1 || type == 3 || type == 4) && words.size() > 5)
         channel = int(words[5] >> 16) & 255;
-    else if (type == 2 && words.size() > 5)
+    else if ((type == 2 || type == 5) && words.size() > 5)
         channel = int(words[5] >> 24);
     return Key{type, epoch_index, index, channel};
 }
@@ -570,7 +619,7 @@ void Checker::check_record(Time now, const pk::ReportRecord& record)
             }
             if (w == 1)
                 a = (a & 0x00ffffff) | uint32_t(k) << 24;
-            if ((type == 1 || type == 3) && w == 5) {
+            if ((type == 1 || type == 3 || type == 4) && w == 5) {
                 // Contexts are handed out in an order that follows engine timing, which the model's
                 // instant engines do not reproduce, so the context number is left out
                 a &= ~0x3f000000u;
@@ -787,6 +836,11 @@ void Checker::finish(Time now)
                                          std::to_string(blocks_erased_) + " with a position erased by a reset, " +
                                          std::to_string(required_blocks_) + " and " + std::to_string(required_erased_) +
                                          " required");
+    for (const auto& required : required_records_)
+        if (records_checked_[required.first & 7] < uint64_t(required.second))
+            sim_.log.fail(now, "report", std::to_string(records_checked_[required.first & 7]) + " type-" +
+                                             std::to_string(required.first) + " records checked, " +
+                                             std::to_string(required.second) + " required");
     if (options_.require_invalid && invalid_times_ == 0)
         sim_.log.fail(now, "report", "no record was reported with an invalid time");
     if (options_.require_straddle && straddling_ == 0)
@@ -800,6 +854,13 @@ void Checker::finish(Time now)
         sim_.log.fail(now, "report", std::to_string(status_requests_seen_) + " status records on request, " +
                                          std::to_string(status_requests_.size()) + " writes ran");
 
+    // A C/I record follows its cell's SCH, so it is not required when that cell's record was not
+    std::set<std::tuple<int, int, int>> cells_missing;   // epoch, channel, BSIC
+    for (const auto& entry : expected_)
+        if (std::get<0>(entry.first) == 1 && !entry.second.matched && entry.second.words.size() > 5)
+            cells_missing.insert({std::get<1>(entry.first), std::get<3>(entry.first),
+                                  int(entry.second.words[5] >> 8) & 63});
+
     // Model records old enough to have been sent
     int missing = 0;
     for (const auto& entry : expected_) {
@@ -809,9 +870,10 @@ void Checker::finish(Time now)
         const int k = std::get<1>(entry.first);
         const Epoch& epoch = epochs_[size_t(k)];
         const Time end = size_t(k) + 1 < epochs_.size() ? epochs_[size_t(k) + 1].disruption : now;
-        const double margin = type == 1   ? options_.cell_report_margin
-                              : type == 3 ? options_.block_report_margin
-                                          : options_.power_report_margin;
+        const double margin = type == 1 || type == 4 ? options_.cell_report_margin
+                              : type == 3            ? options_.block_report_margin
+                              : type == 5            ? options_.profile_report_margin
+                                                     : options_.power_report_margin;
         const double burst = adc_.time_of(epoch.n0 + std::get<2>(entry.first));
         if (burst + margin > double(end) || double(armed_) > burst)
             continue;
@@ -820,6 +882,8 @@ void Checker::finish(Time now)
             exempt |= double(entry.second.made) >= window.first && double(entry.second.made) <= window.second;
         for (const auto& window : exempt_burst_)
             exempt |= type == 1 && burst >= window.first && burst <= window.second;
+        if (type == 4 && entry.second.words.size() > 5)
+            exempt |= cells_missing.count({k, std::get<3>(entry.first), int(entry.second.words[5] >> 8) & 63}) > 0;
         if (exempt)
             continue;
         if (missing++ < 10)
@@ -906,12 +970,36 @@ std::string Checker::summary() const
 {
     return "ring words checked " + std::to_string(ring_checked_) + " (" + std::to_string(ring_errors_) + " wrong)" + ", records checked: cell " +
            std::to_string(records_checked_[1]) + ", power " + std::to_string(records_checked_[2]) +
-           ", system information " + std::to_string(records_checked_[3]) + ", status " +
+           ", system information " + std::to_string(records_checked_[3]) +
+           (options_.image ? ", C/I " + std::to_string(records_checked_[4]) + ", slot power " +
+                                 std::to_string(records_checked_[5])
+                           : std::string()) +
+           ", status " +
            std::to_string(records_checked_[6]) + ", model records " + std::to_string(expected_.size()) +
            ", cell identifications " + std::to_string(cells_identified_) + identified_text() +
            ", reported across a pulse " + std::to_string(straddling_) + ", invalid times " +
            std::to_string(invalid_times_) + tones_text() +
            (blocks_erased_ ? ", blocks with a position erased by a reset " + std::to_string(blocks_erased_) : "");
+}
+
+}  // namespace tb
+
+namespace tb {
+
+void Checker::expect_profile(std::vector<uint32_t> record)
+{
+    const int k = epoch_of_rtl(int(record[1] >> 24));
+    record[1] = (record[1] & 0x00ffffff) | uint32_t(k) << 24;
+    expect(record);
+}
+
+bool Checker::ring_word(int channel, uint64_t time, int rtl_epoch, uint64_t& data)
+{
+    const Slot& slot = ring_[((time & 4095) << 8) | unsigned(channel & 255)];
+    if (slot.time != time || slot.epoch != (epoch_of_rtl(rtl_epoch) & 0xff))
+        return false;
+    data = slot.data;
+    return true;
 }
 
 }  // namespace tb

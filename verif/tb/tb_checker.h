@@ -11,6 +11,7 @@
 
 #include "bcch_engine.h"
 #include "channelizer.h"
+#include "ci_engine.h"
 #include "dsp_tone.h"
 #include "packets.h"
 #include "scenario.h"
@@ -40,6 +41,9 @@ struct CheckerOptions {
     int bcch_engines = 4;
     double block_report_margin = 17.0 * kMs; // burst 0 of a block to its record: 3 frames and 3 ms
     double resume_limit = 100.0 * kMs;       // clock return to the first ring write
+    // Interference: the scheduler in image 1, and C/I engine models on the block ports
+    int image = 0;
+    double profile_report_margin = 7.0 * kMs; // window start to its type-5 record
 };
 
 class Checker {
@@ -76,6 +80,17 @@ public:
         required_blocks_ = records;
         required_erased_ = erased;
     }
+
+    // Type-5 records of the profiler model, whose epoch is the image's own
+    void expect_profile(std::vector<uint32_t> record);
+    // Model ring word of a channel and time word in the epoch that the image numbers so
+    bool ring_word(int channel, uint64_t time, int rtl_epoch, uint64_t& data);
+    int checker_epoch(int rtl_epoch) { return epoch_of_rtl(rtl_epoch); }
+    uint64_t model_time_word() const { return latest_time_word_; }
+    const std::vector<akebia::PhaseUpdate>& model_phases() const { return scheduler_.phases; }
+    // At least this many records of a type must be checked by the end
+    void require_records(int type, int count) { required_records_[type] = count; }
+    uint64_t records_checked(int type) const { return records_checked_[type & 7]; }
 
     // Every frame of the model's channelizer, for whitebox probes
     std::function<void(const akebia::ChannelizerFrame&)> on_model_frame;
@@ -128,6 +143,7 @@ private:
     void time_word_done(uint64_t time_word);
     void drain_jobs();
     bool drain_block_jobs();
+    bool drain_ci_jobs();
     void block_results(int port, const std::vector<akebia::BcchResult>& results);
     std::vector<uint64_t> ring_words(int channel, uint64_t first, int count, bool& stale) const;
     void expect(const std::vector<uint32_t>& record);
@@ -153,6 +169,9 @@ private:
     akebia::Scheduler scheduler_;
     akebia::SchEngine engine_;
     std::vector<akebia::BcchEngine> bcch_;   // by port, 4 onwards, with their block slots
+    std::vector<akebia::CiEngine> ci_;       // Interference, by port from 4
+    uint64_t latest_time_word_ = 0;
+    std::map<int, int> required_records_;
     std::map<std::pair<int, int>, std::vector<BlockBurst>> open_blocks_;             // port, slot
     std::map<std::tuple<int, int, int>, std::vector<BlockBurst>> sent_blocks_;      // epoch, channel, context
     uint64_t bcch_ticks_ = 0;

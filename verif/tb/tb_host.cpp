@@ -188,7 +188,7 @@ void Host::receive(Time now, const Bytes& frame)
             sim_.log.fail(now, "host", "malformed report packet of " + std::to_string(udp.payload.size()) + " bytes");
             return;
         }
-        if (packet.version != 1 || packet.image != 0)
+        if (packet.version != 1 || packet.image != image)
             sim_.log.fail(now, "host", "report packet version or image wrong");
         if (have_report_count_ && packet.packet_count != next_report_count_)
             sim_.log.note(now, "host", "report packet count " + std::to_string(packet.packet_count) +
@@ -198,6 +198,17 @@ void Host::receive(Time now, const Bytes& frame)
         ++report_packets;
         if (on_report)
             on_report(now, packet);
+        return;
+    }
+
+    if (udp.destination_port == capture_port && on_capture) {
+        pk::CapturePacket packet;
+        if (!pk::parse_capture(udp.payload, packet)) {
+            sim_.log.fail(now, "host", "malformed capture packet of " + std::to_string(udp.payload.size()) + " bytes");
+            return;
+        }
+        ++capture_packets;
+        on_capture(now, packet, udp.payload.size());
         return;
     }
 

@@ -57,6 +57,8 @@ public:
     uint32_t scanner_ip = 0xc0a8010a;            // 192.168.1.10
     uint16_t scanner_port = 50000;
     uint16_t report_port = 50001;
+    uint16_t capture_port = 50002;
+    int image = 0;                               // 0 Decode, 1 Interference, as report packets name it
     double timeout = 200.0 * kUs;
     int gap = 12;                                // idle bytes ahead of each frame we send
 
@@ -79,11 +81,13 @@ public:
 
     // Reports and unexpected traffic
     std::function<void(Time, const akebia::packets::ReportPacket&)> on_report;
+    std::function<void(Time, const akebia::packets::CapturePacket&, size_t)> on_capture;   // and its payload bytes
     void receive(Time now, const Bytes& frame);
 
     uint64_t responses = 0;
     uint64_t late_responses = 0;
     uint64_t report_packets = 0;
+    uint64_t capture_packets = 0;
     uint64_t arp_replies = 0;
 
 private:

@@ -23,9 +23,15 @@
 #include "tb_checker.h"
 #include "tb_clocks.h"
 #include "tb_host.h"
+#include "tb_interference.h"
 #include "tb_phy.h"
 #include "tb_signals.h"
 #include "tb_sram.h"
+
+// Image of the build: 0 Decode, 1 Interference
+#ifndef TB_IMAGE
+#define TB_IMAGE 0
+#endif
 
 namespace tb {
 
@@ -61,6 +67,8 @@ Pins bind(Vtop& top)
     pins.phy_mdio_enable = &top.phy_mdio__en;
     pins.phy_reset_n = &top.phy_reset_n;
     pins.led = &top.led;
+    pins.flash_cs_n = &top.flash_cs_n;
+    pins.flash_mosi = &top.flash_mosi;
     return pins;
 }
 
@@ -171,6 +179,7 @@ int run(const Case& test, VerilatedContext& context)
     SramTiming sram_timing;
     Sram sram(sim, pins, sram_timing);
     sram.allow_unwritten = test.allow_unwritten;
+    FlashPins flash(sim, pins, test.flash);
 
     PhyTiming phy_timing;
     phy_timing.rx_period = test.rx.period_ps();
@@ -196,7 +205,23 @@ int run(const Case& test, VerilatedContext& context)
     options.require_invalid = test.require_invalid;
     options.block_engines = test.block_engines;
     options.bcch_engines = test.bcch_engines;
+    options.image = test.image;
+    if (!test.standin && test.image != TB_IMAGE)
+        throw std::runtime_error(std::string("the case is for the ") + (test.image ? "Interference" : "Decode") +
+                                 " image and this build is of the " + (TB_IMAGE ? "Interference" : "Decode") + " image");
+    host.image = test.image;
     Checker checker(sim, store, adc, test.scenario, generator.truth(), pulses, options);
+    for (const auto& required : test.required_records)
+        checker.require_records(required.first, required.second);
+    InterferenceOptions interference_options;
+    interference_options.allow_stale = test.allow_stale;
+    interference_options.allow_abandon = test.allow_abandon;
+    interference_options.snapshot_rate = test.snapshot_rate;
+    interference_options.snapshot_windows = test.snapshot_windows;
+    InterferenceCheck interference(sim, checker, interference_options);
+    const bool interference_on = test.image == 1 && !test.standin;
+    if (interference_on && !interference.bind(context))
+        throw std::runtime_error("the image has no readable profiler ports");
     StandinCheck standin(sim, store, adc);
     FILE* records = test.record_file.empty() ? nullptr : std::fopen(test.record_file.c_str(), "w");
     if (!test.record_file.empty() && !records)
@@ -218,12 +243,17 @@ int run(const Case& test, VerilatedContext& context)
             }
             checker.report(now, packet);
         };
+        if (interference_on)
+            host.on_capture = [&](Time now, const akebia::packets::CapturePacket& packet, size_t bytes) {
+                interference.capture(now, packet, bytes);
+            };
     }
     for (double ms : test.disruptions_ms)
         sim.at(to_time(ms * kMs), [&] { checker.disruption(sim.now); });
 
     *pins.adc_spi_miso = uint8_t(test.spi_miso);
     *pins.flash_miso = uint8_t(test.flash_miso);
+    flash.bind(context);
     adc.start();
     oscillator.start();
     gps.start();
@@ -237,6 +267,9 @@ int run(const Case& test, VerilatedContext& context)
 #else
     programs.attach(&signals, nullptr);
 #endif
+    programs.attach_flash(&flash);
+    if (interference_on)
+        programs.snapshot_program = [&](const std::vector<std::string>& words) { interference.program(host, words); };
     if (test.standin)
         programs.standin([&](const Bytes& frame) { standin.sent(frame); });
     else
@@ -266,7 +299,10 @@ int run(const Case& test, VerilatedContext& context)
     bool dsp_in_reset = false;
     uint64_t dsp_last_index = 0;
     top->eval();
-    while (!context.gotFinish()) {
+    // One pass of the loop, false at the end of the case
+    auto step = [&]() -> bool {
+        if (context.gotFinish() || timed_out)
+            return false;
 #ifdef TB_EDGE_CLOCKS
         const Time t = sim.next();
 #else
@@ -274,19 +310,22 @@ int run(const Case& test, VerilatedContext& context)
         const Time t = std::min(model_next, sim.next());
 #endif
         if (t >= end || t == kNever)
-            break;
+            return false;
         sim.now = t;
         context.time(t);
         sim.run_due();
 #ifdef TB_EDGE_CLOCKS
         // Pins that are not clocks are sampled at the next edge, so only edges are evaluated
         if (!sim.clocks_moved)
-            continue;
+            return true;
         sim.clocks_moved = false;
 #endif
         top->eval();
         sram.observe();
+        flash.observe();
         phy.observe();
+        if (interference_on)
+            interference.observe();
         if (programs.watching())
             programs.observe();
         if (checker.dsp_pending() && signals.bound()) {
@@ -339,11 +378,15 @@ int run(const Case& test, VerilatedContext& context)
             const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
             if (wall > test.wall_limit_s) {
                 timed_out = true;
-                break;
+                return false;
             }
             if (test.progress && (steps & 0xffffff) == 0)
                 std::printf("     progress %.3f ms simulated, %.0f s\n", double(t) / kMs, wall);
         }
+        return true;
+    };
+    programs.drive(step);
+    while (step()) {
     }
     const double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     sim.now = std::min(sim.now, end);
@@ -355,8 +398,12 @@ int run(const Case& test, VerilatedContext& context)
         standin.finish(sim.now, *pins.led, sram.reads());
     } else {
         programs.finish();
+        if (interference_on)
+            interference.finish(sim.now);
         checker.finish(sim.now);
         std::printf("     %s\n", checker.summary().c_str());
+        if (interference_on)
+            std::printf("     %s\n", interference.summary().c_str());
         std::printf("     model scheduler counters 0 to 12:%s\n", checker.model_counters().c_str());
         std::printf("     first SRAM write at %.3f ms\n", double(sram.first_write()) / kMs);
         if (sram.unwritten_reads())

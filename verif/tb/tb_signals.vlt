@@ -14,3 +14,4 @@ public_flat_rd -module "shell" -var "capture_valid"
 public_flat_rd -module "shell" -var "epoch"
 public_flat_rd -module "register_hub" -var "state"
 public_flat_rd -module "register_hub" -var "domain_in_reset"
+public_flat_rd -module "USRMCLK" -var "USRMCLKI"

@@ -259,6 +259,8 @@ struct Pins {
     const uint8_t* phy_mdio_enable = nullptr;
     const uint8_t* phy_reset_n = nullptr;
     const uint8_t* led = nullptr;
+    const uint8_t* flash_cs_n = nullptr;
+    const uint8_t* flash_mosi = nullptr;
 };
 
 // Small fast generator for bus garbage

@@ -110,3 +110,32 @@ The times are burst times of the first type-3 record of each type, taken from th
 ## Not run
 
 `make -C verif/tb full` as one target was run end to end only on a CI case (`FULL_CASES=tb_ci_pps`), to try its plumbing, not on the two full cases, which were started by hand on the same binary. The summary's type-3 table gives the first burst of each type per cell, not a time to full system information by the specification's definition, which the model's statistics give (`runs/system_information.md`).
+
+## Run 7, 1 s, the Interference image with snapshots at the cap (working tree on top of commit ff75b8e)
+
+`make -C verif/tb BUILD=/work/main/build/inttb JOBS=3 full-int`, which built the Interference image and ran `build/inttb/image_int/Vtop tests/cases/tb_full_int_forty_1s.txt records=build/inttb/full/tb_full_int_forty_1s.records` on one core, on a machine at a load average of 15 to 26. The tree was commit ff75b8e with uncommitted changes to the C/I and BCCH engines and their models, which others were making, and to the testbench. The case is the 40 cells of `gen_forty.scn` with a continuous snapshot of channels 0 to 124 (400 time words a window) triggered at 12 ms, and the host reads the reader's `STATUS` every 2 ms to trigger again if the chain ends.
+
+```
+Result: FAILED with 399 failures. Simulated 1000.000 ms in 2284 s of wall clock (26.27 ms per minute).
+FAIL 209009.165 us snapshot: packet 28 of the window came where packet 30 was due (count 15416): channels 0 to 124, T0 40998, ...
+ring words checked 51144080 (0 wrong), records checked: cell 839, power 24754, system information 0, C/I 167, slot power 6880, ...
+capture packets 77354, ring words 24635200, 24.935 Mwords/s from 12.029 to 999.993 ms, largest payload 1464 bytes, whole windows 492, short windows 0, stale packets 0
+snapshot: reader counters 0x010 to 0x017: 1 0 0 0 0 77199 0 491, MAC capture packets sent 77196, dropped 0, units dropped 0, deadline misses 0
+```
+
+| Figure | Image | Model chain |
+|---|---|---|
+| Cells identified (of 40, every one at least 9 dB clear) | 40, the last with its burst at 73.2 ms | 40, the same bursts |
+| Deadline misses (scheduler counter 8) | 0 | 0 |
+| SRAM writes from the first write at 1.093 ms | 51,144,080 words, 51.200 M words/s | |
+| Snapshot reads (capture ring words, 12.0 to 1000 ms) | 24,635,200 words, 24.935 M words/s | |
+| Engine fetch reads (SRAM reads less capture words, from the first write) | 0.119 M words/s | |
+| Transmit link use (80,067 frames, 119,673,888 bytes, 12-byte gaps) | 96.508% | |
+| Snapshot chain | one trigger, 491 chained windows, none abandoned, no stale word, largest payload 1,464 bytes | |
+| Type-4 (C/I) records | 167, every one equal to the model's | 167 |
+| Type-5 (slot power) records | 6,880, every one equal to the profiler model's on `sp_*` and in the reports | |
+| Slot phase updates | 840, each one the model's scheduler made, none within 100 samples of a window start | |
+
+The chain of 125 channels held the reader's cap for the whole second while the sync-burst and C/I engines fetched, and no job missed its deadline. Three of the failures are the faded-cell type-1 records of runs 3 and 5 (cells 12 and 2, 253 to 348 samples from the truth), which the model makes too. The other 396 come from six capture packets, at 209.0, 209.1, 227.5, 333.6, 587.5 and 721.5 ms, each inserted after the packet it should follow: it carries the header of the packet before last and ring words that match no packet of its window, and the packet due then follows it, so every window still arrives whole. The same fault shows in the CI case `tb_ci_int_snapshot` a little after its counter reads of unit 14, where the extra packet's words start as the ring does at channel 88, time word 3570, 192 words after the packet that was due. That case passes when the host does not read unit 14, and it passes with its reads on the top level of commit 1fbd276, before `register_slice` was placed at unit 14, so the fault follows a register read of unit 14 during a running snapshot. It is listed in `tests/cases/tb_known_misses.txt`.
+
+The summary's snapshot section was missing from the first summary of this run, because the script reused a variable name. It was written again from the same log and record file with the fixed script. The 5 s run was not made for this image, and neither was a run with the level trigger, which the case does not arm.
