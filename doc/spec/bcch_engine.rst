@@ -129,7 +129,15 @@ Equalizer and soft bits
 
 The 16-state MLSE, its branch metrics, the modulo path metrics and the single add-compare-select unit are those of the sync-burst engine. The backward half runs from bit 60 down to bit 0 with the observation of bit ``m + 4`` and reversed taps, starting in the state of training bits 61 to 64. The forward half runs from bit 87 to bit 147, starting in the state of bits 83 to 86. Both end in the better of states 0 and 8, and a traceback gives the bits. That is 122 trellis steps per burst.
 
-Soft bits are formed as in the sync-burst engine (Soft bits) over observations 4 to 147, rounded with ``(v + 128) >> 8`` and clamped to +-31. The payload bit ``e(i)`` is burst bit ``i + 3`` for ``i`` = 0 to 57 and burst bit ``i + 29`` for ``i`` = 58 to 115 (TS 45.002 clause 5.2.3), so ``e(57)`` and ``e(58)`` are the stealing flags, which are stored and not decoded.
+Soft bits are formed as in the sync-burst engine (Soft bits) over observations 4 to 147, but each burst's sums ``v`` are weighted by its own training residual ``W`` before they are rounded. The value kept is ``(v + 2^(n-1)) >> n`` (``v`` itself for ``n`` = 0), clamped to +-31, with
+
+``n = min(max(floor(log2 W) - 6, 0), 15)``
+
+and ``n`` = 0 when ``W`` is 0. The exponent is bits 13:8 of the Q8 logarithm that the SNR already takes of ``W``.
+
+The weighting is there because the scale ``s`` brings every burst to about the same tap energy. Without it a burst in a fade gives soft values as large as a clean burst, and the decoder trusts both alike. The matched sum ``v`` is about ``E x`` plus noise of variance ``E sigma^2``, where ``E`` is the scaled tap energy and ``sigma^2`` the noise per observation, so its log-likelihood ratio is ``v`` over ``sigma^2``. ``W`` is 22 times ``sigma^2``, so ``v / 2^n`` is that ratio times a factor between 2.9 and 5.8, which varies by no more than two between bursts and is the best a shift can do. For example, with the taps scaled to an energy of about 2,000, a burst at 10 dB has ``W`` near 4,400 and takes ``n`` = 6, so its soft values of about 31 sit at the clamp. A burst that a fade has taken down to 0 dB has ``W`` near 44,000 and takes ``n`` = 9, so its values are about 4. The offset 6 was chosen on TU50 blocks at 9 to 10 dB (Verification), where offsets 5 and 6 did equally well and 3, 4 and 7 worse.
+
+The payload bit ``e(i)`` is burst bit ``i + 3`` for ``i`` = 0 to 57 and burst bit ``i + 29`` for ``i`` = 58 to 115 (TS 45.002 clause 5.2.3), so ``e(57)`` and ``e(58)`` are the stealing flags, which are stored and not decoded.
 
 Soft-bit format and storage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,6 +156,15 @@ The convolutional decoder is the sync-burst engine's (TS 45.003 clause 4.1.3, ``
 The fire code of TS 45.003 clause 4.1.2, ``g(D) = (D^23 + 1)(D^17 + D^3 + 1)``, holds when the remainder of ``u(0..223)`` divided by ``g(D)`` is all ones. Status is 0 when it holds and 1 otherwise, whatever the burst outcomes. The data bits ``d(k) = u(k)`` for ``k`` = 0 to 183 give octet ``m`` with ``d(8 m + n - 1)`` at bit ``n`` (bit 1 the least significant), which is the order in which TS 44.018 sends a message. ``corrected`` counts the coded bits with a nonzero soft value whose sign disagrees with the re-encoded decoded bits.
 
 The record also gives the mean power and SNR of the equalized bursts, each as ``(sum * M_n) >> 12`` with ``M_n`` = 4096, 2048, 1365 and 1024 for ``n`` = 1 to 4 equalized bursts (arithmetic shift for the SNR), and 0 when none was equalized.
+
+Soft combining, model only
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model can also combine a failed block with the cell's next block of the same TC, which carries the same coded bits while the content does not change. It is a study for the statistics and is not in the RTL, so it is off unless ``BcchEngine::combine_entries`` is set (``akebia_stats run --combine 6``). With ``n`` entries the engine keeps the soft bits, mask, context, epoch, first position and ``first_start`` of up to ``n`` failed blocks. A block that fails looks for an entry of the same context, epoch and first position whose start lies 96,413,538 +- 8,192 samples (408 frames) before its own. If there is one, the two blocks' soft bits are added position by position, each only where it was equalized, clamped to +-31 and decoded again. When the fire code then holds, the record carries the combined octets and ``corrected`` with status 0 and the entry is freed. Otherwise the new block takes the matching entry, a free one or the oldest.
+
+Combining works only if both blocks reach the same engine, which the binding rules above do not ensure. The statistics of ``runs/system_information.md`` were made with a scheduler that binds a block to engine ``context mod 4`` while that engine has a free slot.
+
+An RTL version would keep six entries per engine in one more DP16KD (6 x 80 words of the soft-bit layout above, 480 of 512), with the entry fields in registers and a second decode pass whose deinterleaver adds the two stores. The Decode image would then use 110 of its 112 DP16KD, 10 per engine against the budget of 10. With 16 contexts per engine, a TU50 failure rate near 2% and entries held for 1.88 s, an engine holds fewer than two entries on average.
 
 Result record
 -------------
@@ -316,7 +333,7 @@ The worst case for deadlines is 16 blocks on one engine whose bursts all become 
      - Use
    * - LUT4
      - 5,000
-     - front end and sequencer as the sync-burst engine, plus queue, slot table, deinterleaver and fire code
+     - front end and sequencer as the sync-burst engine, plus queue, slot table, deinterleaver and fire code. The built engine uses 5,064, of which the soft-bit weighting takes 112 (``runs/bcch_ooc.md``)
    * - DP16KD
      - 10
      - interpolator and sine ROM 1, fetched words 1, half-bit samples 1, work memory 1, decisions 1, soft bits 3, job queue 1, slot table 1. The built engine uses 9, because the decoder's decisions share the work memory (``runs/bcch_ooc.md``)
@@ -334,6 +351,50 @@ Verification
 
 ``make -C model test`` runs ``model/tests/test_spec_bcch_engine.cpp``, which checks the model against this section. A clean static block decodes with status 0 and its 23 octets and packs into the record words above. Seven deinterleaver positions worked out by hand (``k`` = 0, 1, 2, 4, 7, 57 and 455) and the whole permutation are compared with the formula. The fire code is tried on a block from the GSM coding library and with one data or parity bit in error, and a block with one coded bit wrong decodes with ``corrected`` 1. Further checks cover erased positions with old contents behind the mask, a stale position, noise alone (not found), the means over three bursts, every case of the table above, the timeout at 59 ticks and not at 58, the registers and the type-3 fields. Each of the eight groups of checks was seen to fail once with a wrong expected value planted in a copy of the test. The slot, queue, storage and timeout figures of this section are compared with the header by ``model/tests/test_spec_interfaces.cpp``.
 
+``model/tests/test_bcch_weighting.cpp`` checks the soft-bit weighting. It compares the shift with eleven residuals worked out by hand (0, 1, 127, 128, 255, 256, 16383, 16384, 2^21 - 1, 2^21 and 2^30). Over 60 TU50 blocks at 10 dB the mean soft magnitude of bursts below 5 dB must be less than half that of bursts above 12 dB, and it gave 6.9 against 31.0. At most 20 of 400 TU50 blocks at 9 to 10 dB may fail the fire code (9 failed) and none may pass it with wrong octets, and 100 static blocks at 9 dB must all decode. With the weighting turned off in a copy of the test, the shift, magnitude and failure checks all failed (mean magnitudes 7.6 and 9.3, 36 failed blocks), and a wrong shift planted for one residual failed the shift check alone.
+
+``model/tests/test_bcch_combining.cpp`` checks the combining study on static blocks at 0 dB. A pair that fails twice alone must pass combined with the sent octets, and the count of combined blocks must rise by one. A repetition 10,000 samples late, one 204 frames after the first block and one of another context must not be combined. The test failed with the combining left off in a copy (244 pairs failed twice, none rescued) and with the late repetition moved back onto the right distance.
+
+The offset of 6 and the gain come from ``bcch_blocks`` (``model/stats/bcch_blocks_main.cpp``), which draws single blocks as the unit testbench does, decodes each with every offset given and counts fire-code failures. A negative offset is the fixed shift of 8 that the engine used before the weighting.
+
+.. code-block:: text
+
+   make -C model
+   B=build/model/bin/bcch_blocks
+   $B --kind faded --snr 9 10 --offsets 6,5,7,4,3,-1
+   $B --kind faded --snr 9 12 --offsets 6,-1      # and 12 20, static 0 3, 3 6, 6 9, --speed 3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 4,000 blocks, seed 77
+     - Failed, weighted (offset 6)
+     - Failed, fixed shift 8
+   * - TU50, 9 to 10 dB
+     - 104 (2.60%)
+     - 425 (10.62%)
+   * - TU50, 9 to 12 dB
+     - 75 (1.88%)
+     - 281 (7.03%)
+   * - TU50, 12 to 20 dB
+     - 3 (0.07%)
+     - 30 (0.75%)
+   * - TU3, 9 to 12 dB
+     - 319 (7.97%)
+     - 349 (8.72%)
+   * - static, 6 to 9 dB
+     - 1
+     - 1
+   * - static, 3 to 6 dB
+     - 3
+     - 4
+   * - static, 0 to 3 dB
+     - 986 (24.65%)
+     - 862 (21.55%)
+
+Offsets 5, 7, 4 and 3 failed 97, 113, 110 and 128 of the TU50 blocks at 9 to 10 dB. No block passed the fire code with wrong octets. At 50 km/h the four bursts of a block see nearly independent fades, which is where the weighting helps most. At 3 km/h they share one fade, so there is little to weigh. Static blocks below 3 dB lose about 3% because the residual of 22 observations is itself noisy and weighs equal bursts unequally, which does not matter above the 9 dB of the requirement.
+
 ``make -C verif/unit/bcch test`` builds the RTL with Verilator against the model, runs the testbench and lints the RTL. A missing ``rtl/engine/bcch_engine.v`` fails the target. Bursts come from ``BcchStimulus`` (``model/src/bcch_stimulus.h``), which uses the scenario generator's GMSK modulator, BCCH coding, system information messages and TU fading model, with random neighbouring bits, noise and ring words with gain. The ring answers every fetch with random stalls, gaps and words of foreign tags. Every fetch request and every record word is compared with the model, and every register is compared whenever the engine is idle. The run goes through these phases:
 
 #. a reset with every port watched, and a job offered in the first cycle after it
@@ -348,22 +409,30 @@ Verification
 
 The model is ticked every 65,536 cycles from the end of reset. A timeout record is accepted out of order against the other records, because its tick may fall one tick either side of the model's, and it must arrive between 58 and 59 ticks (plus 30,000 cycles) after the fetch that opened the slot. A failed fetch must hold the next request back for 7680 cycles, and a request that is never accepted must be withdrawn after 7680 to 7720 cycles.
 
-The run with the defaults (``BLOCKS=208 SEED=5``) took 21.6 million cycles and about 47 s with the build, and found no mismatch in 1002 fetch requests and 248 records.
+The run with the defaults (``BLOCKS=208 SEED=5``) took 21.6 million cycles and about 50 s with the build on one core (``make -C verif/unit/bcch test BUILD=build/sicomb/unit JOBS=1``), and found no mismatch in 1002 fetch requests and 248 records. The figures before the weighting are from the same run on the engine with the fixed shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
    * - Blocks with status 0
      - Static
      - TU50
+     - Static, fixed shift
+     - TU50, fixed shift
    * - interleaved phase
+     - 102 of 102
+     - 106 of 106
      - 102 of 102
      - 104 of 106
    * - all phases
      - 122 of 123
+     - 124 of 125
+     - 122 of 123
      - 122 of 125
 
-The timeouts came 58.87 and 58.39 ticks after their slots opened, and registers 10 and 11 read 14,423 and 11,883 cycles after the last block. The testbench was seen to fail on three planted faults: a wrong expected record word, ``TIMEOUT_TICKS`` set to 58 and ``FETCH_TIMEOUT`` set to 7000 (by ``-G`` overrides on a separate build).
+The timeouts came 58.87 and 58.39 ticks after their slots opened, and registers 10 and 11 read 14,423 and 11,883 cycles after the last block. The testbench was seen to fail on four planted faults: a wrong expected record word, ``TIMEOUT_TICKS`` set to 58 and ``FETCH_TIMEOUT`` set to 7000 (by ``-G`` overrides on a separate build), and the engine with the fixed shift against the weighted model (33 mismatches, 7 phases failed).
 
-Not covered: register reads while the engine is busy, a four-state run of the RTL, out-of-context synthesis and the top-level test of R1.
+The top-level ``bcch`` case compares the Decode image's type-3 records, octets included, with the model chain, so the weighting is checked there too. ``make -C verif/tb test BUILD=build/sicomb/tb CASES=tests/cases/tb_ci_bcch.txt JOBS=2`` passed it with 4 system information records and 1031 model records equal. Of the Interference cases run by the same command, ``tb_ci_int_snapshot`` failed as a listed miss, and ``pps_compare`` failed only because the Decode ``pps`` case was not among the cases. That case, run alone on the same image, passed, and the comparison then passed with 8 timed records.
+
+Not covered: register reads while the engine is busy, a four-state run of the RTL beyond the reset check of ``xcheck``, and the top-level test of R1. The soft combining study has no RTL.

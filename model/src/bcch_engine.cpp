@@ -186,7 +186,8 @@ int BcchEngine::equalize(const BcchJob& job, const std::vector<uint64_t>& words,
     for (int t = 0; t < 148 - (kTrainingEnd + 1); ++t)
         bit[kTrainingEnd + 1 + t] = uint8_t(traced[t]);
 
-    // Soft bits of the payload, other symbols cancelled
+    // Soft bits of the payload, other symbols cancelled and weighted by the burst's residual
+    const int shift = soft_shift(noise);
     for (int i = 0; i < kPayloadBits; ++i) {
         int n = i < 58 ? i + 3 : i + 29;
         int64_t acc = 0;
@@ -201,9 +202,21 @@ int BcchEngine::equalize(const BcchJob& job, const std::vector<uint64_t>& words,
             int64_t q_i = observed[m].i - y.i, q_q = observed[m].q - y.q;
             acc += tap[k].i * q_i + tap[k].q * q_q;
         }
-        soft[i] = int8_t(std::clamp<int64_t>((acc + 128) >> 8, -kSoftLimit, kSoftLimit));
+        soft[i] = int8_t(std::clamp<int64_t>(round_shift(acc, shift), -kSoftLimit, kSoftLimit));
     }
     return kBcchEqualized;
+}
+
+int BcchEngine::soft_weight_bits = BcchEngine::kSoftWeightBits;
+int BcchEngine::combine_entries = 0;
+uint64_t BcchEngine::combined_blocks = 0;
+
+int BcchEngine::soft_shift(int64_t residual)
+{
+    if (soft_weight_bits < 0)
+        return kSoftShiftFixed;
+    int bits = residual > 0 ? int(log8(uint64_t(residual)) >> 8) : -1;
+    return std::clamp(bits - soft_weight_bits, 0, kSoftShiftMax);
 }
 
 bool BcchEngine::fire_holds(const uint8_t* u)
@@ -368,10 +381,67 @@ BcchResult BcchEngine::close(int index)
     result.snr = int((snr * kMeanScale[result.equalized]) >> 12);
 
     decode(soft_[index], slot.mask, result);
+    if (combine_entries > 0)
+        combine(slot, soft_[index], result);
     slot.open = false;
     ++counters[result.status == 0 ? 0 : 1];
     last = result.record();
     return result;
+}
+
+void BcchEngine::combine(const Slot& slot, const BcchSoftBits& soft, BcchResult& result)
+{
+    if (result.status == 0 || slot.mask == 0)
+        return;
+    if (int(kept_.size()) != combine_entries)
+        kept_.assign(size_t(combine_entries), Kept{});
+
+    // The cell's block eight multiframes back, opened at the same position
+    Kept* match = nullptr;
+    for (Kept& kept : kept_) {
+        const int64_t distance = int64_t(slot.start) - int64_t(kept.start) - kRepeatSamples;
+        if (kept.valid && kept.context == slot.context && kept.epoch == slot.epoch &&
+            kept.first_burst == slot.first_burst && distance >= -kRepeatTolerance && distance <= kRepeatTolerance)
+            match = &kept;
+    }
+    if (match) {
+        BcchSoftBits sum{};
+        for (int b = 0; b < kBursts; ++b)
+            for (int i = 0; i < kPayloadBits; ++i) {
+                int value = ((match->mask >> b) & 1 ? match->soft[b][i] : 0) + ((slot.mask >> b) & 1 ? soft[b][i] : 0);
+                sum[b][i] = int8_t(std::clamp(value, -kSoftLimit, kSoftLimit));
+            }
+        BcchResult combined = result;
+        decode(sum, match->mask | slot.mask, combined);
+        if (combined.status == 0) {
+            result.status = 0;
+            result.corrected = combined.corrected;
+            result.octets = combined.octets;
+            match->valid = false;
+            ++combined_blocks;
+            return;
+        }
+    }
+
+    // Keep this block in place of the match, a free entry or the oldest
+    Kept* place = match;
+    for (Kept& kept : kept_)
+        if (!place && !kept.valid)
+            place = &kept;
+    if (!place) {
+        place = &kept_[0];
+        for (Kept& kept : kept_)
+            if (kept.order < place->order)
+                place = &kept;
+    }
+    place->valid = true;
+    place->context = slot.context;
+    place->epoch = slot.epoch;
+    place->first_burst = slot.first_burst;
+    place->start = slot.start;
+    place->mask = slot.mask;
+    place->order = ++kept_order_;
+    place->soft = soft;
 }
 
 std::vector<BcchResult> BcchEngine::tick(int ticks)
@@ -417,6 +487,8 @@ void BcchEngine::reset()
 {
     for (auto& slot : slots_)
         slot.open = false;
+    for (auto& kept : kept_)
+        kept.valid = false;
     epoch_ = -1;
 }
 

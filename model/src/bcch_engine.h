@@ -73,6 +73,9 @@ public:
     // Soft bits and their store
     static constexpr int kPayloadBits = 116;
     static constexpr int kSoftLimit = 31;
+    static constexpr int kSoftWeightBits = 6;     // shift is floor(log2 W) less this
+    static constexpr int kSoftShiftMax = 15;
+    static constexpr int kSoftShiftFixed = 8;     // the rounding of an unweighted engine
     static constexpr int kSoftPerWord = 6;
     static constexpr int kWordsPerBurst = 20;
     static constexpr int kWordsPerSlot = kBursts * kWordsPerBurst;
@@ -128,6 +131,22 @@ public:
     // Fills status, corrected and the octets.
     static void decode(const BcchSoftBits& soft, int mask, BcchResult& result);
 
+    // Right shift of a burst's soft sums for its training residual W, so that a faded burst
+    // weighs less in the decoder
+    static int soft_shift(int64_t residual);
+
+    // Offset of soft_shift for block statistics only, kSoftWeightBits in the RTL.
+    // A negative offset gives the fixed shift of an unweighted engine.
+    static int soft_weight_bits;
+
+    // Study of soft combining, not in the RTL: with n entries, a failed block is kept and its
+    // soft bits are added to those of the cell's block eight multiframes later if that fails too.
+    // 0 turns it off.
+    static int combine_entries;
+    static constexpr int64_t kRepeatSamples = 96413538;   // 408 frames
+    static constexpr int64_t kRepeatTolerance = 8192;
+    static uint64_t combined_blocks;               // blocks that passed only when combined, all engines
+
     // Fire code of TS 45.003 clause 4.1.2 on u(0..223)
     static bool fire_holds(const uint8_t* u224);
 
@@ -157,6 +176,20 @@ private:
     BcchResult close(int slot);
     int equalize(const BcchJob& job, const std::vector<uint64_t>& words, std::array<int8_t, kPayloadBits>& soft,
                  int& power, int& snr) const;
+
+    struct Kept {
+        bool valid = false;
+        int context = 0;
+        int epoch = 0;
+        int first_burst = 0;
+        uint64_t start = 0;
+        int mask = 0;
+        uint64_t order = 0;
+        BcchSoftBits soft{};
+    };
+    void combine(const Slot& slot, const BcchSoftBits& soft, BcchResult& result);
+    std::vector<Kept> kept_;
+    uint64_t kept_order_ = 0;
 
     std::array<Slot, kSlots> slots_{};
     std::array<BcchSoftBits, kSlots> soft_{};

@@ -636,13 +636,14 @@ int run_scenario(const std::string& path, const RunSettings& settings, std::ostr
     std::snprintf(line, sizeof line,
                   "blocks image=%s block_engines=%d jobs=%llu records=%d fire=%d wrong=%d unmatched_fire=%d "
                   "skipped=%u block_late=%llu block_stale=%llu timeouts=%llu queue_full=%llu queue_peak=%d "
-                  "load_mean=%.4f load_max=%.4f adc_ppm=%.3f\n",
+                  "load_mean=%.4f load_max=%.4f adc_ppm=%.3f combine=%d combined=%llu\n",
                   options.image == Image::Decode ? "decode" : "interference", options.block_engines,
                   (unsigned long long)(counters.jobs[2] + counters.jobs[3]), block_records, fire_records, wrong,
                   unmatched_fire, scheduler.counter(Scheduler::kSkipped), (unsigned long long)counters.block_late,
                   (unsigned long long)counters.block_stale, (unsigned long long)counters.block_timeouts,
                   (unsigned long long)counters.queue_full, counters.queue_peak,
-                  options.block_engines ? load_sum / options.block_engines : 0.0, load_max, scenario.adc_ppm);
+                  options.block_engines ? load_sum / options.block_engines : 0.0, load_max, scenario.adc_ppm,
+                  BcchEngine::combine_entries, (unsigned long long)BcchEngine::combined_blocks);
     out << line;
     std::snprintf(line, sizeof line,
                   "counters samples=%llu tone_events=%llu false_tones=%d jobs_acq=%llu jobs_track=%llu success=%u "
@@ -958,7 +959,7 @@ void usage()
                  "                         [--adc-ppm PPM] [--si-change-ms T]...\n"
                  "       akebia_stats run SCENARIO [--ms T] [-o RESULT] [--trace CHANNEL]\n"
                  "                        [--magnitude M] [--phase A] [--min-run R]\n"
-                 "                        [--image decode|interference] [--block-engines N]\n"
+                 "                        [--image decode|interference] [--block-engines N] [--combine N]\n"
                  "       akebia_stats summary RESULT...\n"
                  "       akebia_stats notch | leakage\n");
 }
@@ -1028,6 +1029,8 @@ int main(int argc, char** argv)
                     settings.tone.min_run = std::stoi(value);
                 else if (arg == "--block-engines")
                     settings.block_engines = std::stoi(value);
+                else if (arg == "--combine")
+                    BcchEngine::combine_entries = std::stoi(value);
                 else if (arg == "--image" && (value == "decode" || value == "interference"))
                     settings.image = value == "decode" ? Image::Decode : Image::Interference;
                 else {

@@ -456,10 +456,16 @@ module bcch_engine (
     wire subtract_f = (op_f == OP_ROT_I);
     reg clear_g;
     reg signed [39:0] round_g;
+    // Soft sums of a burst are shifted right by soft_shift, floor(log2 W) - 6 clamped to
+    // 0 to 15, and rounded by soft_half, so that a faded burst weighs less in the decoder.
+    // soft_mask[i] is set for i at or above the shift.
+    reg [3:0] soft_shift;
+    reg [14:0] soft_half;
+    reg [15:0] soft_mask;
     always @* begin
         case (op_g)
             OP_INTERP: round_g = 40'sd2048;
-            OP_SOFT: round_g = 40'sd128;
+            OP_SOFT: round_g = {25'd0, soft_half};
             OP_ROT_I, OP_ROT_Q, OP_CORR, OP_SCALE, OP_SCALE_TAP: round_g = 40'sd8192;
             // Floor of the negated product in bits 32:9, less the quarter turn per half bit
             OP_NCO: round_g = 40'sd511 - 40'sd1073741824;
@@ -473,12 +479,16 @@ module bcch_engine (
     wire [40:0] sum = {base, 1'b1} + {addend ^ {40{negate_g}}, negate_g};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [39:0] next = sum[40:1];
-    // Soft value clamped to +-31 from the settled accumulator, over two cycles
+    // Soft value clamped to +-31 from the settled accumulator, over two cycles. It fits when
+    // bits 39 down to soft_shift + 5 are all equal.
+    wire [5:0] soft_shifted = acc0[{2'b00, soft_shift} +: 6];
+    wire upper_same = &(acc0[38:21] ~^ {18{acc0[39]}});
+    wire lower_differs = |((acc0[20:5] ^ {16{acc0[39]}}) & soft_mask);
     reg soft_negative;
-    reg [1:0] soft_ones, soft_zeros;
+    reg soft_over;
     reg [5:0] soft_low;
     reg [5:0] soft_data;
-    wire soft_fits = ((&soft_ones) || (&soft_zeros)) && (soft_low != 6'b100000);
+    wire soft_fits = !soft_over && (soft_low != 6'b100000);
     wire [5:0] soft_clamped = soft_fits ? soft_low : (soft_negative ? 6'b100001 : 6'b011111);
 
     // Pipeline control
@@ -711,10 +721,9 @@ module bcch_engine (
         soft_pending <= op_g == OP_SOFT && last_g && write_g;
         soft_settled <= soft_pending;
         if (soft_pending) begin
-            soft_ones <= {&acc0[39:26], &acc0[25:13]};
-            soft_zeros <= {~|acc0[39:26], ~|acc0[25:13]};
+            soft_over <= !upper_same || lower_differs;
             soft_negative <= acc0[39];
-            soft_low <= acc0[13:8];
+            soft_low <= soft_shifted;
         end
         soft_write <= soft_settled;
         if (soft_settled)
@@ -860,6 +869,9 @@ module bcch_engine (
     reg signed [6:0] log_exponent;
     /* verilator lint_on UNUSEDSIGNAL */
     reg [13:0] log_result;
+    wire signed [6:0] weight_exponent = log_exponent - 7'sd6;
+    wire [3:0] weight_shift = weight_exponent[6] ? 4'd0 :
+                              (weight_exponent[5:4] != 2'd0) ? 4'd15 : weight_exponent[3:0];
 
     // Trellis
     reg acs_start;
@@ -1384,6 +1396,9 @@ module bcch_engine (
             state[S_NOISE_LOG]: begin
                 noise_zero <= log_exponent[6];
                 log_noise <= log_result;
+                soft_shift <= weight_shift;
+                soft_half <= (weight_shift == 4'd0) ? 15'd0 : 15'd1 << (weight_shift - 4'd1);
+                soft_mask <= 16'hffff << weight_shift;
                 sample_read_address <= 9'd128 + {2'b00, lag};
                 outer <= 9'd0;
                 state <= one_hot(S_POWER);

@@ -17,6 +17,7 @@ PATHS := -y $(ROOT)/rtl/engine -y $(ROOT)/rtl/common
 
 BLOCKS ?= 208
 SEED   ?= 5
+JOBS   ?= 2
 
 all: test
 
@@ -38,7 +39,7 @@ lint: rtl-present
 
 $(BUILD)/unit/obj_dir/Vbcch_engine: rtl-present $(RTL) bcch_tb.cpp $(BUILD)/unit/libbcch.a
 	@mkdir -p $(BUILD)/unit
-	verilator --cc --exe --build -j 2 -Wno-fatal --top-module bcch_engine $(PATHS) \
+	verilator --cc --exe --build -j $(JOBS) -Wno-fatal --top-module bcch_engine $(PATHS) \
 	  -CFLAGS "-std=c++17 -O2 $(CPPFLAGS)" -LDFLAGS "$(BUILD)/unit/libbcch.a" \
 	  --Mdir $(BUILD)/unit/obj_dir $(TOP) $(abspath bcch_tb.cpp) > $(BUILD)/unit/verilator.log 2>&1 \
 	  || { tail -30 $(BUILD)/unit/verilator.log; exit 1; }
