@@ -54,10 +54,11 @@ $(BUILD)/syn/shell.json: $(RTL_COMMON) $(RTL_SHELL) syn/shell.tcl
 	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" OUT=$@ \
 	  yosys -q -l $(BUILD)/syn/shell.log -c syn/shell.tcl
 
-$(BUILD)/syn/%.json: $(BUILD)/syn/shell.json $(RTL_COMMON) $(RTL_CORE) rtl/top/%_top.v syn/image.tcl
+$(BUILD)/syn/%.json: $(BUILD)/syn/shell.json $(RTL_COMMON) $(RTL_CORE) rtl/top/%_top.v syn/image.tcl syn/check_reset_copies.py
 	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" RTL_CORE="$(RTL_CORE)" \
 	  TOP=$*_top SHELL_JSON=$(BUILD)/syn/shell.json OUT=$@ \
 	  yosys -q -l $(BUILD)/syn/$*.log -c syn/image.tcl
+	python3 syn/check_reset_copies.py $@ || { rm -f $@; exit 1; }
 
 pins: $(foreach image,$(IMAGES),pins-$(image))
 pins-%: $(BUILD)/syn/%.json

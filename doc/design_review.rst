@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48). The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
+The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48), and so were the local reset copies, register slices and unit floorplan that the whole-image runs led to (R49 to R54). The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,33 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - Budget figures that do not hold: tracking load 0.30 s/s, not 0.21; cell, C/I and status records 0.038 Mbyte/s on the link, not 0.01; the packet and profiler sections disagree on whether sweep divider 1 is allowed at full snapshot rate.
      - Correct the figures and keep one link table.
      - Open: corrected text.
+   * - R49
+     - serious
+     - Three ``reset_copy`` instances on one clock and reset synthesize to one flip-flop, because the keep sat on the register and not on its process, so yosys merged them. In run 12's Decode netlist 13 of 17 copies were merged and one register drove every engine and the scheduler again.
+     - Keep on the process as well. ``syn/check_reset_copies.py`` runs after each image's synthesis and fails when a copy has no flip-flop of its own.
+     - ``make syn`` (in CI): 17 of 17 copies kept in Decode. The check fails on run 12's netlist with 13 merged copies.
+   * - R50
+     - minor
+     - The reset section put every ``clk_adc`` register on ``rst_adc``, which would hold the clock monitor's heartbeat after an ADC clock loss, so the monitor would never count edges and the ADC-derived domains would never be released.
+     - The heartbeat already toggles through every reset. The section now names it as the one exception.
+     - ``tb_ci_outage`` on both images (ADC clock stopped and restarted, release 1 ms after lock).
+   * - R51
+     - minor
+     - ``gm_tx_en`` comes from registers with a synchronous reset, so it stays high until the first ``clk_sys`` edge of a reset, and longer if the system PLL loses lock, against the packet section's "low while ``rst_sys`` is high".
+     - The packet section states the pins are low from the first edge of the reset. The input ports' readies are gated by ``rst_sys`` itself and are low at once.
+     - MAC unit test ``no ready during clk_sys reset`` for the readies. The pins' first edge is checked by R47's open case.
+   * - R52
+     - minor
+     - A request taken by a unit's register slice in the cycle before its domain's reset request still reaches the unit, whose copy is a cycle late, so a register write lands while the hub reports the access failed.
+     - Stated in the shell section: such an access may have taken effect and is reported failed, and the host reads back when it matters.
+     - Open: a bridge case with a write in each of the three cycles around a reset request.
+   * - R53
+     - minor
+     - The job, fetch and result slices around each engine and the register slices still take the shell's ``rst_eng``, and a slice's ready is combinational from it, so ``rst_eng`` still fans out across the engines' boxes in one cycle.
+     - Read the routed delay of ``rst_eng`` on every seed; if it fails, give each engine's slices the engine's copy and state the extra cycle at the shell's fetch ports.
+     - Open: runs 12 and 13.
+   * - R54
+     - minor
+     - If the two halves of a register bridge hand over by toggles on their own resets, a reset of one side after an odd number of accesses leaves the toggles unequal, and the far half would replay the last access after the release.
+     - None yet: the bridge's far half acknowledges requests without acting on them while its domain is in reset. The case has not been run.
+     - Open: a bridge case resetting each side after an odd and after an even number of accesses.

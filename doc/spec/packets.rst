@@ -394,7 +394,7 @@ Resets
 
 ``rst_rx`` alone stops the receiver at once and drops the frame it was writing, which was never committed. Committed frames stay in their slots and are still delivered, and ``clk_sys`` carries on. After the reset the receiver waits for one idle cycle of ``gm_rx_dv`` before it looks for a preamble, so a frame already under way when the reset ends is ignored whole and one that starts in the first cycle after it is received.
 
-``rst_sys`` empties everything on ``clk_sys``: the parser, all buffers, the requester table, the registers (back to their reset values), the counters (cleared by a 32-cycle sweep after the reset) and the PPS latches, so records are untimed until the next pulse. It also reaches ``clk_rx`` through a two-flop synchronizer with asynchronous assertion, which clears the slot pointers and drops the frame being received, so both sides of the frame buffer come out of reset empty even if ``clk_rx`` is stopped. A frame being sent is cut short and its FCS is missing, so every receiver discards it, and a request being delivered stops without ``rq_last``, while the endpoint is in the same reset. While ``rst_sys`` is high, ``rp_ready``, ``cap_ready`` and ``rs_ready`` are low and ``rq_valid`` and ``gm_tx_en`` are low. A port accepts a transfer in the first cycle after the reset ends.
+``rst_sys`` empties everything on ``clk_sys``: the parser, all buffers, the requester table, the registers (back to their reset values), the counters (cleared by a 32-cycle sweep after the reset) and the PPS latches, so records are untimed until the next pulse. It also reaches ``clk_rx`` through a two-flop synchronizer with asynchronous assertion, which clears the slot pointers and drops the frame being received, so both sides of the frame buffer come out of reset empty even if ``clk_rx`` is stopped. A frame being sent is cut short and its FCS is missing, so every receiver discards it, and a request being delivered stops without ``rq_last``, while the endpoint is in the same reset. While ``rst_sys`` is high, ``rp_ready``, ``cap_ready``, ``rs_ready`` and ``rq_valid`` are low, and ``gm_tx_en`` is low from the first ``clk_sys`` edge of the reset on, because the output registers take the reset synchronously. A port accepts a transfer in the first cycle after the reset ends.
 
 Clock crossings
 ---------------

@@ -252,7 +252,7 @@ Resets and monitors
 
 The reset controller runs on ``clk_sys`` from the system PLL's lock. It keeps one reset request per domain (``adc``, ``dsp``, ``eng``, ``mem``, ``sys``, ``rx``) and each domain releases its own reset through a ``reset_sync`` on its own clock. A request is raised at once by power-up, by a register command or, for the four ADC-derived domains, by a lost ADC clock. It is dropped only when the domain's register bridge has no access open.
 
-Every domain reset has the same style. It is asserted asynchronously, at once, and released synchronously on the domain's own clock by its ``reset_sync``. Inside the shell every register of the domain leaves reset on the same edge. A reset net that reaches every unit crosses the die within one cycle only on some seeds, so each unit outside the shell (channelizer, power unit, scheduler, each engine, the profiler's two halves and the MAC's receiver, parser, registers, response, report and capture parts) takes its reset from a local copy (``reset_copy``), which enters and leaves reset one cycle late. The MAC transmitter makes its own copy the same way, and its output registers take ``rst_sys`` itself, so the pins are idle from the first cycle of the reset. The one-cycle shift does not show at the ports. A unit's register bus passes a ``register_slice`` on the domain reset, so a request in the first cycle after the reset reaches the unit in its own first cycle out of reset. The MAC's input ports are stream slices on ``rst_sys``, and ``rq_valid`` is gated by it, so they are quiet in every cycle of the reset and take a word in the first cycle after it. The receiver delays ``gm_rx_*`` by one more register, so a frame that starts in the first cycle after ``rst_rx`` still meets an idle cycle first. The shell's own SRAM controller registers its bus fields before the decode, so unit 3 answers a cycle later than before. Registers that control a port or a crossing (FIFO pointers, handshake toggles, valid and ready flags) take the reset asynchronously, so a port is quiet from the moment of the request, even with the domain's clock stopped. Datapath and state registers take it synchronously, which lets yosys map them to the flip-flops' synchronous reset and keeps the asynchronous reset net small. Both uses see the same release edge, so lint's SYNCASYNCNET message on each reset net is waived for this reason (``verif/lint/waivers.csv``).
+Every domain reset has the same style. It is asserted asynchronously, at once, and released synchronously on the domain's own clock by its ``reset_sync``. Inside the shell every register of the domain leaves reset on the same edge. The one exception is the heartbeat of the ADC clock monitor, which toggles through every reset so that the monitor can see the clock return while the ADC-derived domains are still held. A reset net that reaches every unit crosses the die within one cycle only on some seeds, so each unit outside the shell (channelizer, power unit, scheduler, each engine, the profiler's two halves and the MAC's receiver, parser, registers, response, report and capture parts) takes its reset from a local copy (``reset_copy``), which enters and leaves reset one cycle late. The MAC transmitter makes its own copy the same way, and its output registers take ``rst_sys`` itself, so the pins are idle from the first cycle of the reset. The one-cycle shift does not show at the ports. A unit's register bus passes a ``register_slice`` on the domain reset, so a request in the first cycle after the reset reaches the unit in its own first cycle out of reset. The MAC's input ports are stream slices on ``rst_sys``, and ``rq_valid`` is gated by it, so they are quiet in every cycle of the reset and take a word in the first cycle after it. The receiver delays ``gm_rx_*`` by one more register, so a frame that starts in the first cycle after ``rst_rx`` still meets an idle cycle first. The shell's own SRAM controller registers its bus fields before the decode, so unit 3 answers a cycle later than before. Registers that control a port or a crossing (FIFO pointers, handshake toggles, valid and ready flags) take the reset asynchronously, so a port is quiet from the moment of the request, even with the domain's clock stopped. Datapath and state registers take it synchronously, which lets yosys map them to the flip-flops' synchronous reset and keeps the asynchronous reset net small. Both uses see the same release edge, so lint's SYNCASYNCNET message on each reset net is waived for this reason (``verif/lint/waivers.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,7 @@ Register bridges
 
 The endpoint's bus goes to the hub on ``clk_sys``. Unit 0 is answered there. The other units are reached over four bridges, one each for ``clk_dsp`` (units 1 and 2), ``clk_eng`` (4 to 8 and 10 to 13), ``clk_mem`` (3, which is the shell's SRAM controller, and 14) and ``clk_sys`` (9). Unit 15 fails at once.
 
-Each access gets a 4-bit tag. The hub fails an access at once, without raising any request, when the unit's domain has its reset requested or has not yet been seen out of reset on ``clk_sys``, when the ADC clock is not good (for the ADC-derived domains), or when the bridge's request crossing still holds an earlier access because the far clock stopped. Otherwise it waits for an answer with the same tag for 250 cycles (2 us) and then fails the access. A late answer carries an old tag and is thrown away. The far half holds its unit's fields until the reply, gives up after 63 cycles of its own clock, and while its domain is in reset it acknowledges requests without acting on them, so nothing pending is carried across a reset. A domain's reset request is only dropped while the hub has no access open to it.
+Each access gets a 4-bit tag. The hub fails an access at once, without raising any request, when the unit's domain has its reset requested or has not yet been seen out of reset on ``clk_sys``, when the ADC clock is not good (for the ADC-derived domains), or when the bridge's request crossing still holds an earlier access because the far clock stopped. Otherwise it waits for an answer with the same tag for 250 cycles (2 us) and then fails the access. A late answer carries an old tag and is thrown away. The far half holds its unit's fields until the reply, gives up after 63 cycles of its own clock, and while its domain is in reset it acknowledges requests without acting on them, so nothing pending is carried across a reset. A domain's reset request is only dropped while the hub has no access open to it, and the hub's 250-cycle timeout closes an access whose far half stopped with its clock. An access that reached its unit in the cycle before the reset request can still take effect there (a register write lands) and is reported failed, because its answer is lost in the reset. The host reads the register again when that matters.
 
 Registers (unit 0)
 ------------------

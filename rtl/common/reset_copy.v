@@ -11,7 +11,7 @@ module reset_copy (
 
     (* keep *) reg copy;
 
-    always @(posedge clk)
+    (* keep *) always @(posedge clk)
         copy <= rst_in;
 
     assign rst_out = copy;

@@ -279,3 +279,27 @@ clk_mem  sram.controller committed (80,8) -> (80,47) -> scan age                
 In seed 3 the units each sit in one patch (picture), and in the failing seeds one BCCH engine, one sync-burst engine or the channelizer is drawn out over half the die. Two fixes follow for run 12. First, every unit outside the shell takes its domain reset from a kept copy beside it, with a register slice on its register bus and stream slices on the MAC's inputs, so the ports behave as before (commit ff75b8e), and the ring-write stream is registered on its way to the shell (commit 3bde077). Second, `pnr/floorplan.py` boxes the channelizer and each engine, which run 12 tries on two seeds beside four seeds without it.
 
 ![Placement of run 11, seed 3](decode_run11_placement.png)
+
+## Run 12 (commit 3bde077 with `pnr/floorplan.py` as regions; seeds 1 to 4 without it, seeds 1 and 2 with it)
+
+This run adds the local reset copies, the register slices, the MAC's input slices and the ring-write slice to run 11. TRELLIS_COMB is 62,748 (75%) and TRELLIS_FF 56,715. No seed meets every clock, every routed seed passes the hold and crossing checks, and the run is worse than run 11 on clk_sys and clk_rx.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 104.92 | 95.87 fail | 105.71 | 87.80 fail |
+| clk_eng | 76.8 | 81.71 | 71.80 fail | 84.01 | 78.60 |
+| clk_mem | 122.88 | 127.88 | 121.39 fail | 126.25 | 125.83 |
+| clk_sys | 125.0 | 106.08 fail | 111.99 fail | 108.32 fail | 96.59 fail |
+| clk_adc | 51.2 | 179.37 | 189.21 | 175.32 | 176.93 |
+| clk_rx | 125.0 | 109.41 fail | 166.53 | 175.93 | 111.69 fail |
+
+Two things went wrong. First, yosys merged the reset copies: the keep sat on the register but not on its process, so opt_merge folded 13 of the 17 copies into four, one per clock, and one register again drove the scheduler and all eight engines (R49). The copies now keep their process too, and `syn/check_reset_copies.py` fails any image netlist in which a copy has no flip-flop of its own; it fails on this run's netlist. Second, the MAC and the shell's sample reader were drawn over the die on every failing seed, for example on seed 1:
+
+```
+clk_sys  u_mac.u_registers_reset.copy (26,5) -> (7,25) -> u_mac.u_transmit.a_constant (84,64)   5.75 ns on one net
+clk_sys  u_mac.u_response.closing (19,61) -> (12,7) -> match (36,88)                            5.59 ns on one net (seed 4)
+clk_rx   u_mac.u_receive commit -> buffer_write (7,12) -> (109,12)                               4.95 ns on one net (seed 4)
+clk_dsp  u_shell.sample_word_q (113,21) -> reader pieces_next (42,16) -> smp_q (100,6)           (seed 4)
+```
+
+The two seeds with regions never left the static placer's strict legalisation. After 40 minutes in "Strict legalising 76226 cells" they were stopped, and so were the two Interference seeds with the same regions. The placer gives each region's cells a place only at legalisation, after unconstrained cells have filled the boxes. Run 13 therefore binds only the hard blocks: each engine's, the channelizer's and the power unit's block RAMs and multipliers go to the sites nearest the middle of its box, and the logic stays free to gather around them. The static placer fixes hard blocks early and spreads logic along them, which is how single units were drawn out in runs 9 to 12.

@@ -56,3 +56,18 @@ clk_dsp  u_profiler code_chosen (57,61) -> (95,45) -> armed                     
 The merger's ready depends on the first flag of the word the report FIFO's block RAM offers it, so the RAM's clock-to-output and the merger's choice were in one cycle. Both FIFOs now feed the merger through stream slices, the ring-write stream is registered, and every unit takes a local reset copy and a register slice (commits ff75b8e and 3bde077), all for run 3. The scheduler's context RAM path is 0.3 ns short on seed 4 only.
 
 ![Placement of run 2, seed 4](interference_run2_placement.png)
+
+## Run 3 (commit 3bde077, seeds 1 and 2)
+
+Run 3 adds the reset copies, register slices and stream slices of the Decode image's run 12, including the FIFO slices before the record merger. TRELLIS_COMB is 59,476 (71%). Seeds 1 and 2 routed without regions and two seeds with the regions of `pnr/floorplan.py` were stopped in legalisation, as in Decode run 12. Both routed seeds pass the hold and crossing checks.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_dsp | 102.4 | 102.44 | 94.71 fail |
+| clk_eng | 76.8 | 82.52 | 83.40 |
+| clk_mem | 122.88 | 95.93 fail | 96.98 fail |
+| clk_sys | 125.0 | 104.16 fail | 97.94 fail |
+| clk_adc | 51.2 | 176.15 | 179.12 |
+| clk_rx | 125.0 | 184.67 | 197.82 |
+
+The record merger's path is gone, and clk_eng and clk_rx pass on both seeds. The reset copies were merged by yosys in this netlist as well (R49), so clk_sys still fails on the MAC's single reset copy spread over the die (seed 2: `u_mac.capture_reset` (73,4) to (26,11), 3.02 ns). clk_mem now fails on unit 14's register slice, which sits between the profiler's register bridge and the snapshot reader 52 columns away (`u_profiler_registers.unit_write` (49,55) to (101,52), 3.18 ns).
