@@ -461,4 +461,4 @@ The models are checked from this section by two model tests (``make -C model tes
 
 Each check was seen to fail on a planted value: ``test_spec_profiler --plant r3-whole-sample`` gives the cell a whole-sample phase one channel sample late and fails the accuracy and leak checks, ``--plant r31-withdraw`` withdraws instead of sending the remaining cell's start and fails the slot-bin and grid checks, ``test_spec_snapshot --plant snapshot-count`` skips a packet count and ``--plant snapshot-bucket`` fills the bucket too fast.
 
-The unit testbench (``verif/unit/prof``) builds each module with Verilator against its model and compares every record, trigger, request, capture unit and register read, with random stalls on ``sp_ready``, ``sq_ready`` and ``cap_ready``. The profiler cases are the R3 case (150 ms in ``test``, 2 s in ``make -C verif/unit/prof long``), the R31 case over 200 ms, and a synthetic case with updates of every kind in the first and last frame of a window, host phases of each mode, discards, both enable bits, the level trigger, a skipped frame, records held back across a window boundary, an epoch change, and ``rst_dsp`` and ``rst_mem`` alone in mid-window with a read and an update in the first cycle after each. The reader cases are the admission table, the 125- and 126-channel chains, the contention rows, a stale run with an odd window and an epoch change, and ``rst_mem`` in mid-packet with a read and a trigger in the first cycle after. Every port must be quiet in every cycle of its reset. Aging (768 windows, 3.5 s) is left to the model, because its RTL run would take about 15 minutes. The testbench itself was run with ``RTL_DIR`` and ``STANDIN_CPP`` pointing at stand-in modules outside the tree, which put the models behind DPI calls. It passed on them in 2 min 12 s on one core from a clean build (``taskset -c 0 make -C verif/unit/prof test``), and it failed on a stand-in with one record bit flipped (record 39) and on one with a header flag flipped (unit 9). The real modules will simulate more slowly than the stand-ins, so the 4-minute limit has to be confirmed when they land.
+The unit testbench (``verif/unit/prof``) builds each module with Verilator against its model and compares every record, trigger, request, capture unit and register read, with random stalls on ``sp_ready``, ``sq_ready`` and ``cap_ready``. The profiler cases are the R3 case (150 ms in ``test``, 2 s in ``make -C verif/unit/prof long``), the R31 case over 200 ms, and a synthetic case with updates of every kind in the first and last frame of a window, host phases of each mode, discards, both enable bits, the level trigger, a skipped frame, records held back across a window boundary, an epoch change, and ``rst_dsp`` and ``rst_mem`` alone in mid-window with a read and an update in the first cycle after each. The reader cases are the admission table, the 125- and 126-channel chains, the contention rows, a stale run with an odd window and an epoch change, a unit freed in the cycle of a later request of the next packet, and ``rst_mem`` in mid-packet with a read and a trigger in the first cycle after. Every port must be quiet in every cycle of its reset. Aging (768 windows, 3.5 s) is left to the model, because its RTL run would take about 15 minutes. The testbench itself was run with ``RTL_DIR`` and ``STANDIN_CPP`` pointing at stand-in modules outside the tree, which put the models behind DPI calls. It passed on them in 2 min 12 s on one core from a clean build (``taskset -c 0 make -C verif/unit/prof test``), and it failed on a stand-in with one record bit flipped (record 39) and on one with a header flag flipped (unit 9). The real modules will simulate more slowly than the stand-ins, so the 4-minute limit has to be confirmed when they land.

@@ -363,7 +363,7 @@ The table gives each case's wall time in ``make -C verif/tb BUILD=/work/main/bui
      - 46 to 56
      - all pass
 
-``tb_ci_int_snapshot`` is listed in ``tests/cases/tb_known_misses.txt``. Shortly after its counter reads of unit 14 at 19.7 ms the reader sends one packet too many: after packet 110 of the window comes a packet with the header of packet 109 and 320 ring words that match no packet of the window and start as the ring does at channel 88, time word 3570, and then packet 111. Without the reads of unit 14 the case passes, and so it does with them on the top level of commit 1fbd276, before ``register_slice`` was placed in front of ``profiler_unit``. The 1 s run (``runs/full_runs.md``, run 7) shows the same fault six times under the host's reads of ``STATUS``.
+``tb_ci_int_snapshot`` found a fault in the snapshot reader, which counted its packet buffers wrongly when a unit's last word left in the cycle that a later request of the next packet was accepted. The reader then sent a freed buffer again with its old header and a request of count 0, which the SRAM controller reads as 256 words. The unit case ``freed`` of ``verif/unit/prof`` now makes that coincidence on purpose.
 
 Flash update cases
 ------------------

@@ -547,9 +547,12 @@ module snapshot_reader (
             if (accepted || ending)
                 request_held <= 1'b0;
 
+            // A pop can fall in the cycle of any accepted request, the first
+            // of a packet or a later one, so the count is kept apart.
+            packets <= packets + {1'b0, accepted_q && request_new} - {1'b0, pop};
+
             if (accepted_q) begin
                 if (request_new) begin
-                    packets <= packets + 2'd1 - {1'b0, pop};
                     requested[request_slot] <= {1'b0, sq_count};
                     received[request_slot] <= 9'd0;
                     first_packet[request_slot] <= next_channel == 8'd0 && next_offset == 12'd0;
@@ -573,8 +576,7 @@ module snapshot_reader (
                     next_channel <= next_channel + 8'd1;
                 end else
                     next_offset <= next_offset + {4'd0, sq_count};
-            end else if (pop)
-                packets <= packets - 2'd1;
+            end
 
             if (pop) begin
                 head <= !head;

@@ -19,7 +19,7 @@ VFLAGS := --cc --exe --build -j 1 -Wall -Wno-DECLFILENAME -O3 --x-assign fast --
           -CFLAGS "-std=c++17 -O2 $(INCLUDES)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" -LDFLAGS "$(MODEL_LIB)"
 
 PROFILER_CASES := "--case r3 --ms 150 --seed 1" "--case r31 --ms 200 --seed 2" "--case updates --seed 3"
-READER_CASES   := table chain125 chain126 contention stale reset
+READER_CASES   := table chain125 chain126 contention stale reset freed
 
 all: test
 

@@ -90,7 +90,13 @@ public:
             if (top_->rg_request && top_->rg_write && !(command && top_->lt_valid && (top_->rg_write_data & 3) == 1))
                 model.write_register(int(top_->rg_address), top_->rg_write_data);
 
+            const bool unit_ends = top_->cap_valid && top_->cap_ready && top_->cap_last;
             if (top_->sq_valid && top_->sq_ready) {
+                const SnapshotWindow& window = model.window();
+                const uint64_t word = uint64_t(int(top_->sq_channel) - window.channel_first) * uint64_t(window.length) +
+                                      uint64_t(SnapshotReader::distance(top_->sq_time, window.time));
+                if (unit_ends && word % SnapshotReader::kPacketWords != 0)
+                    ++freed_with_request;
                 SnapshotRequest want;
                 const bool expected = model.request(want);
                 check(expected, "request the model would not issue");
@@ -102,7 +108,8 @@ public:
                 active_ = true;
                 port_channel_ = int(top_->sq_channel);
                 port_time_ = top_->sq_time;
-                port_left_ = int(top_->sq_count);
+                // A count of zero reads 256 words, as the controller's 8-bit counter does
+                port_left_ = top_->sq_count ? int(top_->sq_count) : 256;
                 port_first_ = true;
                 ++requests;
             }
@@ -247,6 +254,8 @@ public:
     double sq_probability = 0.8;
     double cap_probability = 0.75;
     bool cap_blocked = false;
+    bool align_units = false;
+    uint64_t freed_with_request = 0;
     uint64_t engine_period = 1009;
     uint64_t engine_length = 60;
 
@@ -346,6 +355,25 @@ private:
 
         top_->cap_ready = !cap_blocked && std::bernoulli_distribution(cap_probability)(random_);
 
+        // Hold the last word of a unit and the next request back until both can go in one cycle
+        if (align_units && !top_->rst) {
+            const bool request_ready = top_->sq_valid && !active_;
+            const bool last_ready = top_->cap_valid && top_->cap_last;
+            if (request_ready && last_ready) {
+                top_->sq_ready = 1;
+                top_->cap_ready = 1;
+                hold_ = 0;
+            } else if ((last_ready || (request_ready && top_->cap_valid)) && hold_ < kAlignHold) {
+                if (last_ready)
+                    top_->cap_ready = 0;
+                else
+                    top_->sq_ready = 0;
+                ++hold_;
+            } else if (!last_ready && !(request_ready && top_->cap_valid)) {
+                hold_ = 0;
+            }
+        }
+
         // Ring writes and positions, with empty ranges of epoch 0 for a while after a reset
         top_->pos_mem_update = 0;
         const uint64_t due = base_time_ + uint64_t(double(cycle - base_cycle_) / kCyclesPerTimeWord);
@@ -393,6 +421,8 @@ private:
     bool port_first_ = false;
     int tokens_ = 0;
     int credit_ = 0;
+    static constexpr int kAlignHold = 2000;
+    int hold_ = 0;
     std::deque<std::pair<uint64_t, Word>> pipe_;
     std::vector<uint64_t> unit_;
 };
@@ -500,6 +530,24 @@ void case_stale(uint64_t seed)
     bench.report();
 }
 
+// A unit's last word taken in the cycle a later request of the next packet is accepted
+void case_freed(uint64_t seed)
+{
+    Bench bench(seed, 30000);
+    bench.wait_position();
+    bench.engine_period = 0;
+    bench.align_units = true;
+    bench.window(0, 11, 400, -400);
+    bench.trigger();
+    bench.settle();
+    check(bench.freed_with_request >= 5, "a unit ended with a later request of a packet accepted only " +
+                                             std::to_string(bench.freed_with_request) + " times");
+    check(bench.units == 15, "15 units of a 12-channel window, " + std::to_string(bench.units) + " seen");
+    bench.compare_registers();
+    bench.report();
+    std::printf("  %llu units ended in the cycle of a later request\n", (unsigned long long)bench.freed_with_request);
+}
+
 // rst_mem in mid-packet: ports quiet, a read and a trigger in the first cycle after, then a window read whole
 void case_reset(uint64_t seed)
 {
@@ -548,6 +596,7 @@ int main(int argc, char** argv)
     run("contention", [&] { case_contention(seed); });
     run("stale", [&] { case_stale(seed); });
     run("reset", [&] { case_reset(seed); });
+    run("freed", [&] { case_freed(seed); });
     if (!known) {
         std::printf("FAIL: unknown case %s\n", name.c_str());
         return 1;

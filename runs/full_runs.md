@@ -136,6 +136,6 @@ snapshot: reader counters 0x010 to 0x017: 1 0 0 0 0 77199 0 491, MAC capture pac
 | Type-5 (slot power) records | 6,880, every one equal to the profiler model's on `sp_*` and in the reports | |
 | Slot phase updates | 840, each one the model's scheduler made, none within 100 samples of a window start | |
 
-The chain of 125 channels held the reader's cap for the whole second while the sync-burst and C/I engines fetched, and no job missed its deadline. Three of the failures are the faded-cell type-1 records of runs 3 and 5 (cells 12 and 2, 253 to 348 samples from the truth), which the model makes too. The other 396 come from six capture packets, at 209.0, 209.1, 227.5, 333.6, 587.5 and 721.5 ms, each inserted after the packet it should follow: it carries the header of the packet before last and ring words that match no packet of its window, and the packet due then follows it, so every window still arrives whole. The same fault shows in the CI case `tb_ci_int_snapshot` a little after its counter reads of unit 14, where the extra packet's words start as the ring does at channel 88, time word 3570, 192 words after the packet that was due. That case passes when the host does not read unit 14, and it passes with its reads on the top level of commit 1fbd276, before `register_slice` was placed at unit 14, so the fault follows a register read of unit 14 during a running snapshot. It is listed in `tests/cases/tb_known_misses.txt`.
+The chain of 125 channels held the reader's cap for the whole second while the sync-burst and C/I engines fetched, and no job missed its deadline. Three of the failures are the faded-cell type-1 records of runs 3 and 5 (cells 12 and 2, 253 to 348 samples from the truth), which the model makes too. The other 396 come from six capture packets, at 209.0, 209.1, 227.5, 333.6, 587.5 and 721.5 ms, each inserted after the packet it should follow: it carries the header of the packet before last and ring words that match no packet of its window, and the packet due then follows it, so every window still arrives whole. The same fault shows in the CI case `tb_ci_int_snapshot` a little after its counter reads of unit 14, where the extra packet's words start as the ring does at channel 88, time word 3570, 192 words after the packet that was due. That case passes when the host does not read unit 14, and it passes with its reads on the top level of commit 1fbd276, before `register_slice` was placed at unit 14, so the fault follows a register read of unit 14 during a running snapshot. The cause was found afterwards in the reader's packet-buffer count, which missed a buffer freed in the cycle that a later request of the next packet was accepted, and the register slice only moved the back-pressure that lines the two up. The reader is now fixed and the unit case `freed` makes that coincidence; this run has not been repeated since.
 
 The summary's snapshot section was missing from the first summary of this run, because the script reused a variable name. It was written again from the same log and record file with the fixed script. The 5 s run was not made for this image, and neither was a run with the level trigger, which the case does not arm.
