@@ -14,7 +14,7 @@ The test command, which CI runs through `.ci/run`, is:
 make -j$(nproc) ci
 ```
 
-It lints both top levels against the waiver list `verif/lint/waivers.csv` (any other message fails), runs the bit-exact model's unit tests, runs every unit testbench and the Decode image's top-level Verilator scenarios side by side, synthesizes the shell and both images, packs them for the device, checks every pin against the package database and the bank plan, shows the hold check failing on a design with a hold violation, runs the host program's update tests and runs the planted-bug check. `build/` holds every output and is not committed.
+It lints both top levels against the waiver list `verif/lint/waivers.csv` (any other message fails), runs the bit-exact model's unit tests, runs every unit testbench and the top-level Verilator scenarios of both images side by side (with the PPS latency of the two images compared record by record), synthesizes the shell and both images (failing if yosys merged any local reset copy), packs them for the device, checks every pin against the package database and the bank plan, shows the hold check failing on a design with a hold violation, runs the host program's update tests and runs the planted-bug check. `build/` holds every output and is not committed.
 
 Targets outside CI:
 
@@ -24,6 +24,7 @@ Targets outside CI:
 | `make flash` | the flash image of a golden and a primary bitstream (`ecpmulti` and the jump page) with its checks against the flash map and boot rules |
 | `make model` | the register protocol's Murphi models (needs the `rumur` package) |
 | `make -C verif/tb full` | the 1 s and 5 s 40-cell runs of the whole Decode image in Verilator (about 20 minutes and 1.5 hours on one core) |
+| `make -C verif/tb full-int` | the 1 s 40-cell run of the whole Interference image with snapshots at the link's cap (about 40 minutes on one loaded core) |
 | `make -C verif/tb netlist-smoke`, `fourstate` | the synthesized netlist against the RTL, and the Icarus four-state run |
 | `make -C model` then `build/model/bin/akebia_stats` | the identification statistics of `runs/identification.md` |
 
@@ -34,17 +35,19 @@ Figures below come from the runs named with them, on the commits they give.
 | Item | State | Figure and source |
 |---|---|---|
 | Decode image RTL (shell, channelizer, power unit and tone detector, scheduler, 4 sync-burst engines, 4 BCCH engines, MAC and packetizer, register endpoint) | built at full size | unit testbenches pass against the bit-exact model (`make unit`) |
-| Interference image RTL (the same shared parts, 4 C/I engines, slot-power profiler and snapshot reader, record merger) | built at full size, synthesized and packed, not simulated at the top level | unit testbenches `unit-ci` and `unit-prof` pass against the models (commit 6aa593d) |
+| Interference image RTL (the same shared parts, 4 C/I engines, slot-power profiler and snapshot reader, record merger) | built at full size | unit testbenches pass against the models; top-level scenarios below |
 | BCCH engine | built | `make unit-bcch`: no mismatch with the model over 208 interleaved blocks of 48 cells, failed and missing positions at every position, timeouts, supersedes, an epoch change, a full queue and a reset |
-| C/I engine | built | `make unit-ci`: 241 of 241 against the model; accuracy in `runs/ci_accuracy.md`, three of four targets met |
-| Slot-power profiler and snapshot reader | built | `make unit-prof`: 9 of 9 cases against the models (R3, R31, phase updates, admission, continuous capture, contention, stale words, resets) |
-| Host program and flash update | built | `make host-test` (in CI): whole update verified, updates cut by a lost link and by an endpoint reset leave the golden image and the jump page unchanged; `make flash` checks the flash image |
-| Top-level scenarios, Decode image | 17 of 17 pass | `make tb` on commit 7acef6b, among them `bcch` (SI1 to SI4 of four cells through the whole image, every record equal to the model's), `reset_mem_bcch` (a clk_mem reset alone with four blocks open, R15), drifting clocks and a reset of every domain alone |
+| C/I engine | built, all four accuracy targets met | `make unit-ci`: 241 of 241 against the model; with the interference measured over the whole burst the spread at 9 dB with an adjacent carrier is 0.83 and 0.88 dB (static, TU50) against 1.5 dB, and seed 2 also meets every target (`runs/ci_accuracy.md`, commit 1b480fc) |
+| Slot-power profiler and snapshot reader | built | `make unit-prof`: 10 of 10 cases against the models (R3, R31, phase updates, admission, continuous capture, contention, stale words, resets, a buffer freed in the cycle of the next packet's request) |
+| Host program and flash update | built | `make host-test` (in CI): whole update verified, updates cut by a lost link and by an endpoint reset leave the golden image and the jump page unchanged; top-level cases `update_complete`, `update_link_erase`, `update_link_program`, `update_reset` and `update_reset_header` run the host's own update code through each image's flash pins (a 4-page image in one block); `make flash` checks the flash image |
+| Top-level scenarios, Decode image | 22 of 22 pass | `make tb` (`make -C verif/tb test`, 45 of 45 cases of both images with the PPS comparison), among them `bcch` (SI1 to SI4 of four cells through the whole image, every record equal to the model's), `reset_mem_bcch` (a clk_mem reset alone with four blocks open, R15), drifting clocks, a reset of every domain alone and the five flash update cases |
+| Top-level scenarios, Interference image | 23 of 23 pass | `make -C verif/tb test` with the snapshot reader's fix: `int_cells` (C/I and slot-power records of six cells equal to the models), `int_snapshot` (125 channels at the 25 Mwords/s cap while the engines fetch, every capture word equal to the model's ring, packets in sequence, no window cut, no deadline miss), the 20 shared cases and `pps_compare` (PPS to timestamp latency equal in both images on all 8 timed records, 0 samples apart) |
+| Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | 3 listed truth failures and the snapshot fault | `runs/full_runs.md`, run 7 (working tree on commit ff75b8e): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s, fetches 0.119 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; 396 failures come from six occurrences of the snapshot fault |
 | Full-length run of the whole Decode image, 1 s of 40 cells | every record equal to the model's, 3 listed failures | commit d395a0c (`runs/full_runs.md`, run 5): 40 of 40 cells identified on the model's bursts, 166 type-3 records, no deadline miss, SRAM writes 51.200 M words/s; three faded-cell type-1 records lie beyond the testbench's 240-sample truth tolerance, and the model makes the same three |
 | Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
-| System information within 5 s, 40 cells at 9 dB or more, model | met static, not met faded | 740 of 740 static and 730 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.37 s, worst 1.91 and 4.69 s; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, on commit 8c51152's model and before it) |
-| ADC clock at the +-50 ppm tolerance, model | identification met, system information as at 0 ppm | 370 of 370 identified within 1 s at each end; SI 370 of 370 static and 366 and 367 of 370 faded (`runs/identification.md`, `runs/system_information.md`) |
+| System information within 5 s, 40 cells at 9 dB or more, model | met static, 739 of 740 faded | 740 of 740 static and 739 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.31 s, worst 1.91 and 3.89 s, with soft values weighted by each burst's residual; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, commit 5618cb4) |
+| ADC clock at the +-50 ppm tolerance, model | identification met, faded SI not measured with the kept engine | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded 366 and 367 of 370 before the weighting, 370 of 370 at each end with weighting and combining (combining is in the model only), and not run with weighting alone (`runs/identification.md`, `runs/system_information.md`) |
 | Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | runs 9 and 10 (`runs/decode_pnr.md`) at 62,397 TRELLIS_COMB (74%): the best seed, run 9 seed 3, misses clk_sys only (110.02 MHz); run 10 seeds 1 and 2 miss clk_sys, clk_mem and clk_rx or clk_eng and clk_dsp. The paths are reset nets and units that the static placer splits across the die |
 | Decode main path without the BCCH engines, every clock | met on seeds 1, 2 and 3 of run 8 | commit fc45eaf; the committed seed 2 packs, seed 4 misses clk_mem (112.33 MHz) |
 | Whole Interference image placed and routed | not met | run 1 on commit 6aa593d (`runs/interference_pnr.md`) at 59,154 TRELLIS_COMB (70%): all four seeds miss clk_dsp (92.6 to 101.0 MHz), clk_mem (88.8 to 108.6) and clk_sys (82.7 to 97.2); hold and crossings pass |
@@ -54,7 +57,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
 | Planted-bug check | 10 of 12 rows caught, 2 shown equivalent | `verif/mutation/table.csv`, rows in the shell, MAC, power unit, sync-burst, BCCH and C/I engines, profiler and scheduler (commit 8c51152, 308 s) |
 | Four-state check, whole Decode image in Icarus | passes | `make -C verif/tb fourstate` on commit d395a0c (with the BCCH engines), 24,814 pin changes, no unknown pin in the 50 us after release |
-| Netlist smoke test | passes | `make -C verif/tb netlist-smoke` on commit e55d21a (Decode main path): the synthesized netlist and the RTL give equal summaries and records on the cells case (21.5 ms, 519 model records, 8 cells identified) |
+| Netlist smoke test | passes | `make -C verif/tb netlist-smoke` on commit 3bde077 (the whole Decode image with its BCCH engines): the synthesized netlist and the RTL give equal summaries and records on the cells case (21.5 ms, 519 model records, 8 cells identified, 1,044,829 ring words checked, 22 minutes for the netlist) |
 
 Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
 
@@ -64,8 +67,8 @@ Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
 | Power unit and tone detector | 3,905 (4,000) | 148.8 (136.5) |
 | Scheduler, with kinds 2 and 3 | 5,013 (3,000) | 109.1 and 105.4 (102.4) |
 | Sync-burst engine | 4,211 (2,800) | 109.7 (102.4) |
-| BCCH engine | 4,952 TRELLIS_COMB, 9 DP16KD, 2 MULT18X18D (5,000, 10, 8) | 115.3 and 118.5 (102.4) |
-| C/I engine | 2,615 TRELLIS_COMB, 3 DP16KD, 2 MULT18X18D (4,300, 5, 6) | 121.6 and 125.5 (102.4) |
+| BCCH engine | 5,064 TRELLIS_COMB, 9 DP16KD, 2 MULT18X18D (5,000, 10, 8) | 111.9 and 107.4 (102.4) |
+| C/I engine | 4,946 TRELLIS_COMB, 4 DP16KD, 4 MULT18X18D (4,300, 5, 6) | 110.1 and 121.0 (102.4) |
 | MAC and packetizer | 3,302 LUT4 (3,000) | clk_sys 170.6 and 170.2, clk_rx 188.8 and 207.1 (167) |
 | Register endpoint | 1,484 | 168.0 (167) |
 | Shell, in a pinned harness | about 6,160 (3,900) | clk_mem 125.1 and 132.4 (163.9), clk_sys 164.4 and 166.3 (166.7) |
@@ -75,18 +78,18 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 ## Known issues
 
 - The whole Decode image does not meet every clock: at 62,397 TRELLIS_COMB (74% of the device, against the mission's 50,600 LUTs) runs 9 and 10 miss clk_sys on every seed and clk_mem, clk_rx, clk_eng or clk_dsp on some (best: run 9 seed 3, clk_sys 110.02 MHz). The worst paths are reset nets crossing the die (`rst_sys`, `rst_rx`, and `rst_eng` until the engines' copies were kept apart in commit ff44f4b, not yet routed), the register bus into the SRAM controller, and units that the static placer splits into two patches. HeAP did not finish placement within 45 minutes on this netlist. Floorplanning the engines and a pipelined register bus are the next steps.
-- The image is over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on) and the MAC (3,302 against 3,000, no waste found in one pass). The BCCH engine (4,952 of 5,000) and the C/I engine (2,615 of 4,300) are within theirs.
-- The Interference image is synthesized, packed and pin-checked, but has no top-level testbench yet: its C/I, slot-power and snapshot records are checked only by the unit testbenches, the shared cases are not run on it, the PPS latency of the two images has not been compared, and its 1 s full run has not been made. The top-level flash update cases are not built (the host tests run the update against a flash model; the hooks are in `doc/host.rst`).
-- System information within 5 s is missed for 10 of 740 faded cells in the model (each lacked SI1 or SI2, which come once in eight multiframes; 6.4% of faded blocks fail the fire code at 9.5 to 11.9 dB). Soft combining of a failed block with its repetition is the next fix to try; one attempt (scheduling) so far. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
+- Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), the C/I engine (4,946 against 4,300, since its burst-wide measurement added a trellis, a second interpolation pass and a drift term) and the BCCH engine (5,064 against 5,000 with the soft-value weighting).
+- The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run (run 7 of `runs/full_runs.md`) was made before the snapshot reader's packet-buffer count was fixed and shows that fault six times; it has not been repeated.
+- System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs have not been made. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
 - The full-length runs fail on faded-cell type-1 records 245 to 362 samples from the truth, beyond the testbench's 240-sample tolerance (4.4 standard deviations of the engine's timing error), because block mode decodes each faded cell about 20 times a second instead of once. The model makes the same records. These stay listed failures.
-- The C/I engine misses its spread target at 9 dB with an adjacent carrier (2.3 dB against 1.5 dB), because the adjacent carrier's power over the 26 training bits differs from its whole-burst mean by about 2 dB, which a measurement on the training sequence cannot follow (`runs/ci_accuracy.md`). Two attempts so far.
+- A C/I job with a burst found now takes about 12,700 cycles (2,700 before), 0.7% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
 - The BCCH engine takes 14,423 cycles per burst and 11,883 per decode against the section's budget of 13,040 and 9,844, well inside the deadline margin.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz), the sync-burst engine and, on two of four seeds, the profiler and snapshot reader are short of a third above their clocks.
 - A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region, and its placement is not yet frozen between images.
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36), and at the +-50 ppm ADC tolerance outer channels sit up to 1.28 kHz off (R40).
-- The netlist smoke test last ran on the Decode main path (commit e55d21a), not yet on the image with the BCCH engines. Top-level line coverage is not measured.
+- The netlist smoke test has not run on the Interference image. Top-level line coverage is not measured.
 - The `--timing` build of the testbench (kept for the netlist smoke test) still runs the ADC clock 12.8 ppm slow, because the behavioural PLL model measures its input in whole picoseconds; the default edge-clocked build does not.
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
-- Open review findings: R24 (packetizer part), R27 (restarts back to back), R40, R41, R43 to R48 (see `doc/design_review.rst`).
+- Open review findings: R24 (packetizer part), R27 (restarts back to back), R40, R41, R43 to R48, R52 to R54 (see `doc/design_review.rst`).
 - CI took about 10 minutes on this machine (clean clone, `.ci/run`, commit 6aa593d); the planted-bug rows added since take about 3 minutes more.
