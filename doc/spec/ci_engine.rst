@@ -54,7 +54,7 @@ The fetch request, the grid and the oscillator are those of a tracking job of th
 Channel estimate
 ~~~~~~~~~~~~~~~~
 
-The training correlation and the choice of the window ``l*`` are those of the BCCH engine (Channel estimate): ``c(l)`` over the 16 middle training bits 66 to 81 for ``l`` = 0 to 24, ``h(l) = (c(l) + 8) >> 4`` and the five-tap window of largest energy for ``l`` = 0 to 16. The taps are ``g_k = h(l* + 2 k)``. The taps and samples that the sums below use stay at the interpolator's scale, 4 times the 12-bit sample, because the 9-bit values of the equalizing engines limit the sync-burst engine's SNR to about 17 dB. Only the trellis works on 9-bit copies (Decisions).
+The training correlation and the choice of the window ``l*`` are those of the BCCH engine (Channel estimate): ``c(l)`` over the 16 middle training bits 66 to 81 for ``l`` = 0 to 24, ``h(l) = (c(l) + 8) >> 4`` and the five-tap window of largest energy for ``l`` = 0 to 16. The taps are ``g_k = h(l* + 2 k)``. A window energy is below 10 x 19,501^2 (see the bound on ``r`` below), under 2^32, so the windows are compared in 32 bits. The taps and samples that the sums below use stay at the interpolator's scale, 4 times the 12-bit sample, because the 9-bit values of the equalizing engines limit the sync-burst engine's SNR to about 17 dB. Only the trellis works on 9-bit copies (Decisions).
 
 Detection and SNR
 ~~~~~~~~~~~~~~~~~
@@ -72,7 +72,7 @@ The SNR is the uncorrected training ratio, ``SNR = ((L(S) - L(W)) * 771) >> 8`` 
 Decisions
 ~~~~~~~~~
 
-The data bits are decided as the BCCH engine equalizes a burst (its Channel estimate, and Equalizer and soft bits). The scale ``s`` comes from the window energy ``E(l*)``, the taps and the samples of bits 4 to 147 are rounded and saturated to 9 bits, and the sync-burst engine's 16-state trellis runs backward from bit 60 to bit 0, starting in the state of training bits 61 to 64, and forward from bit 87 to bit 147, starting in the state of bits 83 to 86. Each half is traced back from the better of states 0 and 8. Together with the training bits that gives ``x_n`` for bits 0 to 147. There are no soft bits. The 9-bit values serve the decisions only. Everything below uses the full-scale taps and samples.
+The data bits are decided as the BCCH engine equalizes a burst (its Channel estimate, and Equalizer and soft bits). The scale ``s`` comes from the window energy ``E(l*)``, the taps and the samples of bits 4 to 147 are rounded and saturated to 9 bits, and the sync-burst engine's 16-state trellis runs backward from bit 60 to bit 0, starting in the state of training bits 61 to 64, and forward from bit 87 to bit 147, starting in the state of bits 83 to 86. Each half is traced back from the better of states 0 and 8. Together with the training bits that gives ``x_n`` for bits 0 to 147. There are no soft bits. The branch replica of a trellis step depends only on the taps and the five bits of the branch, so the engine forms all 32 replicas once per burst, ``sum_k (1 - 2 p_k) g_k`` over the 9-bit taps for each pattern ``p``, and keeps them in the sample memory beside the 9-bit taps and samples. The 9-bit values serve the decisions only. Everything below uses the full-scale taps and samples.
 
 Burst residual and C/I
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -102,6 +102,8 @@ which takes off 0.31 dB at 3 dB and 0.5 dB at 0 dB, and is saturated at -32768. 
 The detection on the training bits does not bound the burst's sums. A burst whose ``21 S - 5 W'`` is zero or below (``W'`` at least 4.2 ``S``, no carrier left in the estimate) is therefore not found either, with status 4 and a C/I of -32768, but with the SNR, power and lag of its training bits.
 
 The widths follow from the bound on the parts of ``r``, which also bounds a tap. A rebuilt part is below 97,090 and a residual part below 116,508, so the burst's ``S`` stays below 2.7e12 and ``W`` below 3.9e12, under 2^42, and the unsigned 44-bit accumulators never wrap. ``21 S - 5 W'`` and ``16 W'`` are formed in one 48-bit register. A part of ``u`` stays below 53,476, within 18 bits, ``A`` below 1.8e12 in each part and ``B`` below 8.1e11, under 2^40.
+
+The engine has two accumulators and five sums, so it rebuilds the burst four times and keeps the sums of one pass each time. Pass 0 gives the signs of ``A_I`` and ``A_Q``, pass 1 subtracts the products of a negative part and so gives ``|A_I|`` and ``|A_Q|``, pass 2 gives ``B`` and pass 3 gives ``S`` and ``W``. The shift ``m`` is read from the logarithm of ``|A_I| | |A_Q|``: with ``e = L(|A_I| | |A_Q|) >> 8``, ``m = e - 16`` when ``e`` is 16 or more and 0 otherwise. Each part is shifted left by ``31 - m`` in the 48-bit register, which leaves ``|A| >> m`` in bits 47 to 31, and squared in the pipeline. ``D`` is then formed by restoring division in the same register, one quotient bit every two cycles over ``35 + 2 m`` bits, and ``B`` = 0 is found by the logarithm. For example, ``|A_I|`` = 300,000 and ``|A_Q|`` = 70,000 give ``e`` = 18 and ``m`` = 2, and the squared parts are 75,000 and 17,500.
 
 Three examples:
 
@@ -317,24 +319,26 @@ Budget
      - 78
    * - total per job without a burst
      - 2,646 (34 us)
-   * - burst samples, 145 slots of 19 cycles, and the advance to ``l*``
-     - 2,771
+   * - burst samples, 145 slots of 20 cycles, and the advance to ``l*``
+     - 2,916
    * - scale, 9-bit taps and 144 9-bit samples
      - 310
-   * - training bits and 122 trellis steps of 45 cycles
-     - 5,516
+   * - branch replicas, 32 patterns x 5 taps x I and Q
+     - 330
+   * - training bits and 122 trellis steps of 46 cycles
+     - 5,638
    * - traceback, 122 steps of 4 cycles
      - 488
-   * - rebuilt burst, sums and drift products over 141 bits
-     - 725
-   * - drift share, logarithms and C/I
-     - 240
+   * - rebuilt burst over 141 bits, four passes of 725
+     - 2,900
+   * - shift, squares and division of the drift share, logarithms and C/I
+     - 400
    * - total per job with a burst found
-     - 12,696 (165 us)
+     - 15,628 (204 us)
 
-The measured jobs of the unit testbench take 12,729 cycles on average with a burst found (see Verification).
+The measured jobs of the unit testbench take 15,663 cycles on average with a burst found (see Verification). The system model charges the table's 15,628 cycles for a found burst (``CiEngine::kJobCycles`` and ``kBurstCycles``).
 
-The engines take 170 jobs per second between them, so each is busy about 0.7% of the time, and the scheduler's deadline bound (1.5 ms per job) holds with a wide margin.
+The engines take 170 jobs per second between them, so each is busy about 0.9% of the time, and the scheduler's deadline bound (1.5 ms per job, 115,200 cycles) holds with a wide margin.
 
 .. list-table::
    :header-rows: 1
@@ -345,24 +349,24 @@ The engines take 170 jobs per second between them, so each is busy about 0.7% of
      - Use
    * - LUT4
      - 4,300
-     - 4,946 out of context (``runs/ci_ooc.md``, run 7), over the budget by 646, because the budget was taken from the sync-burst engine without its trellis
+     - 3,755 out of context (``runs/ci_ooc.md``, run 8), 545 under the budget. Run 7 took 4,946, because the budget was taken from the sync-burst engine without its trellis, and run 8 spends cycles instead.
    * - DP16KD
      - 5
-     - interpolator and sine ROM 1, fetched words 1, samples (half-bit, correlation, burst and 9-bit) 1, survivors and decided bits 1, one spare
+     - interpolator and sine ROM 1, fetched words 1, samples (half-bit, correlation, burst, 9-bit samples and taps, branch replicas) 1, survivors and decided bits 1, one spare
    * - MULT18X18D
      - 6
      - 2 in the datapath, as the sync-burst engine, and 2 for the drift products
    * - Clock
      - 76.8 MHz
-     - closed out of context at 102.4 MHz (110.05 and 121.04 MHz on two seeds)
+     - closed out of context at 102.4 MHz (113.88 and 110.51 MHz on two seeds)
 
 Verification
 ------------
 
 ``model/tests/test_spec_ci_engine.cpp`` checks the model's logarithm, ratios, power, fetch window, record and report packing and registers against values worked from this section (among them the three examples of ``W'`` and the C/I and the drift share above, the knee and its saturation, the rule 21 S > 5 W', the detection bound at ``S`` = 301 and 300 for ``W`` = 200, and a ``W'`` of 0 that gives 32767 while the SNR stays finite), the grid samples of a constant input at 0 and 1000 Hz, the training part recomputed from the grid samples, and three generator bursts. For every found generator burst it recomputes the burst's ``S``, ``W``, ``A`` and ``B`` from the decided bits, taps and burst samples of the trace and the C/I from them, and it checks that a clean burst's decisions leave ``S / W`` above 20 dB.
 
-``make -C verif/unit/ci test`` lints the RTL, builds it with Verilator and runs 240 jobs against the model (``BURSTS=n`` and ``SEED=n`` for others). The bursts come from ``CiStimulus`` (``model/src/ci_stimulus.h``) with the three kinds of interference above, static and TU50, at C/I steps from -5 to 30 dB, with a random channel, BSIC, level, frequency and timing. ``jb_kind``, ``jb_slot`` and ``jb_burst`` are random. Every fetch request (time, count, channel and tag), every record word with ``er_first`` and ``er_last``, register 6 after every job and the timing of every timeout are compared, and register reads all through each job must return the value before or after it. One job in 15 is noise alone. One job in 20 gets a stale word, one a fetch that is taken and never answered (its words follow with the old tag during the next job), one a request that is never taken, and one a reset 1 to 12,600 cycles after acceptance, which can fall in any step of a job with a burst. During the reset the ports must be quiet as stated above, and in the first cycle after it a counter is read and the job is offered again. Words with foreign tags are mixed into every fetch and every port stalls at random. A run of 120 jobs or more fails unless some measured job has the floor taken off ``W - D``, some has ``W'`` clamped at a quarter, some reads below the knee, some has a drift sum of 2^17 or more, and some job with ``W < S <= 1.5 W`` is not found. At the end every register is read, writes that must not clear are made, and the counters are cleared and read again. A missing ``rtl/engine/ci_engine.v`` fails the run.
+``make -C verif/unit/ci test`` lints the RTL, builds it with Verilator and runs 240 jobs against the model (``BURSTS=n`` and ``SEED=n`` for others). The bursts come from ``CiStimulus`` (``model/src/ci_stimulus.h``) with the three kinds of interference above, static and TU50, at C/I steps from -5 to 30 dB, with a random channel, BSIC, level, frequency and timing. ``jb_kind``, ``jb_slot`` and ``jb_burst`` are random. Every fetch request (time, count, channel and tag), every record word with ``er_first`` and ``er_last``, register 6 after every job and the timing of every timeout are compared, and register reads all through each job must return the value before or after it. One job in 15 is noise alone. One job in 20 gets a stale word, one a fetch that is taken and never answered (its words follow with the old tag during the next job), one a request that is never taken, and one a reset 1 to 15,600 cycles after acceptance, which can fall in any step of a job with a burst. During the reset the ports must be quiet as stated above, and in the first cycle after it a counter is read and the job is offered again. Words with foreign tags are mixed into every fetch and every port stalls at random. A run of 120 jobs or more fails unless some measured job has the floor taken off ``W - D``, some has ``W'`` clamped at a quarter, some reads below the knee, some has a drift sum of 2^17 or more, and some job with ``W < S <= 1.5 W`` is not found. At the end every register is read, writes that must not clear are made, and the counters are cleared and read again. A missing ``rtl/engine/ci_engine.v`` fails the run.
 
-The target also runs the four-state check of ``ci_reset_tb.v`` in Icarus. On the current RTL all 240 jobs and the final register check pass (149 measured, 23 stale, 21 timed out, 47 not found, 13 resets), taking 48 s on one core from an empty build folder. The floor was taken off ``W - D`` in 126 measured jobs and clamped in 23, 36 read below the knee, every measured job had a drift sum of 2^17 or more, and 10 jobs fell between ``W`` and ``1.5 W``. A measured job took 12,729 cycles on average and at most 12,886 with the testbench's fetch stalls. With ``BURSTS=600 SEED=3`` all 600 jobs pass (mean 12,722, largest 12,872 cycles). ``make -C verif/unit/ci plant`` runs four faults, each of which was caught: three in a wrapper around a renamed copy of the engine (a flipped record bit, ``fq_time`` plus one, ``jb_ready`` high in reset) and one inside the copy, where the drift term's ``u`` is taken a cycle early.
+The target also runs the four-state check of ``ci_reset_tb.v`` in Icarus. On the current RTL all 240 jobs and the final register check pass from an empty build folder (149 measured, 23 stale, 21 timed out, 47 not found, 12 resets). The floor was taken off ``W - D`` in 126 measured jobs and clamped in 23, 36 read below the knee, every measured job had a drift sum of 2^17 or more, and 10 jobs fell between ``W`` and ``1.5 W``. A measured job took 15,663 cycles on average and at most 15,808 with the testbench's fetch stalls. With ``BURSTS=600 SEED=3`` all 600 jobs pass (mean 15,658, largest 15,819 cycles). ``make -C verif/unit/ci plant`` runs four faults, each of which was caught: three in a wrapper around a renamed copy of the engine (a flipped record bit, ``fq_time`` plus one, ``jb_ready`` high in reset) and one inside the copy, where the drift term's ``u`` is taken a cycle early.
 
 Not covered: a reset while the record is being sent, a register request during reset, a fetch window that wraps the 40-bit time word, a gain step of more than one code inside the window, and in the RTL a burst whose 21 S - 5 W' is not positive (one burst in about 17,000 of the accuracy runs), a drift sum below 2^17 and a ``B`` of 0, which only the model's tests reach.

@@ -97,7 +97,7 @@ public:
     static constexpr int kPowerBase = 9728;
     // Budget of a job without the burst pass, and what a found burst adds
     static constexpr int kJobCycles = 2646;
-    static constexpr int kBurstCycles = 10050;
+    static constexpr int kBurstCycles = 12982;
 
     static SchFetch fetch_request(const CiJob& job);
 

@@ -78,7 +78,7 @@ module ci_engine (
                      OP_DRIFT = 4'd14, OP_MAGNITUDE = 4'd15;
 
     // Sequencer states, one-hot. Each name is the index of its bit.
-    localparam integer STATES = 49;
+    localparam integer STATES = 47;
     localparam integer
         S_IDLE = 0, S_SETUP0 = 1, S_SETUP1 = 2, S_SETUP2 = 3, S_REQUEST = 4, S_FETCH = 5,
         S_NCO = 6, S_NCO_DONE = 7, S_ADVANCE = 8, S_INTERP = 9, S_CORR = 10, S_SCAN = 11,
@@ -88,8 +88,7 @@ module ci_engine (
         S_DRAIN = 26, S_LOG = 27, S_BURST_SETUP = 28, S_BURST_ADVANCE = 29, S_SCALE_SETUP = 30,
         S_SCALE = 31, S_SCALE_TAPS = 32, S_SCALE_PASS = 33, S_TRAIN_BITS = 34, S_EQ_START = 35,
         S_EQ_OBSERVE = 36, S_EQ_BRANCH = 37, S_EQ_STEP = 38, S_EQ_WAIT = 39, S_EQ_SAVE = 40,
-        S_TRACE = 41, S_BITS_LOAD = 42, S_BURST_RESIDUAL = 43, S_CI_KNEE = 44, S_DRIFT_ABS = 45,
-        S_DRIFT_NORMALIZE = 46, S_DIVIDE_SETUP = 47, S_DIVIDE = 48;
+        S_TRACE = 41, S_BITS_LOAD = 42, S_BURST_RESIDUAL = 43, S_CI_KNEE = 44, S_DRIFT = 45, S_REPLICA = 46;
 
     integer k;
 
@@ -131,7 +130,7 @@ module ci_engine (
     reg [25:0] code;
 
     reg [STATES-1:0] state;
-    reg [4:0] combine_step;
+    reg [5:0] combine_step;
     // Scalar register of the logarithm and of the sums 21 S - 5 W' and 16 W', which need
     // four bits above the accumulators
     reg [47:0] scalar_a;
@@ -192,13 +191,15 @@ module ci_engine (
     reg half_b, half_c;
     reg sign_b, sign_c, sign_d;
     reg write_b, write_c, write_d, write_e, write_f, write_g;
+    reg hold_b, hold_c, hold_d, hold_e, hold_f, hold_g;
     reg [8:0] index_b, index_c, index_d, index_e, index_f, index_g;
-    reg [4:0] bits_b;
+    reg wide_b, wide_c, wide_d;
 
     reg [3:0] issue_op;
     reg issue_clear, issue_last, issue_negate, issue_quadrature, issue_half, issue_sign, issue_write;
+    reg issue_hold;
     reg [8:0] issue_index;
-    reg [4:0] issue_bits;
+    reg issue_wide;
 
     reg scan_check, scan_compare, scan_update, scan_greater;
     wire pipe_busy = (issue_op != OP_NONE) || (op_b != OP_NONE) || (op_c != OP_NONE) ||
@@ -210,7 +211,7 @@ module ci_engine (
     reg [35:0] raw_held;
     reg [35:0] sample_held;
     reg [15:0] rom_held;
-    reg signed [11:0] x_i, x_q;
+    reg signed [11:0] x_sample;
     reg signed [15:0] coefficient;
     reg signed [17:0] data_i, data_q;
     reg signed [15:0] sine, cosine;
@@ -234,63 +235,45 @@ module ci_engine (
     // Drift term. u = (t y) >> 8 for t = 2 n - 147 is taken from a multiplier beside the
     // pipeline, and u and the error are held for the three drift operations of each bit. Their
     // operands reach stage D in cycles 6 to 8 of the bit, so u is taken in cycle 3 of it.
+    // The burst loop runs four times and each run keeps only its own sums in acc0 and acc1:
+    // A in pass 0 for its signs, |A| in pass 1, B in acc1 in pass 2, and S and W in pass 3.
     reg signed [8:0] drift_t;
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [26:0] drift_product_i, drift_product_q;
     /* verilator lint_on UNUSEDSIGNAL */
     reg signed [17:0] drift_u_i, drift_u_q;
     reg signed [17:0] held_error_i, held_error_q;
-    reg signed [43:0] drift_re, drift_im;
-    reg [43:0] drift_energy;
-    reg [5:0] drift_shift;
-    reg energy_zero;
-    reg [35:0] numerator;
-    reg [40:0] remainder;
+    reg [1:0] drift_pass;
+    reg [3:0] drift_step;
+    reg negative_re, negative_im;
+    reg [4:0] drift_shift;
+    reg [6:0] divide_last;
+    // Numerator |a|^2 in bits 43:9, quotient bits entering at bit 0
     reg [43:0] quotient;
-    reg [6:0] divide_count;
 
-    // Trellis copies of the taps, and the branch replica from them in stages B and C
+    // Trellis scale, and the observation held over the 32 branches of a step. The 9-bit
+    // taps sit at 416 to 420 of the sample memory and the 32 branch replicas at 448 + pattern.
     reg [3:0] scale;
-    reg signed [8:0] small_tap_i [0:4];
-    reg signed [8:0] small_tap_q [0:4];
-    reg signed [11:0] branch_part_i [0:2];
-    reg signed [11:0] branch_part_q [0:2];
-    reg signed [11:0] branch_replica_i, branch_replica_q;
-    reg [8:0] term_i [0:4];
-    reg [8:0] term_q [0:4];
-    reg [2:0] negations;
-    always @* begin
-        negations = 3'd0;
-        for (k = 0; k < 5; k = k + 1) begin
-            term_i[k] = small_tap_i[k] ^ {9{bits_b[k]}};
-            term_q[k] = small_tap_q[k] ^ {9{bits_b[k]}};
-            negations = negations + {2'b00, bits_b[k]};
-        end
-    end
-    function signed [11:0] widen9;
-        input [8:0] value;
-        begin
-            widen9 = {{3{value[8]}}, value};
-        end
-    endfunction
+    reg signed [17:0] observation_i, observation_q;
 
     // Stage C and D signals
+    // An interpolation step takes only its own part, so one shifter serves I and Q
     wire [7:0] raw_i = half_c ? raw_held[31:24] : raw_held[15:8];
     wire [7:0] raw_q = half_c ? raw_held[23:16] : raw_held[7:0];
     wire [3:0] raw_shift = raw_held[35:32] - gain_min;
-    wire signed [11:0] raw_wide_i = {raw_i, 4'b0000};
-    wire signed [11:0] raw_wide_q = {raw_q, 4'b0000};
+    wire signed [11:0] raw_wide = {quadrature_c ? raw_q : raw_i, 4'b0000};
     wire signed [17:0] held_i = sample_held[35:18];
     wire signed [17:0] held_q = sample_held[17:0];
     wire signed [17:0] error_i = data_i - rebuilt_i;
     wire signed [17:0] error_q = data_q - rebuilt_q;
-    wire signed [17:0] branch_error_i = data_i - {{6{branch_replica_i[11]}}, branch_replica_i};
-    wire signed [17:0] branch_error_q = data_q - {{6{branch_replica_q[11]}}, branch_replica_q};
+    wire signed [17:0] branch_error_i = observation_i - data_i;
+    wire signed [17:0] branch_error_q = observation_q - data_q;
     // Scaling multiplies by 2^(14 - scale) and rounds in the accumulator like the rotation
     wire signed [17:0] scale_unit = 18'sd16384 >>> scale;
     // The correlation is scaled by 1024, so (c + 8) >> 4 leaves the accumulators in the
-    // same bits as the rotation and both write back without a data mux
-    wire signed [17:0] unit = sign_d ? -18'sd1024 : 18'sd1024;
+    // same bits as the rotation and both write back without a data mux. A branch replica
+    // is scaled by 16384 and so is written back whole.
+    wire signed [17:0] unit = wide_d ? (sign_d ? -18'sd16384 : 18'sd16384) : (sign_d ? -18'sd1024 : 18'sd1024);
     wire signed [17:0] coefficient_wide = {{2{coefficient[15]}}, coefficient};
     wire signed [17:0] sine_wide = {{2{sine[15]}}, sine};
     wire signed [17:0] cosine_wide = {{2{cosine[15]}}, cosine};
@@ -372,8 +355,9 @@ module ci_engine (
         half_b <= issue_half;
         sign_b <= issue_sign;
         write_b <= issue_write;
+        hold_b <= issue_hold;
         index_b <= issue_index;
-        bits_b <= issue_bits;
+        wide_b <= issue_wide;
 
         op_c <= op_b;
         clear_c <= clear_b;
@@ -382,7 +366,9 @@ module ci_engine (
         quadrature_c <= quadrature_b;
         half_c <= half_b;
         sign_c <= sign_b;
+        wide_c <= wide_b;
         write_c <= write_b;
+        hold_c <= hold_b;
         index_c <= index_b;
 
         op_d <= op_c;
@@ -391,7 +377,9 @@ module ci_engine (
         negate_d <= negate_c;
         quadrature_d <= quadrature_c;
         sign_d <= sign_c;
+        wide_d <= wide_c;
         write_d <= write_c;
+        hold_d <= hold_c;
         index_d <= index_c;
 
         op_e <= op_d;
@@ -400,6 +388,7 @@ module ci_engine (
         negate_e <= negate_d;
         quadrature_e <= quadrature_d;
         write_e <= write_d;
+        hold_e <= hold_d;
         index_e <= index_d;
 
         op_f <= op_e;
@@ -408,6 +397,7 @@ module ci_engine (
         negate_f <= negate_e;
         quadrature_f <= quadrature_e;
         write_f <= write_e;
+        hold_f <= hold_e;
         index_f <= index_e;
 
         op_g <= op_f;
@@ -416,6 +406,7 @@ module ci_engine (
         negate_g <= negate_f;
         quadrature_g <= quadrature_f;
         write_g <= write_f;
+        hold_g <= hold_f;
         index_g <= index_f;
 
         if (rst) begin
@@ -428,28 +419,19 @@ module ci_engine (
         end
     end
 
-    // Stage B, memory outputs held and the branch replica's partial sums
+    // Stage B, memory outputs held
     always @(posedge clk) begin
         raw_held <= raw_read;
         sample_held <= sample_read;
         rom_held <= rom_data;
-        branch_part_i[0] <= widen9(term_i[0]) + widen9(term_i[1]);
-        branch_part_q[0] <= widen9(term_q[0]) + widen9(term_q[1]);
-        branch_part_i[1] <= widen9(term_i[2]) + widen9(term_i[3]);
-        branch_part_q[1] <= widen9(term_q[2]) + widen9(term_q[3]);
-        branch_part_i[2] <= widen9(term_i[4]) + {9'd0, negations};
-        branch_part_q[2] <= widen9(term_q[4]) + {9'd0, negations};
     end
 
     // Stage C
     always @(posedge clk) begin
-        x_i <= raw_wide_i >>> raw_shift;
-        x_q <= raw_wide_q >>> raw_shift;
+        x_sample <= raw_wide >>> raw_shift;
         coefficient <= rom_held;
         data_i <= held_i;
         data_q <= held_q;
-        branch_replica_i <= branch_part_i[0] + branch_part_i[1] + branch_part_i[2];
-        branch_replica_q <= branch_part_q[0] + branch_part_q[1] + branch_part_q[2];
         if (op_c == OP_SIN) begin
             sine <= rom_held;
             rotate_i <= interp_i;
@@ -459,82 +441,73 @@ module ci_engine (
             cosine <= rom_held;
     end
 
-    // Stage D
-    always @(posedge clk) begin
+    // Stage D. A square takes both operands from the first select, and the halves that
+    // an operation leaves out are forced to zero after it.
+    reg signed [17:0] first_i, first_q, second_i, second_q;
+    reg square_d, zero_i, zero_q;
+    always @* begin
+        first_i = data_i;
+        first_q = data_q;
+        second_i = coefficient_wide;
+        second_q = coefficient_wide;
+        square_d = 1'b0;
+        zero_i = 1'b0;
+        zero_q = 1'b0;
         case (op_d)
             OP_INTERP: begin
-                a0 <= quadrature_d ? 18'sd0 : {{6{x_i[11]}}, x_i};
-                b0 <= coefficient_wide;
-                a1 <= quadrature_d ? {{6{x_q[11]}}, x_q} : 18'sd0;
-                b1 <= coefficient_wide;
+                first_i = {{6{x_sample[11]}}, x_sample};
+                first_q = first_i;
+                zero_i = quadrature_d;
+                zero_q = !quadrature_d;
             end
-            OP_ROT_I: begin
-                a0 <= rotate_i;
-                b0 <= cosine_wide;
-                a1 <= rotate_q;
-                b1 <= sine_wide;
+            OP_ROT_I, OP_ROT_Q: begin
+                first_i = rotate_i;
+                first_q = rotate_q;
+                second_i = (op_d == OP_ROT_I) ? cosine_wide : sine_wide;
+                second_q = (op_d == OP_ROT_I) ? sine_wide : cosine_wide;
             end
-            OP_ROT_Q: begin
-                a0 <= rotate_i;
-                b0 <= sine_wide;
-                a1 <= rotate_q;
-                b1 <= cosine_wide;
-            end
-            OP_CORR: begin
-                a0 <= quadrature_d ? 18'sd0 : data_i;
-                b0 <= unit;
-                a1 <= quadrature_d ? data_q : 18'sd0;
-                b1 <= unit;
-            end
-            OP_SCALE: begin
-                a0 <= quadrature_d ? 18'sd0 : data_i;
-                b0 <= scale_unit;
-                a1 <= quadrature_d ? data_q : 18'sd0;
-                b1 <= scale_unit;
+            OP_CORR, OP_SCALE: begin
+                second_i = (op_d == OP_CORR) ? unit : scale_unit;
+                second_q = second_i;
+                zero_i = quadrature_d;
+                zero_q = !quadrature_d;
             end
             OP_BRANCH: begin
-                a0 <= branch_error_i;
-                b0 <= branch_error_i;
-                a1 <= branch_error_q;
-                b1 <= branch_error_q;
+                first_i = branch_error_i;
+                first_q = branch_error_q;
+                square_d = 1'b1;
             end
-            OP_DRIFT: begin
-                a0 <= drift_u_i;
-                b0 <= quadrature_d ? held_error_q : held_error_i;
-                a1 <= drift_u_q;
-                b1 <= quadrature_d ? held_error_i : held_error_q;
-            end
-            OP_MAGNITUDE: begin
-                a0 <= write_d ? drift_re[17:0] : drift_u_i;
-                b0 <= write_d ? drift_re[17:0] : drift_u_i;
-                a1 <= write_d ? drift_im[17:0] : drift_u_q;
-                b1 <= write_d ? drift_im[17:0] : drift_u_q;
+            OP_DRIFT, OP_MAGNITUDE: begin
+                first_i = drift_u_i;
+                first_q = drift_u_q;
+                second_i = quadrature_d ? held_error_q : held_error_i;
+                second_q = quadrature_d ? held_error_i : held_error_q;
+                square_d = (op_d == OP_MAGNITUDE);
             end
             OP_SIGNAL: begin
-                a0 <= rebuilt_i;
-                b0 <= rebuilt_i;
-                a1 <= rebuilt_q;
-                b1 <= rebuilt_q;
+                first_i = rebuilt_i;
+                first_q = rebuilt_q;
+                square_d = 1'b1;
             end
             OP_NOISE: begin
-                a0 <= error_i;
-                b0 <= error_i;
-                a1 <= error_q;
-                b1 <= error_q;
+                first_i = error_i;
+                first_q = error_q;
+                square_d = 1'b1;
             end
             OP_SCALAR, OP_NCO: begin
-                a0 <= scalar_x;
-                b0 <= scalar_y;
-                a1 <= 18'sd0;
-                b1 <= 18'sd0;
+                first_i = scalar_x;
+                second_i = scalar_y;
+                zero_q = 1'b1;
             end
-            default: begin
-                a0 <= data_i;
-                b0 <= data_i;
-                a1 <= data_q;
-                b1 <= data_q;
-            end
+            default:
+                square_d = 1'b1;
         endcase
+    end
+    always @(posedge clk) begin
+        a0 <= zero_i ? 18'sd0 : first_i;
+        a1 <= zero_q ? 18'sd0 : first_q;
+        b0 <= square_d ? first_i : second_i;
+        b1 <= square_d ? first_q : second_q;
     end
 
     // Stages E and F. The difference is a sum with p1 inverted and a carry in through a
@@ -552,8 +525,6 @@ module ci_engine (
     reg [8:0] sample_index;
     reg [4:0] scan_lag;
     reg write_small;
-    reg tap_write;
-    reg [2:0] tap_index;
     reg branch_valid;
     reg [4:0] branch_index;
     reg [6:0] branch_value;
@@ -561,16 +532,15 @@ module ci_engine (
         sample_write <= 1'b0;
         scan_check <= 1'b0;
         write_small <= 1'b0;
-        tap_write <= 1'b0;
 
-        if (op_g != OP_NONE && op_g != OP_BRANCH && op_g != OP_DRIFT && op_g != OP_MAGNITUDE) begin
+        if (op_g != OP_NONE && op_g != OP_BRANCH && !hold_g) begin
             if (second_g)
                 acc1 <= next;
             else
                 acc0 <= next;
         end
         // The pipeline is empty during the scalar steps, so W - D and then W' can take W's place
-        if (state[S_COMBINE] && (combine_step == 5'd9 || combine_step == 5'd15))
+        if (state[S_COMBINE] && (combine_step == 6'd9 || combine_step == 6'd25))
             acc1 <= scalar_a[43:0];
         if (op_g == OP_INTERP && last_g) begin
             interp_i <= acc0[29:12];
@@ -582,21 +552,16 @@ module ci_engine (
         end
         if (op_g == OP_CORR && last_g) begin
             sample_write <= 1'b1;
-            sample_index <= {3'b001, index_g[5:0]};
+            sample_index <= index_g;
         end
         if (op_g == OP_SQUARE && last_g && write_g) begin
             scan_check <= 1'b1;
             scan_lag <= index_g[4:0];
         end
         if (op_g == OP_SCALE && quadrature_g) begin
-            if (write_g) begin
-                sample_write <= 1'b1;
-                sample_index <= index_g;
-                write_small <= 1'b1;
-            end else begin
-                tap_write <= 1'b1;
-                tap_index <= index_g[2:0];
-            end
+            sample_write <= 1'b1;
+            sample_index <= index_g;
+            write_small <= 1'b1;
         end
         branch_valid <= (op_g == OP_BRANCH);
         branch_index <= index_g[4:0];
@@ -610,11 +575,6 @@ module ci_engine (
     wire signed [8:0] small_q = saturate9(acc1[31:14]);
     wire [35:0] sample_write_data = write_small ?
         {{9{small_i[8]}}, small_i, {9{small_q[8]}}, small_q} : {acc0[31:14], acc1[31:14]};
-    always @(posedge clk)
-        if (tap_write) begin
-            small_tap_i[tap_index] <= small_i;
-            small_tap_q[tap_index] <= small_q;
-        end
     always @(posedge clk) begin
         if (sample_write)
             sample_memory[sample_index] <= sample_write_data;
@@ -695,15 +655,16 @@ module ci_engine (
     // needs windows at least two cycles apart.
     reg scan_reset;
     reg scan_first;
-    reg signed [39:0] best;
+    // A window energy is below 10 x 19,501^2, under 2^32
+    reg [31:0] best;
     reg [4:0] best_lag;
-    reg signed [39:0] candidate;
+    reg [31:0] candidate;
     reg [4:0] candidate_lag;
     always @(posedge clk) begin
         scan_compare <= scan_check;
         scan_update <= scan_compare;
         if (scan_check) begin
-            candidate <= acc0[39:0];
+            candidate <= acc0[31:0];
             candidate_lag <= scan_lag;
         end
         if (scan_compare)
@@ -750,10 +711,8 @@ module ci_engine (
     reg [23:0] phase;
     reg [23:0] increment;
     wire [23:0] phase_next = phase + increment;
-    // The burst pass takes every other grid sample, from l* on
+    // The burst pass takes every other grid sample, from l* on, so it steps twice per sample
     reg burst;
-    wire [29:0] position_step = burst ? position + {HALF_BIT[28:0], 1'b0} : position_next;
-    wire [23:0] phase_step = burst ? phase + {increment[22:0], 1'b0} : phase_next;
     wire [8:0] samples_last = burst ? 9'd144 : SAMPLES;
     reg [8:0] outer;
     reg [4:0] inner;
@@ -798,6 +757,8 @@ module ci_engine (
     reg [4:0] residual_bits;
     wire residual_bit = residual_bits[0];
 
+    wire [4:0] pattern = outer[4:0];
+
     // Sample reads step from the address before. Each loop loads the address ahead of
     // its first read, less the step of that read.
     reg [8:0] sample_step;
@@ -811,7 +772,6 @@ module ci_engine (
             state[S_RESIDUAL]: sample_step = (inner == 5'd1 && outer != 9'd0) ? 9'd2 : 9'd0;
             state[S_SCALE_TAPS]: sample_step = (inner[0] || outer == 9'd0) ? 9'd0 : 9'd2;
             state[S_SCALE_PASS]: sample_step = (inner[0] || outer == 9'd0) ? 9'd0 : 9'd1;
-            state[S_EQ_OBSERVE]: sample_step = (step_cycle != 2'd0) ? 9'd0 : backward ? -9'd1 : 9'd1;
             state[S_BURST_RESIDUAL]: sample_step = (inner == 5'd1 && outer != 9'd0) ? 9'd1 : 9'd0;
             default: sample_step = 9'd0;
         endcase
@@ -821,9 +781,13 @@ module ci_engine (
     // Scalar steps. Steps 0 to 6 take the training S in acc0 and W in acc1. 2 S - 3 W - 1 is
     // ((S - W) << 1) - W - 1, and its sign is clear exactly when 2 S > 3 W. From step 7 on the
     // accumulators hold the burst's S and W, and W - D replaces W in acc1 at step 9.
-    // W' = max(W - D - (S >> 8) - (S >> 9), (W - D) >> 2) replaces it at step 15, then
+    // W' = max(W - D - (S >> 8) - (S >> 9), (W - D) >> 2) replaces it at step 25, then
     // 21 S - 5 W' is ((((S << 2) + S - W') << 2) + S - W' and 16 W' is W' << 4.
+    // In the drift steps the same register normalizes |A|, tests B for zero and holds the
+    // remainder of the long division, two cycles per quotient bit.
+    wire divide_bit = (outer < 9'd35) && quotient[43];
     reg scalar_load, scalar_shift, scalar_add, scalar_noise, scalar_floor, scalar_best;
+    reg scalar_both, scalar_clear, scalar_divide, scalar_bit;
     always @* begin
         scalar_load = 1'b0;
         scalar_shift = 1'b0;
@@ -831,6 +795,10 @@ module ci_engine (
         scalar_noise = 1'b0;
         scalar_floor = 1'b0;
         scalar_best = 1'b0;
+        scalar_both = 1'b0;
+        scalar_clear = 1'b0;
+        scalar_divide = 1'b0;
+        scalar_bit = 1'b0;
         if (state[S_POWER_LOG])
             scalar_load = 1'b1;
         if (state[S_SCALE_SETUP])
@@ -839,80 +807,96 @@ module ci_engine (
             scalar_shift = !scalar_a[47];
         if (state[S_COMBINE]) begin
             case (combine_step)
-                5'd0, 5'd4, 5'd15: scalar_load = 1'b1;
-                5'd5, 5'd7, 5'd24: begin
+                6'd0, 6'd4, 6'd25: scalar_load = 1'b1;
+                6'd5, 6'd7, 6'd34: begin
                     scalar_load = 1'b1;
                     scalar_noise = 1'b1;
                 end
-                5'd1, 5'd3, 5'd8, 5'd10, 5'd11, 5'd12, 5'd14, 5'd18, 5'd19, 5'd22, 5'd23: scalar_add = 1'b1;
-                5'd9: ;
-                5'd13: scalar_floor = 1'b1;
-                default: scalar_shift = 1'b1;
+                6'd1, 6'd3, 6'd8, 6'd17, 6'd18, 6'd21, 6'd24, 6'd28, 6'd29, 6'd32, 6'd33: scalar_add = 1'b1;
+                6'd2, 6'd26, 6'd27, 6'd30, 6'd31, 6'd35, 6'd36, 6'd37, 6'd38: scalar_shift = 1'b1;
+                6'd22: scalar_floor = 1'b1;
+                default: ;
+            endcase
+        end
+        if (state[S_DRIFT]) begin
+            case (drift_step)
+                4'd1: begin
+                    scalar_load = 1'b1;
+                    scalar_both = 1'b1;
+                end
+                4'd2, 4'd7: begin
+                    scalar_load = 1'b1;
+                    scalar_noise = 1'b1;
+                end
+                4'd3, 4'd5: scalar_shift = (inner != 5'd0);
+                4'd4: scalar_load = 1'b1;
+                4'd8: begin
+                    scalar_load = 1'b1;
+                    scalar_clear = 1'b1;
+                end
+                4'd9: begin
+                    scalar_shift = !step_cycle[0];
+                    scalar_bit = divide_bit;
+                    scalar_divide = step_cycle[0];
+                end
+                default: ;
             endcase
         end
     end
 
-    // The addend is prepared one step ahead of its add, which keeps the step decode out of
-    // the 48-bit carry chain
+    // The addend is prepared ahead of its add, which keeps the step decode out of the 48-bit
+    // carry chain. S >> 8, S >> 9 and (W - D) >> 2 come from arithmetic right shifts of the
+    // loaded operand while the scalar register waits, so a complemented value stays complemented.
     reg [47:0] scalar_operand;
     reg scalar_carry;
-    always @(posedge clk) begin
+    reg operand_load, operand_shift, operand_invert;
+    reg [1:0] operand_source;
+    always @* begin
+        operand_load = 1'b1;
+        operand_shift = 1'b0;
+        operand_invert = 1'b1;
+        operand_source = 2'd1;
         case (combine_step)
-            5'd0, 5'd18, 5'd22: begin
-                scalar_operand <= ~{4'd0, acc1};
-                scalar_carry <= 1'b1;
+            6'd0, 6'd2, 6'd18, 6'd28, 6'd32: ;
+            6'd7: operand_source = 2'd2;
+            6'd8: operand_source = 2'd0;
+            6'd21: operand_invert = 1'b0;
+            6'd24, 6'd29: begin
+                operand_source = 2'd0;
+                operand_invert = 1'b0;
             end
-            5'd2: begin
-                scalar_operand <= ~{4'd0, acc1};
-                scalar_carry <= 1'b0;
+            6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd19, 6'd20, 6'd22, 6'd23: begin
+                operand_load = 1'b0;
+                operand_shift = state[S_COMBINE];
             end
-            5'd7: begin
-                scalar_operand <= ~{4'd0, quotient};
-                scalar_carry <= 1'b1;
-            end
-            5'd9: begin
-                scalar_operand <= ~{12'd0, acc0[43:8]};
-                scalar_carry <= 1'b1;
-            end
-            5'd10: begin
-                scalar_operand <= ~{13'd0, acc0[43:9]};
-                scalar_carry <= 1'b1;
-            end
-            5'd11: begin
-                scalar_operand <= ~{6'd0, acc1[43:2]};
-                scalar_carry <= 1'b1;
-            end
-            5'd13: begin
-                scalar_operand <= {6'd0, acc1[43:2]};
-                scalar_carry <= 1'b0;
-            end
-            default: begin
-                scalar_operand <= {4'd0, acc0};
-                scalar_carry <= 1'b0;
-            end
+            default: operand_load = 1'b0;
         endcase
+    end
+    wire [43:0] operand_value = (operand_source == 2'd0) ? acc0 : (operand_source == 2'd1) ? acc1 : quotient;
+    always @(posedge clk) begin
+        if (operand_load) begin
+            scalar_operand <= {4'd0, operand_value} ^ {48{operand_invert}};
+            scalar_carry <= operand_invert && (combine_step != 6'd2);
+        end else if (operand_shift) begin
+            scalar_operand <= {scalar_operand[47], scalar_operand[47:1]};
+        end
     end
     wire [47:0] scalar_sum = scalar_a + scalar_operand + {47'd0, scalar_carry};
     always @(posedge clk) begin
         if (scalar_best)
-            scalar_a <= {8'd0, best};
+            scalar_a <= {16'd0, best};
         else if (scalar_load)
-            scalar_a <= {4'd0, scalar_noise ? acc1 : acc0};
+            scalar_a <= {4'd0, (acc0 & {44{!scalar_noise && !scalar_clear}}) | (acc1 & {44{scalar_noise || scalar_both}})};
         else if (scalar_shift)
-            scalar_a <= {scalar_a[46:0], 1'b0};
-        else if (scalar_add)
+            scalar_a <= {scalar_a[46:0], scalar_bit};
+        else if (scalar_add || (scalar_divide && !scalar_sum[47]))
             scalar_a <= scalar_sum;
         // W - F - (W >> 2) is cleared when negative, so adding W >> 2 back gives the larger of the two
         else if (scalar_floor && scalar_a[47])
             scalar_a <= 48'd0;
     end
 
-    // Drift products, held values, sums and the divider
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [42:0] trial = {1'b0, remainder[40:0], numerator[35]} - {1'b0, drift_energy[41:0]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire take = !trial[42] && !energy_zero;
-    wire signed [43:0] drift_sum = {{7{product_sum[36]}}, product_sum};
+    // Drift products and held values
     always @(posedge clk) begin
         drift_product_i <= drift_t * rebuilt_i;
         drift_product_q <= drift_t * rebuilt_q;
@@ -923,43 +907,6 @@ module ci_engine (
         if (op_d == OP_NOISE) begin
             held_error_i <= error_i;
             held_error_q <= error_q;
-        end
-
-        if (op_g == OP_DRIFT && !quadrature_g)
-            drift_re <= (clear_g ? 44'sd0 : drift_re) + drift_sum;
-        if (op_g == OP_DRIFT && quadrature_g)
-            drift_im <= (clear_g ? 44'sd0 : drift_im) + drift_sum;
-        if (op_g == OP_MAGNITUDE && !write_g)
-            drift_energy <= (clear_g ? 44'd0 : drift_energy) + drift_sum;
-        if (op_g == OP_MAGNITUDE && write_g)
-            drift_re <= drift_sum;
-
-        if (state[S_DRIFT_ABS]) begin
-            if (drift_re[43])
-                drift_re <= -drift_re;
-            if (drift_im[43])
-                drift_im <= -drift_im;
-            drift_shift <= 6'd0;
-            energy_zero <= (drift_energy == 44'd0);
-        end
-        if (state[S_DRIFT_NORMALIZE] && (drift_re[43:17] != 27'd0 || drift_im[43:17] != 27'd0)) begin
-            drift_re <= drift_re >>> 1;
-            drift_im <= drift_im >>> 1;
-            drift_shift <= drift_shift + 6'd1;
-        end
-
-        // Long division of |a|^2 2^(2 shift) by B, one numerator bit per cycle
-        if (state[S_DIVIDE_SETUP]) begin
-            numerator <= drift_re[35:0];
-            remainder <= 41'd0;
-            quotient <= 44'd0;
-            divide_count <= 7'd35 + {drift_shift, 1'b0};
-        end
-        if (state[S_DIVIDE]) begin
-            numerator <= {numerator[34:0], 1'b0};
-            remainder <= take ? trial[40:0] : {remainder[39:0], numerator[35]};
-            quotient <= {quotient[42:0], take};
-            divide_count <= divide_count - 7'd1;
         end
     end
 
@@ -1002,8 +949,9 @@ module ci_engine (
         issue_half <= 1'b0;
         issue_sign <= 1'b0;
         issue_write <= 1'b0;
+        issue_hold <= 1'b0;
         issue_index <= 9'd0;
-        issue_bits <= 5'd0;
+        issue_wide <= 1'b0;
         scan_reset <= 1'b0;
         acs_start <= 1'b0;
         decision_write <= 1'b0;
@@ -1125,13 +1073,16 @@ module ci_engine (
                         rom_address <= {1'b1, phase[23:15] + 9'd128};
                         issue_op <= OP_ROT_I;
                     end else begin
-                        issue_op <= OP_ROT_Q;
-                        phase <= phase_step;
+                        if (inner == 5'd18)
+                            issue_op <= OP_ROT_Q;
+                        phase <= phase_next;
                     end
                 end
-                if (inner == 5'd18) begin
+                if (inner == 5'd18)
+                    position <= position_next;
+                if (inner == 5'd19 || (inner == 5'd18 && !burst)) begin
                     inner <= 5'd0;
-                    position <= position_step;
+                    position <= position_next;
                     outer <= outer + 9'd1;
                     if (outer == samples_last) begin
                         outer <= 9'd0;
@@ -1149,7 +1100,7 @@ module ci_engine (
                 issue_sign <= correlation_bits[0];
                 issue_clear <= (inner[4:1] == 4'd0);
                 issue_last <= (inner == 5'd31);
-                issue_index <= outer;
+                issue_index <= {3'b001, outer[5:0]};
                 if (inner[0])
                     correlation_bits <= {correlation_bits[0], correlation_bits[15:1]};
                 inner <= inner + 5'd1;
@@ -1252,7 +1203,7 @@ module ci_engine (
                     residual_bits <= {window[0], window[1], window[2], window[3], window[4]};
                     outer <= outer + 9'd1;
                     if (outer == 9'd22) begin
-                        combine_step <= 5'd0;
+                        combine_step <= 6'd0;
                         return_state <= one_hot(S_COMBINE);
                         state <= one_hot(S_DRAIN);
                     end
@@ -1262,30 +1213,30 @@ module ci_engine (
             // Detection, the residual floor, the four logarithms and the two sums. Steps 7 on
             // come after the burst pass.
             state[S_COMBINE]: begin
-                combine_step <= combine_step + 5'd1;
+                combine_step <= combine_step + 6'd1;
                 case (combine_step)
-                    5'd4: begin
+                    6'd4: begin
                         found <= !scalar_a[47];
                         carrier_lost <= 1'b0;
                         state <= one_hot(S_LOG);
                     end
-                    5'd5: begin
+                    6'd5: begin
                         log_signal <= log_result;
                         state <= one_hot(S_LOG);
                     end
-                    5'd6: begin
+                    6'd6: begin
                         log_noise <= log_result;
                         noise_zero <= log_zero;
                         state <= found ? one_hot(S_BURST_SETUP) : one_hot(S_POWER_SCALE);
                     end
-                    5'd23, 5'd28:
+                    6'd33, 6'd38:
                         state <= one_hot(S_LOG);
                     // 21 S - 5 W' of zero or below, which reads as 2^47 or more, means no burst
-                    5'd24: begin
+                    6'd34: begin
                         log_carrier <= log_result;
                         carrier_lost <= log_zero || log_result[13:8] == 6'd47;
                     end
-                    5'd29: begin
+                    6'd39: begin
                         log_interference <= log_result;
                         interference_zero <= log_zero;
                         state <= one_hot(S_POWER_SCALE);
@@ -1301,6 +1252,8 @@ module ci_engine (
                 outer <= 9'd0;
                 burst <= 1'b1;
                 train_shift <= code;
+                drift_pass <= 2'd0;
+                drift_step <= 4'd0;
                 state <= one_hot(S_BURST_ADVANCE);
             end
             state[S_BURST_ADVANCE]: begin
@@ -1333,7 +1286,7 @@ module ci_engine (
                 issue_op <= OP_SCALE;
                 issue_quadrature <= inner[0];
                 issue_clear <= 1'b1;
-                issue_index <= outer;
+                issue_index <= {6'b110100, outer[2:0]};
                 inner <= {4'd0, !inner[0]};
                 if (inner[0]) begin
                     outer <= outer + 9'd1;
@@ -1372,14 +1325,36 @@ module ci_engine (
                 train_shift <= {1'b0, train_shift[25:1]};
                 outer <= outer + 9'd1;
                 if (outer == 9'd25) begin
-                    backward <= 1'b1;
-                    state <= one_hot(S_EQ_START);
+                    outer <= 9'd0;
+                    inner <= 5'd0;
+                    state <= one_hot(S_REPLICA);
+                end
+            end
+
+            // Branch replica of every bit pattern, sum_k (1 - 2 p_k) g_k from the 9-bit taps
+            state[S_REPLICA]: begin
+                sample_read_address <= {6'b110100, inner[3:1]};
+                issue_op <= OP_CORR;
+                issue_wide <= 1'b1;
+                issue_quadrature <= inner[0];
+                issue_sign <= pattern[inner[3:1]];
+                issue_clear <= (inner[3:1] == 3'd0);
+                issue_last <= (inner == 5'd9);
+                issue_index <= {4'b1110, outer[4:0]};
+                inner <= inner + 5'd1;
+                if (inner == 5'd9) begin
+                    inner <= 5'd0;
+                    outer <= outer + 9'd1;
+                    if (outer == 9'd31) begin
+                        backward <= 1'b1;
+                        return_state <= one_hot(S_EQ_START);
+                        state <= one_hot(S_DRAIN);
+                    end
                 end
             end
 
             // Equalizer, backward half from bit 60 down to 0, then forward from 87 to 147
             state[S_EQ_START]: begin
-                sample_read_address <= backward ? 9'd333 : 9'd354;
                 acs_start <= 1'b1;
                 acs_start_state <= backward ? code[3:0] : {code[22], code[23], code[24], code[25]};
                 outer <= 9'd0;
@@ -1387,18 +1362,22 @@ module ci_engine (
                 state <= one_hot(S_EQ_OBSERVE);
             end
             state[S_EQ_OBSERVE]: begin
-                sample_read_address <= sample_next;
+                if (step_cycle == 2'd0)
+                    sample_read_address <= backward ? 9'd332 - outer : 9'd355 + outer;
                 step_cycle <= step_cycle + 2'd1;
-                if (step_cycle == 2'd2) begin
-                    step_cycle <= 2'd0;
+                if (step_cycle == 2'd3) begin
                     inner <= 5'd0;
                     state <= one_hot(S_EQ_BRANCH);
                 end
             end
-            // The observation's address is held over the 32 branches
+            // The observation is taken before the replica reads reach stage C
             state[S_EQ_BRANCH]: begin
+                if (inner == 5'd0) begin
+                    observation_i <= data_i;
+                    observation_q <= data_q;
+                end
+                sample_read_address <= {4'b1110, backward ? {inner[1], inner[2], inner[3], inner[4], inner[0]} : {inner[0], inner[4:1]}};
                 issue_op <= OP_BRANCH;
-                issue_bits <= backward ? {inner[1], inner[2], inner[3], inner[4], inner[0]} : {inner[0], inner[4:1]};
                 issue_index <= {4'd0, inner[0], inner[4:1]};
                 inner <= inner + 5'd1;
                 if (inner == 5'd31) begin
@@ -1475,19 +1454,25 @@ module ci_engine (
                     if (inner == 5'd0) begin
                         issue_op <= OP_SIGNAL;
                         issue_clear <= (outer == 9'd1);
+                        issue_hold <= (drift_pass != 2'd3);
                     end
                     if (inner == 5'd1) begin
                         issue_op <= OP_NOISE;
                         issue_clear <= (outer == 9'd1);
+                        issue_hold <= (drift_pass != 2'd3);
                     end
                     if (inner == 5'd2 || inner == 5'd3) begin
                         issue_op <= OP_DRIFT;
                         issue_quadrature <= inner[0];
                         issue_clear <= (outer == 9'd1);
+                        issue_hold <= drift_pass[1];
+                        issue_negate <= (drift_pass == 2'd1) && (inner[0] ? negative_im : negative_re);
                     end
                     if (inner == 5'd4) begin
                         issue_op <= OP_MAGNITUDE;
+                        issue_quadrature <= 1'b1;
                         issue_clear <= (outer == 9'd1);
+                        issue_hold <= (drift_pass != 2'd2);
                     end
                 end
                 if (inner == 5'd4) begin
@@ -1497,29 +1482,89 @@ module ci_engine (
                     drift_t <= drift_t + 9'sd2;
                     outer <= outer + 9'd1;
                     if (outer == 9'd141) begin
-                        return_state <= one_hot(S_DRIFT_ABS);
+                        return_state <= one_hot(S_DRIFT);
                         state <= one_hot(S_DRAIN);
                     end
                 end
             end
 
-            // |A|^2 / B of the drift term, A brought under 2^17 first
-            state[S_DRIFT_ABS]:
-                state <= one_hot(S_DRIFT_NORMALIZE);
-            state[S_DRIFT_NORMALIZE]: begin
-                if (drift_re[43:17] == 27'd0 && drift_im[43:17] == 27'd0) begin
-                    issue_op <= OP_MAGNITUDE;
-                    issue_write <= 1'b1;
-                    issue_clear <= 1'b1;
-                    return_state <= one_hot(S_DIVIDE_SETUP);
-                    state <= one_hot(S_DRAIN);
-                end
-            end
-            state[S_DIVIDE_SETUP]:
-                state <= one_hot(S_DIVIDE);
-            state[S_DIVIDE]: begin
-                if (divide_count == 7'd0)
-                    state <= one_hot(S_COMBINE);
+            // Drift share D = |a|^2 4^m / B between the passes. The shift m comes from the
+            // logarithm of |A_I| | |A_Q|, and each part is shifted left by 31 - m, which puts
+            // |A| >> m in bits 47:31.
+            state[S_DRIFT]: begin
+                drift_step <= drift_step + 4'd1;
+                case (drift_step)
+                    4'd0: begin
+                        negative_re <= acc0[43];
+                        negative_im <= acc1[43];
+                        drift_pass <= 2'd1;
+                        outer <= 9'd0;
+                        state <= one_hot(S_BITS_LOAD);
+                    end
+                    4'd1, 4'd7: begin
+                        return_state <= one_hot(S_DRIFT);
+                        state <= one_hot(S_LOG);
+                    end
+                    4'd2: begin
+                        if (!log_zero && log_result[13:8] >= 6'd16) begin
+                            drift_shift <= log_result[12:8] - 5'd16;
+                            inner <= 5'd15 - log_result[12:8];
+                        end else begin
+                            drift_shift <= 5'd0;
+                            inner <= 5'd31;
+                        end
+                    end
+                    4'd4:
+                        inner <= 5'd31 - drift_shift;
+                    4'd3, 4'd5: begin
+                        inner <= inner - 5'd1;
+                        if (inner != 5'd0) begin
+                            drift_step <= drift_step;
+                        end else begin
+                            scalar_x <= {1'b0, scalar_a[47:31]};
+                            scalar_y <= {1'b0, scalar_a[47:31]};
+                            issue_op <= OP_SCALAR;
+                            issue_quadrature <= 1'b1;
+                            issue_clear <= drift_step[1];
+                            return_state <= one_hot(S_DRIFT);
+                            state <= one_hot(S_DRAIN);
+                        end
+                    end
+                    4'd6: begin
+                        quotient <= {acc1[34:0], 9'd0};
+                        divide_last <= 7'd34 + {1'b0, drift_shift, 1'b0};
+                        drift_pass <= 2'd2;
+                        outer <= 9'd0;
+                        state <= one_hot(S_BITS_LOAD);
+                    end
+                    4'd8: begin
+                        outer <= 9'd0;
+                        step_cycle <= 2'd0;
+                        combine_step <= 6'd0;
+                        if (log_zero) begin
+                            quotient <= 44'd0;
+                            drift_step <= 4'd10;
+                        end
+                    end
+                    4'd9: begin
+                        step_cycle <= {1'b0, !step_cycle[0]};
+                        drift_step <= drift_step;
+                        if (step_cycle[0]) begin
+                            quotient <= {quotient[42:0], !scalar_sum[47]};
+                            outer <= outer + 9'd1;
+                            if (outer[6:0] == divide_last)
+                                drift_step <= 4'd10;
+                        end
+                    end
+                    4'd10: begin
+                        combine_step <= 6'd7;
+                        drift_pass <= 2'd3;
+                        outer <= 9'd0;
+                        state <= one_hot(S_BITS_LOAD);
+                    end
+                    default:
+                        state <= one_hot(S_COMBINE);
+                endcase
             end
 
             // Levels in 1/256 dB
@@ -1623,7 +1668,7 @@ module ci_engine (
             default: state <= one_hot(S_IDLE);
         endcase
 
-        if (state[S_COMBINE] && (combine_step == 5'd4 || combine_step == 5'd5 || combine_step == 5'd23 || combine_step == 5'd28))
+        if (state[S_COMBINE] && (combine_step == 6'd4 || combine_step == 6'd5 || combine_step == 6'd33 || combine_step == 6'd38))
             return_state <= one_hot(S_COMBINE);
 
         if (rst) begin

@@ -80,7 +80,7 @@ std::vector<Case> make_cases(int count, uint64_t seed)
         c.burst = int(random() % 4);
         c.start_error = int(random() % 379) - 189;
         c.stale_word = int(random() % 116);
-        c.reset_after = 1 + int(random() % 12600);
+        c.reset_after = 1 + int(random() % 15600);
         c.reset_length = 2 + int(random() % 3);
         const int r = int(random() % 20);
         if (r == 0)
