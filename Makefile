@@ -79,9 +79,20 @@ pnr: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(addprefix $(BUILD)/pnr/
 # and the other checks still read every seed that routed.
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/pnr/%.json $(BUILD)/syn/%.json
-$(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/scanner.lpf
+# pnr/floorplan.py locks every shell cell of the Interference image where the
+# Decode image's committed seed placed it. ANCHORS=1 also binds each engine's,
+# the channelizer's and the power unit's hard blocks to a box of its own,
+# which runs 13 and 14 tried.
+ANCHORS ?= 0
+SHELL_PLACEMENT := $(BUILD)/pnr/shell-placement.txt
+$(SHELL_PLACEMENT): $(BUILD)/pnr/decode-seed$(SEED).json pnr/shell_placement.py
+	python3 pnr/shell_placement.py --routed $< --out $@
+
+$(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/scanner.lpf pnr/floorplan.py \
+	  $$(if $$(findstring interference-,$$*),$(SHELL_PLACEMENT))
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf \
+	ANCHORS=$(ANCHORS) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py \
 	  --placer static --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
 	  --textcfg $(BUILD)/pnr/$*.config --log $(BUILD)/pnr/$*.log > /dev/null; echo $$? > $(BUILD)/pnr/$*.exit
 	@test -s $@ || { echo "$*: no routed result"; exit 1; }

@@ -1,4 +1,4 @@
-# Hard-block anchors and shell lock, run by nextpnr-ecp5 --pre-place
+# Hard-block anchors (with ANCHORS=1) and shell lock, run by nextpnr-ecp5 --pre-place
 #
 # The static placer fixes block RAMs and multipliers early and then spreads
 # each unit's logic along them, so at 70 to 75% fill it drew single engines
@@ -26,6 +26,8 @@ BOXES = [
 ]
 HARD = ("DP16KD", "MULT18X18D")
 
+anchors = os.environ.get("ANCHORS", "0") == "1"
+
 sites = {kind: [] for kind in HARD}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
@@ -38,7 +40,7 @@ for name, cell in ctx.cells:
     if str(cell.type) in cells:
         cells[str(cell.type)].append(name)
 
-for box, prefixes, x0, y0, x1, y1 in BOXES:
+for box, prefixes, x0, y0, x1, y1 in BOXES if anchors else []:
     middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
     for kind in HARD:
         mine = sorted(name for name in cells[kind] if any(name.startswith(prefix) for prefix in prefixes))

@@ -303,3 +303,28 @@ clk_dsp  u_shell.sample_word_q (113,21) -> reader pieces_next (42,16) -> smp_q (
 ```
 
 The two seeds with regions never left the static placer's strict legalisation. After 40 minutes in "Strict legalising 76226 cells" they were stopped, and so were the two Interference seeds with the same regions. The placer gives each region's cells a place only at legalisation, after unconstrained cells have filled the boxes. Run 13 therefore binds only the hard blocks: each engine's, the channelizer's and the power unit's block RAMs and multipliers go to the sites nearest the middle of its box, and the logic stays free to gather around them. The static placer fixes hard blocks early and spreads logic along them, which is how single units were drawn out in runs 9 to 12.
+
+## Run 13 (working tree on commit 3bde077 with every reset copy kept; seeds 1 to 4 with hard-block anchors, seeds 1 and 2 without)
+
+Every one of the 17 reset copies now has its own flip-flop (`syn/check_reset_copies.py`), the BCCH engines weight their soft values and the C/I engine measures over the whole burst. TRELLIS_COMB is 63,126 (75%) and TRELLIS_FF 56,847. Seeds 1 to 4 ran with `pnr/floorplan.py` binding the block RAMs and multipliers of each engine, the channelizer and the power unit to the sites nearest the middle of a box of its own, and seeds 1 and 2 ran without it. No seed meets every clock. Every seed that was read passes the hold check.
+
+| Clock | Target (MHz) | Anchored 1 | Anchored 2 | Anchored 3 | Anchored 4 | Free 1 | Free 2 |
+|---|---|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 96.45 fail | 68.27 fail | 98.46 fail | 91.18 fail | 100.87 fail | 94.20 fail |
+| clk_eng | 76.8 | 60.75 fail | 41.65 fail | 63.03 fail | 58.74 fail | 69.75 fail | 65.54 fail |
+| clk_mem | 122.88 | 112.60 fail | 84.71 fail | 114.55 fail | 117.99 fail | 123.29 | 115.10 fail |
+| clk_sys | 125.0 | 91.96 fail | 68.99 fail | 104.12 fail | 111.02 fail | 90.89 fail | 116.21 fail |
+| clk_rx | 125.0 | 132.82 | 127.73 | 188.32 | 192.38 | 119.75 fail | 130.43 |
+
+Anchored seed 2 was read before it finished routing, so its figures are the placer's estimates. The anchors did what they were meant to: the picture shows each engine in one patch in its box. Timing got worse all the same, because at 75% fill the boxes overflow and the legaliser sends the cells that do not fit far away, so paths inside an engine now end in a lone cell across the die:
+
+```
+clk_eng  bcch[5].u_engine expiring (6,49) -> (102,74) -> (17,49) -> slot        5.82 and 5.37 ns on two nets (anchored 4)
+clk_dsp  u_channelizer fft_ce (83,21) -> (7,13) -> twiddle_2 out_re (44,77)     4.26 and 5.30 ns (anchored 4)
+clk_eng  u_scheduler match_done (31,53) -> (8,87) -> pos_update -> state        3.58 and 3.31 ns (free 1)
+clk_sys  u_mac.u_parser at (8,20) -> event_ip (49,83)                           5.29 ns on one net (free 1)
+```
+
+The free seeds show the other half of the cause. A unit's block RAMs are legalised early and scattered, and its logic follows them: the MAC's event registers sit beside its counter RAM in the bottom RAM row (y 82), far from the rest of the MAC at the top, as on run 11 seed 1. Binding more units' RAMs (MAC, scheduler, shell) would meet the same overflow. Run 14 tries HeAP, which spreads cells by density rather than legalising them one by one, on two seeds beside two more anchored static seeds.
+
+![Placement of run 13, anchored seed 4](decode_run13_placement.png)
