@@ -276,7 +276,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - The job, fetch and result slices around each engine and the register slices still take the shell's ``rst_eng``, and a slice's ready is combinational from it, so ``rst_eng`` still fans out across the engines' boxes in one cycle.
      - Read the routed delay of ``rst_eng`` on every seed; if it fails, give each engine's slices the engine's copy and state the extra cycle at the shell's fetch ports.
-     - Open: runs 12 and 13.
+     - Run 13 (six seeds): ``rst_eng`` is on no clock's worst path. Its routed delay is not yet read on the paths below the worst, so the row stays open.
    * - R54
      - minor
      - If the two halves of a register bridge hand over by toggles on their own resets, a reset of one side after an odd number of accesses leaves the toggles unequal, and the far half would replay the last access after the release.

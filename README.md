@@ -68,7 +68,7 @@ Out-of-context runs of each unit, a third above its clock (`runs/*_ooc.md`):
 | Scheduler, with kinds 2 and 3 | 5,013 (3,000) | 109.1 and 105.4 (102.4) |
 | Sync-burst engine | 4,211 (2,800) | 109.7 (102.4) |
 | BCCH engine | 5,064 TRELLIS_COMB, 9 DP16KD, 2 MULT18X18D (5,000, 10, 8) | 111.9 and 107.4 (102.4) |
-| C/I engine | 4,946 TRELLIS_COMB, 4 DP16KD, 4 MULT18X18D (4,300, 5, 6) | 110.1 and 121.0 (102.4) |
+| C/I engine | 3,755 TRELLIS_COMB, 4 DP16KD, 4 MULT18X18D (4,300, 5, 6) | 113.9 and 110.5 (102.4) |
 | MAC and packetizer | 3,302 LUT4 (3,000) | clk_sys 170.6 and 170.2, clk_rx 188.8 and 207.1 (167) |
 | Register endpoint | 1,484 | 168.0 (167) |
 | Shell, in a pinned harness | about 6,160 (3,900) | clk_mem 125.1 and 132.4 (163.9), clk_sys 164.4 and 166.3 (166.7) |
@@ -78,11 +78,11 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 ## Known issues
 
 - The whole Decode image does not meet every clock: at 62,397 TRELLIS_COMB (74% of the device, against the mission's 50,600 LUTs) runs 9 and 10 miss clk_sys on every seed and clk_mem, clk_rx, clk_eng or clk_dsp on some (best: run 9 seed 3, clk_sys 110.02 MHz). The worst paths are reset nets crossing the die (`rst_sys`, `rst_rx`, and `rst_eng` until the engines' copies were kept apart in commit ff44f4b, not yet routed), the register bus into the SRAM controller, and units that the static placer splits into two patches. HeAP did not finish placement within 45 minutes on this netlist. Floorplanning the engines and a pipelined register bus are the next steps.
-- Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), the C/I engine (4,946 against 4,300, since its burst-wide measurement added a trellis, a second interpolation pass and a drift term) and the BCCH engine (5,064 against 5,000 with the soft-value weighting).
+- Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), and the BCCH engine (5,064 against 5,000 with the soft-value weighting). The C/I engine's burst-wide measurement first took it to 4,946 LUTs; sharing the accumulator for the drift sums and the division brought it to 3,755, under its 4,300.
 - The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run (run 7 of `runs/full_runs.md`) was made before the snapshot reader's packet-buffer count was fixed and shows that fault six times; it has not been repeated.
 - System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs have not been made. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
 - The full-length runs fail on faded-cell type-1 records 245 to 362 samples from the truth, beyond the testbench's 240-sample tolerance (4.4 standard deviations of the engine's timing error), because block mode decodes each faded cell about 20 times a second instead of once. The model makes the same records. These stay listed failures.
-- A C/I job with a burst found now takes about 12,700 cycles (2,700 before), 0.7% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
+- A C/I job with a burst found now takes about 15,700 cycles (2,700 before the burst-wide measurement), under 1% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
 - The BCCH engine takes 14,423 cycles per burst and 11,883 per decode against the section's budget of 13,040 and 9,844, well inside the deadline margin.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz), the sync-burst engine and, on two of four seeds, the profiler and snapshot reader are short of a third above their clocks.
 - A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region, and its placement is not yet frozen between images.
@@ -92,4 +92,4 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
 - Open review findings: R24 (packetizer part), R27 (restarts back to back), R40, R41, R43 to R48, R52 to R54 (see `doc/design_review.rst`).
-- CI took about 10 minutes on this machine (clean clone, `.ci/run`, commit 6aa593d); the planted-bug rows added since take about 3 minutes more.
+- CI took 17 minutes 16 seconds on a clean clone with an empty HOME (`.ci/run`, commit db570b2) while the machine also ran sixteen place-and-route threads; the two images' top-level cases and the planted-bug rows take most of it.

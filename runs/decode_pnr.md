@@ -306,17 +306,17 @@ The two seeds with regions never left the static placer's strict legalisation. A
 
 ## Run 13 (working tree on commit 3bde077 with every reset copy kept; seeds 1 to 4 with hard-block anchors, seeds 1 and 2 without)
 
-Every one of the 17 reset copies now has its own flip-flop (`syn/check_reset_copies.py`), the BCCH engines weight their soft values and the C/I engine measures over the whole burst. TRELLIS_COMB is 63,126 (75%) and TRELLIS_FF 56,847. Seeds 1 to 4 ran with `pnr/floorplan.py` binding the block RAMs and multipliers of each engine, the channelizer and the power unit to the sites nearest the middle of a box of its own, and seeds 1 and 2 ran without it. No seed meets every clock. Every seed that was read passes the hold check.
+Every one of the 17 reset copies now has its own flip-flop (`syn/check_reset_copies.py`), the BCCH engines weight their soft values and the C/I engine measures over the whole burst. TRELLIS_COMB is 63,126 (75%) and TRELLIS_FF 56,847. Seeds 1 to 4 ran with `pnr/floorplan.py` binding the block RAMs and multipliers of each engine, the channelizer and the power unit to the sites nearest the middle of a box of its own, and seeds 1 and 2 ran without it. No seed meets every clock. Every seed passes the hold and crossing checks.
 
 | Clock | Target (MHz) | Anchored 1 | Anchored 2 | Anchored 3 | Anchored 4 | Free 1 | Free 2 |
 |---|---|---|---|---|---|---|---|
-| clk_dsp | 102.4 | 96.45 fail | 68.27 fail | 98.46 fail | 91.18 fail | 100.87 fail | 94.20 fail |
-| clk_eng | 76.8 | 60.75 fail | 41.65 fail | 63.03 fail | 58.74 fail | 69.75 fail | 65.54 fail |
-| clk_mem | 122.88 | 112.60 fail | 84.71 fail | 114.55 fail | 117.99 fail | 123.29 | 115.10 fail |
-| clk_sys | 125.0 | 91.96 fail | 68.99 fail | 104.12 fail | 111.02 fail | 90.89 fail | 116.21 fail |
-| clk_rx | 125.0 | 132.82 | 127.73 | 188.32 | 192.38 | 119.75 fail | 130.43 |
+| clk_dsp | 102.4 | 96.45 fail | 86.63 fail | 98.46 fail | 91.18 fail | 100.87 fail | 94.20 fail |
+| clk_eng | 76.8 | 60.75 fail | 58.30 fail | 63.03 fail | 58.74 fail | 69.75 fail | 65.54 fail |
+| clk_mem | 122.88 | 112.60 fail | 124.78 | 114.55 fail | 117.99 fail | 123.29 | 115.10 fail |
+| clk_sys | 125.0 | 91.96 fail | 97.90 fail | 104.12 fail | 111.02 fail | 90.89 fail | 116.21 fail |
+| clk_rx | 125.0 | 132.82 | 172.80 | 188.32 | 192.38 | 119.75 fail | 130.43 |
 
-Anchored seed 2 was read before it finished routing, so its figures are the placer's estimates. The anchors did what they were meant to: the picture shows each engine in one patch in its box. Timing got worse all the same, because at 75% fill the boxes overflow and the legaliser sends the cells that do not fit far away, so paths inside an engine now end in a lone cell across the die:
+The anchors did what they were meant to: the picture shows each engine in one patch in its box. Timing got worse all the same, because at 75% fill the boxes overflow and the legaliser sends the cells that do not fit far away, so paths inside an engine now end in a lone cell across the die:
 
 ```
 clk_eng  bcch[5].u_engine expiring (6,49) -> (102,74) -> (17,49) -> slot        5.82 and 5.37 ns on two nets (anchored 4)

@@ -139,3 +139,26 @@ snapshot: reader counters 0x010 to 0x017: 1 0 0 0 0 77199 0 491, MAC capture pac
 The chain of 125 channels held the reader's cap for the whole second while the sync-burst and C/I engines fetched, and no job missed its deadline. Three of the failures are the faded-cell type-1 records of runs 3 and 5 (cells 12 and 2, 253 to 348 samples from the truth), which the model makes too. The other 396 come from six capture packets, at 209.0, 209.1, 227.5, 333.6, 587.5 and 721.5 ms, each inserted after the packet it should follow: it carries the header of the packet before last and ring words that match no packet of its window, and the packet due then follows it, so every window still arrives whole. The same fault shows in the CI case `tb_ci_int_snapshot` a little after its counter reads of unit 14, where the extra packet's words start as the ring does at channel 88, time word 3570, 192 words after the packet that was due. That case passes when the host does not read unit 14, and it passes with its reads on the top level of commit 1fbd276, before `register_slice` was placed at unit 14, so the fault follows a register read of unit 14 during a running snapshot. The cause was found afterwards in the reader's packet-buffer count, which missed a buffer freed in the cycle that a later request of the next packet was accepted, and the register slice only moved the back-pressure that lines the two up. The reader is now fixed and the unit case `freed` makes that coincidence; this run has not been repeated since.
 
 The summary's snapshot section was missing from the first summary of this run, because the script reused a variable name. It was written again from the same log and record file with the fixed script. The 5 s run was not made for this image, and neither was a run with the level trigger, which the case does not arm.
+
+## Run 8 (commit db570b2, the whole Interference image, 1 s of 40 cells with snapshots at the cap)
+
+Run 7 again on a clean clone after the snapshot reader's packet-buffer count was fixed, with the C/I engines of 3,755 LUTs:
+
+```
+make -C verif/tb full-int BUILD=<clone>/build/tb
+```
+
+It simulated 1 s in 1,940 s of wall clock (30.9 ms per minute, with the machine also running place-and-route) and ends with the same three faded-cell truth failures as runs 3, 5 and 7 (cells 12 and 2, 253 to 348 samples from the truth, which the model makes too). The six extra capture packets of run 7 are gone.
+
+| Figure | Run 7 (ff75b8e) | Run 8 (db570b2) |
+|---|---|---|
+| Cells identified within 1 s, last first burst | 40 of 40, 73.2 ms | 40 of 40, 73.178 ms, each on the model's burst |
+| Deadline misses, image and model | 0 and 0 | 0 and 0 |
+| SRAM writes | 51.200 M words/s | 51.200 M words/s |
+| Capture ring words | 24.935 M words/s | 24.935 M words/s, 77,352 packets, largest payload 1,464 bytes |
+| Engine fetch reads | 0.119 M words/s | 0.120 M words/s |
+| Transmit link use | 96.5% | 96.505% |
+| Windows whole, cut short, packets with a stale word | 491, 0, 0 | 492, 0, 0 |
+| MAC capture packets sent, dropped, units dropped | | 77,194, 0, 0 |
+| C/I and slot-power records equal to the models | 167 and 6,880 | 167 and 6,880 |
+| Failures | 399 (3 truth, 396 from six extra packets) | 3 (truth) |

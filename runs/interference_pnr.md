@@ -71,3 +71,30 @@ Run 3 adds the reset copies, register slices and stream slices of the Decode ima
 | clk_rx | 125.0 | 184.67 | 197.82 |
 
 The record merger's path is gone, and clk_eng and clk_rx pass on both seeds. The reset copies were merged by yosys in this netlist as well (R49), so clk_sys still fails on the MAC's single reset copy spread over the die (seed 2: `u_mac.capture_reset` (73,4) to (26,11), 3.02 ns). clk_mem now fails on unit 14's register slice, which sits between the profiler's register bridge and the snapshot reader 52 columns away (`u_profiler_registers.unit_write` (49,55) to (101,52), 3.18 ns).
+
+## Run 4 (working tree on commit 3bde077 with the C/I engine's burst-wide measurement; seeds 1 and 2 routed)
+
+With four C/I engines of 4,946 LUTs each the image grew to 68,927 TRELLIS_COMB (82%) and 60,312 TRELLIS_FF. At that fill the static placer's strict legalisation did not finish on four seeds with the hard-block anchors of Decode run 13, nor on seeds 3 and 4 without them, in 15 to 40 minutes, and those six were stopped. Seeds 1 and 2 without anchors routed, and both pass the hold and crossing checks.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_dsp | 102.4 | 86.93 fail | 92.82 fail |
+| clk_eng | 76.8 | 83.25 | 72.08 fail |
+| clk_mem | 122.88 | 99.12 fail | 96.17 fail |
+| clk_sys | 125.0 | 108.39 fail | 78.64 fail |
+| clk_adc | 51.2 | 208.29 | 216.31 |
+| clk_rx | 125.0 | 166.78 | 106.24 fail |
+
+The paths are of the kinds seen in Decode, a lone register placed across the die from its logic and its loads:
+
+```
+clk_sys  u_mac.u_parser arp_fixed (13,15) -> event_ip (53,92)            6.38 ns on one net (seed 2)
+clk_dsp  profiler_dsp_reset (87,39) -> u_profiler.profiler restart (18,72)  5.21 ns on one net (seed 2)
+clk_mem  u_profiler_registers unit_address -> reader reply_word (46,64) -> (95,62) -> snapshot port   (seed 2)
+```
+
+The MAC's `event_ip` register sits 80 rows from both its driver in the parser and its load `event_held` at (4,27), so it was put wherever the legaliser found a slice for its own reset and enable, not pulled there by its nets. The C/I engine was then reduced to 3,755 LUTs (commit 64a6df7).
+
+## Run 5 (commit 64a6df7, seeds 1 and 2 with HeAP, 3 and 4 static, all with hard-block anchors)
+
+With the smaller C/I engines the image is 64,237 TRELLIS_COMB (76%) and 58,880 TRELLIS_FF. No seed routed. HeAP stopped with `Unable to find legal placement for cell 'u_profiler.profiler.count_log.shift[4]_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts` on both seeds, and again with `--placer-heap-cell-placement-timeout` 1000 and 3, which left the limit at 10,000 attempts. The two static seeds stayed in strict legalisation for 30 minutes and were stopped. Decode run 15 and Interference run 6 try `synth_ecp5 -nowidelut`, which the out-of-context runs use and the image flow did not, so that the legaliser no longer has to keep wide-LUT pairs together.
