@@ -46,17 +46,19 @@ unit-%:
 tb:
 	$(MAKE) -C verif/tb BUILD=$(abspath $(BUILD))/tb JOBS=10 test
 
-# Synthesis: the shell alone, then each image reading the shell's netlist
+# Synthesis: the shell alone, then each image reading the shell's netlist.
+# SYNTH_FLAGS goes to synth_ecp5 in both (for example -nowidelut).
+SYNTH_FLAGS ?=
 syn: $(foreach image,$(IMAGES),$(BUILD)/syn/$(image).json)
 
 $(BUILD)/syn/shell.json: $(RTL_COMMON) $(RTL_SHELL) syn/shell.tcl
 	@mkdir -p $(dir $@)
-	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" OUT=$@ \
+	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" OUT=$@ SYNTH_FLAGS="$(SYNTH_FLAGS)" \
 	  yosys -q -l $(BUILD)/syn/shell.log -c syn/shell.tcl
 
 $(BUILD)/syn/%.json: $(BUILD)/syn/shell.json $(RTL_COMMON) $(RTL_CORE) rtl/top/%_top.v syn/image.tcl syn/check_reset_copies.py
 	RTL_COMMON="$(RTL_COMMON)" RTL_SHELL="$(RTL_SHELL)" RTL_CORE="$(RTL_CORE)" \
-	  TOP=$*_top SHELL_JSON=$(BUILD)/syn/shell.json OUT=$@ \
+	  TOP=$*_top SHELL_JSON=$(BUILD)/syn/shell.json OUT=$@ SYNTH_FLAGS="$(SYNTH_FLAGS)" \
 	  yosys -q -l $(BUILD)/syn/$*.log -c syn/image.tcl
 	python3 syn/check_reset_copies.py $@ || { rm -f $@; exit 1; }
 
@@ -84,6 +86,8 @@ pnr: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(addprefix $(BUILD)/pnr/
 # the channelizer's and the power unit's hard blocks to a box of its own,
 # which runs 13 and 14 tried.
 ANCHORS ?= 0
+# Placer options: static, or HeAP with its threads
+PLACER  ?= --placer static
 SHELL_PLACEMENT := $(BUILD)/pnr/shell-placement.txt
 $(SHELL_PLACEMENT): $(BUILD)/pnr/decode-seed$(SEED).json pnr/shell_placement.py
 	python3 pnr/shell_placement.py --routed $< --out $@
@@ -93,7 +97,7 @@ $(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/s
 	@mkdir -p $(dir $@)
 	ANCHORS=$(ANCHORS) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py \
-	  --placer static --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
+	  $(PLACER) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
 	  --textcfg $(BUILD)/pnr/$*.config --log $(BUILD)/pnr/$*.log > /dev/null; echo $$? > $(BUILD)/pnr/$*.exit
 	@test -s $@ || { echo "$*: no routed result"; exit 1; }
 

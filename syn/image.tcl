@@ -7,7 +7,7 @@ yosys read_verilog -lib -DSYNTHESIS {*}[split $::env(RTL_SHELL)]
 
 # Image logic
 yosys read_verilog -DSYNTHESIS {*}[split $::env(RTL_COMMON)] {*}[split $::env(RTL_CORE)] rtl/top/$::env(TOP).v
-yosys synth_ecp5 -top $::env(TOP)
+yosys synth_ecp5 {*}[split $::env(SYNTH_FLAGS)] -top $::env(TOP)
 
 # Shell netlist back in, unchanged
 yosys delete =shell

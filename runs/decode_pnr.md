@@ -328,3 +328,17 @@ clk_sys  u_mac.u_parser at (8,20) -> event_ip (49,83)                           
 The free seeds show the other half of the cause. A unit's block RAMs are legalised early and scattered, and its logic follows them: the MAC's event registers sit beside its counter RAM in the bottom RAM row (y 82), far from the rest of the MAC at the top, as on run 11 seed 1. Binding more units' RAMs (MAC, scheduler, shell) would meet the same overflow. Run 14 tries HeAP, which spreads cells by density rather than legalising them one by one, on two seeds beside two more anchored static seeds.
 
 ![Placement of run 13, anchored seed 4](decode_run13_placement.png)
+
+## Run 14 (commit 64a6df7; hard-block anchors on every seed; seeds 1 and 2 HeAP with three threads, seeds 3 and 4 static)
+
+The netlist is run 13's: TRELLIS_COMB 63,326 (75%). HeAP placed in 987 s and the static placer in 919 s; routing took about 1,930 s. Seed 1 had not finished routing when the run was stopped, and the logs and routed files of this run were not kept, so the table holds the figures read from the logs at the time and no picture. Every routed seed passed the hold and crossing checks.
+
+| Clock | Target (MHz) | HeAP 2 | Static 3 | Static 4 |
+|---|---|---|---|---|
+| clk_dsp | 102.4 | 109.46 | 99.16 fail | 96.87 fail |
+| clk_eng | 76.8 | 84.74 | 57.14 fail | 56.69 fail |
+| clk_mem | 122.88 | 131.91 | met | 108.59 fail |
+| clk_sys | 125.0 | 112.16 fail | 97.09 fail | 115.65 fail |
+| clk_rx | 125.0 | 188.71 | met | met |
+
+HeAP seed 2 is the nearest any seed has come since run 11 seed 3: only clk_sys fails, on the MAC transmitter's header constant register `lead_constant`, whose LSR net crossed the die. The anchored static seeds repeat run 13 (clk_eng near 57 MHz). Run 15 repeats the static placer on a netlist synthesized with `-nowidelut`, and run 16 places the same netlist with HeAP.
