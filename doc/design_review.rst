@@ -246,7 +246,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - With the MAC transmitter's state reset a cycle late, ``gm_tx_en`` could stay high in the first cycle of a ``clk_sys`` reset, which the packet section rules out.
      - The transmitter's ten output registers take ``rst_sys`` itself.
-     - Open: a MAC testbench check of ``gm_tx_en`` in the first cycle of a reset in mid-frame. The MAC unit test passes with the change.
+     - MAC unit test ``transmit cut by clk_sys reset`` (``make -C verif/unit/mac test``, pass): a register response cut by a 16- or 64-cycle reset at eight wire bytes, from the first preamble byte to the last FCS byte, keeps ``gm_tx_en`` and ``gm_tx_er`` low from the first reset edge and sends exactly the bytes before the reset, and the next response is whole with preamble, SFD and a good FCS (a planted late reset on the output registers fails at all eight cuts). The case does not cover resets shorter than the shell's 16-cycle minimum.
    * - R48
      - minor
      - Budget figures that do not hold: tracking load 0.30 s/s, not 0.21; cell, C/I and status records 0.038 Mbyte/s on the link, not 0.01; the packet and profiler sections disagree on whether sweep divider 1 is allowed at full snapshot rate.
@@ -266,7 +266,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - ``gm_tx_en`` comes from registers with a synchronous reset, so it stays high until the first ``clk_sys`` edge of a reset, and longer if the system PLL loses lock, against the packet section's "low while ``rst_sys`` is high".
      - The packet section states the pins are low from the first edge of the reset. The input ports' readies are gated by ``rst_sys`` itself and are low at once.
-     - MAC unit test ``no ready during clk_sys reset`` for the readies. The pins' first edge is checked by R47's open case.
+     - MAC unit tests ``no ready during clk_sys reset`` for the readies and ``transmit cut by clk_sys reset`` for the pins' first edge (pass).
    * - R52
      - minor
      - A request taken by a unit's register slice in the cycle before its domain's reset request still reaches the unit, whose copy is a cycle late, so a register write lands while the hub reports the access failed.

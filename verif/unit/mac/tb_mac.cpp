@@ -1031,6 +1031,192 @@ void test_resets(Bench& bench) {
     check(bench.ready_in_reset == 0, "no ready during clk_sys reset");
 }
 
+// transmit pins through a clk_sys reset
+struct Edge {
+    bool reset;
+    bool enable;
+    bool error;
+    uint8_t data;
+};
+
+struct Burst {
+    std::size_t start;
+    Bytes bytes;
+};
+
+struct CutRun {
+    std::vector<Edge> edges;
+    std::vector<Burst> bursts;
+    bool setup = false;
+    bool rerequest = false;
+    bool finished = false;
+};
+
+constexpr int kNoCut = -1;
+
+const Bytes kCutPayload = pattern(100, 60);
+const Bytes kNextPayload = pattern(37, 61);
+
+Bytes response_wire(const Bytes& payload) {
+    return gmii_stream(udp_frame(kHostMac, kOurMac, kOurIp, kHostIp, kPort, kHostPort, payload, false));
+}
+
+void step(Bench& bench, CutRun& run) {
+    bench.tick();
+    run.edges.push_back({bool(bench.dut->rst_sys), bool(bench.dut->gm_tx_en), bool(bench.dut->gm_tx_er),
+                         uint8_t(bench.dut->gm_tx_data)});
+}
+
+bool deliver_request(Bench& bench, CutRun& run, uint8_t seed) {
+    std::size_t before = bench.requests.size();
+    bench.send_frame(udp_frame(kOurMac, kHostMac, kHostIp, kOurIp, kHostPort, kPort, pattern(8, seed)));
+    for (int i = 0; i < 2000 && bench.requests.size() == before; ++i)
+        step(bench, run);
+    return bench.requests.size() == before + 1;
+}
+
+// Each run starts from a fresh model, so the response leaves on the same
+// edge in every run and a cut can be placed on any wire byte, the first
+// preamble byte included.
+CutRun cut_run(int start, int offset, int length) {
+    VerilatedContext context;
+    Vmac_packetizer top{&context};
+    Bench bench(&top);
+    CutRun run;
+
+    bench.run(20);
+    bench.dut->rst_rx = 0;
+    bench.run(5);
+    bench.dut->rst_sys = 0;
+    bench.run(40);
+
+    // fill the requester table, then queue the response
+    run.setup = deliver_request(bench, run, 1);
+    bench.run_until_quiet();
+    run.edges.clear();
+    bench.send_response(kCutPayload, kHostIp, kHostPort);
+
+    int cut = offset == kNoCut ? -1 : start + offset;
+    for (int edge = 0; edge < 3000; ++edge) {
+        if (edge == cut) {
+            bench.dut->rst_sys = 1;
+            bench.rs_queue.clear();
+        }
+        if (edge == cut + length)
+            bench.dut->rst_sys = 0;
+        step(bench, run);
+    }
+
+    // The reset emptied the requester table, so the host asks again.
+    if (offset != kNoCut) {
+        run.rerequest = deliver_request(bench, run, 2);
+        bench.send_response(kNextPayload, kHostIp, kHostPort);
+        for (int edge = 0; edge < 4000; ++edge)
+            step(bench, run);
+    }
+    run.finished = bench.rs_queue.empty() && !bench.dut->gm_tx_en;
+    top.final();
+
+    for (std::size_t edge = 0; edge < run.edges.size(); ++edge) {
+        if (!run.edges[edge].enable)
+            continue;
+        if (edge == 0 || !run.edges[edge - 1].enable)
+            run.bursts.push_back({edge, Bytes()});
+        run.bursts.back().bytes.push_back(run.edges[edge].data);
+    }
+    return run;
+}
+
+void test_transmit_cut(const char* name) {
+    const std::string label = std::string(name) + ": ";
+    Bytes cut_wire = response_wire(kCutPayload);
+    Bytes next_wire = response_wire(kNextPayload);
+
+    // uncut response gives the first preamble edge
+    CutRun reference = cut_run(0, kNoCut, 0);
+    check(reference.setup && reference.finished, label + "reference response sent");
+    check(reference.bursts.size() == 1 && reference.bursts[0].bytes == cut_wire,
+          label + "reference response matches the packet model");
+    if (reference.bursts.size() != 1)
+        return;
+    int start = int(reference.bursts[0].start);
+
+    struct Cut {
+        const char* where;
+        int offset;
+        int length;
+    };
+    // The shell never resets clk_sys for less than 16 cycles, and 64 is its
+    // default length, so the cuts use those two lengths.
+    const int fcs = int(cut_wire.size()) - 4;
+    const Cut cuts[] = {
+        {"first preamble byte", 0, 16},
+        {"second preamble byte", 1, 16},
+        {"SFD", 7, 16},
+        {"destination address", 8 + 3, 64},
+        {"IPv4 header", 8 + 14 + 9, 16},
+        {"UDP payload", 8 + 42 + 50, 16},
+        {"first FCS byte", fcs, 16},
+        {"last FCS byte", fcs + 3, 64},
+    };
+
+    int runs = 0;
+    for (const Cut& cut : cuts) {
+        const std::string at = " (cut at " + std::string(cut.where) + ", wire byte " +
+                               std::to_string(cut.offset) + ", " + std::to_string(cut.length) +
+                               "-cycle reset)";
+        CutRun run = cut_run(start, cut.offset, cut.length);
+        check(run.setup && run.rerequest && run.finished, label + "requests delivered and response sent" + at);
+
+        // pins in every edge of the reset
+        int first = start + cut.offset;
+        int busy = -1;
+        for (int edge = first; edge < first + cut.length && edge < int(run.edges.size()); ++edge)
+            if (busy < 0 && (!run.edges[edge].reset || run.edges[edge].enable || run.edges[edge].error))
+                busy = edge - first;
+        check(busy < 0, label + "gm_tx_en and gm_tx_er low from the first reset edge" + at +
+                            (busy < 0 ? "" : ", reset edge " + std::to_string(busy) + " not idle"));
+        bool error = false;
+        for (const Edge& edge : run.edges)
+            error = error || edge.error;
+        check(!error, label + "gm_tx_er never asserted" + at);
+
+        // the cut frame ends at the reset and nothing of it follows
+        std::size_t index = 0;
+        if (cut.offset > 0) {
+            bool fragment = !run.bursts.empty() && run.bursts[0].start == std::size_t(start) &&
+                            run.bursts[0].bytes == Bytes(cut_wire.begin(), cut_wire.begin() + cut.offset);
+            check(fragment, label + "cut frame holds exactly the bytes before the reset" + at +
+                                (run.bursts.empty() ? "" : ", " + std::to_string(run.bursts[0].bytes.size()) +
+                                                               " bytes sent"));
+            EthernetFrame ethernet;
+            if (fragment && cut.offset > 8)
+                check(!parse_ethernet(Bytes(cut_wire.begin() + 8, cut_wire.begin() + cut.offset), ethernet),
+                      label + "cut frame fails its FCS" + at);
+            index = 1;
+        }
+        check(run.bursts.size() == index + 1, label + "one frame after the reset" + at + ", " +
+                                                   std::to_string(run.bursts.size()) + " bursts in all");
+        if (run.bursts.size() <= index)
+            continue;
+
+        // next frame whole, with preamble, SFD and a good FCS
+        const Burst& next = run.bursts[index];
+        Udp udp;
+        if (next.bytes.size() > 8)
+            udp = decode_udp(Bytes(next.bytes.begin() + 8, next.bytes.end()));
+        check(next.bytes == next_wire && udp.ok && udp.udp.payload == kNextPayload,
+              label + "next frame complete and correct" + at);
+        check(next.start >= std::size_t(first + cut.length), label + "next frame starts after the release" + at);
+        if (index == 1) {
+            std::size_t gap = next.start - (run.bursts[0].start + run.bursts[0].bytes.size());
+            check(gap >= 12, label + "12 idle byte times before the next preamble" + at);
+        }
+        ++runs;
+    }
+    std::printf("%s: %d cuts, first preamble edge %d after the response\n", name, runs, start);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1057,6 +1243,7 @@ int main(int argc, char** argv) {
     test_reports(bench);
     test_captures(bench);
     test_resets(bench);
+    test_transmit_cut("transmit cut by clk_sys reset");
 
     check(bench.tx_bad_preamble == 0, "every frame starts with preamble and SFD");
     check(bench.tx_error == 0, "gm_tx_er never asserted");

@@ -42,7 +42,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Host program and flash update | built | `make host-test` (in CI): whole update verified, updates cut by a lost link and by an endpoint reset leave the golden image and the jump page unchanged; top-level cases `update_complete`, `update_link_erase`, `update_link_program`, `update_reset` and `update_reset_header` run the host's own update code through each image's flash pins (a 4-page image in one block); `make flash` checks the flash image |
 | Top-level scenarios, Decode image | 22 of 22 pass | `make tb` (`make -C verif/tb test`, 45 of 45 cases of both images with the PPS comparison), among them `bcch` (SI1 to SI4 of four cells through the whole image, every record equal to the model's), `reset_mem_bcch` (a clk_mem reset alone with four blocks open, R15), drifting clocks, a reset of every domain alone and the five flash update cases |
 | Top-level scenarios, Interference image | 23 of 23 pass | `make -C verif/tb test` with the snapshot reader's fix: `int_cells` (C/I and slot-power records of six cells equal to the models), `int_snapshot` (125 channels at the 25 Mwords/s cap while the engines fetch, every capture word equal to the model's ring, packets in sequence, no window cut, no deadline miss), the 20 shared cases and `pps_compare` (PPS to timestamp latency equal in both images on all 8 timed records, 0 samples apart) |
-| Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | 3 listed truth failures and the snapshot fault | `runs/full_runs.md`, run 7 (working tree on commit ff75b8e): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s, fetches 0.119 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; 396 failures come from six occurrences of the snapshot fault |
+| Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | every record equal to the models', 3 listed truth failures | `runs/full_runs.md`, run 8 (commit db570b2): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s in 77,352 packets (largest payload 1,464 bytes, none dropped or cut), fetches 0.120 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; the three failures are faded-cell type-1 records beyond the truth tolerance, which the model makes too |
 | Full-length run of the whole Decode image, 1 s of 40 cells | every record equal to the model's, 3 listed failures | commit d395a0c (`runs/full_runs.md`, run 5): 40 of 40 cells identified on the model's bursts, 166 type-3 records, no deadline miss, SRAM writes 51.200 M words/s; three faded-cell type-1 records lie beyond the testbench's 240-sample truth tolerance, and the model makes the same three |
 | Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
@@ -79,7 +79,7 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 
 - The whole Decode image does not meet every clock: at 62,397 TRELLIS_COMB (74% of the device, against the mission's 50,600 LUTs) runs 9 and 10 miss clk_sys on every seed and clk_mem, clk_rx, clk_eng or clk_dsp on some (best: run 9 seed 3, clk_sys 110.02 MHz). The worst paths are reset nets crossing the die (`rst_sys`, `rst_rx`, and `rst_eng` until the engines' copies were kept apart in commit ff44f4b, not yet routed), the register bus into the SRAM controller, and units that the static placer splits into two patches. HeAP did not finish placement within 45 minutes on this netlist. Floorplanning the engines and a pipelined register bus are the next steps.
 - Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), and the BCCH engine (5,064 against 5,000 with the soft-value weighting). The C/I engine's burst-wide measurement first took it to 4,946 LUTs; sharing the accumulator for the drift sums and the division brought it to 3,755, under its 4,300.
-- The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run (run 7 of `runs/full_runs.md`) was made before the snapshot reader's packet-buffer count was fixed and shows that fault six times; it has not been repeated.
+- The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run found a fault in the snapshot reader's packet-buffer count (run 7 of `runs/full_runs.md`), fixed and run again clean (run 8).
 - System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs have not been made. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
 - The full-length runs fail on faded-cell type-1 records 245 to 362 samples from the truth, beyond the testbench's 240-sample tolerance (4.4 standard deviations of the engine's timing error), because block mode decodes each faded cell about 20 times a second instead of once. The model makes the same records. These stay listed failures.
 - A C/I job with a burst found now takes about 15,700 cycles (2,700 before the burst-wide measurement), under 1% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
@@ -91,5 +91,6 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - The `--timing` build of the testbench (kept for the netlist smoke test) still runs the ADC clock 12.8 ppm slow, because the behavioural PLL model measures its input in whole picoseconds; the default edge-clocked build does not.
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
-- Open review findings: R24 (packetizer part), R27 (restarts back to back), R40, R41, R43 to R48, R52 to R54 (see `doc/design_review.rst`).
+- A `rst_sys` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release (found with the MAC testbench on reset lengths 1 to 6; 3 to 6 pass). The shell's reset controller never asserts `rst_sys` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum and the MAC unit does not guard against it.
+- Open review findings: R24 (packetizer part), R27 (restarts back to back), R40, R41, R43 to R46, R48, R52 to R54 (see `doc/design_review.rst`).
 - CI took 17 minutes 16 seconds on a clean clone with an empty HOME (`.ci/run`, commit db570b2) while the machine also ran sixteen place-and-route threads; the two images' top-level cases and the planted-bug rows take most of it.
