@@ -271,7 +271,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - A request taken by a unit's register slice in the cycle before its domain's reset request still reaches the unit, whose copy is a cycle late, so a register write lands while the hub reports the access failed.
      - Stated in the shell section: such an access may have taken effect and is reported failed, and the host reads back when it matters.
-     - Open: a bridge case with a write in each of the three cycles around a reset request.
+     - Shell testbench ``bridge_reset`` (``make -C verif/unit/shell bridge_reset``), 64 writes against a reset request of each of ``clk_dsp``, ``clk_eng`` and ``clk_mem``. A write put to the unit's register slice in the cycle before the request (5, 6 and 4 trials) lands and is reported failed, and one put to it in the cycle of the request (4, 7, 4) or the cycle after (4, 7, 5) has no effect and is reported failed. No write is reported done without its effect or replayed after the release, and every read-back agrees with the report (pass). A hub that reports an abandoned access as done fails the case with 72 such writes.
    * - R53
      - minor
      - The job, fetch and result slices around each engine and the register slices still take the shell's ``rst_eng``, and a slice's ready is combinational from it, so ``rst_eng`` still fans out across the engines' boxes in one cycle.
@@ -280,5 +280,5 @@ The plan was read by reviewers who had no part in it and who had only the requir
    * - R54
      - minor
      - If the two halves of a register bridge hand over by toggles on their own resets, a reset of one side after an odd number of accesses leaves the toggles unequal, and the far half would replay the last access after the release.
-     - None yet: the bridge's far half acknowledges requests without acting on them while its domain is in reset. The case has not been run.
-     - Open: a bridge case resetting each side after an odd and after an even number of accesses.
+     - The handshake toggles of both crossings are never reset, and the far half acknowledges requests without acting on them while its domain is in reset.
+     - Shell testbench ``bridge_reset`` (``make -C verif/unit/shell bridge_reset``), each of ``clk_dsp``, ``clk_eng`` and ``clk_mem`` reset alone after 3 and after 8 accesses over its bridge, and ``clk_sys`` alone after 13 and after 18 on each. The far registers see exactly the writes reported done, and the first write after each reset, issued in the first cycle after it ends, completes (pass). With the far toggle reset to zero, the last write is replayed after every odd count and not after the even ones.

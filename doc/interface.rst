@@ -47,7 +47,7 @@ All traffic is UDP over IPv4 on gigabit Ethernet. The formats of report packets,
 Registers
 ---------
 
-Register addresses are 16 bits. Bits 15:12 select the unit as in the specification's register map, and the unit's own table is in its section: shell and SRAM controller (``shell.rst``, ``sram.rst``), channelizer (``channelizer.rst``), power unit (``dsp.rst``), scheduler (``scheduler.rst``), sync-burst engines (``sch_engine.rst``) and MAC (``packets.rst``). The BCCH engines (``bcch_engine.rst``), the C/I engines (``ci_engine.rst``) and the slot-power profiler and snapshot reader (``profiler.rst``) have their tables in their own sections. An access to a unit that the image does not contain, or whose clock domain is in reset or without a clock, ends with an error response and has no effect.
+Register addresses are 16 bits. Bits 15:12 select the unit as in the specification's register map, and the unit's own table is in its section: shell and SRAM controller (``shell.rst``, ``sram.rst``), channelizer (``channelizer.rst``), power unit (``dsp.rst``), scheduler (``scheduler.rst``), sync-burst engines (``sch_engine.rst``) and MAC (``packets.rst``). The BCCH engines (``bcch_engine.rst``), the C/I engines (``ci_engine.rst``) and the slot-power profiler and snapshot reader (``profiler.rst``) have their tables in their own sections. An access to a unit that the image does not contain, or whose clock domain is in reset or without a clock, ends with an error response and has no effect. An access already at its unit when the domain's reset is requested ends with an error response and may have taken effect (shell section, Register hub and bridges).
 
 Contention
 ----------

@@ -317,7 +317,7 @@ Register bridges
 
 The endpoint's bus goes to the hub on ``clk_sys``. Unit 0 is answered there. The other units are reached over four bridges, one each for ``clk_dsp`` (units 1 and 2), ``clk_eng`` (4 to 8 and 10 to 13), ``clk_mem`` (3, which is the shell's SRAM controller, and 14) and ``clk_sys`` (9). Unit 15 fails at once.
 
-Each access gets a 4-bit tag. The hub fails an access at once, without raising any request, when the unit's domain has its reset requested or has not yet been seen out of reset on ``clk_sys``, when the ADC clock is not good (for the ADC-derived domains), or when the bridge's request crossing still holds an earlier access because the far clock stopped. Otherwise it waits for an answer with the same tag for 250 cycles (2 us) and then fails the access. A late answer carries an old tag and is thrown away. The far half holds its unit's fields until the reply, gives up after 63 cycles of its own clock, and while its domain is in reset it acknowledges requests without acting on them, so nothing pending is carried across a reset. A domain's reset request is only dropped while the hub has no access open to it, and the hub's 250-cycle timeout closes an access whose far half stopped with its clock. An access that reached its unit in the cycle before the reset request can still take effect there (a register write lands) and is reported failed, because its answer is lost in the reset. The host reads the register again when that matters.
+Each access gets a 4-bit tag. The hub fails an access at once, without raising any request, when the unit's domain has its reset requested or has not yet been seen out of reset on ``clk_sys``, when the ADC clock is not good (for the ADC-derived domains), or when the bridge's request crossing still holds an earlier access because the far clock stopped. Otherwise it waits for an answer with the same tag for 250 cycles (2 us) and then fails the access. A late answer carries an old tag and is thrown away. The far half holds its unit's fields until the reply, gives up after 63 cycles of its own clock, and while its domain is in reset it acknowledges requests without acting on them, so nothing pending is carried across a reset. A domain's reset request is only dropped while the hub has no access open to it, and the hub's 250-cycle timeout closes an access whose far half stopped with its clock. An access that reached its unit before the reset request but whose answer had not yet reached the hub can still take effect there (a register write lands) and is reported failed, because its answer is lost in the reset. This holds from a few cycles before the request up to the cycle before it, since the unit's reset copy is a cycle behind the request. The host reads the register again when that matters.
 
 Registers (unit 0)
 ------------------
@@ -461,6 +461,9 @@ The unit testbenches run under Icarus with ``make -C verif/unit/shell`` (one tar
      - pass, 6,930 samples
    * - ``bridge``
      - an access started in each of 48 consecutive cycles around the reset release of ``clk_dsp``, ``clk_eng`` and ``clk_mem``, each failing at once without a request or completing with exactly one, a late reply after a stalled clock, the silent-unit timeout, and an ADC clock stop and restart (accesses fail at once, ``clk_sys`` still answers, the epoch advances once, release 1 ms after lock)
+     - pass
+   * - ``bridge_reset``
+     - a write reaching its unit's register slice in the cycle before, of and after a reset request of ``clk_dsp``, ``clk_eng`` and ``clk_mem`` (64 trials each): a write reported done must have landed, one reported failed may have, none is replayed after the release and the read-back agrees with the report. Each of the three domains and ``clk_sys`` is then reset alone after an odd and an even number of accesses, and no access is replayed and the first access after the release completes.
      - pass
    * - ``clocks``, ``clocks_verilator``
      - the behavioural PLLs: output rates, the 2 ns TXC shift, loss of lock and relock, under Icarus and under Verilator with ``--timing``

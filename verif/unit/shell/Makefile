@@ -9,7 +9,7 @@ IVERILOG := iverilog -g2005 -Wall -Wno-timescale -Wno-implicit-dimensions -Wno-p
 SRAM_RTL := $(addprefix $(ROOT)/rtl/shell/,sram_subsystem.v sram_controller.v ring_write_front.v fetch_ports.v sram_io.v) \
             $(SIM)/DELAYF.v $(SIM)/ODDRX1F.v $(SIM)/OFS1P3DX.v $(SIM)/OFS1P3BX.v $(SIM)/IFS1P3DX.v $(SIM)/TRELLIS_IO.v
 
-TESTS := cdc_fifo ram sram sram_slow sram_fast capture bridge clocks flash registers boot rgmii
+TESTS := cdc_fifo ram sram sram_slow sram_fast capture bridge bridge_reset clocks flash registers boot rgmii
 
 .PHONY: all test lint $(TESTS)
 all: $(TESTS)
@@ -62,6 +62,9 @@ BRIDGE_RTL := $(addprefix $(ROOT)/rtl/shell/,reset_controller.v register_hub.v b
 
 bridge:
 	$(call run,tb_bridge,tb_bridge.v $(BRIDGE_RTL) $(COMMON))
+
+bridge_reset:
+	$(call run,tb_bridge_reset,tb_bridge_reset.v $(BRIDGE_RTL) $(COMMON))
 
 CLOCK_RTL := $(ROOT)/rtl/shell/pll_adc.v $(ROOT)/rtl/shell/pll_sys.v $(SIM)/EHXPLLL.v
 
