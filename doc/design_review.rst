@@ -171,7 +171,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - The link budget assumes 8,000 records/s, but the default channel-power records alone are 25,000/s, so the total is 97.9%, not 97.7%. It still fits.
      - The budget is corrected and the sweep divider stated.
-     - Corrected budget in ``spec/packets.rst``: 98.21% at a sweep divider of 1, so the divider must be 2 or more at full snapshot rate.
+     - Corrected budget in ``spec/packets.rst``: 98.21% at a sweep divider of 1, so the divider must be 2 or more at full snapshot rate. Superseded by R48, whose recount gives 97.84% at divider 1.
    * - R33
      - minor
      - The interface document counted 113 balls, taking each LVDS pair as one. The count is 126 balls of 259 for 113 signals.
@@ -251,7 +251,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - Budget figures that do not hold: tracking load 0.30 s/s, not 0.21; cell, C/I and status records 0.038 Mbyte/s on the link, not 0.01; the packet and profiler sections disagree on whether sweep divider 1 is allowed at full snapshot rate.
      - Correct the figures and keep one link table.
-     - Open: corrected text.
+     - Corrected in the Deadlines section of ``spec/scheduler.rst`` (0.30 s/s, 7.4% of the four engines) and in the Link budget sections of ``spec/packets.rst`` and ``spec/profiler.rst``. The packet section holds the one link table, 97.84% at a sweep divider of 1 in place of the 98.21% of R32, so every divider is allowed at full snapshot rate, and the profiler section refers to it. No test checks the figures.
    * - R49
      - serious
      - Three ``reset_copy`` instances on one clock and reset synthesize to one flip-flop, because the keep sat on the register and not on its process, so yosys merged them. In run 12's Decode netlist 13 of 17 copies were merged and one register drove every engine and the scheduler again.

@@ -350,11 +350,15 @@ The link carries 125 Mbyte/s, one byte per 8 ns. A full capture packet takes:
    * - Total
      - 1530, or 12.24 us
 
-So the link can carry at most 320 words per 12.24 us, or 26.1 Mwords/s of snapshot. At the 25 Mwords/s cap of the SRAM controller the reader fills 78,125 packets/s, which is 119.5 Mbyte/s or 95.6% of the link, and leaves 2.4 points (3.0 Mbyte/s) for the rest.
+So the link can carry at most 320 words per 12.24 us, or 26.1 Mwords/s of snapshot. At the 25 Mwords/s cap of the SRAM controller the reader fills 78,125 packets/s, which is 119.5 Mbyte/s or 95.6% of the link, and leaves 2.4 points (3.0 Mbyte/s) below the 98% that we allow.
 
-A full report packet takes 1472 + 66 = 1538 byte times for 1456 bytes of records, so a report stream costs 5.6% more than its record bytes. The worst case is the Interference image with snapshots at their cap.
+A full report packet takes 1472 + 66 = 1538 byte times for 1456 bytes of records, so a report stream costs 5.6% more than its record bytes. The worst case is the Interference image with snapshots at their cap, and the table below is the budget for it.
 
 The channel-power records are the one report stream whose rate is fixed by the design rather than by the cells in view. The power unit sends one channel-power word every 16 channelizer frames, 25,000 a second (Channel power, requantizer and tone detector, section Channel power). The scheduler turns every word of a passed sweep into a 6-word type-2 record and passes one sweep in ``N``, where ``N`` is its sweep divider (Cell scheduler, section Registers, register 0x001, reset value 1). At ``N`` = 1 that is 600 kbyte/s of records.
+
+The slot-power records do not depend on the cells either. The profiler sends 32 type-5 records of 71 words in every window of one TDMA frame, which is 6,933 records/s (Slot-power profiler and snapshot reader, section Windows and records).
+
+The cell records follow the cells in view. In block mode every SCH is tracked, five in each 51-frame multiframe of 235.4 ms, so a synchronized cell gives 21.2 type-1 records of 9 words a second. In Interference it also gives one type-4 record of 8 words per multiframe, 4.2 a second. For 40 cells that is 36.0 kbyte/s of records. Status records are written only on an epoch change or a host write of scheduler register 0x002, and the table leaves them out.
 
 .. list-table::
    :header-rows: 1
@@ -363,31 +367,32 @@ The channel-power records are the one report stream whose rate is fixed by the d
    * - Traffic
      - Mbyte/s on the wire
      - Share of the link
-   * - Snapshots at 25 Mwords/s
+   * - Snapshots at 25 Mwords/s, 78,125 packets/s of 1530 byte times
      - 119.53
      - 95.63%
-   * - Slot power, 1.77 M codes/s, 128 codes (4 channels of 32 bins) per 37-word record
-     - 2.17
-     - 1.73%
-   * - Channel power, 25,000 / ``N`` records/s of 6 words
+   * - Slot power, 6,933 type-5 records/s of 71 words
+     - 2.08
+     - 1.66%
+   * - Channel power, 25,000 / ``N`` type-2 records/s of 6 words
      - 0.63 / ``N``
      - 0.51% / ``N``
-   * - Cell identity, C/I and status records, at most 8,000 records/s of 12 words (assumed)
-     - 0.41
-     - 0.32%
-   * - Register traffic, ARP (assumed at most 200 packets/s of 100 bytes)
+   * - Cell identity and C/I for 40 cells, 850 type-1 records/s of 9 words and 170 type-4 records/s of 8 words
+     - 0.038
+     - 0.03%
+   * - Register traffic and ARP (assumed at most 200 packets/s of 100 bytes)
      - 0.02
      - 0.02%
    * - Total at ``N`` = 1
-     - 122.76
-     - 98.21%
-   * - Total at ``N`` = 2
-     - 122.44
-     - 97.95%
+     - 122.30
+     - 97.84%
 
-At the reset value the link is loaded to 98.21%, over the 98% that we allow. The scheduler's sweep divider must therefore be set to 2 or more whenever snapshots run at their cap, which gives 97.95%, and 3 gives 97.87%. Each channel is then reported every 20.48 ms instead of every 10.24 ms.
+At the reset value of the sweep divider the link is loaded to 97.84%, under the 98% that we allow, so every divider, 1 included, may be used with snapshots at their cap.
 
-The total also stays under 98% only if slot-power records carry at least about 64 codes per 5-word record head, so the slot-power record format must pack several channels per record. If reports run faster, capture packets slow down rather than reports, because reports win the arbiter and ``cap_ready`` holds the snapshot reader back.
+The table prices every report byte at 1538/1456, as if every report packet were full. The packetizer closes a packet when the next record would not fit or 1 ms after its first record, so at most 1,000 packets a second close on the timer and every other packet holds at least 294 of its 364 words. At ``N`` = 1 the report streams carry 651,000 words/s, which gives at most 3,215 packets/s and 0.26 Mbyte/s of framing and packet heads instead of the 0.15 Mbyte/s in the table. The total is then at most 97.94%. With all 64 contexts of the scheduler synchronized, the cell records take 0.061 Mbyte/s and the bound becomes 97.95%.
+
+No logic holds the load under 98%. ARP replies, register responses and reports all come before capture packets at the arbiter, so when the link runs short it is the capture packets that wait, and ``cap_ready`` holds the snapshot reader below 25 Mwords/s. The reader's admission assumes the full rate, so a window read more slowly can return stale words and a continuous chain can end with an abandoned window.
+
+The snapshot row assumes full capture packets. The reader admits continuous chains of short windows, whose packets start afresh at every window, and such a chain can exceed the link (R43). For example, 125 channels of one time word give 200,000 packets/s of 657 byte times, 131.4 Mbyte/s or 105% of the link.
 
 Resets
 ------

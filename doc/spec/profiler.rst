@@ -132,35 +132,7 @@ A channel with slot bins fills bytes 0 to 7 (TS0 to TS7) and bytes 8 to 31 are 2
 Link budget
 ~~~~~~~~~~~
 
-Every window gives 32 records whatever the modes, which is 6,933 records/s. Each takes 284 bytes, and packet framing adds 1538/1456, so the slot power costs 2.08 Mbyte/s, or 1.66% of the 125 Mbyte/s link.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Traffic at the worst case of Interference
-     - Mbyte/s
-     - Share
-   * - Snapshots at 25 Mwords/s (78,125 packets of 1530 byte times)
-     - 119.53
-     - 95.63%
-   * - Slot power, 6,933 records of 71 words
-     - 2.08
-     - 1.66%
-   * - Channel power, 25,000 records of 6 words (R32)
-     - 0.63
-     - 0.51%
-   * - Cell identity, C/I and status records of 40 cells
-     - 0.01
-     - 0.01%
-   * - Register traffic and ARP (assumed, as in the packet section)
-     - 0.02
-     - 0.02%
-   * - Total
-     - 122.27
-     - 97.82%
-
-The 98% limit leaves 1.84% for slot power once the other rows of the table are counted, that is 1.23 record bytes per code before framing, so a record must carry at least 88 codes per 5-word head. The packet section's figure of about 64 codes does not count the channel-power records of R32. Our record carries 256 codes on a 7-word head.
+Every window gives 32 records whatever the modes, which is 6,933 records/s of 284 bytes. A record carries 256 codes on a 7-word head, so it costs 1.11 bytes per code before packet framing. The link share of these records, beside snapshots at their cap and the other report streams, is given in the link budget of the packet section (Ethernet, report and capture packets, section Link budget).
 
 Phase sources
 ~~~~~~~~~~~~~

@@ -360,7 +360,7 @@ Deadlines
 
 No burst may miss its deadline. A job becomes ready when its last word is committed and is due 3996 words after its first, so it has 3996 - 133 = 3863 words (19.3 ms) to reach an engine in acquisition and 19.4 ms in tracking. A cell gives at most one tracking job per 51 or 204 frames and, per FCCH, one acquisition job and at most one retry at 0 Hz, which becomes ready only when the first attempt's result is in. FCCH bursts are at least 10 frames (46.2 ms) apart. So with N cells and no false tones, no more than 2N jobs can become ready within any 46.2 ms.
 
-The worst case is N jobs ready at the same instant. With E engines and a job time t (fetch plus processing) at most, earliest-deadline-first dispatch starts the last of them after ``(ceil(N / E) - 1) * t``, which must stay under 19.3 ms. For 40 cells and 4 engines that is ``9 t <= 19.3 ms``, so t must not exceed 2.1 ms. If every one of those jobs fails with its tone outside -1024 to +1023 Hz, 80 jobs share the same deadlines and ``19 t <= 19.3 ms`` asks for t under 1.0 ms. The sync-burst engine takes 0.55 ms for an acquisition (its section, "Processing"), which meets both, and the backlog is gone long before the next FCCH. A false tone adds a job and usually a retry. At 0.55 ms per job, a burst of up to 52 false tones in the same 46 ms still fits besides the 40 cells. The scheduler itself takes about 3 us for a pass or a tone event (64 contexts at 3 cycles each), and about 4 us for the search after an acquisition succeeds, which is small against t. In block mode a synchronized cell gives one tracking job per 10 or 11 frames instead, so N cells still give at most N tracking jobs within any 46.2 ms and the bound holds. They take 40 x 21.3 x 0.25 ms = 0.21 s of sync-burst engine time per second, 5% of the four engines. Block jobs go to their own engines. The BCCH engine's section (Budget) shows that 16 blocks bound to one engine meet their deadlines, and a C/I job takes 34 us. The testbench case ``forty`` aligns 40 cells on distinct channels to within 3 bits, so that all 40 acquisition jobs become ready together, and checks that none misses with t = 1.5 ms. Run with ``--latency 2.5e-3`` instead, the same case reports 8 misses and fails, as the bound predicts (the ninth and tenth rounds start after 20 ms).
+The worst case is N jobs ready at the same instant. With E engines and a job time t (fetch plus processing) at most, earliest-deadline-first dispatch starts the last of them after ``(ceil(N / E) - 1) * t``, which must stay under 19.3 ms. For 40 cells and 4 engines that is ``9 t <= 19.3 ms``, so t must not exceed 2.1 ms. If every one of those jobs fails with its tone outside -1024 to +1023 Hz, 80 jobs share the same deadlines and ``19 t <= 19.3 ms`` asks for t under 1.0 ms. The sync-burst engine takes 0.55 ms for an acquisition (its section, "Processing"), which meets both, and the backlog is gone long before the next FCCH. A false tone adds a job and usually a retry. At 0.55 ms per job, a burst of up to 52 false tones in the same 46 ms still fits besides the 40 cells. The scheduler itself takes about 3 us for a pass or a tone event (64 contexts at 3 cycles each), and about 4 us for the search after an acquisition succeeds, which is small against t. In block mode a synchronized cell gives one tracking job per 10 or 11 frames instead, so N cells still give at most N tracking jobs within any 46.2 ms and the bound holds. Five SCH in each 51-frame multiframe of 235.4 ms make 21.2 tracking jobs per cell and second, and at 0.35 ms per tracking job (the sync-burst engine's section, Processing) 40 cells take 40 x 21.2 x 0.35 ms = 0.30 s of sync-burst engine time per second, 7.4% of the four engines. Block jobs go to their own engines. The BCCH engine's section (Budget) shows that 16 blocks bound to one engine meet their deadlines, and a C/I job takes 34 us. The testbench case ``forty`` aligns 40 cells on distinct channels to within 3 bits, so that all 40 acquisition jobs become ready together, and checks that none misses with t = 1.5 ms. Run with ``--latency 2.5e-3`` instead, the same case reports 8 misses and fails, as the bound predicts (the ninth and tenth rounds start after 20 ms).
 
 Model
 -----
