@@ -146,7 +146,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - The power unit's 256-cycle restart sweep ends before the triggering frame's last write-backs. Channel 247 reads at cycle 239 and writes back at cycle 258, after its address was cleared at cycle 247, so its old state returns.
      - No write-back from any sample of the triggering frame.
-     - Top-level case ``tb_ci_reset_dsp``: a restart with every channel's state preloaded by traffic, with every later ring word equal to the model's (pass). Restarts back to back and with a short gap are open.
+     - Top-level case ``tb_ci_reset_dsp``: a restart with every channel's state preloaded by traffic, with every later ring word equal to the model's (pass). Power unit testbench case ``restarts`` (``make -C verif/unit/dsp restarts``, seeds 1 to 3): two restarts 1, 2, 3, 40, 255, 256, 257 and 300 cycles apart, both from the input or one from the input and one from ``rst`` in either order, and also 19, 20, 254 and 275 cycles apart from the input, each between traffic that loads every channel's state and traffic whose every output is compared with the model (84 pairs, pass). Every channel is loaded inside its gain code's hysteresis band, so a returned state changes each later ring word. Run on seed 1 against a copy of the RTL in which the triggering frame writes back, the case fails 13 of its 28 pairs. A state returned in the detector RAM alone does not show within the case's 26 frames, and a copy whose detector sweep skips channel 255 passes it.
    * - R28
      - minor
      - The SRAM read eye has 1.24 ns of total slack, and with 0.7 ns traces and a 3.1 ns clock-to-output the fixed 96-tap input delay gives -0.39 ns of setup. The delay sits in the frozen shell.

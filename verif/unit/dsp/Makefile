@@ -21,8 +21,12 @@ $(BUILD)/tb/Vdsp_unit: $(RTL) $(MODEL) $(HERE)/dsp_unit_tb.cpp $(HERE)/channel_s
 	  $(RTL) $(HERE)/dsp_unit_tb.cpp $(MODEL) -o Vdsp_unit
 
 # Fails on any mismatch between RTL and model, on a lost output, a wrong counter or a late reply
-test: $(BUILD)/tb/Vdsp_unit
+test: $(BUILD)/tb/Vdsp_unit restarts
 	@for s in $(SEEDS); do $(BUILD)/tb/Vdsp_unit --seed $$s --frames $(FRAMES) || exit 1; done
+
+# Two restarts 1 to 300 cycles apart, by input and by rst, between loaded and compared traffic
+restarts: $(BUILD)/tb/Vdsp_unit
+	@for s in $(SEEDS); do $(BUILD)/tb/Vdsp_unit --seed $$s --case restarts || exit 1; done
 
 # Line coverage of the RTL over one seed, annotated sources in $(BUILD)/coverage/annotated
 coverage:
@@ -57,4 +61,4 @@ ooc:
 	  --json $(BUILD)/ooc/dsp_unit.json --report $(BUILD)/ooc/report.json --placed-svg $(BUILD)/ooc/placed.svg \
 	  -l $(BUILD)/ooc/nextpnr.log
 
-.PHONY: all lint test coverage stats speed ooc
+.PHONY: all lint test restarts coverage stats speed ooc

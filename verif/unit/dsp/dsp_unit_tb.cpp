@@ -1,4 +1,5 @@
 // Power unit testbench: RTL against the DspUnit model, every output field compared
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -57,7 +58,7 @@ public:
             ChannelSample s;
             s.frame = number;
             s.channel = DspUnit::channel_at(position);
-            sources_[size_t(s.channel)].next(s.i, s.q);
+            next_sample(s);
             s.epoch = epoch;
             s.first = position == 0;
             s.last = position == 255;
@@ -67,6 +68,30 @@ public:
             idle();
         ++frames_;
     }
+
+    // A frame of exactly `samples` samples on consecutive cycles, then idle up to `length` cycles
+    // from its first sample. Returns the cycle of its first sample.
+    uint64_t burst(uint64_t number, int epoch, int samples, int length)
+    {
+        uint64_t start = cycle_;
+        for (int position = 0; position < samples; ++position) {
+            ChannelSample s;
+            s.frame = number;
+            s.channel = DspUnit::channel_at(position);
+            next_sample(s);
+            s.epoch = epoch;
+            s.first = position == 0;
+            s.last = position == 255;
+            drive(&s);
+        }
+        while (cycle_ < start + uint64_t(length))
+            idle();
+        ++frames_;
+        return start;
+    }
+
+    // Constant samples per channel in place of the scene, or back to the scene when empty
+    void set_levels(const std::vector<std::array<int32_t, 2>>& levels) { levels_ = levels; }
 
     // Let the pipeline drain, then write a register and tell the model
     void write_register(int address, uint32_t value)
@@ -101,7 +126,7 @@ public:
         return reply;
     }
 
-    void reset()
+    void reset(bool access_after = true)
     {
         top_->ch_valid = 0;
         top_->rst = 1;
@@ -114,11 +139,13 @@ public:
         model_.reset();
         offered_words_ = dropped_words_ = offered_events_ = dropped_events_ = dropped_records_ = 0;
         top_->rst = 0;
+        ++resets_;
 
         // register access in the first cycle after the reset
-        uint32_t value = read_register(0x010);
-        check(value == 232, "magnitude threshold after reset");
-        ++resets_;
+        if (access_after) {
+            uint32_t value = read_register(0x010);
+            check(value == 232, "magnitude threshold after reset");
+        }
     }
 
     void drain()
@@ -168,6 +195,16 @@ public:
     }
 
     Vdsp_unit& top() { return *top_; }
+    DspUnit& model() { return model_; }
+    uint64_t cycle() const { return cycle_; }
+    uint64_t matched_words() const { return matched_words_; }
+    int errors() const { return errors_; }
+
+    void fail(const std::string& what)
+    {
+        std::printf("FAIL %s\n", what.c_str());
+        ++errors_;
+    }
 
 private:
     void build_scene(uint64_t seed)
@@ -205,6 +242,16 @@ private:
                 noise = level / std::pow(10.0, (3 + 30 * r.uniform()) / 20);
             }
             sources_[size_t(k)] = ChannelSource(own, adjacent, noise, seed * 1000 + uint64_t(k));
+        }
+    }
+
+    void next_sample(ChannelSample& s)
+    {
+        if (levels_.empty()) {
+            sources_[size_t(s.channel)].next(s.i, s.q);
+        } else {
+            s.i = levels_[size_t(s.channel)][0];
+            s.q = levels_[size_t(s.channel)][1];
         }
     }
 
@@ -382,6 +429,7 @@ private:
     DspUnit model_;
     DspOutputs out_;
     std::vector<ChannelSource> sources_;
+    std::vector<std::array<int32_t, 2>> levels_;
     std::deque<Expected<RingWord>> words_;
     std::deque<Expected<ToneEvent>> events_;
     std::deque<Expected<PowerRecord>> records_;
@@ -397,21 +445,8 @@ private:
     int resets_ = 0;
 };
 
-}  // namespace
-
-int main(int argc, char** argv)
+void traffic_case(Bench& bench, uint64_t frames)
 {
-    Verilated::commandArgs(argc, argv);
-    uint64_t seed = 1;
-    uint64_t frames = 12000;
-    for (int k = 1; k < argc; ++k) {
-        if (!std::strcmp(argv[k], "--seed") && k + 1 < argc)
-            seed = std::strtoull(argv[++k], nullptr, 0);
-        else if (!std::strcmp(argv[k], "--frames") && k + 1 < argc)
-            frames = std::strtoull(argv[++k], nullptr, 0);
-    }
-
-    Bench bench(seed);
     uint64_t part = frames / 6;
     uint64_t frame = 1000;
     int epoch = 3;
@@ -459,11 +494,154 @@ int main(int argc, char** argv)
     bench.frame(frame++, epoch, 200);
     for (uint64_t n = 0; n < part; ++n)
         bench.frame(frame++, epoch);
+}
+
+// Half-octave index H = 2E + b of the AGC, from a power's integer part
+int half_octaves(uint64_t power)
+{
+    int exponent = 63 - __builtin_clzll(power);
+    int below = exponent > 0 ? int((power >> (exponent - 1)) & 1) : 0;
+    return 2 * exponent + below;
+}
+
+// A constant sample at a random phase whose power has half-octave index `target`
+bool constant_at(int target, Random& random, std::array<int32_t, 2>& sample)
+{
+    double power = std::ldexp(1.25 + 0.5 * (target & 1), target / 2);
+    double amplitude = std::sqrt(power);
+    double phase = 2 * kPi * random.uniform();
+    int32_t i0 = int32_t(std::lround(amplitude * std::cos(phase)));
+    int32_t q0 = int32_t(std::lround(amplitude * std::sin(phase)));
+    for (int di = -3; di <= 3; ++di)
+        for (int dq = -3; dq <= 3; ++dq) {
+            int64_t i = i0 + di, q = q0 + dq;
+            if (i * i + q * q > 0 && half_octaves(uint64_t(i * i + q * q)) == target) {
+                sample = {int32_t(i), int32_t(q)};
+                return true;
+            }
+        }
+    return false;
+}
+
+enum class Pair { input_input, input_reset, reset_input };
+
+// The scene itself must put the model's AGC where the case expects it
+void check_codes(Bench& bench, const std::vector<int>& code, int below, const std::string& when)
+{
+    int wrong = 0;
+    for (int k = 0; k < 256; ++k)
+        wrong += bench.model().requantizer().code(k) != code[size_t(k)] - below;
+    if (wrong)
+        bench.fail("scene: " + std::to_string(wrong) + " channels of the model off their code " + when);
+}
+
+// Two restarts a set number of cycles apart, between traffic that loads every channel's state and
+// traffic whose every output is compared with the model. Each channel is loaded at a constant level
+// with AGC code c and continues at a level inside code c's hysteresis band whose ideal code is c - 1.
+// A channel that comes out of the restarts with its old state keeps code c in every later ring word,
+// where the model, cleared at the same sample, settles at c - 1.
+void restart_case(Bench& bench, uint64_t seed)
+{
+    Random random(seed * 31 + 7);
+    std::vector<int> code(256);
+    std::vector<std::array<int32_t, 2>> loaded(256), later(256);
+    for (int k = 0; k < 256; ++k) {
+        code[size_t(k)] = 2 + int(random.next() % 10);
+        if (!constant_at(57 - 4 * code[size_t(k)], random, loaded[size_t(k)]) ||
+            !constant_at(60 - 4 * code[size_t(k)], random, later[size_t(k)]))
+            bench.fail("no constant sample for channel " + std::to_string(k));
+    }
+
+    struct Step {
+        Pair pair;
+        int gap;
+    };
+    std::vector<Step> steps;
+    for (int gap : {1, 2, 3, 19, 20, 40, 254, 255, 256, 257, 275, 300})
+        steps.push_back({Pair::input_input, gap});
+    for (int gap : {1, 2, 3, 40, 255, 256, 257, 300})
+        steps.push_back({Pair::input_reset, gap});
+    for (int gap : {1, 2, 3, 40, 255, 256, 257, 300})
+        steps.push_back({Pair::reset_input, gap});
+
+    bench.set_backpressure(0.02, 0.3, 0.3);
+    uint64_t frame = 5000;
+    int epoch = 9;
+    for (const Step& step : steps) {
+        const char* name = step.pair == Pair::input_input   ? "input, input"
+                           : step.pair == Pair::input_reset ? "input, rst"
+                                                            : "rst, input";
+
+        // load every channel's state, starting from a restart by epoch
+        bench.set_levels(loaded);
+        epoch = (epoch + 1) & 255;
+        for (int n = 0; n < 22; ++n)
+            bench.frame(frame++, epoch);
+        check_codes(bench, code, 0, std::string("before ") + name);
+
+        // the two restarts
+        bench.set_levels(later);
+        if (step.pair == Pair::reset_input)
+            bench.reset(false);
+        else
+            frame += 5;
+        uint64_t start = bench.burst(frame++, epoch, step.gap < 256 ? step.gap : 256, step.gap);
+        uint64_t second = bench.cycle();
+        if (step.pair == Pair::input_reset) {
+            bench.reset();
+        } else {
+            // a short first frame restarts on its count alone, a full one needs a new epoch
+            if (step.gap >= 256)
+                epoch = (epoch + 1) & 255;
+            bench.burst(frame++, epoch, 256, 256);
+        }
+
+        // traffic after the restarts, every output compared
+        uint64_t words = bench.matched_words();
+        int errors = bench.errors();
+        for (int n = 0; n < 26; ++n)
+            bench.frame(frame++, epoch);
+        words = bench.matched_words() - words;
+        check_codes(bench, code, 1, std::string("after ") + name);
+        if (words < 256 * 4)
+            bench.fail(std::string("too few ring words after ") + name);
+        std::printf("restarts %-12s gap %3llu cycles: %llu ring words compared after, %d errors\n", name,
+                    (unsigned long long)(second - start), (unsigned long long)words, bench.errors() - errors);
+    }
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    Verilated::commandArgs(argc, argv);
+    uint64_t seed = 1;
+    uint64_t frames = 12000;
+    std::string scenario = "traffic";
+    for (int k = 1; k < argc; ++k) {
+        if (!std::strcmp(argv[k], "--seed") && k + 1 < argc)
+            seed = std::strtoull(argv[++k], nullptr, 0);
+        else if (!std::strcmp(argv[k], "--frames") && k + 1 < argc)
+            frames = std::strtoull(argv[++k], nullptr, 0);
+        else if (!std::strcmp(argv[k], "--case") && k + 1 < argc)
+            scenario = argv[++k];
+    }
+
+    Bench bench(seed);
+    if (scenario == "traffic") {
+        traffic_case(bench, frames);
+    } else if (scenario == "restarts") {
+        restart_case(bench, seed);
+    } else {
+        std::printf("FAIL unknown case %s\n", scenario.c_str());
+        return 1;
+    }
 
     int errors = bench.finish();
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write("coverage.dat");
 #endif
-    std::printf("%s\n", errors ? "dsp_unit testbench FAILED" : "dsp_unit testbench passed");
+    std::string name = scenario == "traffic" ? "dsp_unit testbench" : "dsp_unit testbench, case " + scenario + ",";
+    std::printf("%s %s\n", name.c_str(), errors ? "FAILED" : "passed");
     return errors ? 1 : 0;
 }
