@@ -131,7 +131,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - The 8-bit epoch aliases. Sixteen packets of eight capture-reset writes move it by 128, after which the scheduler treats every input as older. 256 ADC losses with no PPS between them bring it back to a value the packetizer still holds a latch for.
      - Units clear their state on any change of the epoch, never on an order comparison, and the packetizer clears its latches on a change.
-     - Scheduler testbench case ``epoch`` with steps of +128 and +200 (pass). The packetizer's part and the 256-advance case are open.
+     - Scheduler testbench case ``epoch`` with steps of +128 and +200 (pass). MAC testbench case ``test_report_epochs`` (``make -C verif/unit/mac test``): two latches in one epoch, then a jump of the ``epoch`` level by +1, +128 and +200 and 256 single steps back to the same value, each followed by records that must be invalid until the new epoch's first pulse and timed from it after. Before the fix it failed the three checks of the 256-step change, because ``mac_report`` never looked at the ``epoch`` level and kept both latches. ``mac_report`` now drops every latch of another epoch when the level changes, and the case passes (438 checks). A copy that keeps the older latch fails two. The scheduler's 256-advance case is open.
    * - R25
      - minor
      - The MAC answers only the last requester. Host B's request 150 cycles after host A's changes the destination, so A's response is lost and A retries after 20 ms. An ARP request during execution does the same.

@@ -153,7 +153,7 @@ A packet is closed when the next record would take it past 364 words, or 1 ms (1
 Report time rule
 ----------------
 
-The packetizer keeps the last two PPS latches (index, count and epoch) from ``pps_strobe``. For a record with epoch ``e`` and sample index ``n`` (words 1 and 2) it takes the newer latch if it has epoch ``e`` and an index at or before ``n``, and otherwise the older latch under the same test. The time is valid only if such a latch exists and ``n`` is no more than 56,320,000 samples (1.1 s) after its index. A valid time sets flag bit 0, word 3 to the latch's PPS count and word 4 to ``n`` minus the latch's index. Otherwise flag bit 0 is clear and words 3 and 4 are zero. ``report_time`` in the packet model is the reference.
+The packetizer keeps the last two PPS latches (index, count and epoch) from ``pps_strobe``. When the current epoch changes it drops every latch of another epoch, because 256 changes with no pulse between them bring the 8-bit epoch back to a latch's value. For a record with epoch ``e`` and sample index ``n`` (words 1 and 2) it takes the newer latch if it has epoch ``e`` and an index at or before ``n``, and otherwise the older latch under the same test. The time is valid only if such a latch exists and ``n`` is no more than 56,320,000 samples (1.1 s) after its index. A valid time sets flag bit 0, word 3 to the latch's PPS count and word 4 to ``n`` minus the latch's index. Otherwise flag bit 0 is clear and words 3 and 4 are zero. ``report_time`` in the packet model is the reference.
 
 Examples, with latches at indices ``P`` (count 41) and ``P + 51,200,000`` (count 42), both in epoch 0:
 

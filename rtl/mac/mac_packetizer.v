@@ -264,7 +264,7 @@ module mac_packetizer #(
         .clk_sys(clk_sys), .rst_sys(report_reset),
         .rp_valid(report_valid), .rp_ready(report_ready), .rp_data(report_record),
         .rp_first(report_first), .rp_last(report_last),
-        .pps_strobe(pps_strobe), .pps_index(pps_index), .pps_epoch(pps_epoch),
+        .pps_strobe(pps_strobe), .pps_index(pps_index), .pps_epoch(pps_epoch), .current_epoch(epoch),
         .pps_count(pps_count), .adc_clock_good(adc_clock_good), .pps_good(pps_good),
         .pending(report_pending), .words(report_words), .done(report_done),
         .read_address(report_address), .read_data(report_data),

@@ -20,6 +20,7 @@ module mac_report #(
     input  wire        pps_strobe,
     input  wire [47:0] pps_index,
     input  wire [7:0]  pps_epoch,
+    input  wire [7:0]  current_epoch,
     input  wire [31:0] pps_count,
     input  wire        adc_clock_good,
     input  wire        pps_good,
@@ -52,12 +53,22 @@ module mac_report #(
     reg [7:0]  newest_epoch, older_epoch;
     reg [31:0] newest_count, older_count;
 
+    // A latch from before an epoch change is dropped at the change, because
+    // 256 changes bring the 8-bit epoch back to the latch's value.
+    reg  [7:0] seen_epoch;
+    wire       epoch_changed = current_epoch != seen_epoch;
+    wire       newest_kept   = newest_valid && (!epoch_changed || newest_epoch == current_epoch);
+    wire       older_kept    = older_valid && (!epoch_changed || older_epoch == current_epoch);
+
+    always @(posedge clk_sys)
+        seen_epoch <= current_epoch;
+
     always @(posedge clk_sys)
         if (rst_sys) begin
             newest_valid <= 1'b0;
             older_valid  <= 1'b0;
         end else if (pps_strobe) begin
-            older_valid  <= newest_valid;
+            older_valid  <= newest_kept;
             older_index  <= newest_index;
             older_epoch  <= newest_epoch;
             older_count  <= newest_count;
@@ -65,6 +76,9 @@ module mac_report #(
             newest_index <= pps_index;
             newest_epoch <= pps_epoch;
             newest_count <= pps_count;
+        end else begin
+            newest_valid <= newest_kept;
+            older_valid  <= older_kept;
         end
 
     // buffers

@@ -865,6 +865,99 @@ void test_reports(Bench& bench) {
     check(bench.counter(kRecordsDropped) == dropped + 2, "dropped records counted");
 }
 
+// Records of a new epoch must never be timed from a latch of the old one. The
+// +128 and +200 changes are single jumps of the epoch level, and +256 is 256
+// steps of one, as 256 capture resets with no pulse between them would give.
+// Those steps are the only sign of that change, because the record's epoch
+// equals the old latches' own again.
+void test_report_epochs(Bench& bench) {
+    const uint16_t port = kHostPort + 1;
+    const uint64_t second = 51200000;
+    const uint64_t pulse_delay = 7000000;
+    Latches latches;
+    uint8_t epoch = 0;
+    uint32_t seed = 600;
+
+    struct Expected {
+        ReportRecord record;
+        std::string label;
+    };
+    std::vector<Expected> expected;
+
+    auto change_epoch = [&](int advance) {
+        if (advance < 256) {
+            epoch = uint8_t(epoch + advance);
+            bench.dut->epoch = epoch;
+            bench.run(64);
+        } else {
+            for (int i = 0; i < advance; ++i) {
+                bench.dut->epoch = uint8_t(bench.dut->epoch + 1);
+                bench.run(64);
+            }
+        }
+        latches = Latches();
+        check((bench.read(kRegStatus) >> 8 & 0xff) == epoch, "status register shows epoch " + std::to_string(epoch));
+    };
+
+    // Each record is taken whole before the next pulse or epoch step.
+    auto send = [&](uint64_t index, bool valid, const std::string& label) {
+        ReportRecord record = make_record(1, 10, epoch, index, seed++);
+        bench.send_record(record);
+        for (int i = 0; i < 4000 && !bench.rp_queue.empty(); ++i)
+            bench.tick();
+        bench.run(16);
+        apply_report_time(record, latches.newest, latches.older);
+        check(record.time_valid() == valid, "time rule gives the intended validity: " + label);
+        expected.push_back({record, label});
+    };
+
+    // two pulses a second apart in every epoch, so both latches share it
+    std::size_t before = bench.tx_frames.size();
+    change_epoch(0x5a);
+    uint64_t first = 3000000;
+    uint64_t last = first + second;
+    latches.strobe(bench, first, epoch, 1);
+    latches.strobe(bench, last, epoch, 2);
+
+    for (int advance : {1, 128, 200, 256}) {
+        const std::string step = "epoch +" + std::to_string(advance) +
+                                 (advance == 256 ? " (same 8-bit value)" : "") + ": ";
+        send(first + 1000, true, step + "record timed from the older latch before the change");
+        send(last + 1000, true, step + "record timed from the newer latch before the change");
+
+        change_epoch(advance);
+        const std::string invalid = step + "record after the change with no pulse in its epoch is invalid";
+        send(first + 1000, false, invalid + " (older latch's index)");
+        send(last + 1000, false, invalid + " (newer latch's index)");
+
+        uint64_t pulse = last + pulse_delay;
+        latches.strobe(bench, pulse, epoch, 1);
+        send(pulse + 5000, true, step + "first pulse of the new epoch times records again");
+        send(last + 1000, false, step + "record before that pulse stays invalid");
+
+        latches.strobe(bench, pulse + second, epoch, 2);
+        send(pulse + 6000, true, step + "second pulse of the new epoch keeps the first as the older latch");
+        send(pulse + second + 5000, true, step + "second pulse of the new epoch times records");
+        first = pulse;
+        last = pulse + second;
+    }
+    bench.settle();
+
+    std::vector<ReportRecord> got = collect_records(bench, before, port);
+    check(got.size() == expected.size(), "every record of the epoch case arrives (" + std::to_string(got.size()) +
+                                             " of " + std::to_string(expected.size()) + ")");
+    for (std::size_t i = 0; i < got.size() && i < expected.size(); ++i) {
+        const ReportRecord& want = expected[i].record;
+        std::string detail = " (record " + std::to_string(i) + ", epoch " + std::to_string(want.epoch()) +
+                             ", index " + std::to_string(want.index()) + ": flag " +
+                             std::to_string(got[i].time_valid()) + " count " + std::to_string(got[i].pps_count()) +
+                             " offset " + std::to_string(got[i].pps_offset()) + ", expected flag " +
+                             std::to_string(want.time_valid()) + " count " + std::to_string(want.pps_count()) +
+                             " offset " + std::to_string(want.pps_offset()) + ")";
+        check(got[i].words == want.words, expected[i].label + detail);
+    }
+}
+
 void test_captures(Bench& bench) {
     const uint16_t port = kHostPort + 2;
     std::size_t before = bench.tx_frames.size();
@@ -1241,6 +1334,7 @@ int main(int argc, char** argv) {
     test_responses(bench);
     test_requesters(bench);
     test_reports(bench);
+    test_report_epochs(bench);
     test_captures(bench);
     test_resets(bench);
     test_transmit_cut("transmit cut by clk_sys reset");
