@@ -92,5 +92,5 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
 - A `rst_sys` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release (found with the MAC testbench on reset lengths 1 to 6; 3 to 6 pass). The shell's reset controller never asserts `rst_sys` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum and the MAC unit does not guard against it.
-- Open review findings: R40, R41, R43 to R46, R53 (see `doc/design_review.rst`).
+- Open review findings: R24 (the scheduler's 256-advance case), R40, R41, R43 to R46, R53 (see `doc/design_review.rst`).
 - CI took 17 minutes 16 seconds on a clean clone with an empty HOME (`.ci/run`, commit db570b2) while the machine also ran sixteen place-and-route threads; the two images' top-level cases and the planted-bug rows take most of it.
