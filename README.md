@@ -47,7 +47,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s, 40 cells at 9 dB or more, model | met static, 739 of 740 faded | 740 of 740 static and 739 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.31 s, worst 1.91 and 3.89 s, with soft values weighted by each burst's residual; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, commit 5618cb4) |
-| ADC clock at the +-50 ppm tolerance, model | identification met, faded SI not measured with the kept engine | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded 366 and 367 of 370 before the weighting, 370 of 370 at each end with weighting and combining (combining is in the model only), and not run with weighting alone (`runs/identification.md`, `runs/system_information.md`) |
+| ADC clock at the +-50 ppm tolerance, model | identification met; SI met static, 369 and 370 of 370 faded | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded with the kept soft-value weighting 369 of 370 at +50 ppm and 370 of 370 at -50 ppm (commit 2bff47c, `runs/system_information.md`); combining, in the model only, gave 370 of 370 at each end |
 | Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | runs 9 and 10 (`runs/decode_pnr.md`) at 62,397 TRELLIS_COMB (74%): the best seed, run 9 seed 3, misses clk_sys only (110.02 MHz); run 10 seeds 1 and 2 miss clk_sys, clk_mem and clk_rx or clk_eng and clk_dsp. The paths are reset nets and units that the static placer splits across the die |
 | Decode main path without the BCCH engines, every clock | met on seeds 1, 2 and 3 of run 8 | commit fc45eaf; the committed seed 2 packs, seed 4 misses clk_mem (112.33 MHz) |
 | Whole Interference image placed and routed | not met | run 1 on commit 6aa593d (`runs/interference_pnr.md`) at 59,154 TRELLIS_COMB (70%): all four seeds miss clk_dsp (92.6 to 101.0 MHz), clk_mem (88.8 to 108.6) and clk_sys (82.7 to 97.2); hold and crossings pass |
@@ -80,7 +80,7 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - The whole Decode image does not meet every clock: at 62,397 TRELLIS_COMB (74% of the device, against the mission's 50,600 LUTs) runs 9 and 10 miss clk_sys on every seed and clk_mem, clk_rx, clk_eng or clk_dsp on some (best: run 9 seed 3, clk_sys 110.02 MHz). The worst paths are reset nets crossing the die (`rst_sys`, `rst_rx`, and `rst_eng` until the engines' copies were kept apart in commit ff44f4b, not yet routed), the register bus into the SRAM controller, and units that the static placer splits into two patches. HeAP did not finish placement within 45 minutes on this netlist. Floorplanning the engines and a pipelined register bus are the next steps.
 - Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), and the BCCH engine (5,064 against 5,000 with the soft-value weighting). The C/I engine's burst-wide measurement first took it to 4,946 LUTs; sharing the accumulator for the drift sums and the division brought it to 3,755, under its 4,300.
 - The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run found a fault in the snapshot reader's packet-buffer count (run 7 of `runs/full_runs.md`), fixed and run again clean (run 8).
-- System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs have not been made. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
+- System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs give 369 of 370 at +50 ppm (again a cell lacking SI1) and 370 of 370 at -50 ppm. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
 - The full-length runs fail on faded-cell type-1 records 245 to 362 samples from the truth, beyond the testbench's 240-sample tolerance (4.4 standard deviations of the engine's timing error), because block mode decodes each faded cell about 20 times a second instead of once. The model makes the same records. These stay listed failures.
 - A C/I job with a burst found now takes about 15,700 cycles (2,700 before the burst-wide measurement), under 1% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
 - The BCCH engine takes 14,423 cycles per burst and 11,883 per decode against the section's budget of 13,040 and 9,844, well inside the deadline margin.

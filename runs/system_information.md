@@ -131,7 +131,24 @@ The one remaining miss is seed 8, cell 23, at 10.06 dB. It read 18 blocks and ha
 
 The RTL (`rtl/engine/bcch_engine.v`) takes the shift from the logarithm of `W` once per burst and moves the accumulator's rounding constant and the soft value's bit window with it. `make -C verif/unit/bcch test BUILD=build/sicomb/unit JOBS=1` found no mismatch with the changed model in 1002 fetch requests and 248 records, and the engine without the change gave 33 mismatches against it. The Decode image's `bcch` case (`make -C verif/tb test BUILD=build/sicomb/tb CASES=tests/cases/tb_ci_bcch.txt JOBS=2`) passed with its type-3 records equal to the model chain's. Out of context the engine closes at 111.9 and 107.4 MHz on seeds 1 and 2 with 5,064 LUTs, 112 more than before (`runs/bcch_ooc.md`, run 4).
 
-The weighting adds nothing to the engine's cycle counts (14,423 per burst and 11,883 per decode in the unit testbench), and the window and timing of every fetch are unchanged, so it cannot interact with the ADC clock's tolerance. The +-50 ppm runs were not made again for it.
+The weighting adds nothing to the engine's cycle counts (14,423 per burst and 11,883 per decode in the unit testbench), and the window and timing of every fetch are unchanged. The faded runs at each end of the ADC tolerance were made again with it on commit 2bff47c (18 minutes for 20 runs, three at a time):
+
+```
+make -C model BUILD=<dir>/model
+B=<dir>/model/bin/akebia_stats; R=<dir>/runs
+for p in 50 -50; do for s in $(seq 1 10); do $B make --kind faded --seed $s --ms 5000 --adc-ppm $p > $R/stats_faded_${s}_ppm$p.scn; done; done
+ls $R/*.scn | xargs -P 3 -I{} $B run {} -o {}.result
+$B summary $R/*ppm50.scn.result; $B summary $R/*ppm-50.scn.result
+```
+
+| 10 runs, faded | SI complete within 5 s | Median / worst (ms) | Failures | Wrong messages passed | Deadline misses | Block records | Fire code holds | BCCH engine load, mean / worst |
+|---|---|---|---|---|---|---|---|---|
+| +50 ppm, before | 366 of 370 | 1390.5 / 4010.9 | 4 | 0 | 0 | | | 1.79% / 3.49% |
+| +50 ppm, weighted | 369 of 370 | 1340.8 / 3886.7 | 1 | 0 | 0 | 4,929 | 4,843 | 1.99% / 3.73% |
+| -50 ppm, before | 367 of 370 | 1377.4 / 3696.0 | 3 | 0 | 0 | | | 1.78% / 3.52% |
+| -50 ppm, weighted | 370 of 370 | 1352.9 / 3482.8 | 0 | 0 | 0 | 4,932 | 4,844 | 1.99% / 3.71% |
+
+The one miss is seed 7, cell 28 at +50 ppm, which read 19 blocks and had SI2, SI3 and SI4 but no SI1 at 5 s, the same pattern as the miss at 0 ppm. Identification within 1 s was 370 of 370 at each end (worst 194.3 ms), with no false identification, stale fetch or skipped block.
 
 ## Soft combining of a failed block with its repetition (model study)
 
