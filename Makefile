@@ -47,8 +47,9 @@ tb:
 	$(MAKE) -C verif/tb BUILD=$(abspath $(BUILD))/tb JOBS=10 test
 
 # Synthesis: the shell alone, then each image reading the shell's netlist.
-# SYNTH_FLAGS goes to synth_ecp5 in both (for example -nowidelut).
-SYNTH_FLAGS ?=
+# SYNTH_FLAGS goes to synth_ecp5 in both. Without wide-LUT muxes clk_eng
+# rose from 65 to 70 MHz (run 13) to 75 to 79 MHz (run 15) on the Decode image.
+SYNTH_FLAGS ?= -nowidelut
 syn: $(foreach image,$(IMAGES),$(BUILD)/syn/$(image).json)
 
 $(BUILD)/syn/shell.json: $(RTL_COMMON) $(RTL_SHELL) syn/shell.tcl

@@ -52,24 +52,29 @@ module dsp_log_serial (
         endcase
     end
 
+    // The value shifts on every cycle after start, busy or not, so that the
+    // stop test drives no enable across the 48-bit register.
+    always @(posedge clk) begin
+        if (start) begin
+            shifted <= value;
+            exponent <= 6'd47;
+            zero <= value == 48'd0;
+        end else begin
+            shifted <= {shifted[46:0], 1'b0};
+            exponent <= exponent - 6'd1;
+        end
+    end
+
     always @(posedge clk) begin
         done <= 1'b0;
         if (rst) begin
             busy <= 1'b0;
         end else if (start) begin
-            shifted <= value;
-            exponent <= 6'd47;
-            zero <= value == 48'd0;
             busy <= 1'b1;
-        end else if (busy) begin
-            if (shifted[47] || zero) begin
-                busy <= 1'b0;
-                done <= 1'b1;
-                octaves <= {exponent, shifted[46:37]} + {9'd0, correction};
-            end else begin
-                shifted <= {shifted[46:0], 1'b0};
-                exponent <= exponent - 6'd1;
-            end
+        end else if (busy && (shifted[47] || zero)) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+            octaves <= {exponent, shifted[46:37]} + {9'd0, correction};
         end
     end
 

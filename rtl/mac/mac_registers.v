@@ -111,6 +111,14 @@ module mac_registers #(
         end
     endgenerate
 
+    // Writes are decoded a cycle ahead of the update, which the request
+    // fields allow because they hold until the reply.
+    reg [7:1] write_select;
+    integer   w;
+    always @(posedge clk_sys)
+        for (w = 1; w < 8; w = w + 1)
+            write_select[w] <= rg_request && rg_write && rg_address == w[11:0];
+
     // configuration
     always @(posedge clk_sys)
         if (rst_sys) begin
@@ -129,28 +137,28 @@ module mac_registers #(
                 host_known <= 1'b1;
                 host_mac   <= learn_mac;
             end
-            if (rg_request && rg_write)
-                case (rg_address)
-                    12'h001: begin
-                        report_enable  <= rg_write_data[0];
-                        capture_enable <= rg_write_data[1];
-                        if (rg_write_data[8])
-                            host_known <= 1'b0;
-                    end
-                    12'h002: our_mac[47:32] <= rg_write_data[15:0];
-                    12'h003: our_mac[31:0]  <= rg_write_data;
-                    12'h004: our_ip         <= rg_write_data;
-                    12'h005: register_port  <= rg_write_data[15:0];
-                    12'h006: begin
-                        host_ip    <= rg_write_data;
-                        host_known <= 1'b0;
-                    end
-                    12'h007: begin
-                        report_port  <= rg_write_data[15:0];
-                        capture_port <= rg_write_data[31:16];
-                    end
-                    default: ;
-                endcase
+            if (write_select[1]) begin
+                report_enable  <= rg_write_data[0];
+                capture_enable <= rg_write_data[1];
+                if (rg_write_data[8])
+                    host_known <= 1'b0;
+            end
+            if (write_select[2])
+                our_mac[47:32] <= rg_write_data[15:0];
+            if (write_select[3])
+                our_mac[31:0] <= rg_write_data;
+            if (write_select[4])
+                our_ip <= rg_write_data;
+            if (write_select[5])
+                register_port <= rg_write_data[15:0];
+            if (write_select[6]) begin
+                host_ip    <= rg_write_data;
+                host_known <= 1'b0;
+            end
+            if (write_select[7]) begin
+                report_port  <= rg_write_data[15:0];
+                capture_port <= rg_write_data[31:16];
+            end
         end
 
     // Replies come four cycles after the request, with the read select

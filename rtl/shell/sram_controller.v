@@ -312,8 +312,10 @@ module sram_controller #(
             eq_pending <= eq_valid & ~eq_ready & ~({7'd0, fetch_start} << best_port);
 
     // Oldest pending engine request, found by a scan over the ports. The
-    // scanned port's time is registered before its age is compared, so the
-    // port multiplexer and the compare sit in separate cycles.
+    // scanned port's age is registered before it is compared, so the port
+    // multiplexer, the subtract and the compare sit in separate cycles. The
+    // scan already compares ages taken in different cycles, so one more
+    // cycle of lag changes the choice only between ages a step apart.
     function [59:0] entry_of(input [2:0] port);
         integer p;
         begin
@@ -326,18 +328,17 @@ module sram_controller #(
     reg  [2:0]  scan_port;
     reg  [2:0]  seen_port;
     reg         seen_valid;
-    reg  [15:0] seen_time;
+    reg  [15:0] seen_age;
     reg  [2:0]  scan_best;
     reg  [15:0] scan_age;
     reg         scan_found;
     reg         best_found;
 
     wire [59:0] scan_entry = entry_of(scan_port);
-    wire [15:0] seen_age   = committed[15:0] - seen_time;
     wire        seen_older = seen_valid && !eng_reset && (seen_port == 3'd0 || !scan_found || seen_age > scan_age);
 
     always @(posedge clk) begin
-        seen_time <= scan_entry[23:8];
+        seen_age  <= committed[15:0] - scan_entry[23:8];
         scan_age  <= seen_older ? seen_age : scan_age;
     end
 
