@@ -33,14 +33,15 @@ COMMON_FLAGS := --cc --exe --build --prefix Vtop --pins-inout-enables --timescal
 VERILATOR_FLAGS := $(COMMON_FLAGS) --timing
 
 # PLL outputs and delays placed by the harness, evaluated on clock edges only
-EDGE_FLAGS := $(COMMON_FLAGS) +define+TB_EDGE_CLOCKS -CFLAGS -DTB_EDGE_CLOCKS
+COVERAGE ?=
+EDGE_FLAGS := $(COMMON_FLAGS) +define+TB_EDGE_CLOCKS -CFLAGS -DTB_EDGE_CLOCKS $(COVERAGE)
 EDGE_CELLS := $(filter-out %/EHXPLLL.v %/DELAYF.v %/DELAYG.v,$(SIM_CELLS)) \
   $(addprefix $(CURDIR)/sim/,EHXPLLL.v DELAYF.v DELAYG.v)
 
 ACTIVE ?= image
 
 .PHONY: image-standin image-probe image-build run-cases run-both tally test-decode test-standin test test-timing \
-  standin model fourstate netlist-smoke speed full full-int clean
+  standin model fourstate netlist-smoke speed full full-int coverage clean
 
 # CI: both images built side by side, then every case of both in one pool, and the PPS latency
 # of the two images compared. A build that fails leaves every case of its image failed.
@@ -293,6 +294,30 @@ full-int: $(BUILD)/image_int/Vtop
 	    --records $(BUILD)/full/$$name.records --command "$$command" --out $(BUILD)/full/$$name.summary.md \
 	    > /dev/null || fail=1; \
 	  echo "summary in $(BUILD)/full/$$name.summary.md"; done; test $$fail -eq 0
+
+# Line coverage of both images over the CI cases, in a build folder of its own. Every run writes
+# its own .dat through the coverage plusarg. The wall limit is raised for every case because the
+# counters slow the model and the update cases allow only 110 s.
+COVERAGE_FLAGS  ?= --coverage-line
+COVERAGE_WALL_S ?= 1800
+COVERAGE_BUILD   = $(BUILD)/coverage
+
+coverage:
+	@rm -rf $(COVERAGE_BUILD)/dat && mkdir -p $(COVERAGE_BUILD)/dat
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory test BUILD=$(COVERAGE_BUILD) COVERAGE="$(COVERAGE_FLAGS)" \
+	    CASE_ARGS='$(CASE_ARGS) wall_s=$(COVERAGE_WALL_S) +verilator+coverage+file+$(COVERAGE_BUILD)/dat/$$$$dir.$$$$name.dat'; \
+	  cases=$$?; echo "coverage: builds and runs took $$(( $$(date +%s) - start )) s"; \
+	  missing=0; for run in $(RUNS); do dir=$$(echo $$run | cut -d: -f1); name=$$(echo $$run | cut -d: -f3); \
+	    test -s $(COVERAGE_BUILD)/dat/$$dir.$$name.dat || { echo "FAIL no coverage from $$name on $$dir"; missing=1; }; done; \
+	  merged=0; \
+	  verilator_coverage --write-info $(COVERAGE_BUILD)/decode.info $(COVERAGE_BUILD)/dat/image.*.dat && \
+	  verilator_coverage --write-info $(COVERAGE_BUILD)/interference.info $(COVERAGE_BUILD)/dat/image_int.*.dat && \
+	  verilator_coverage --write-info $(COVERAGE_BUILD)/both.info $(COVERAGE_BUILD)/dat/*.dat || merged=1; \
+	  summary=1; test $$merged -ne 0 || { python3 $(CURDIR)/coverage_summary.py --root $(ROOT) \
+	    Decode=$(COVERAGE_BUILD)/decode.info Interference=$(COVERAGE_BUILD)/interference.info \
+	    Both=$(COVERAGE_BUILD)/both.info --uncovered 10 > $(COVERAGE_BUILD)/summary.txt; summary=$$?; cat $(COVERAGE_BUILD)/summary.txt; }; \
+	  test $$cases -eq 0 -a $$missing -eq 0 -a $$merged -eq 0 -a $$summary -eq 0
 
 clean:
 	rm -rf $(BUILD)/image $(BUILD)/image_int $(BUILD)/image_timing $(BUILD)/standin $(BUILD)/logs $(BUILD)/full

@@ -15,6 +15,9 @@
 #include "Vtop___024root.h"
 #endif
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include "generator.h"
 #include "scenario.h"
@@ -437,6 +440,10 @@ int run(const Case& test, VerilatedContext& context)
     }
 #endif
     top->final();
+#if VM_COVERAGE
+    // Written before the model is freed, because the counters live in it
+    context.coveragep()->write();
+#endif
     if (records)
         std::fclose(records);
     return sim.log.failures();

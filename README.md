@@ -25,6 +25,7 @@ Targets outside CI:
 | `make model` | the register protocol's Murphi models (needs the `rumur` package) |
 | `make -C verif/tb full` | the 1 s and 5 s 40-cell runs of the whole Decode image in Verilator (about 20 minutes and 1.5 hours on one core) |
 | `make -C verif/tb full-int` | the 1 s 40-cell run of the whole Interference image with snapshots at the link's cap (about 40 minutes on one loaded core) |
+| `make -C verif/tb coverage` | line coverage of both images over the CI top-level cases (about 30 minutes on two jobs) |
 | `make -C verif/tb netlist-smoke`, `fourstate` | the synthesized netlist against the RTL, and the Icarus four-state run |
 | `make -C model` then `build/model/bin/akebia_stats` | the identification statistics of `runs/identification.md` |
 
@@ -54,6 +55,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Clock crossings bounded in the routed delays | met on every routed seed of runs 1 to 10 | `pnr/check_crossings.py`, 18 clock pairs |
 | Hold timing | met on every routed seed of runs 6 to 10 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
+| Top-level line coverage | measured | 92.3% of the Decode image's RTL lines, 91.9% of the Interference image's, 92.9% over both, all 45 CI checks passing under coverage (`runs/coverage.md`, commit dcc2ca0) |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
 | Planted-bug check | 10 of 12 rows caught, 2 shown equivalent | `verif/mutation/table.csv`, rows in the shell, MAC, power unit, sync-burst, BCCH and C/I engines, profiler and scheduler (commit 8c51152, 308 s) |
 | Four-state check, whole Decode image in Icarus | passes | `make -C verif/tb fourstate` on commit d395a0c (with the BCCH engines), 24,814 pin changes, no unknown pin in the 50 us after release |
@@ -87,7 +89,7 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz), the sync-burst engine and, on two of four seeds, the profiler and snapshot reader are short of a third above their clocks.
 - A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region, and its placement is not yet frozen between images.
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36), and at the +-50 ppm ADC tolerance outer channels sit up to 1.28 kHz off (R40).
-- The netlist smoke test has not run on the Interference image. Top-level line coverage is not measured.
+- The netlist smoke test has not run on the Interference image. Top-level line coverage is 92.9% over both images (`runs/coverage.md`); no case touches the profiler's or C/I engine's registers, MDIO, the loss of a synchronized cell, a retry below the fail limit or a missed block burst, and toggle, branch and expression coverage are not measured.
 - The `--timing` build of the testbench (kept for the netlist smoke test) still runs the ADC clock 12.8 ppm slow, because the behavioural PLL model measures its input in whole picoseconds; the default edge-clocked build does not.
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
