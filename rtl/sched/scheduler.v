@@ -357,10 +357,17 @@ module scheduler #(
     // Search for a synchronized context that keeps a released one's channel
     reg [5:0]  phase_context;
     reg        phase_remains;
+    reg        phase_found;
+    reg [51:0] found_base;
     wire        scan_used = loaded_cell[CELL_BITS-1];
     wire        scan_synced = loaded_cell[CELL_BITS-2];
     wire [7:0]  scan_channel = loaded_cell[CELL_BITS-3 -: 8];
     wire [51:0] scan_base = loaded_cell[CELL_BITS-11 -: 52];
+
+    always @(posedge clk_eng) begin
+        phase_found <= state == S_W_CHECK && scan_used && scan_synced && scan_channel == cell_channel;
+        found_base  <= scan_base;
+    end
 
     // Engines: sync-burst engines on ports 0 to 3, C/I engines on 4 to 7
     reg [7:0]  engine_busy;
@@ -1486,10 +1493,11 @@ module scheduler #(
 
                 S_W_READ: state <= S_W_CHECK;
 
+                // The found context's base goes to hold in S_PHASE, from a register, so that
+                // the context RAM's output drives no enable of hold.
                 S_W_CHECK: begin
                     if (scan_used && scan_synced && scan_channel == cell_channel) begin
                         phase_remains <= 1'b1;
-                        hold <= scan_base;
                         ctx <= {1'b0, phase_context};
                         state <= S_PHASE;
                     end else if (ctx[5:0] == 6'd63) begin
@@ -1502,6 +1510,8 @@ module scheduler #(
 
                 // Slot phase to the profiler
                 S_PHASE: begin
+                    if (phase_found)
+                        hold <= found_base;
                     if (cell_used && !BLOCKS)
                         cell_base <= alu;
                     if (phase_valid && !ph_ready) begin
@@ -1510,7 +1520,7 @@ module scheduler #(
                     end else begin
                         phase_valid <= 1'b1;
                         ph_channel <= cell_channel;
-                        ph_start <= (cell_used || phase_remains) ? hold : 52'd0;
+                        ph_start <= (cell_used || phase_remains) ? (phase_found ? found_base : hold) : 52'd0;
                         ph_epoch <= epoch;
                         ph_withdraw <= !cell_used && !phase_remains;
                     end
