@@ -342,3 +342,36 @@ The netlist is run 13's: TRELLIS_COMB 63,326 (75%). HeAP placed in 987 s and the
 | clk_rx | 125.0 | 188.71 | met | met |
 
 HeAP seed 2 is the nearest any seed has come since run 11 seed 3: only clk_sys fails, on the MAC transmitter's header constant register `lead_constant`, whose LSR net crossed the die. The anchored static seeds repeat run 13 (clk_eng near 57 MHz). Run 15 repeats the static placer on a netlist synthesized with `-nowidelut`, and run 16 places the same netlist with HeAP.
+
+## Run 15 (commit 2bff47c synthesized with `-nowidelut`; static placer, no anchors, seeds 1 to 4)
+
+Without wide-LUT muxes the netlist has 63,027 TRELLIS_COMB (75%) and 56,847 TRELLIS_FF, with 106 DP16KD and 54 MULT18X18D. The static placer took 860 to 1,050 s and the router 1,580 to 2,250 s. No seed meets every clock, and every seed passes the hold and crossing checks.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 87.41 fail | 114.03 | 86.44 fail | 102.61 |
+| clk_eng | 76.8 | 78.64 | 75.54 fail | 77.23 | 78.67 |
+| clk_mem | 122.88 | 96.41 fail | 118.92 fail | 108.41 fail | 96.16 fail |
+| clk_sys | 125.0 | 110.39 fail | 113.07 fail | 87.68 fail | 123.11 fail |
+| clk_adc | 51.2 | 158.00 | 196.89 | 152.51 | 171.35 |
+| clk_rx | 125.0 | 136.48 | 162.44 | 148.15 | 159.24 |
+
+clk_eng gains about 10 MHz on run 13's free seeds, so `-nowidelut` is kept. The worst paths repeat from seed to seed, and four of them are logic that can be cut:
+
+```
+clk_mem  sram.controller committed -> seen_age (CCU2) -> seen_older -> scan_age          10.40 ns, 39 steps (seed 4), seeds 1 and 3 alike
+clk_eng  scheduler ctx_mem (4.85 ns clock to output) -> scan match -> enable of hold    13.24 ns (seed 2), seeds 1 and 4 alike
+clk_sys  u_mac.register_address -> write decode (72,12) -> (37,12) -> register_port     8.12 ns (seed 4), seed 2 alike
+clk_dsp  u_dsp.record_log zero (58,93) -> busy (58,50) -> shift enable (70,38)          (seed 1)
+```
+
+The rest are lone flip-flops with a synchronous reset of their own, which the legaliser puts far from their driver, for example on seed 3:
+
+```
+clk_dsp  u_channelizer twiddle_2 saturation LSR (5,32) -> out_im (69,83)    5.72 ns on one net
+clk_sys  u_mac.u_parser event LSR (12,8) -> event_udp (66,85)               6.62 ns on one net
+```
+
+Run 17 therefore registers each port's age before the SRAM controller's compare, decodes the MAC's register writes a cycle ahead, lets the power unit's serial log shift without an enable, and loads the scheduler's hold from a registered copy of the found base. `-nowidelut` becomes the default.
+
+![Placement of run 15, seed 4](decode_run15_placement.png)
