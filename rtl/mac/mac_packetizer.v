@@ -313,12 +313,19 @@ module mac_packetizer #(
         .event_capture(event_capture), .event_capture_dropped(event_capture_dropped)
     );
 
+    // The parser's event flags each carry a synchronous reset of their own,
+    // which the placer has put far from the parser, so they are registered
+    // once more on their way to the counters.
+    reg [4:0] parser_events;
+    always @(posedge clk_sys)
+        parser_events <= {event_arp_busy, event_request, event_udp, event_ip, event_other};
+
     // counter order is the register map's, with the fast counters last
     assign events = {event_units_dropped, event_records_dropped, event_response_dropped,
                      event_capture_dropped, event_report_dropped,
                      event_capture, event_report, event_response,
-                     event_arp_busy, event_arp,
-                     event_request, event_udp, event_ip, event_other,
+                     parser_events[4], event_arp,
+                     parser_events[3:0],
                      rx_events};
 
 endmodule

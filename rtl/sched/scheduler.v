@@ -364,6 +364,8 @@ module scheduler #(
     wire [7:0]  scan_channel = loaded_cell[CELL_BITS-3 -: 8];
     wire [51:0] scan_base = loaded_cell[CELL_BITS-11 -: 52];
 
+    // The withdrawal scan judges each context a cycle after its read, so that
+    // the context RAM's output drives no enable.
     always @(posedge clk_eng) begin
         phase_found <= state == S_W_CHECK && scan_used && scan_synced && scan_channel == cell_channel;
         found_base  <= scan_base;
@@ -1493,14 +1495,14 @@ module scheduler #(
 
                 S_W_READ: state <= S_W_CHECK;
 
-                // The found context's base goes to hold in S_PHASE, from a register, so that
-                // the context RAM's output drives no enable of hold.
+                // phase_found and found_base hold context ctx - 1
                 S_W_CHECK: begin
-                    if (scan_used && scan_synced && scan_channel == cell_channel) begin
+                    if (phase_found) begin
                         phase_remains <= 1'b1;
+                        hold <= found_base;
                         ctx <= {1'b0, phase_context};
                         state <= S_PHASE;
-                    end else if (ctx[5:0] == 6'd63) begin
+                    end else if (ctx[6]) begin
                         ctx <= {1'b0, phase_context};
                         state <= S_PHASE;
                     end else begin
@@ -1510,8 +1512,6 @@ module scheduler #(
 
                 // Slot phase to the profiler
                 S_PHASE: begin
-                    if (phase_found)
-                        hold <= found_base;
                     if (cell_used && !BLOCKS)
                         cell_base <= alu;
                     if (phase_valid && !ph_ready) begin
@@ -1520,7 +1520,7 @@ module scheduler #(
                     end else begin
                         phase_valid <= 1'b1;
                         ph_channel <= cell_channel;
-                        ph_start <= (cell_used || phase_remains) ? (phase_found ? found_base : hold) : 52'd0;
+                        ph_start <= (cell_used || phase_remains) ? hold : 52'd0;
                         ph_epoch <= epoch;
                         ph_withdraw <= !cell_used && !phase_remains;
                     end
