@@ -159,8 +159,11 @@ module channelizer #(
     reg        last_real;
     reg        drain_pending;
     reg        dummy_left;
+    reg        at_last;
 
-    assign sweep_next = ~sweeping | branch == 8'd255;
+    // at_last is branch == 255 a cycle early, so that the compare stays out
+    // of the sweep's wide enables
+    assign sweep_next = ~sweeping | at_last;
 
     wire start_real  = queue_count != 3'd0;
     wire start_drain = ~start_real & (dummy_left | (drain_pending & last_real));
@@ -168,17 +171,24 @@ module channelizer #(
     reg        tag_push;
     reg [49:0] tag_entry;
 
+    // A tag entry is taken in the cycle after sweep_next, so it is loaded on
+    // every cycle without an enable or a reset of its own.
+    always @(posedge clk)
+        tag_entry <= {start_real, queue_head[53:5] & {49{start_real}}};
+
     always @(posedge clk) begin
         tag_push <= 1'b0;
         if (rst) begin
             sweeping      <= 1'b0;
             branch        <= 8'd0;
+            at_last       <= 1'b0;
             last_real     <= 1'b0;
             drain_pending <= 1'b0;
             dummy_left    <= 1'b0;
         end else begin
             if (sweeping)
                 branch <= branch + 1'b1;
+            at_last <= sweeping & branch == 8'd254;
 
             if (sweep_next) begin
                 sweeping <= start_real | start_drain;
@@ -187,12 +197,10 @@ module channelizer #(
                     odd       <= queue_head[13];
                     last_real <= 1'b1;
                     tag_push  <= 1'b1;
-                    tag_entry <= {1'b1, queue_head[53:5]};
                 end else if (start_drain) begin
                     last_real  <= 1'b0;
                     dummy_left <= ~dummy_left;
                     tag_push   <= 1'b1;
-                    tag_entry  <= 50'd0;
                 end
             end
 
