@@ -26,11 +26,20 @@ module spi_master #(
     reg        active;
     reg        keep;
     reg  [4:0] top;
+    reg        at_rise;
 
     assign busy = active;
     // The word stays right-aligned and the bit sent is picked at its top,
     // which maps smaller than aligning a short word with a shifter.
     assign mosi = shift[top];
+
+    // at_rise is phase == RISE a cycle early, so that the compare does not
+    // sit in front of the receive register's enable. HALF_PERIOD must be 2 or more.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            at_rise <= 1'b0;
+        else
+            at_rise <= active && phase == RISE - 8'd1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -57,7 +66,7 @@ module spi_master #(
             end
         end else begin
             phase <= phase + 1'b1;
-            if (phase == RISE) begin
+            if (at_rise) begin
                 sclk <= 1'b1;
                 rx   <= {rx[30:0], miso};
             end else if (phase == FALL) begin
