@@ -162,3 +162,8 @@ It simulated 1 s in 1,940 s of wall clock (30.9 ms per minute, with the machine 
 | MAC capture packets sent, dropped, units dropped | | 77,194, 0, 0 |
 | C/I and slot-power records equal to the models | 167 and 6,880 | 167 and 6,880 |
 | Failures | 399 (3 truth, 396 from six extra packets) | 3 (truth) |
+
+## Run 9 (commit d0040f7, the whole Decode image, 1 s of 40 cells)
+
+Run 5 again after the packetizer's epoch rule, the MAC's write decode, the SRAM controller's registered age, the power unit's log and the first scheduler change for timing (`make -C verif/tb full FULL_CASES=tb_full_forty_1s` on an archive of the commit, one core of a machine running place and route). It simulated 1 s in 2,286 s of wall clock (26.2 ms per minute) and gives run 5's figures: the same three faded-cell truth failures (cells 12 and 2, 253 to 348 samples), 40 of 40 cells identified on the model's bursts (the last at 73.178 ms), 166 type-3 records equal to the model's, no deadline miss in the image or the model, 51,144,109 ring words at 51.200 M words/s with none wrong, 0.177 M words/s of reads and 0.571% of the link. The changes made after d0040f7 (the scheduler's withdrawal scan, the parser's event register, the channelizer's tag entry and the SPI master's receive enable) have run through the CI cases only.
+
