@@ -375,3 +375,31 @@ clk_sys  u_mac.u_parser event LSR (12,8) -> event_udp (66,85)               6.62
 Run 17 therefore registers each port's age before the SRAM controller's compare, decodes the MAC's register writes a cycle ahead, lets the power unit's serial log shift without an enable, and loads the scheduler's hold from a registered copy of the found base. `-nowidelut` becomes the default.
 
 ![Placement of run 15, seed 4](decode_run15_placement.png)
+
+## Run 16 (run 15's netlist; HeAP with two threads and hard-block anchors, seeds 1 to 4)
+
+The same netlist placed by HeAP with `ANCHORS=1`. HeAP took 640 to 1,160 s and the placer's refinement after it another 970 to 1,200 s, and routing took 3,120 to 4,810 s, half as long again as run 15's, because HeAP leaves more wire (run 15's static placer ended near 550k of estimated wire length, HeAP's legal placements near 800k). No seed meets every clock, and every seed passes the hold and crossing checks.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 97.84 fail | 99.22 fail | 108.73 | 107.54 |
+| clk_eng | 76.8 | 84.95 | 82.31 | 79.05 | 78.21 |
+| clk_mem | 122.88 | 129.65 | 124.83 | 129.47 | 115.19 fail |
+| clk_sys | 125.0 | 115.09 fail | 116.63 fail | 119.15 fail | 112.61 fail |
+| clk_adc | 51.2 | 177.90 | 195.89 | 186.95 | 165.40 |
+| clk_rx | 125.0 | 191.09 | 191.35 | 189.00 | 171.29 |
+
+HeAP gives the better clk_mem, clk_dsp and clk_eng: seed 3 misses clk_sys alone, as run 14's HeAP seed 2 did. Its clk_sys path and those of seeds 2 and 4 are the MAC parser's event flags, whose own reset nets run to flip-flops placed near the counters:
+
+```
+clk_sys  u_mac.u_parser header -> event LSR (36,36) -> event_udp (76,27)          2.83 ns on the last net (seed 3)
+clk_sys  u_mac.u_parser event LSR (39,38) -> event_ip (70,13)                     3.01 ns (seed 4)
+clk_sys  u_shell.registers.flash.spi phase compare (48,27) -> rx enable (26,49)    2.67 ns (seed 1)
+clk_dsp  u_channelizer branch -> sweep_next -> start_drain -> tag_entry (40,5)     4.31 ns on the last net (seed 1)
+clk_dsp  u_dsp s7_value_q -> saturation LSR (6,57) -> s8_sample_q (82,16)          5.85 ns on one net (seed 2)
+clk_mem  sram.controller seen_age -> seen_older -> scan_age                        (seed 4, registered for run 17)
+```
+
+For run 18 the parser's events pass one more register, the channelizer's tag entry loads without enable or reset and its sweep end is flagged a cycle early, the SPI master's receive enable comes from a flag, and the scheduler's withdrawal scan judges each context from registered match and base. The power unit's saturated sample is left as it is.
+
+![Placement of run 16, seed 3](decode_run16_placement.png)
