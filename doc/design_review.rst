@@ -131,7 +131,7 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - The 8-bit epoch aliases. Sixteen packets of eight capture-reset writes move it by 128, after which the scheduler treats every input as older. 256 ADC losses with no PPS between them bring it back to a value the packetizer still holds a latch for.
      - Units clear their state on any change of the epoch, never on an order comparison, and the packetizer clears its latches on a change.
-     - Scheduler testbench case ``epoch`` with steps of +128 and +200 (pass). MAC testbench case ``test_report_epochs`` (``make -C verif/unit/mac test``): two latches in one epoch, then a jump of the ``epoch`` level by +1, +128 and +200 and 256 single steps back to the same value, each followed by records that must be invalid until the new epoch's first pulse and timed from it after. Before the fix it failed the three checks of the 256-step change, because ``mac_report`` never looked at the ``epoch`` level and kept both latches. ``mac_report`` now drops every latch of another epoch when the level changes, and the case passes (438 checks). A copy that keeps the older latch fails two. The scheduler's 256-advance case is open.
+     - Scheduler testbench case ``epoch`` with steps of +128 and +200 (pass). MAC testbench case ``test_report_epochs`` (``make -C verif/unit/mac test``): two latches in one epoch, then a jump of the ``epoch`` level by +1, +128 and +200 and 256 single steps back to the same value, each followed by records that must be invalid until the new epoch's first pulse and timed from it after. Before the fix it failed the three checks of the 256-step change, because ``mac_report`` never looked at the ``epoch`` level and kept both latches. ``mac_report`` now drops every latch of another epoch when the level changes, and the case passes (438 checks). A copy that keeps the older latch fails two. Scheduler testbench case ``epoch_wrap`` (``make -C verif/unit/sched test``): with eight synchronized contexts and a job at an engine, the epoch takes 256 single steps from 3 back to 3, each brought by the first ring positions of its epoch. The first step must leave no context in use and none counted as released, the new committed position and the engine marked orphan, and the steps must give 256 type-6 records. Then the old job's result must be an orphan and an old tone with the returned value must open a new context (pass). Copies that compare epochs by order or keep the contexts over a change fail it (``make planted``). Case ``epoch_alias`` (``make full``) takes the same steps with no input between them and fails, because the scheduler sees the epoch only on its inputs: the eight contexts stay, no type-6 record is written and the old tone refreshes an old context.
    * - R25
      - minor
      - The MAC answers only the last requester. Host B's request 150 cycles after host A's changes the destination, so A's response is lost and A retries after 20 ms. An ARP request during execution does the same.

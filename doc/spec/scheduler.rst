@@ -388,6 +388,10 @@ Verification
      - fetch and decode failures, a vanishing cell, reports blocked for 0.4 s (whole records dropped), status records, the context window, enable bits, power sweeps with divider 2
    * - epoch
      - epoch changes seen first by ring positions and first by a tone event, and steps of +128 and +200, each of which must show in register 0x002 and leave no context in use
+   * - epoch_wrap
+     - 256 single epoch steps back to the starting value with eight synchronized contexts and a job at an engine, each step brought by ring positions: no context left after the first step, 256 type-6 records, the old result an orphan and an old tone opening a new context
+   * - epoch_alias
+     - the same 256 steps with no input between them (``make full`` only). It fails, because the scheduler sees the epoch only on its inputs, and stays in as a listed miss
    * - reset
      - ``rst_eng`` twice in mid-traffic with a record half read, ports checked quiet during reset, a register read and a tone event in the first cycle after
    * - duplicates

@@ -39,6 +39,8 @@ CASES := \
 	"plain --case churn --seed 3 --length 8.0 --false-rate 40" \
 	"plain --case faults --seed 4 --length 2.5 --false-rate 10 --fault-rate 0.2 --power-every 2000" \
 	"plain --case epoch --seed 5 --length 3.0 --false-rate 5" \
+	"plain --case epoch_wrap --seed 19 --length 2.0 --false-rate 5" \
+	"plain --case epoch_alias --seed 19 --length 2.0 --false-rate 5" \
 	"plain --case reset --seed 6 --length 2.2 --false-rate 5 --power-every 3000" \
 	"plain --case duplicates --seed 7 --length 6.5 --false-rate 20 --jitter 1 --search 20" \
 	"plain --case pulled --seed 8 --length 2.5 --false-rate 5" \
@@ -57,6 +59,7 @@ CI_CASES := \
 	"plain --case basic --seed 1 --length 1.3 --false-rate 5" \
 	"plain --case reset --seed 6 --length 1.5 --false-rate 5 --power-every 3000" \
 	"plain --case epoch --seed 5 --length 1.0 --false-rate 5" \
+	"plain --case epoch_wrap --seed 19 --length 1.2 --false-rate 5" \
 	"plain --case shared --seed 17 --length 2.1" \
 	"decode --case blocks --seed 11 --length 2.9 --latency 0.55e-3 --block-stretch 3" \
 	"decode --case block_rereads --seed 18 --length 3.2 --latency 0.55e-3 --block-fault-rate 0.1" \
@@ -112,8 +115,9 @@ full: $(BINARIES) $(WINDOW)
 # bursts of a block to the engine with the fewest open blocks, as without binding, and the second
 # never frees a slot on a matching result (both R1). The third withdraws a channel whose other
 # synchronized cell remains (R31), and the fourth slows to one read in three once SI 1 to 4 are
-# seen (R38).
-PLANTED := split leak withdraw rate
+# seen (R38). The fifth compares epochs by order and the sixth keeps every context over an epoch
+# change (R24).
+PLANTED := split leak withdraw rate order keep
 split_EDIT := s/block_best_engine <= cell_bound ? cell_bound_engine : fewest_engine;/block_best_engine <= fewest_engine;/
 leak_EDIT  := s/slot_open\[result_slot\] <= 1'b0;/slot_open[result_slot] <= slot_open[result_slot];/
 withdraw_EDIT := s/phase_remains <= 1'b1;/phase_remains <= 1'b0;/
@@ -121,6 +125,10 @@ rate_EDIT  := s/cell_tc_read == 8'hff/cell_si == 4'hf/g
 split_RUN  := decode --case blocks --seed 11 --length 2.9 --latency 0.55e-3 --block-stretch 3
 leak_RUN   := $(split_RUN)
 withdraw_RUN := plain --case shared --seed 17 --length 2.1
+order_EDIT := s/_epoch != epoch;/_epoch > epoch;/g
+keep_EDIT  := s/ || (state == S_CLEAR)//
+order_RUN  := plain --case epoch_wrap --seed 19 --length 1.2 --false-rate 5
+keep_RUN   := $(order_RUN)
 rate_RUN   := decode --case block_rereads --seed 18 --length 3.2 --latency 0.55e-3 --block-fault-rate 0.1
 
 planted: $(addprefix planted-,$(PLANTED))

@@ -884,7 +884,16 @@ public:
             const int context = int((words[0] >> 8) & 63);
             const bool acquired = words[0] >> 24 == 0 && ((words[0] >> 16) & 0xff) == 0 &&
                                   model_.context(context).used && !model_.context(context).synced;
+            const uint32_t orphans = model_.counter(Scheduler::kOrphan);
+            const size_t records = model_.reports.size();
             model_.result(e, words);
+            if ((wrap_jobs_ >> e) & 1) {
+                wrap_jobs_ &= ~(1u << e);
+                if (model_.counter(Scheduler::kOrphan) != orphans + 1 || model_.reports.size() != records)
+                    error(wrap_check_ + "result of a job sent before the 256 steps was taken for context " +
+                          std::to_string(context));
+                compare();
+            }
             if (acquired && !model_.context(context).used)
                 ++duplicates_;
             settle();
@@ -928,6 +937,8 @@ public:
             if (take) {
                 dut_->te_valid = 0;
                 model_.tone(event);
+                last_tone_ = event;
+                have_tone_ = true;
                 settle();
                 return;
             }
@@ -1132,6 +1143,124 @@ public:
             }
         }
         settle();
+        compare();
+    }
+
+    // Contexts in use as the RTL shows them in the context window, and how many are synchronized
+    int rtl_contexts(int* synced = nullptr)
+    {
+        int used = 0;
+        if (synced)
+            *synced = 0;
+        for (int c = 0; c < Scheduler::kContexts; ++c) {
+            reg_access(true, 0x003, c);
+            const uint32_t word = reg_access(false, 0x004, 0);
+            used += word >> 31;
+            if (synced)
+                *synced += (word >> 30) & 1;
+        }
+        return used;
+    }
+
+    int status_records(size_t from, int reason) const
+    {
+        int count = 0;
+        for (size_t r = from; r < rtl_reports_.size(); ++r)
+            count += sched::record_type(rtl_reports_[r]) == 6 &&
+                     sched::StatusRecord::unpack(rtl_reports_[r]).reason == reason;
+        return count;
+    }
+
+    // 256 capture resets in a row bring the epoch back to its old value. They start at the first tick
+    // after 1 s with a synchronized context and a job at an engine, and no time passes between them.
+    // When visible, every step reaches the scheduler as the first ring positions of its epoch.
+    // Otherwise nothing arrives between the steps and the next inputs carry the old value.
+    uint32_t wrap_jobs_ = 0;              // engines holding a job sent before the steps
+    bool wrapped_ = false;
+    std::string wrap_check_;
+    ToneEvent last_tone_;
+    bool have_tone_ = false;
+
+    void wrap_epoch(bool visible)
+    {
+        if (wrapped_ || now_ < 1.0 * kSecond || !have_tone_)
+            return;
+        uint32_t busy = 0;
+        for (int e = 0; e < 4; ++e)
+            busy |= uint32_t(engines_[e].busy && !engines_[e].done) << e;
+        int synced = 0;
+        for (int c = 0; c < Scheduler::kContexts; ++c)
+            synced += model_.context(c).used && model_.context(c).synced;
+        if (busy == 0 || synced == 0)
+            return;
+
+        wrapped_ = true;
+        wrap_check_ = visible ? "epoch wrap: " : "alias unseen: ";
+        drain();
+        compare();
+        const int old_epoch = epoch_;
+        const int used_before = rtl_contexts();
+        const size_t records_before = rtl_reports_.size();
+        const uint32_t dropped = model_.counter(Scheduler::kDropped);
+        const uint32_t released = rtl_counter(Scheduler::kReleased);
+        wrap_jobs_ = busy;
+        origin_ = now_;
+        std::printf("%s: %d contexts (%d synchronized) and engines %x busy before 256 steps from epoch %d\n",
+                    options_.name.c_str(), used_before, synced, busy, old_epoch);
+
+        for (int step = 1; step <= 256; ++step) {
+            epoch_ = (epoch_ + 1) & 0xff;
+            if (!visible)
+                continue;
+            positions(1, 0, epoch_);
+            drain();
+            if (step == 1) {
+                const uint32_t known = reg_access(false, 0x002, 0);
+                if (known != (0x100u | uint32_t(epoch_)))
+                    error(wrap_check_ + "first step not taken, epoch register " + std::to_string(known));
+                // The new positions make every old stamp look stale, so a context kept over the
+                // change is released by the next pass, and only the release counter tells
+                const int kept = rtl_contexts();
+                const uint32_t timed_out = rtl_counter(Scheduler::kReleased) - released;
+                if (kept != 0 || timed_out != 0)
+                    error(wrap_check_ + std::to_string(kept) + " contexts kept and " + std::to_string(timed_out) +
+                          " released over the first step");
+                const uint32_t committed = reg_access(false, 0x00d, 0);
+                if (committed != 1)
+                    error(wrap_check_ + "committed position " + std::to_string(committed) + " after the first step");
+                const uint32_t engines = reg_access(false, 0x00c, 0) >> 24;
+                if (engines != (busy << 4 | busy))
+                    error(wrap_check_ + "engine busy and orphan bits " + std::to_string(engines) +
+                          " after the first step");
+            }
+        }
+        drain();
+        compare();
+
+        // The epoch is back at its old value with nothing of the old epoch left
+        const uint32_t known = reg_access(false, 0x002, 0);
+        const int kept = rtl_contexts();
+        const int changes = status_records(records_before, sched::StatusRecord::kEpochChange);
+        std::printf("%s: after 256 steps epoch register %x, %d contexts in use, %d epoch-change records\n",
+                    options_.name.c_str(), known, kept, changes);
+        if (epoch_ != old_epoch || known != (0x100u | uint32_t(old_epoch)))
+            error(wrap_check_ + "epoch register " + std::to_string(known) + " after 256 steps from " +
+                  std::to_string(old_epoch));
+        if (kept != 0 || changes != 256 || model_.counter(Scheduler::kDropped) != dropped)
+            error(wrap_check_ + std::to_string(kept) + " contexts kept and " + std::to_string(changes) +
+                  " epoch-change records for 256 steps" +
+                  (visible ? "" : ", because no input shows the scheduler an epoch between the steps"));
+
+        // A tone of the old epoch, with the aliased value, must open a context of its own
+        const uint32_t opened = model_.counter(Scheduler::kOpened);
+        ToneEvent stale = last_tone_;
+        stale.epoch = epoch_;
+        tone(stale);
+        int fresh_synced = 0;
+        const int fresh = rtl_contexts(&fresh_synced);
+        if (model_.counter(Scheduler::kOpened) != opened + 1 || fresh != kept + 1 || fresh_synced != 0)
+            error(wrap_check_ + "old tone on channel " + std::to_string(stale.channel) + " refreshed an old context (" +
+                  std::to_string(fresh) + " in use, " + std::to_string(fresh_synced) + " synchronized)");
         compare();
     }
 
@@ -1379,6 +1508,13 @@ int run_case(Options options)
                 b.tone(event);
             }
         };
+    } else if (options.name == "epoch_wrap" || options.name == "epoch_alias") {
+        // 256 single steps of the epoch, seen by the scheduler at every step or at none
+        for (int i = 0; i < 8; ++i)
+            bench.add_cell(bench.make_cell(100 + 3 * i, 0, 10 * s));
+        bench.add_false_tones(options.false_rate);
+        const bool visible = options.name == "epoch_wrap";
+        bench.hook = [visible](Bench& b) { b.wrap_epoch(visible); };
     } else if (options.name == "reset") {
         // Resets of the scheduler's domain in mid-traffic, and an access in the first cycle after each
         for (int i = 0; i < 10; ++i)
@@ -1605,9 +1741,14 @@ int run_case(Options options)
     if (block_case)
         bench.finish_blocks();
 
+    const bool wrap_case = options.name == "epoch_wrap" || options.name == "epoch_alias";
     if (options.name != "faults" && options.name != "epoch" && options.name != "reset" && options.name != "block_epoch" &&
-        options.name != "block_reset")
+        options.name != "block_reset" && !wrap_case)
         bench.check_identified();
+    if (wrap_case && !bench.wrapped_)
+        bench.error("no tick with a synchronized context and a job at an engine, so the epoch never stepped");
+    if (wrap_case && bench.wrap_jobs_ != 0)
+        bench.error(bench.wrap_check_ + "results of jobs sent before the steps never came");
     if (options.name == "duplicates") {
         if (bench.worst_contexts_ > 1)
             bench.error("a cell held " + std::to_string(bench.worst_contexts_) + " synchronized contexts");
