@@ -167,3 +167,7 @@ It simulated 1 s in 1,940 s of wall clock (30.9 ms per minute, with the machine 
 
 Run 5 again after the packetizer's epoch rule, the MAC's write decode, the SRAM controller's registered age, the power unit's log and the first scheduler change for timing (`make -C verif/tb full FULL_CASES=tb_full_forty_1s` on an archive of the commit, one core of a machine running place and route). It simulated 1 s in 2,286 s of wall clock (26.2 ms per minute) and gives run 5's figures: the same three faded-cell truth failures (cells 12 and 2, 253 to 348 samples), 40 of 40 cells identified on the model's bursts (the last at 73.178 ms), 166 type-3 records equal to the model's, no deadline miss in the image or the model, 51,144,109 ring words at 51.200 M words/s with none wrong, 0.177 M words/s of reads and 0.571% of the link. The changes made after d0040f7 (the scheduler's withdrawal scan, the parser's event register, the channelizer's tag entry and the SPI master's receive enable) have run through the CI cases only.
 
+
+## Run 10 (commit d0040f7, the whole Interference image, 1 s of 40 cells with snapshots at the cap)
+
+Run 8 again on the same archive as run 9 (`make -C verif/tb full-int`). It simulated 1 s in 2,756 s of wall clock (21.8 ms per minute, beside run 9 and the 5 s run) and repeats run 8's figures: the same three faded-cell truth failures, 40 of 40 cells identified on the model's bursts, no deadline miss, 51,144,075 ring words at 51.200 M words/s with none wrong, 77,352 capture packets (largest payload 1,464 bytes, none dropped), 24.935 M words/s of capture words, 0.120 M words/s of fetches, 96.505% of the link, 492 windows whole and none cut, and 167 C/I and 6,880 slot-power records equal to the models.
