@@ -89,15 +89,15 @@ module chan_twiddle #(
         end
     end
 
+    // Both limits are written as the sign and its inverse rather than as
+    // constants, so that synthesis makes no reset net of its own for the
+    // output bits, which the placer left far from their logic.
     function signed [17:0] saturate;
         input signed [20:0] value;
+        reg over;
         begin
-            if (~value[20] & (|value[19:17]))
-                saturate = 18'sd131071;
-            else if (value[20] & (~&value[19:17] | ~|value[16:0]))
-                saturate = -18'sd131071;
-            else
-                saturate = value[17:0];
+            over = (~value[20] & (|value[19:17])) | (value[20] & (~&value[19:17] | ~|value[16:0]));
+            saturate = over ? {value[20], {16{~value[20]}}, 1'b1} : value[17:0];
         end
     endfunction
 
