@@ -283,6 +283,18 @@ The Interference cases are ``tests/cases/tb_ci_int_*.txt``. Every Decode case th
    * - ``int_snapshot``
      - The nine cells of ``tb_cells.scn`` with a continuous snapshot of channels 0 to 124, 400 time words each, triggered at 10.3 ms with ``T0`` 400 words back, so that the reader runs at its cap while the sync-burst engines fetch. 20 ms.
      - Every check above holds, with at least two whole windows, 24 Mwords/s or more and no deadline miss
+   * - ``int_snapshot_refuse``
+     - Every unit 14 register read at reset and written back, then refused triggers (first above last, length 0, a window ending more than 2^20 words ahead, too old, too long), an absolute ``T0``, a busy trigger that rewrites the window registers while a window waits, a window ending exactly 2^20 words ahead and aborts while idle. 13.6 ms.
+     - Each decision in STATUS and its counter as the interface section gives them, ``T0`` unchanged on a refusal, the waiting window sent with its own registers and trigger numbers in sequence
+   * - ``int_snapshot_abort``
+     - A continuous 125-channel chain at the cap, a busy trigger against it, an abort while a window is read, abort with and without a trigger while idle and on a second chain. 12.3 ms.
+     - The aborted window cut and none of its packets later than 300 us after the abort's reply, the trigger beside an abort ignored, the last window whole and equal to the model's ring
+   * - ``int_level``
+     - Channel 10 armed at code 0 (must not fire in 1 ms, then disarmed) and at code 254 (must fire). 12.8 ms.
+     - The trigger's time word at the end of a quarter slot of the free grid with no earlier one passed over, ``C_now`` within -4 to +8 words of it, the armed bit cleared and the window equal to the model's ring
+   * - ``int_profiler_reset``
+     - Host slot phases of modes 0, 1 and 2, then ``rst_dsp`` and ``rst_mem`` each during a 100-channel continuous snapshot. 21 ms.
+     - Records equal to the model's with the host modes, profiler registers at their reset values after ``rst_dsp`` with the pending table kept, the reader's registers and counters reset after ``rst_mem`` and the next trigger numbered 1
 
 The PPS latency of the two images is compared on ``pps``. Every case of ``make test`` writes its records, and ``verif/tb/pps_compare.py`` pairs the type-1 records of ``tb_ci_pps`` and ``int_tb_ci_pps`` by epoch, channel, BSIC and frame number. It fails on a record found in one image only, on a difference in time validity or PPS count, on offsets more than one ADC sample apart and when fewer than four timed records are compared. It counts as the case ``pps_compare``. In the run below both images gave the same offset for all 8 timed records, a difference of 0 samples.
 

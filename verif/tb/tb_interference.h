@@ -4,6 +4,8 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -11,6 +13,7 @@
 #include "slot_profiler.h"
 #include "snapshot_reader.h"
 #include "tb_checker.h"
+#include "tb_host.h"
 #include "tb_sim.h"
 
 class VerilatedContext;
@@ -34,6 +37,13 @@ struct SnapshotTrigger {
     uint64_t committed = 0;
     int64_t offset = 0;
     bool relative = true;
+    int channel_first = -1;            // window registers it was admitted with, -1 when not known
+    int channel_last = -1;
+    int length = 0;
+    int number = -1;                   // trigger number from STATUS
+    bool aborted = false;
+    bool time_known = true;            // false until STATUS and T0 are read, T0 then taken from the header
+    uint64_t id = 0;
 };
 
 class InterferenceCheck {
@@ -49,11 +59,20 @@ public:
 
     void capture(Time now, const akebia::packets::CapturePacket& packet, size_t payload_bytes);
     void admitted(const SnapshotTrigger& trigger);
+    void admitted_check(const SnapshotTrigger& trigger);
     void finish(Time now);
     std::string summary() const;
 
     // Host programs: "snapshot AT_MS FIRST LAST LENGTH OFFSET [continuous] [retrigger]" triggers a
-    // relative window, and "snapshot counters AT_MS" reads the reader's and the MAC's counters
+    // relative window, and "snapshot counters AT_MS" reads the reader's and the MAC's counters.
+    // The steps below run one at a time in the order of their times:
+    //   snapshot registers AT_MS
+    //   snapshot expect AT_MS FIRST LAST LENGTH OFFSET DECISION [absolute] [continuous]
+    //   snapshot abort AT_MS [trigger]
+    //   snapshot level AT_MS CHANNEL THRESHOLD FIRST LAST LENGTH OFFSET fire|hold|keep
+    //   snapshot phase AT_MS CHANNEL MODE START
+    //   snapshot profiler AT_MS
+    //   snapshot reset AT_MS dsp|mem
     void program(Host& host, const std::vector<std::string>& words);
 
     uint64_t capture_packets() const { return packets_; }
@@ -64,6 +83,7 @@ private:
         const uint8_t* clk_dsp = nullptr;
         const uint8_t* rst_dsp = nullptr;
         const uint8_t* rst_sys = nullptr;
+        const uint8_t* rst_mem = nullptr;
         const uint8_t* pw_valid = nullptr;
         const uint8_t* pw_channel = nullptr;
         const uint64_t* pw_power = nullptr;
@@ -102,7 +122,22 @@ private:
         size_t next = 0;               // unit the next packet must be
         bool open = false;
         int packets = 0;
+        bool may_cut = false;          // ended by an abort or a clk_mem reset
     };
+
+    // STATUS, T0, C_now and the five decision counters of the reader
+    struct ReaderState {
+        uint32_t status = 0;
+        uint64_t time = 0;
+        uint32_t committed = 0;
+        uint32_t counters[5] = {};
+        int trigger() const { return int(status >> 16); }
+        int decision() const { return int(status >> 8) & 7; }
+        int state() const { return int(status & 3); }
+    };
+
+    using Step = std::function<void(std::function<void()>)>;
+    using Values = std::vector<uint32_t>;
 
     void dsp_edge(const Sampled& in);
     void match_phase(const akebia::PhaseUpdate& update);
@@ -113,6 +148,43 @@ private:
     void trigger(Host& host, int first, int last, int length, int64_t offset, bool continuous, bool retrigger);
     void counters(Host& host);
     void watch(Host& host, int first, int last, int length, int64_t offset, bool continuous);
+
+    void step_at(double at_ms, const std::string& name, Step step);
+    void pump();
+    void read(const std::vector<uint16_t>& addresses, std::function<void(bool, const Values&)> done);
+    void write(const std::vector<RegisterOperation>& writes, const std::string& what, std::function<void()> done);
+    void reader_state(std::function<void(bool, const ReaderState&)> done);
+    void expect_values(const std::string& what, const std::vector<uint16_t>& addresses, const Values& want,
+                       std::function<void()> done);
+    void registers_step(std::function<void()> done);
+    void expect_step(int first, int last, int length, int64_t offset, int decision, bool absolute, bool continuous,
+                     std::function<void()> done);
+    void abort_step(bool with_trigger, std::function<void()> done);
+    void level_step(int channel, int threshold, int first, int last, int length, int64_t offset,
+                    const std::string& kind, std::function<void()> done);
+    void level_fired(int channel, int threshold, int64_t offset, uint64_t armed_from, uint64_t armed_by,
+                     const ReaderState& before, std::function<void()> done);
+    void phase_step(int channel, int mode, uint64_t start, std::function<void()> done);
+    void profiler_step(std::function<void()> done);
+    void reset_step(const std::string& domain, std::function<void()> done);
+    std::vector<uint16_t> pending_addresses() const;
+    Values pending_values() const;
+
+    Host* host_ = nullptr;
+    std::multimap<double, std::pair<std::string, Step>> steps_;
+    std::string step_running_;
+    std::set<int> aborted_triggers_;
+    uint64_t next_trigger_id_ = 1;
+    std::map<uint64_t, uint64_t> header_times_;   // T0 of a trigger's first packet, by its id
+    Time abort_reply_ = 0;
+    int aborted_short_ = 0;            // aborted windows that arrived cut, of aborted_running_
+    int aborted_running_ = 0;
+    bool mem_reset_ = false;
+    uint32_t expected_control_ = 3;
+    uint32_t expected_level_ = 0;
+    std::map<int, uint32_t> expected_pending_;   // channel, pending entry after a host write
+    std::map<int, int> host_modes_;              // channel, pending mode, until a record shows it
+    std::set<int> host_modes_seen_;
 
     Sim& sim_;
     Checker& checker_;
