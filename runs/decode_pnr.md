@@ -403,3 +403,30 @@ clk_mem  sram.controller seen_age -> seen_older -> scan_age                     
 For run 18 the parser's events pass one more register, the channelizer's tag entry loads without enable or reset and its sweep end is flagged a cycle early, the SPI master's receive enable comes from a flag, and the scheduler's withdrawal scan judges each context from registered match and base. The power unit's saturated sample is left as it is.
 
 ![Placement of run 16, seed 3](decode_run16_placement.png)
+
+## Run 17 (commit d0040f7, static placer, seeds 1 to 4)
+
+Run 15's fixes of the SRAM controller's scan, the MAC's write decode, the power unit's log and the scheduler's hold, with `-nowidelut` now the default: 63,031 TRELLIS_COMB (75%) and 56,915 TRELLIS_FF. The static placer took 960 to 1,480 s and the router 2,710 to 3,850 s on a loaded machine. No seed meets every clock, and all are worse than run 15. Every seed passes the hold and crossing checks.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 88.20 fail | 70.51 fail | 81.23 fail | 81.59 fail |
+| clk_eng | 76.8 | 77.84 | 77.95 | 70.69 fail | 83.44 |
+| clk_mem | 122.88 | 114.39 fail | 118.98 fail | 121.86 fail | 94.89 fail |
+| clk_sys | 125.0 | 83.47 fail | 93.62 fail | 94.80 fail | 98.46 fail |
+| clk_adc | 51.2 | 144.82 | 207.25 | 163.93 | 154.92 |
+| clk_rx | 125.0 | 175.72 | 119.33 fail | 132.33 | 168.49 |
+
+The paths that were cut are gone, and in their place the static placer has put lone flip-flops across the die, each on a net of 4 to 8 ns:
+
+```
+clk_dsp  twiddle_2 saturation LSR (11,86) -> out_re (106,9)                  8.36 ns (seed 2)
+clk_eng  u_scheduler dispatch_block enable (39,59) -> dispatch_block (122,86)  5.58 ns (seed 3)
+clk_eng  sync_engine[1] scalar_b LSR (28,84) -> scalar_b (117,84)              4.09 ns (seed 1)
+clk_sys  u_report_slice out_valid (32,25) -> skid_valid (98,72)                5.63 ns (seed 1)
+clk_sys  u_mac.u_parser event_udp LSR (7,11) -> event_udp (57,76)              5.79 ns (seed 3, registered after d0040f7)
+```
+
+Most of these flip-flops have a synchronous reset or enable that synthesis made from logic, so they share a control set with nothing near their driver, and the static placer's legaliser puts them wherever a slice is free. HeAP did not do this in runs 14 and 16. Run 18 therefore places with HeAP, and the twiddle's saturation no longer makes a reset net (commit 8ab7a7f, not yet routed).
+
+![Placement of run 17, seed 3](decode_run17_placement.png)
