@@ -112,16 +112,25 @@ module mac_frame_parser (
     reg        deliver_valid, deliver_first, deliver_last;
     reg  [7:0] deliver_data;
 
+    // The judgement's counter events are plain products of the flags, so
+    // that synthesis makes no reset net of their own, which the placer put
+    // across the die from the parser on most seeds.
+    wire judging   = !rst_sys && active && header && at == 6'd42;
+    wire arp_other = bad_arp || !arp_is_request || !address_ours;
+
+    always @(posedge clk_sys) begin
+        event_other    <= judging && (bad_other || (is_arp && arp_other));
+        event_arp_busy <= judging && !bad_other && is_arp && !arp_other && arp_busy;
+        event_ip       <= judging && !bad_other && !is_arp && drop_ip;
+        event_udp      <= judging && !bad_other && !is_arp && !drop_ip && drop_udp;
+    end
+
     always @(posedge clk_sys) begin
         arp_request      <= 1'b0;
         learn            <= 1'b0;
         arp_update       <= 1'b0;
         requester_write  <= 1'b0;
-        event_other      <= 1'b0;
-        event_ip         <= 1'b0;
-        event_udp        <= 1'b0;
         event_request    <= 1'b0;
-        event_arp_busy   <= 1'b0;
         deliver_valid    <= 1'b0;
         deliver_first    <= 1'b0;
         deliver_last     <= 1'b0;
@@ -264,25 +273,16 @@ module mac_frame_parser (
                         end
                         6'd42:
                             if (bad_other) begin
-                                event_other <= 1'b1;
                                 state <= DONE;
                             end else if (is_arp) begin
                                 state <= DONE;
                                 if (!bad_arp && sender_host)
                                     learn <= 1'b1;
-                                if (bad_arp || !arp_is_request || !address_ours)
-                                    event_other <= 1'b1;
-                                else if (arp_busy)
-                                    event_arp_busy <= 1'b1;
-                                else begin
+                                if (!(bad_arp || !arp_is_request || !address_ours) && !arp_busy) begin
                                     arp_request <= 1'b1;
                                     arp_update  <= 1'b1;
                                 end
-                            end else if (drop_ip) begin
-                                event_ip <= 1'b1;
-                                state <= DONE;
-                            end else if (drop_udp) begin
-                                event_udp <= 1'b1;
+                            end else if (drop_ip || drop_udp) begin
                                 state <= DONE;
                             end
                         default: ;
