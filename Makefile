@@ -83,12 +83,16 @@ pnr: $(foreach image,$(IMAGES),$(foreach seed,$(SEEDS),$(addprefix $(BUILD)/pnr/
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/pnr/%.json $(BUILD)/syn/%.json
 # pnr/floorplan.py locks every shell cell of the Interference image where the
-# Decode image's committed seed placed it. ANCHORS=1 also binds each engine's,
-# the channelizer's and the power unit's hard blocks to a box of its own,
-# which runs 13 and 14 tried.
-ANCHORS ?= 0
-# Placer options: static, or HeAP with its threads
-PLACER  ?= --placer static
+# Decode image's committed seed placed it. With anchors on it also binds each
+# engine's, the channelizer's and the power unit's hard blocks to a box of
+# its own. The Decode image places with HeAP and anchors (runs 16 and 18),
+# because the static placer left lone flip-flops across the die (runs 15
+# and 17). HeAP found no legal place for some Interference cells, so that
+# image keeps the static placer.
+PLACER_decode        ?= --placer heap --threads 2
+ANCHORS_decode       ?= 1
+PLACER_interference  ?= --placer static
+ANCHORS_interference ?= 0
 SHELL_PLACEMENT := $(BUILD)/pnr/shell-placement.txt
 $(SHELL_PLACEMENT): $(BUILD)/pnr/decode-seed$(SEED).json pnr/shell_placement.py
 	python3 pnr/shell_placement.py --routed $< --out $@
@@ -96,9 +100,9 @@ $(SHELL_PLACEMENT): $(BUILD)/pnr/decode-seed$(SEED).json pnr/shell_placement.py
 $(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/scanner.lpf pnr/floorplan.py \
 	  $$(if $$(findstring interference-,$$*),$(SHELL_PLACEMENT))
 	@mkdir -p $(dir $@)
-	ANCHORS=$(ANCHORS) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
+	ANCHORS=$(ANCHORS_$(firstword $(subst -seed, ,$*))) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py \
-	  $(PLACER) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
+	  $(PLACER_$(firstword $(subst -seed, ,$*))) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
 	  --textcfg $(BUILD)/pnr/$*.config --log $(BUILD)/pnr/$*.log > /dev/null; echo $$? > $(BUILD)/pnr/$*.exit
 	@test -s $@ || { echo "$*: no routed result"; exit 1; }
 

@@ -98,3 +98,7 @@ The MAC's `event_ip` register sits 80 rows from both its driver in the parser an
 ## Run 5 (commit 64a6df7, seeds 1 and 2 with HeAP, 3 and 4 static, all with hard-block anchors)
 
 With the smaller C/I engines the image is 64,237 TRELLIS_COMB (76%) and 58,880 TRELLIS_FF. No seed routed. HeAP stopped with `Unable to find legal placement for cell 'u_profiler.profiler.count_log.shift[4]_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts` on both seeds, and again with `--placer-heap-cell-placement-timeout` 1000 and 3, which left the limit at 10,000 attempts. The two static seeds stayed in strict legalisation for 30 minutes and were stopped. Decode run 15 and Interference run 6 try `synth_ecp5 -nowidelut`, which the out-of-context runs use and the image flow did not, so that the legaliser no longer has to keep wide-LUT pairs together.
+
+## Runs 6 and 7 (commits d0040f7 and 8ab7a7f, `-nowidelut`)
+
+Without wide-LUT muxes the image is 64,062 TRELLIS_COMB (76%) and 58,957 TRELLIS_FF. Run 6 placed it with the static placer around the shell of Decode run 17's seed 2, and was stopped in placement once Decode run 17 had shown the static placer leaving lone flip-flops across the die on every seed. Run 7 placed commit 8ab7a7f with HeAP and the hard-block anchors, with the shell not locked, as Decode run 18 does. All four seeds stopped in HeAP's third legalisation with `Unable to find legal placement for cell 'u_shell.endpoint.reply_status_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts`, and three seeds run again with `--placer-heap-cell-placement-timeout 200000` stopped the same way, still at 10,001 attempts. No seed of this netlist was routed, so `make pnr` keeps the static placer for the Interference image. The Interference image is about 1,000 LUTs and 2,000 flip-flops fuller than Decode. Why HeAP's legaliser fails on it and not on Decode was not traced.
