@@ -512,15 +512,14 @@ module dsp_unit #(
     end
 
     // stage 8, clamp to +-127 and rotate the previous sample by x1 (31 + 56j)
+    // The limits are built from the sign bit, so that synthesis makes no reset
+    // net for the sample registers (run 18 placed one across the die).
     function [7:0] clamp127;
         input signed [23:0] value;
+        reg over;
         begin
-            if (value > 24'sd127)
-                clamp127 = 8'd127;
-            else if (value < -24'sd127)
-                clamp127 = 8'h81;
-            else
-                clamp127 = value[7:0];
+            over = value > 24'sd127 || value < -24'sd127;
+            clamp127 = over ? {value[23], {6{~value[23]}}, 1'b1} : value[7:0];
         end
     endfunction
 
