@@ -20,7 +20,7 @@ Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make -k -j4 pnr IMAGES=decode` (or `interference`) | place and route of an image on seeds 1 to 4 side by side, with the timing, hold and crossing checks of each and the bitstream of the committed seed 2; nextpnr exits non-zero on a failing clock, so `-k` keeps the other seeds going |
+| `make -k -j4 pnr IMAGES=decode` (or `interference`) | place and route of an image on seeds 1 to 4 side by side (Decode with HeAP on two threads a seed and hard-block anchors, Interference with the static placer and the shell locked where the Decode image's seed 2 placed it), with the timing, hold and crossing checks of each and the bitstream of the committed seed 2; nextpnr exits non-zero on a failing clock, so `-k` keeps the other seeds going |
 | `make flash` | the flash image of a golden and a primary bitstream (`ecpmulti` and the jump page) with its checks against the flash map and boot rules |
 | `make model` | the register protocol's Murphi models (needs the `rumur` package) |
 | `make -C verif/tb full` | the 1 s and 5 s 40-cell runs of the whole Decode image in Verilator (about 20 minutes and 1.5 hours on one core) |
@@ -41,19 +41,19 @@ Figures below come from the runs named with them, on the commits they give.
 | C/I engine | built, all four accuracy targets met | `make unit-ci`: 241 of 241 against the model; with the interference measured over the whole burst the spread at 9 dB with an adjacent carrier is 0.83 and 0.88 dB (static, TU50) against 1.5 dB, and seed 2 also meets every target (`runs/ci_accuracy.md`, commit 1b480fc) |
 | Slot-power profiler and snapshot reader | built | `make unit-prof`: 10 of 10 cases against the models (R3, R31, phase updates, admission, continuous capture, contention, stale words, resets, a buffer freed in the cycle of the next packet's request) |
 | Host program and flash update | built | `make host-test` (in CI): whole update verified, updates cut by a lost link and by an endpoint reset leave the golden image and the jump page unchanged; top-level cases `update_complete`, `update_link_erase`, `update_link_program`, `update_reset` and `update_reset_header` run the host's own update code through each image's flash pins (a 4-page image in one block); `make flash` checks the flash image |
-| Top-level scenarios, Decode image | 22 of 22 pass | `make tb` (`make -C verif/tb test`, 45 of 45 cases of both images with the PPS comparison), among them `bcch` (SI1 to SI4 of four cells through the whole image, every record equal to the model's), `reset_mem_bcch` (a clk_mem reset alone with four blocks open, R15), drifting clocks, a reset of every domain alone and the five flash update cases |
-| Top-level scenarios, Interference image | 23 of 23 pass | `make -C verif/tb test` with the snapshot reader's fix: `int_cells` (C/I and slot-power records of six cells equal to the models), `int_snapshot` (125 channels at the 25 Mwords/s cap while the engines fetch, every capture word equal to the model's ring, packets in sequence, no window cut, no deadline miss), the 20 shared cases and `pps_compare` (PPS to timestamp latency equal in both images on all 8 timed records, 0 samples apart) |
-| Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | every record equal to the models', 3 listed truth failures | `runs/full_runs.md`, run 8 (commit db570b2): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s in 77,352 packets (largest payload 1,464 bytes, none dropped or cut), fetches 0.120 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; the three failures are faded-cell type-1 records beyond the truth tolerance, which the model makes too |
-| Full-length run of the whole Decode image, 1 s of 40 cells | every record equal to the model's, 3 listed failures | commit d395a0c (`runs/full_runs.md`, run 5): 40 of 40 cells identified on the model's bursts, 166 type-3 records, no deadline miss, SRAM writes 51.200 M words/s; three faded-cell type-1 records lie beyond the testbench's 240-sample truth tolerance, and the model makes the same three |
+| Top-level scenarios, Decode image | 22 of 22 pass | `make tb` (`make -C verif/tb test`, 49 of 49 cases of both images with the PPS comparison), among them `bcch` (SI1 to SI4 of four cells through the whole image, every record equal to the model's), `reset_mem_bcch` (a clk_mem reset alone with four blocks open, R15), drifting clocks, a reset of every domain alone and the five flash update cases |
+| Top-level scenarios, Interference image | 27 of 27 pass | `make -C verif/tb test`: `int_cells` (C/I and slot-power records of six cells equal to the models), `int_snapshot` (125 channels at the 25 Mwords/s cap while the engines fetch, every capture word equal to the model's ring, packets in sequence, no window cut, no deadline miss), `int_snapshot_refuse`, `int_snapshot_abort`, `int_level` and `int_profiler_reset` (refused and absolute triggers, aborts, the level trigger, unit 14's registers, host slot phases, `rst_dsp` and `rst_mem` during a snapshot), the 20 shared cases and `pps_compare` (PPS to timestamp latency equal in both images on all 8 timed records, 0 samples apart) |
+| Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | every record equal to the models', 3 listed truth failures | `runs/full_runs.md`, run 8 (commit db570b2) and again with the same figures on d0040f7 (run 10): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s in 77,352 packets (largest payload 1,464 bytes, none dropped or cut), fetches 0.120 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; the three failures are faded-cell type-1 records beyond the truth tolerance, which the model makes too |
+| Full-length run of the whole Decode image, 1 s of 40 cells | every record equal to the model's, 3 listed failures | commit d395a0c (`runs/full_runs.md`, run 5) and again with the same figures on d0040f7 (run 9): 40 of 40 cells identified on the model's bursts, 166 type-3 records, no deadline miss, SRAM writes 51.200 M words/s; three faded-cell type-1 records lie beyond the testbench's 240-sample truth tolerance, and the model makes the same three |
 | Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s, 40 cells at 9 dB or more, model | met static, 739 of 740 faded | 740 of 740 static and 739 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.31 s, worst 1.91 and 3.89 s, with soft values weighted by each burst's residual; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, commit 5618cb4) |
 | ADC clock at the +-50 ppm tolerance, model | identification met; SI met static, 369 and 370 of 370 faded | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded with the kept soft-value weighting 369 of 370 at +50 ppm and 370 of 370 at -50 ppm (commit 2bff47c, `runs/system_information.md`); combining, in the model only, gave 370 of 370 at each end |
-| Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | runs 9 and 10 (`runs/decode_pnr.md`) at 62,397 TRELLIS_COMB (74%): the best seed, run 9 seed 3, misses clk_sys only (110.02 MHz); run 10 seeds 1 and 2 miss clk_sys, clk_mem and clk_rx or clk_eng and clk_dsp. The paths are reset nets and units that the static placer splits across the die |
+| Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | only run 11 seed 3 (commit 1fbd276, static placer) has met every clock (`runs/decode_pnr.md`). At 63,080 TRELLIS_COMB (75%), run 18 (commit 86764d5, HeAP with anchors, the committed flow) misses clk_sys alone on seeds 3 and 4 (118.96 and 102.87 MHz) and clk_sys and clk_dsp on the committed seed 2; run 16 alike. The static placer's runs 15 and 17 miss two to four clocks on every seed |
 | Decode main path without the BCCH engines, every clock | met on seeds 1, 2 and 3 of run 8 | commit fc45eaf; the committed seed 2 packs, seed 4 misses clk_mem (112.33 MHz) |
-| Whole Interference image placed and routed | not met | run 1 on commit 6aa593d (`runs/interference_pnr.md`) at 59,154 TRELLIS_COMB (70%): all four seeds miss clk_dsp (92.6 to 101.0 MHz), clk_mem (88.8 to 108.6) and clk_sys (82.7 to 97.2); hold and crossings pass |
-| Clock crossings bounded in the routed delays | met on every routed seed of runs 1 to 10 | `pnr/check_crossings.py`, 18 clock pairs |
-| Hold timing | met on every routed seed of runs 6 to 10 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
+| Whole Interference image placed and routed | not met | `runs/interference_pnr.md`: runs 1 to 4 (static placer, run 4 on 3bde077 the last routed) miss clk_mem and clk_sys on every routed seed and clk_dsp on most; at 64,062 TRELLIS_COMB (76%) HeAP found no legal placement (runs 5 and 7) and the static placer was stopped in legalisation or placement (runs 5 and 6); hold and crossings pass on every routed seed |
+| Clock crossings bounded in the routed delays | met on every routed seed of Decode runs 1 to 18 and Interference runs 1 to 4 | `pnr/check_crossings.py`, 18 clock pairs |
+| Hold timing | met on every routed seed of Decode runs 6 to 18 and Interference runs 1 to 4 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Top-level line coverage | measured | 92.3% of the Decode image's RTL lines, 91.9% of the Interference image's, 92.9% over both, all 45 CI checks passing under coverage (`runs/coverage.md`, commit dcc2ca0) |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
@@ -79,20 +79,21 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 
 ## Known issues
 
-- The whole Decode image does not meet every clock: at 62,397 TRELLIS_COMB (74% of the device, against the mission's 50,600 LUTs) runs 9 and 10 miss clk_sys on every seed and clk_mem, clk_rx, clk_eng or clk_dsp on some (best: run 9 seed 3, clk_sys 110.02 MHz). The worst paths are reset nets crossing the die (`rst_sys`, `rst_rx`, and `rst_eng` until the engines' copies were kept apart in commit ff44f4b, not yet routed), the register bus into the SRAM controller, and units that the static placer splits into two patches. HeAP did not finish placement within 45 minutes on this netlist. Floorplanning the engines and a pipelined register bus are the next steps.
+- The whole Decode image does not meet every clock on two seeds, after runs 9 to 18 (`runs/decode_pnr.md`). The best committed-flow results are run 18 seeds 3 and 4 (HeAP with hard-block anchors, commit 86764d5), which miss clk_sys alone at 118.96 and 102.87 MHz; only run 11 seed 3 (static placer, commit 1fbd276) has met every clock. What limits it now is one kind of cell: a flip-flop whose synchronous reset synthesis built from logic, so that it shares a control set with nothing near its driver and the placer puts it far away (4 to 8 ns on one net). The MAC parser's event flags, the twiddles' and power unit's saturation limits, the channelizer's tag entry and several scans were rewritten for this after the runs that showed them, and the last of these changes (commits 5f63e83 to d19c58f) have not been routed. The sync-burst engine's `scalar_b` is another such cell, not yet changed. The static placer leaves many more such cells across the die (runs 15 and 17), so `make pnr` places the Decode image with HeAP, which takes about 1.5 hours per seed on a loaded machine.
 - Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), and the BCCH engine (5,064 against 5,000 with the soft-value weighting). The C/I engine's burst-wide measurement first took it to 4,946 LUTs; sharing the accumulator for the drift sums and the division brought it to 3,755, under its 4,300.
-- The Interference top-level cases do not yet cover the level trigger, abort, absolute T0, refused triggers, host-written phases, profiler registers or resets during a snapshot, and no 5 s Interference run has been made. The 1 s Interference run found a fault in the snapshot reader's packet-buffer count (run 7 of `runs/full_runs.md`), fixed and run again clean (run 8).
+- The Interference top-level cases cannot time a register and a level trigger in the same cycle, a level fire beside a LEVEL write or a host phase write within 64 cycles of a window start, and no 5 s Interference run has been made. The 1 s Interference run found a fault in the snapshot reader's packet-buffer count (run 7 of `runs/full_runs.md`), fixed and run again clean (run 8).
 - System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs give 369 of 370 at +50 ppm (again a cell lacking SI1) and 370 of 370 at -50 ppm. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.
 - The full-length runs fail on faded-cell type-1 records 245 to 362 samples from the truth, beyond the testbench's 240-sample tolerance (4.4 standard deviations of the engine's timing error), because block mode decodes each faded cell about 20 times a second instead of once. The model makes the same records. These stay listed failures.
 - A C/I job with a burst found now takes about 15,700 cycles (2,700 before the burst-wide measurement), under 1% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
 - The BCCH engine takes 14,423 cycles per burst and 11,883 per decode against the section's budget of 13,040 and 9,844, well inside the deadline margin.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz), the sync-burst engine and, on two of four seeds, the profiler and snapshot reader are short of a third above their clocks.
-- A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region, and its placement is not yet frozen between images.
+- A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region. `make pnr` locks the Interference image's shell cells where the Decode image's committed seed placed them, but no Interference seed has been routed with that lock since the Decode image moved to HeAP, and HeAP cannot legalise the Interference netlist, so that image is placed with the static placer.
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36), and at the +-50 ppm ADC tolerance outer channels sit up to 1.28 kHz off (R40).
 - The netlist smoke test has not run on the Interference image. Top-level line coverage is 92.9% over both images (`runs/coverage.md`); no case touches the profiler's or C/I engine's registers, MDIO, the loss of a synchronized cell, a retry below the fail limit or a missed block burst, and toggle, branch and expression coverage are not measured.
 - The `--timing` build of the testbench (kept for the netlist smoke test) still runs the ADC clock 12.8 ppm slow, because the behavioural PLL model measures its input in whole picoseconds; the default edge-clocked build does not.
 - The flash boot rules are cited by document title only, because their section numbers could not be confirmed from a public copy, and the fallback to the golden image happens in the device's configuration logic, which cannot be simulated. The shell has no reconfiguration command, so a new primary image loads at the next power-up or PROGRAMN.
 - The host program packs register requests with its own copy of the testbench's encoding; report and capture decoding share the project's packet code.
 - A `rst_sys` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release (found with the MAC testbench on reset lengths 1 to 6; 3 to 6 pass). The shell's reset controller never asserts `rst_sys` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum and the MAC unit does not guard against it.
-- Open review findings: R24 (the scheduler's 256-advance case), R40, R41, R43 to R46, R53 (see `doc/design_review.rst`).
-- CI took 17 minutes 16 seconds on a clean clone with an empty HOME (`.ci/run`, commit db570b2) while the machine also ran sixteen place-and-route threads; the two images' top-level cases and the planted-bug rows take most of it.
+- The scheduler sees the epoch only on its inputs, so 256 capture resets within the roughly 40 us before the first ring position of a new epoch would leave its contexts in place (case `epoch_alias` of `make -C verif/unit/sched full` fails on it and stays in as a listed miss; `epoch_wrap`, in CI, passes with every step seen). It takes 32 host round trips inside that window. A ring range moving backwards within one epoch, or a wider epoch count, would close it.
+- Open review findings: R24 (the 256-step alias the scheduler cannot see), R40, R41, R43 to R46, R53 (see `doc/design_review.rst`).
+- CI took 16 minutes 12 seconds on a clean clone with an empty HOME (`.ci/run`, commit d789e45) while the machine also ran eight place-and-route processes and a full-length simulation; the two images' top-level cases and the planted-bug rows take most of it.
