@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48), and so were the local reset copies, register slices and unit floorplan that the whole-image runs led to (R49 to R54). The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
+The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48), and so were the local reset copies, register slices and unit floorplan that the whole-image runs led to (R49 to R54). R55 and R56 come from testbench probes and routed runs. The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,13 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - If the two halves of a register bridge hand over by toggles on their own resets, a reset of one side after an odd number of accesses leaves the toggles unequal, and the far half would replay the last access after the release.
      - The handshake toggles of both crossings are never reset, and the far half acknowledges requests without acting on them while its domain is in reset.
      - Shell testbench ``bridge_reset`` (``make -C verif/unit/shell bridge_reset``), each of ``clk_dsp``, ``clk_eng`` and ``clk_mem`` reset alone after 3 and after 8 accesses over its bridge, and ``clk_sys`` alone after 13 and after 18 on each. The far registers see exactly the writes reported done, and the first write after each reset, issued in the first cycle after it ends, completes (pass). With the far toggle reset to zero, the last write is replayed after every odd count and not after the even ones.
+   * - R55
+     - minor
+     - A ``rst_sys`` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release, and a one-cycle pulse leaks a byte first. Resets of 3 to 6 cycles and the shell's 16-cycle minimum are clean.
+     - None yet. The shell's reset controller never asserts ``rst_sys`` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum.
+     - Open: a MAC testbench case with reset lengths of 1 and 2 cycles, which today fails.
+   * - R56
+     - minor
+     - Flip-flops whose synchronous reset yosys builds from logic (a saturation test, an event decode) share a control set with nothing near their driver, and both placers have put them 40 to 100 tiles away, 4 to 8 ns on one net. They were the worst paths on most seeds of Decode runs 15 to 18.
+     - Write such registers so that no constant is selected (limits built from the sign bit, events as products of their flags), as done for the channelizer's twiddles and tag entry, the power unit's samples and the MAC parser's events.
+     - Open: a Decode run with these changes. Other such registers (the sync-burst engine's ``scalar_b``) remain.
