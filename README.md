@@ -45,7 +45,7 @@ Figures below come from the runs named with them, on the commits they give.
 | Top-level scenarios, Interference image | 27 of 27 pass | `make -C verif/tb test`: `int_cells` (C/I and slot-power records of six cells equal to the models), `int_snapshot` (125 channels at the 25 Mwords/s cap while the engines fetch, every capture word equal to the model's ring, packets in sequence, no window cut, no deadline miss), `int_snapshot_refuse`, `int_snapshot_abort`, `int_level` and `int_profiler_reset` (refused and absolute triggers, aborts, the level trigger, unit 14's registers, host slot phases, `rst_dsp` and `rst_mem` during a snapshot), the 20 shared cases and `pps_compare` (PPS to timestamp latency equal in both images on all 8 timed records, 0 samples apart) |
 | Full-length run of the whole Interference image, 1 s of 40 cells with snapshots at the cap | every record equal to the models', 3 listed truth failures | `runs/full_runs.md`, run 8 (commit db570b2) and again with the same figures on d0040f7 (run 10): 40 of 40 cells identified (last at 73.2 ms), no deadline miss, SRAM writes 51.200 M words/s, snapshot reads 24.935 M words/s in 77,352 packets (largest payload 1,464 bytes, none dropped or cut), fetches 0.120 M words/s, link 96.5% used, 167 C/I and 6,880 slot-power records equal to the models; the three failures are faded-cell type-1 records beyond the truth tolerance, which the model makes too |
 | Full-length run of the whole Decode image, 1 s of 40 cells | every record equal to the model's, 3 listed failures | commit d395a0c (`runs/full_runs.md`, run 5) and again with the same figures on d0040f7 (run 9): 40 of 40 cells identified on the model's bursts, 166 type-3 records, no deadline miss, SRAM writes 51.200 M words/s; three faded-cell type-1 records lie beyond the testbench's 240-sample truth tolerance, and the model makes the same three |
-| Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
+| Full-length run of the whole Decode image, 5 s of 40 cells | every record equal to the model's, 14 listed failures | commit d395a0c (`runs/full_runs.md`, run 6, 1.8 hours of wall clock) and again on d0040f7 (run 11, 520 type-3 records with the TC-mask re-reads): 439 type-3 records, SI1 to SI4 of all 40 cells each read with the fire code holding (the last type's block at 1.86 s at worst), no deadline miss, 51.200 M words/s of SRAM writes, report times valid within 1.1 s of a pulse and invalid after it across a 1.5 s gap |
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s, 40 cells at 9 dB or more, model | met static, 739 of 740 faded | 740 of 740 static and 739 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.31 s, worst 1.91 and 3.89 s, with soft values weighted by each burst's residual; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, commit 5618cb4) |
 | ADC clock at the +-50 ppm tolerance, model | identification met; SI met static, 369 and 370 of 370 faded | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded with the kept soft-value weighting 369 of 370 at +50 ppm and 370 of 370 at -50 ppm (commit 2bff47c, `runs/system_information.md`); combining, in the model only, gave 370 of 370 at each end |

@@ -171,3 +171,18 @@ Run 5 again after the packetizer's epoch rule, the MAC's write decode, the SRAM 
 ## Run 10 (commit d0040f7, the whole Interference image, 1 s of 40 cells with snapshots at the cap)
 
 Run 8 again on the same archive as run 9 (`make -C verif/tb full-int`). It simulated 1 s in 2,756 s of wall clock (21.8 ms per minute, beside run 9 and the 5 s run) and repeats run 8's figures: the same three faded-cell truth failures, 40 of 40 cells identified on the model's bursts, no deadline miss, 51,144,075 ring words at 51.200 M words/s with none wrong, 77,352 capture packets (largest payload 1,464 bytes, none dropped), 24.935 M words/s of capture words, 0.120 M words/s of fetches, 96.505% of the link, 492 windows whole and none cut, and 167 C/I and 6,880 slot-power records equal to the models.
+
+## Run 11 (commit d0040f7, the whole Decode image, 5 s of 40 cells)
+
+Run 6 again on the archive of runs 9 and 10 (`make -C verif/tb full FULL_CASES=tb_full_forty_5s`). It simulated 5 s in 10,791 s of wall clock (27.8 ms per minute, beside place and route). It ends with the same 14 faded-cell truth failures as run 6, which the model makes too, and no other failure.
+
+| Figure | Run 6 (d395a0c) | Run 11 (d0040f7) |
+|---|---|---|
+| Cells identified, deadline misses in image and model | 40, 0 and 0 | 40, 0 and 0 |
+| Type-3 records, each equal to the model's | 439 | 520 (the TC-mask re-reads of R38 came after run 6) |
+| Cells with SI1 to SI4 each in a record whose fire code holds; last type's block, median and worst | 40 of 40; 0.98 s and 1.86 s | 40 of 40; 0.97 s and 1.86 s |
+| SRAM writes | 255,944,110 words, 51.200 M words/s | 255,944,109 words, 51.200 M words/s, none wrong |
+| SRAM reads | 0.141 M words/s | 0.149 M words/s |
+| Transmit link use | 0.571% | 0.572% |
+| Records within 1.1 s after the pulse at 1002.0 ms, all timed | 28,542 | 28,617 |
+| Records from 1.1 s after it to the pulse at 2502.0 ms, none timed | 10,360 | 10,351 |
