@@ -291,4 +291,4 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - Flip-flops whose synchronous reset yosys builds from logic (a saturation test, an event decode) share a control set with nothing near their driver, and both placers have put them 40 to 100 tiles away, 4 to 8 ns on one net. They were the worst paths on most seeds of Decode runs 15 to 18.
      - Write such registers so that no constant is selected (limits built from the sign bit, events as products of their flags), as done for the channelizer's twiddles and tag entry, the power unit's samples and the MAC parser's events.
-     - Open: a Decode run with these changes. Other such registers (the sync-burst engine's ``scalar_b``) remain.
+     - Open: a Decode run with these changes. Other such registers (the sync-burst engine's ``scalar_b``, the register endpoint's ``op_status``) remain.

@@ -433,18 +433,18 @@ Most of these flip-flops have a synchronous reset or enable that synthesis made 
 
 ## Run 18 (commit 86764d5, HeAP with two threads and hard-block anchors, seeds 1 to 4)
 
-Run 17's netlist with the fixes of run 16's paths (the parser's events registered once more, the channelizer's tag entry and sweep end, the SPI master's receive enable, the scheduler's withdrawal scan judged a cycle after each read): 63,080 TRELLIS_COMB (75%) and 56,924 TRELLIS_FF. HeAP took 800 to 1,240 s, its refinement 960 to 1,310 s and the router 3,560 to 4,220 s. Every routed seed passes the hold and crossing checks.
+Run 17's netlist with the fixes of run 16's paths (the parser's events registered once more, the channelizer's tag entry and sweep end, the SPI master's receive enable, the scheduler's withdrawal scan judged a cycle after each read): 63,080 TRELLIS_COMB (75%) and 56,924 TRELLIS_FF. HeAP took 580 to 1,240 s, its refinement 960 to 1,310 s and the router 3,560 to 6,220 s. Every seed passes the hold and crossing checks.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_dsp | 102.4 | SEED1 | 95.06 fail | 105.16 | 107.35 |
-| clk_eng | 76.8 | SEED1 | 86.66 | 78.25 | 85.27 |
-| clk_mem | 122.88 | SEED1 | 123.35 | 132.49 | 124.70 |
-| clk_sys | 125.0 | SEED1 | 100.18 fail | 118.96 fail | 102.87 fail |
-| clk_adc | 51.2 | SEED1 | 182.12 | 192.38 | 192.68 |
-| clk_rx | 125.0 | SEED1 | 194.82 | 193.46 | 201.94 |
+| clk_dsp | 102.4 | 108.75 | 95.06 fail | 105.16 | 107.35 |
+| clk_eng | 76.8 | 91.91 | 86.66 | 78.25 | 85.27 |
+| clk_mem | 122.88 | 122.97 | 123.35 | 132.49 | 124.70 |
+| clk_sys | 125.0 | 116.99 fail | 100.18 fail | 118.96 fail | 102.87 fail |
+| clk_adc | 51.2 | 175.28 | 182.12 | 192.38 | 192.68 |
+| clk_rx | 125.0 | 184.20 | 194.82 | 193.46 | 201.94 |
 
-Seeds 3 and 4 miss clk_sys alone, and on all three routed seeds the clk_sys path ends at the MAC parser's `event_udp` flip-flop. The register added behind it did not help, because the flag's own flip-flop, whose synchronous reset synthesis made from the judgement logic, is the one placed away from its logic:
+Seeds 1, 3 and 4 miss clk_sys alone. On seeds 2 to 4 the clk_sys path ends at the MAC parser's `event_udp` flip-flop, and on seed 1 at the register endpoint's `op_status`, a flip-flop of the same kind (2.87 ns from its reset logic at (57,62) to (57,16)). The register added behind it did not help, because the flag's own flip-flop, whose synchronous reset synthesis made from the judgement logic, is the one placed away from its logic:
 
 ```
 clk_sys  u_mac.u_parser event LSR (35,48) -> event_udp (36,11)              2.31 ns on the last net (seed 2), 9.98 ns in all
@@ -454,6 +454,6 @@ clk_dsp  twiddle_3 saturation LSR (11,38) -> out_re (82,14)                  4.5
 clk_eng  sync_engine[1] scalar_b LSR (43,89) -> scalar_b (101,54)            4.82 ns (seed 3, passing)
 ```
 
-The paths cut since run 16 are gone, and clk_mem, clk_eng and clk_rx pass on every routed seed. What is left is one kind of cell: a flip-flop with a synchronous reset that synthesis built from logic rather than from a domain reset, which shares a control set with nothing near its driver. The parser's four events are now written as plain products of their flags, and the saturation limits of the twiddles and of the power unit's samples are built from the sign bit (commits after this run). The sync-burst engine's `scalar_b` is of the same kind and is not yet changed. None of these changes has been routed.
+The paths cut since run 16 are gone, and clk_mem, clk_eng and clk_rx pass on every seed. What is left is one kind of cell: a flip-flop with a synchronous reset that synthesis built from logic rather than from a domain reset, which shares a control set with nothing near its driver. The parser's four events are now written as plain products of their flags, and the saturation limits of the twiddles and of the power unit's samples are built from the sign bit (commits after this run). The sync-burst engine's `scalar_b` and the endpoint's `op_status` are of the same kind and are not yet changed. None of these changes has been routed.
 
 ![Placement of run 18, seed 3](decode_run18_placement.png)
