@@ -96,4 +96,4 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - A `rst_sys` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release (found with the MAC testbench on reset lengths 1 to 6; 3 to 6 pass). The shell's reset controller never asserts `rst_sys` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum and the MAC unit does not guard against it.
 - The scheduler sees the epoch only on its inputs, so 256 capture resets within the roughly 40 us before the first ring position of a new epoch would leave its contexts in place (case `epoch_alias` of `make -C verif/unit/sched full` fails on it and stays in as a listed miss; `epoch_wrap`, in CI, passes with every step seen). It takes 32 host round trips inside that window. A ring range moving backwards within one epoch, or a wider epoch count, would close it.
 - Open review findings: R24 (the 256-step alias the scheduler cannot see), R40, R41, R43 to R46, R53, R55, R56 (see `doc/design_review.rst`).
-- CI took 16 minutes 12 seconds on a clean clone with an empty HOME (`.ci/run`, commit d789e45) while the machine also ran eight place-and-route processes and a full-length simulation; the two images' top-level cases and the planted-bug rows take most of it.
+- CI took 14 minutes 47 seconds on a clean clone with an empty HOME (`.ci/run`, commit a3a7917, the last commit that changed code or tests) while the machine also ran place and route and a full-length simulation; the two images' top-level cases and the planted-bug rows take most of it.
