@@ -102,7 +102,7 @@ $(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/s
 	@mkdir -p $(dir $@)
 	ANCHORS=$(ANCHORS_$(firstword $(subst -seed, ,$*))) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py \
-	  $(PLACER_$(firstword $(subst -seed, ,$*))) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json \
+	  $(PLACER_$(firstword $(subst -seed, ,$*))) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json --detailed-timing-report \
 	  --textcfg $(BUILD)/pnr/$*.config --log $(BUILD)/pnr/$*.log > /dev/null; echo $$? > $(BUILD)/pnr/$*.exit
 	@test -s $@ || { echo "$*: no routed result"; exit 1; }
 
