@@ -10,7 +10,7 @@ Block binding
 
 A Decode context asks for the four bursts of the BCCH block on TS0 of frames 2 to 5 of a 51-multiframe (TS 45.002 clause 6.3.1.3 and table 3 of clause 7). The scheduler binds the block at its first burst to one engine and one free slot of that engine, and names both in ``jb_slot`` and ``jb_burst`` of every job of the block. The other bursts go to that engine whatever its load, and the engine queues them. A block split over two engines could never complete, because the soft bits of the first burst live in one engine's slot.
 
-The engine owns nothing of the binding except its slot table, so the scheduler must keep four rules, which its own section has to take over:
+The engine owns nothing of the binding except its slot table, so the scheduler keeps four rules, which its BCCH and C/I jobs and Block binding sections state:
 
 #. Bind a block to the engine with the fewest open blocks, to one of its free slots. A slot is open from the dispatch of the block's first job to the arrival of its result.
 #. Free a slot only on a result whose slot, context, epoch and first start (record words 1 to 3) match the binding. Any other result is an orphan.

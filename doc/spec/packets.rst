@@ -271,7 +271,7 @@ Unit 9 decodes one 32-bit register per address. Counters count from zero after a
      - host MAC, bits 31:0
    * - 0x020
      - R
-     - frames received with a good FCS
+     - frames stored in a slot
    * - 0x021
      - R
      - frames with a bad FCS or ``gm_rx_er``
@@ -324,7 +324,7 @@ Unit 9 decodes one 32-bit register per address. Counters count from zero after a
      - R
      - capture units dropped
 
-The counters live in a small RAM that a scan visits one address per cycle. Counters 0x020 to 0x02C are exact while their event recurs less often than every 18 cycles. Events of frames of legal length are at least 84 cycles apart, so only a flood of runts can be undercounted. Counters 0x02D to 0x031 collect up to 31 events between two visits, which covers an event in every cycle. A read is answered four cycles after the request, and may miss an event counted in the same or the previous cycle, because events are counted a cycle late from a register.
+Each dropped frame is counted once; a runt or an over-long frame counts under 0x023 whatever its FCS. The counters live in a small RAM that a scan visits one address per cycle. Counters 0x020 to 0x02C are exact while their event recurs less often than every 18 cycles. Events of frames of legal length are at least 84 cycles apart, so only a flood of runts can be undercounted. Counters 0x02D to 0x031 collect up to 31 events between two visits, which covers an event in every cycle. A read is answered four cycles after the request, and may miss an event counted in the same or the previous cycle, because events are counted a cycle late from a register.
 
 Link budget
 -----------

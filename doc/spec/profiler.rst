@@ -1,7 +1,7 @@
 Slot-power profiler and snapshot reader
 =======================================
 
-Register unit 14 of the Interference image has two parts. The slot-power profiler (``clk_dsp``) measures the mean power of every channel in every timeslot from the full-precision power stream and sends it as 8-bit log codes in type-5 report records. The snapshot reader (``clk_mem``) reads a window of channels and time out of the ring when it is triggered and streams it to the MAC as capture packets. They are the modules ``slot_profiler`` and ``snapshot_reader`` in ``rtl/prof/``, which are not written yet. Their bit-exact models are ``akebia::SlotProfiler`` (``model/src/slot_profiler.h``) and ``akebia::SnapshotReader`` (``model/src/snapshot_reader.h``).
+Register unit 14 of the Interference image has two parts. The slot-power profiler (``clk_dsp``) measures the mean power of every channel in every timeslot from the full-precision power stream and sends it as 8-bit log codes in type-5 report records. The snapshot reader (``clk_mem``) reads a window of channels and time out of the ring when it is triggered and streams it to the MAC as capture packets. They are the modules ``slot_profiler`` and ``snapshot_reader`` in ``rtl/prof/``. Their bit-exact models are ``akebia::SlotProfiler`` (``model/src/slot_profiler.h``) and ``akebia::SnapshotReader`` (``model/src/snapshot_reader.h``).
 
 Slot-power profiler
 -------------------
@@ -62,7 +62,7 @@ Ports
 
 The unit's register port reaches both modules. Each answers its own addresses, with ``rg_read_data`` zero outside its reply cycle, and the top level ORs ``rg_reply`` and ``rg_read_data`` of the two. The profiler crosses to ``clk_dsp`` by a handshake inside the module (``cdc_handshake`` for the request and for the reply), and its level trigger crosses to ``mem_clk`` by a third handshake with the trigger held in a ``clk_dsp`` register until the other side has taken it. All three live in ``slot_profiler``, and ``profiler_unit`` only joins the two modules and ORs their replies.
 
-The records need a way into the packetizer, which takes records only from the scheduler on ``rp_*``. The Interference top level needs a merger on ``clk_sys`` that passes whole records from the scheduler's FIFO and from a 16-word crossing FIFO behind ``sp_*`` alternately into ``rp_*``. Records reach ``sp_*`` whole from the unit's own queue, so the crossing FIFO can be small and in distributed RAM. Neither the merger nor ``sp_*`` is in the unit boundaries yet.
+The records need a way into the packetizer, which takes records only from the scheduler on ``rp_*``. The Interference top level has a merger on ``clk_sys`` (``record_merge``) that passes whole records from the scheduler's FIFO and from a 16-word crossing FIFO behind ``sp_*`` alternately into ``rp_*``. Records reach ``sp_*`` whole from the unit's own queue, so the crossing FIFO is small and in distributed RAM.
 
 Phase of a sample
 ~~~~~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Each pending entry keeps an age, which an update or a host write sets to 0. Ever
 Withdrawal (R31)
 ~~~~~~~~~~~~~~~~
 
-The scheduler enforces R31, because only it knows how many synchronized contexts a channel has. When it releases a synchronized context it sends ``ph_withdraw`` only if no other synchronized context remains on that channel. Otherwise it sends an update with the start of the remaining synchronized context of lowest number. The scheduler's Release and Slot phase sections say that every synchronized release withdraws, and must take this rule. The profiler obeys whatever arrives.
+The scheduler enforces R31, because only it knows how many synchronized contexts a channel has. When it releases a synchronized context it sends ``ph_withdraw`` only if no other synchronized context remains on that channel. Otherwise it sends an update with the start of the remaining synchronized context of lowest number. The scheduler's Slot phase section states this rule. The profiler obeys whatever arrives.
 
 For example, cells A (context 3) and B (context 9) are both synchronized on channel 40, and A sent the last update. A vanishes and is released after eight failed tracking decodes. The scheduler sends B's start, and channel 40 changes to B's grid at the next window, without a withdrawal. When B is released too, the channel is withdrawn and goes to the free grid. While both live, each decode sends its own cell's start and the later one wins, so the channel's grid follows whichever cell decoded last, and bit 2 of its mode marks each change.
 
@@ -427,10 +427,8 @@ The profiler takes a sample in every cycle and has no backpressure, so its per-c
 Verification
 ------------
 
-Nothing of the RTL has run, because ``rtl/prof/`` is not written yet. ``make -C verif/unit/prof test`` fails at once with a message naming the missing module, and CI's unit step fails with it until the modules land.
-
 The models are checked from this section by two model tests (``make -C model test``). ``test_spec_profiler`` runs the R3 case for 2 s of model time: the cell of ``tests/cases/prof_r3.scn``, 0.21 ms and 0.37 sample after the free grid with TS3 switched off, through the generator and the channelizer model into two profilers, one given the cell's phase and one without. Every slot of every settled window (3,440, of them 430 idle) reads its exact mean within the accuracy above, every idle slot lies under its leak bound, and the free channel's 13,760 quarter slots read theirs, flagged as free. The R31 case (``tests/cases/prof_r31.scn``) lets the stronger of two cells on one channel vanish and then sends the other cell's start, and the channel keeps slot bins in every window and reads the remaining cell's 761 slots within the accuracy. The same test checks the codes and the record layout on a synthetic stream with host phases. ``test_spec_snapshot`` checks the admission table, reads windows through a model of the controller's snapshot port with its token bucket and engine fetches in between, and compares every word of every packet with the ring model after packing it as the MAC does: packet counts in sequence, no payload above 1464 bytes, at most 25 Mwords/s and never more than the bucket's 64 words ahead. It also runs the 125-channel chain (three chained windows, no stale word), the 126-channel chain (two windows, the third abandoned), a stale run, an odd window, an epoch change, and the contention rows above.
 
 Each check was seen to fail on a planted value: ``test_spec_profiler --plant r3-whole-sample`` gives the cell a whole-sample phase one channel sample late and fails the accuracy and leak checks, ``--plant r31-withdraw`` withdraws instead of sending the remaining cell's start and fails the slot-bin and grid checks, ``test_spec_snapshot --plant snapshot-count`` skips a packet count and ``--plant snapshot-bucket`` fills the bucket too fast.
 
-The unit testbench (``verif/unit/prof``) builds each module with Verilator against its model and compares every record, trigger, request, capture unit and register read, with random stalls on ``sp_ready``, ``sq_ready`` and ``cap_ready``. The profiler cases are the R3 case (150 ms in ``test``, 2 s in ``make -C verif/unit/prof long``), the R31 case over 200 ms, and a synthetic case with updates of every kind in the first and last frame of a window, host phases of each mode, discards, both enable bits, the level trigger, a skipped frame, records held back across a window boundary, an epoch change, and ``rst_dsp`` and ``rst_mem`` alone in mid-window with a read and an update in the first cycle after each. The reader cases are the admission table, the 125- and 126-channel chains, the contention rows, a stale run with an odd window and an epoch change, a unit freed in the cycle of a later request of the next packet, and ``rst_mem`` in mid-packet with a read and a trigger in the first cycle after. Every port must be quiet in every cycle of its reset. Aging (768 windows, 3.5 s) is left to the model, because its RTL run would take about 15 minutes. The testbench itself was run with ``RTL_DIR`` and ``STANDIN_CPP`` pointing at stand-in modules outside the tree, which put the models behind DPI calls. It passed on them in 2 min 12 s on one core from a clean build (``taskset -c 0 make -C verif/unit/prof test``), and it failed on a stand-in with one record bit flipped (record 39) and on one with a header flag flipped (unit 9). The real modules will simulate more slowly than the stand-ins, so the 4-minute limit has to be confirmed when they land.
+The unit testbench (``verif/unit/prof``) builds each module with Verilator against its model and compares every record, trigger, request, capture unit and register read, with random stalls on ``sp_ready``, ``sq_ready`` and ``cap_ready``. The profiler cases are the R3 case (150 ms in ``test``, 2 s in ``make -C verif/unit/prof long``), the R31 case over 200 ms, and a synthetic case with updates of every kind in the first and last frame of a window, host phases of each mode, discards, both enable bits, the level trigger, a skipped frame, records held back across a window boundary, an epoch change, and ``rst_dsp`` and ``rst_mem`` alone in mid-window with a read and an update in the first cycle after each. The reader cases are the admission table, the 125- and 126-channel chains, the contention rows, a stale run with an odd window and an epoch change, a unit freed in the cycle of a later request of the next packet, and ``rst_mem`` in mid-packet with a read and a trigger in the first cycle after. Every port must be quiet in every cycle of its reset. Aging (768 windows, 3.5 s) is left to the model, because its RTL run would take about 15 minutes. ``make unit-prof`` runs it in CI and fails if either module is missing. On commit 62267c9 all ten cases passed with no mismatch (the R3 case 1,024 records, R31 1,376, the synthetic case 263 records and 63 updates; the reader's 125-channel chain 3,128 capture units, the stale case 469 stale words), in 62 s with the model library and both builds. The testbench was also run with ``RTL_DIR`` and ``STANDIN_CPP`` pointing at stand-in modules outside the tree, which put the models behind DPI calls, and failed on a stand-in with one record bit flipped (record 39) and on one with a header flag flipped (unit 9).

@@ -310,7 +310,7 @@ Each ADC pair enters an IDDRX1F on ``clk_adc``, which gives bit ``b`` of I (risi
 
 The reader on ``clk_dsp`` passes samples through a nine-word delay, so that all nine pieces of a 64-sample block have arrived before the block's first sample leaves, and puts out ``smp_index`` and ``smp_epoch`` whole. After any break in the low index bits it waits for the next complete block. After a capture reset the first sample out has index 0, and after a reset of ``clk_dsp`` alone output resumes within 73 samples. The latency from the ADC pins to ``smp_*`` is the same in every epoch (``make -C verif/unit/shell capture``).
 
-The PPS pin is registered in its I/O cell on ``clk_adc`` and passes one more flip-flop before its rising edge is detected. The latch holds the index of the sample being captured in that cycle, a count of pulses since the capture reset (the first pulse is 1) and the epoch. It reaches ``clk_sys`` through a handshake as ``pps_strobe`` and the ``pps_*`` fields.
+The PPS pin is registered in its I/O cell on ``clk_adc`` and passes one more flip-flop before its rising edge is detected. The latch holds the index of the sample being captured in that cycle, a count of pulses since the capture reset (the first pulse is 1) and the epoch. The latched index is that of the sample taken 0 samples before the PPS rising edge at the pin, the sample on the ADC data pins at that edge (N = 0 in the ``capture`` unit testbench, within one sample over the pulse's phase to the ADC clock, the same in both images), so word 4 of a record is the time from the PPS edge to the burst at the ADC data pins, in samples. It reaches ``clk_sys`` through a handshake as ``pps_strobe`` and the ``pps_*`` fields.
 
 Register bridges
 ----------------
@@ -363,10 +363,10 @@ Addresses are word indices within the unit, as in every other unit (status is wo
      - bit 0 holds the PHY in reset
    * - 12
      - RW
-     - ADC SPI: a write sends the low ``length`` bits, most significant first. Read: bit 31 busy, 23:0 bits received.
+     - ADC SPI: a write sends the low ``length`` bits, most significant first, in SPI mode 0 (SCLK idles low, data change after the falling edge and are sampled on the rising edge). Read: bit 31 busy, 23:0 bits received.
    * - 13
      - RW
-     - front-end SPI: a write sends the low ``length`` bits. Read: bit 31 busy.
+     - front-end SPI: a write sends the low ``length`` bits, most significant first, in SPI mode 0 (SCLK idles low, data change after the falling edge and are sampled on the rising edge). Read: bit 31 busy.
    * - 14, 15
      - RW
      - ADC and front-end SPI lengths in bits, 24 and 32 after reset
@@ -391,6 +391,8 @@ Addresses are word indices within the unit, as in every other unit (status is wo
    * - 25
      - RW
      - read: bit 0 busy, 1 refused, 2 command open. A write clears the refused flag.
+
+``rst_sys`` returns every unit-0 register to its reset value, ``fe_control`` and the LEDs included.
 
 The host must not write a SPI, MDIO or flash register while that engine is busy. Such a write is ignored.
 
