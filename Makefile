@@ -12,9 +12,9 @@ RTL_SHELL  := $(sort $(wildcard rtl/shell/*.v))
 RTL_CORE   := $(sort $(wildcard rtl/chan/*.v rtl/dsp/*.v rtl/sched/*.v rtl/engine/*.v rtl/mac/*.v rtl/prof/*.v))
 UNIT_DIRS  := $(sort $(dir $(wildcard verif/unit/*/Makefile)))
 
-.PHONY: ci lint model-test unit tb syn pack pins hold-selftest host-test flash pnr model mutation clean $(addprefix unit-,$(UNIT_NAMES))
+.PHONY: ci lint model-test unit tb syn pack pins hold-selftest crossings-selftest host-test flash pnr model mutation clean $(addprefix unit-,$(UNIT_NAMES))
 
-ci: lint model-test unit tb syn pack pins hold-selftest host-test mutation
+ci: lint model-test unit tb syn pack pins hold-selftest crossings-selftest host-test mutation
 
 # Lint of each image: every message must be in the waiver list, with its reason
 lint: $(foreach image,$(IMAGES),lint-$(image))
@@ -111,8 +111,10 @@ $(BUILD)/pnr/%.timing: $(BUILD)/pnr/%.json
 	@test "$$(cat $(BUILD)/pnr/$*.exit)" = 0 || { echo "$*: nextpnr exit $$(cat $(BUILD)/pnr/$*.exit)"; exit 1; }
 	touch $@
 
-$(BUILD)/pnr/%.crossings: $(BUILD)/pnr/%.json pnr/crossings.csv
-	python3 pnr/check_crossings.py --report $(BUILD)/pnr/$*-report.json --list pnr/crossings.csv > $@.log; \
+$(BUILD)/pnr/%.crossings: $(BUILD)/pnr/%.json pnr/crossings.csv pnr/gray_pointers.csv pnr/check_crossings.py
+	python3 pnr/check_crossings.py --report $(BUILD)/pnr/$*-report.json --list pnr/crossings.csv \
+	  --pointers pnr/gray_pointers.csv --netlist $(BUILD)/syn/$(firstword $(subst -seed, ,$*)).json \
+	  --image $(firstword $(subst -seed, ,$*)) > $@.log; \
 	  status=$$?; cat $@.log; test $$status = 0
 	mv $@.log $@
 
@@ -122,6 +124,39 @@ $(BUILD)/pnr/%.hold: $(BUILD)/pnr/%.json
 
 $(BUILD)/pnr/%.bit: $(BUILD)/pnr/%-seed$(SEED).timing
 	ecppack --compress $(BUILD)/pnr/$*-seed$(SEED).config $@
+
+# The crossing check on a routed two-clock FIFO: it passes with clk_mem at
+# 200 MHz; with clk_mem at 1,400 MHz (0.71 ns) the write pointer's bits take
+# more than one clk_mem period and less than two, so the pointer rule must
+# fail while the clock pair rule still passes; and a report without
+# detailed net timings must fail.
+CROSSINGS_CASE := tests/cases/crossings
+crossings-selftest:
+	@mkdir -p $(BUILD)/crossings
+	yosys -q -p "read_verilog rtl/common/cdc_fifo_level.v rtl/common/reset_sync.v $(CROSSINGS_CASE)/two_clock_fifo.v; \
+	  synth_ecp5 -nowidelut -top two_clock_fifo -json $(BUILD)/crossings/fifo.json"
+	for case in "good 200" "fast 1400"; do set -- $$case; \
+	  MEM_MHZ=$$2 SYS_MHZ=125 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/crossings/fifo.json \
+	    --pre-pack $(CROSSINGS_CASE)/clocks.py --seed 1 --report $(BUILD)/crossings/$$1.json --detailed-timing-report \
+	    --log $(BUILD)/crossings/$$1.log > /dev/null 2>&1; \
+	  test -s $(BUILD)/crossings/$$1.json || { echo "crossings-selftest: nextpnr wrote no report for $$1"; exit 1; }; \
+	done
+	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(BUILD)/crossings/good.json $(BUILD)/crossings/bare.json
+	for case in good fast bare; do \
+	  python3 pnr/check_crossings.py --report $(BUILD)/crossings/$$case.json --list $(CROSSINGS_CASE)/pairs.csv \
+	    --pointers $(CROSSINGS_CASE)/gray_pointers.csv --netlist $(BUILD)/crossings/fifo.json --image selftest \
+	    > $(BUILD)/crossings/$$case.out; echo $$? > $(BUILD)/crossings/$$case.status; done
+	@cat $(BUILD)/crossings/fast.out
+	@grep -qx "crossing check passed" $(BUILD)/crossings/good.out && test "$$(cat $(BUILD)/crossings/good.status)" = 0 \
+	  || { cat $(BUILD)/crossings/good.out; echo "crossings-selftest: FAIL, the good FIFO did not pass"; exit 1; }
+	@grep -qx "pair check passed" $(BUILD)/crossings/fast.out && grep -qx "pointer check failed" $(BUILD)/crossings/fast.out \
+	  && grep -q "^ERROR fifo.wr_gray.*exceeds one mem period" $(BUILD)/crossings/fast.out \
+	  && ! grep -q "^ERROR fifo.rd_gray" $(BUILD)/crossings/fast.out && test "$$(cat $(BUILD)/crossings/fast.status)" = 1 \
+	  || { echo "crossings-selftest: FAIL, the slow write pointer was not caught by the pointer rule alone"; exit 1; }
+	@grep -q "no detailed net timings" $(BUILD)/crossings/bare.out && test "$$(cat $(BUILD)/crossings/bare.status)" = 1 \
+	  || { cat $(BUILD)/crossings/bare.out; echo "crossings-selftest: FAIL, a report without net timings passed"; exit 1; }
+	@echo "crossings-selftest: pass, the pointer rule caught the write pointer that the pair rule passes"
 
 # The hold check must fail on a shift register whose clock is kept off the
 # global network, so that a log without a hold line is known to mean none

@@ -1,5 +1,20 @@
 #!/usr/bin/env python3
-"""Check every clock crossing in a routed design's timing report against the crossing list."""
+"""Check every clock crossing of a routed design against its two lists.
+
+Pair rule (pnr/crossings.csv): the worst path of each clock pair in the
+nextpnr report, which for handshakes and synchronizers carries data held for
+several cycles, must be within `cycles` periods of the faster clock.
+
+Pointer rule (pnr/gray_pointers.csv): every bit of every Gray-coded FIFO
+pointer must reach the other clock's first synchronizer flip-flop within one
+period of the clock that advances the pointer, or two successive values can
+be in flight at once and the far side can sample a mix that is neither. Each
+bit is found in the synthesized netlist from the pointer register's wire
+name, must be a flip-flop that drives the other domain's flip-flops with no
+logic between. Its delay is that arc's own arrival time in the report's
+detailed net timings (the driver's clock-to-output and the routed net) plus
+the flip-flop's setup time, with no clock skew (the clocks are unrelated).
+"""
 import argparse
 import csv
 import json
@@ -11,10 +26,19 @@ DOMAINS = [
     (r"clk_adc$", "adc"), (r"clk_dsp$", "dsp"), (r"clk_eng$", "eng"), (r"clk_mem$", "mem"),
     (r"clk_sys$", "sys"), (r"clk_sys_90$", "sys"), (r"rgmii_rxc", "rx"),
 ]
+# Wires that hold a Gray-coded pointer, by the last part of their name
+POINTER_WIRE = re.compile(r"(^|\.)(wr_gray|rd_gray|write_pointer_gray|read_pointer_gray)$")
+FLIP_FLOPS = {"TRELLIS_FF"}
+# Clocked cells other than flip-flops: a pointer's forward search stops there
+# (no pointer feeds one of another clock)
+CLOCKED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_DPR16X4", "TRELLIS_IO", "DCCA",
+           "EHXPLLL", "IDDRX1F", "ODDRX1F", "DELAYF", "DELAYG", "IOLOGIC", "SIOLOGIC"}
 
 
 def domain_of(clock):
     name = re.sub(r"^(posedge|negedge)\s+", "", clock.strip())
+    name = re.sub(r"^\$glbnet\$", "", name)
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
     for pattern, domain in DOMAINS:
         if re.search(pattern, name):
             return domain
@@ -23,10 +47,180 @@ def domain_of(clock):
     return None
 
 
+def pair_check(report, periods, pair_list, errors):
+    allowed = {(row["from"], row["to"]): int(row["cycles"]) for row in csv.DictReader(open(pair_list))}
+    rows = []
+    for path in report["critical_paths"]:
+        source, destination = domain_of(path["from"]), domain_of(path["to"])
+        if source is None or destination is None:
+            errors.append(f"unparsed clock in {path['from']} -> {path['to']}")
+            continue
+        if source == destination or "async" in (source, destination):
+            continue
+        delay = sum(segment["delay"] for segment in path["path"])
+        listed = (source, destination) in allowed
+        bound = allowed.get((source, destination), 1) * min(periods[source], periods[destination])
+        rows.append((source, destination, delay, bound, listed))
+        if not listed:
+            errors.append(f"crossing {source} -> {destination} is not in the crossing list")
+        if delay > bound:
+            errors.append(f"crossing {source} -> {destination}: {delay:.2f} ns exceeds {bound:.2f} ns")
+    if not rows:
+        errors.append("no crossing paths in the report")
+    print(f"{'from':5} {'to':5} {'worst ns':>9} {'bound ns':>9}")
+    for source, destination, delay, bound, listed in sorted(rows):
+        print(f"{source:5} {destination:5} {delay:9.2f} {bound:9.2f}{'' if listed else '  unlisted'}")
+
+
+class Netlist:
+    def __init__(self, path):
+        design = json.load(open(path))
+        tops = [module for module in design["modules"].values()
+                if "1" in str(module.get("attributes", {}).get("top", ""))]
+        if len(tops) != 1:
+            raise SystemExit(f"check_crossings: {path} has {len(tops)} top modules")
+        top = tops[0]
+        self.cells = top["cells"]
+        self.names = {}
+        for name, net in top["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    self.names.setdefault(bit, []).append(name)
+        self.wires = {name: net["bits"] for name, net in top["netnames"].items()}
+        self.drivers, self.sinks = {}, {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if directions.get(port) == "output":
+                        self.drivers.setdefault(bit, []).append((name, port))
+                    elif directions.get(port) == "input":
+                        self.sinks.setdefault(bit, []).append((name, port))
+
+    def clock_domain(self, cell_name):
+        cell = self.cells[cell_name]
+        bits = cell["connections"].get("CLK", [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            return None
+        for name in self.names.get(bits[0], []):
+            domain = domain_of(name)
+            if domain:
+                return domain
+        return None
+
+
+def pointer_check(report, periods, netlist_path, pointer_list, image, errors):
+    netlist = Netlist(netlist_path)
+    rows = [row for row in csv.DictReader(open(pointer_list))
+            if row["images"] == "both" or row["images"] == image]
+
+    # Gray pointers in the netlist, one group per register whatever its aliases
+    groups = {}
+    for name, bits in netlist.wires.items():
+        if POINTER_WIRE.search(name) and all(isinstance(bit, int) for bit in bits):
+            groups.setdefault(tuple(bits), []).append(name)
+    listed_groups = set()
+    for row in rows:
+        found = [bits for bits, names in groups.items() if row["pointer"] in names]
+        if not found:
+            errors.append(f"pointer {row['pointer']} ({row['fifo']}) is not in the netlist")
+            continue
+        listed_groups.add(found[0])
+    for bits, names in groups.items():
+        if bits not in listed_groups:
+            errors.append(f"Gray pointer {sorted(names)[0]} is not in the pointer list")
+
+    # Clock-to-output and setup of a flip-flop, as the report's paths give them
+    clock_to_output = [segment["delay"] for path in report["critical_paths"] for segment in path["path"]
+                       if segment["type"] == "clk-to-q" and netlist.cells.get(segment["from"]["cell"], {}).get("type") in FLIP_FLOPS]
+    setup = [segment["delay"] for path in report["critical_paths"] for segment in path["path"]
+             if segment["type"] == "setup" and netlist.cells.get(segment["to"]["cell"], {}).get("type") in FLIP_FLOPS]
+    if not clock_to_output or not setup:
+        errors.append("the report gives no flip-flop clock-to-output or setup delay")
+        return
+    clock_to_output, setup = min(clock_to_output), max(setup)
+
+    if "detailed_net_timings" not in report:
+        errors.append("the report has no detailed net timings (nextpnr --detailed-timing-report)")
+        return
+    routed = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            delay = endpoint["delay"]
+            delay = max(delay) if isinstance(delay, list) else delay
+            key = (net["driver"], net["port"], endpoint["cell"])
+            routed[key] = max(routed.get(key, 0.0), delay)
+
+    print(f"\n{'pointer':58} {'from':5} {'to':5} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
+    for row in rows:
+        name = row["pointer"]
+        bits = [bits for bits, names in groups.items() if name in names]
+        if not bits:
+            continue
+        worst, arcs = 0.0, 0
+        for index, bit in enumerate(bits[0]):
+            label = f"{name}[{index}]"
+            flops = [cell for cell, port in netlist.drivers.get(bit, []) if netlist.cells[cell]["type"] in FLIP_FLOPS]
+            if len(flops) != 1 or len(netlist.drivers.get(bit, [])) != 1:
+                errors.append(f"{label} is not driven by one flip-flop")
+                continue
+            source = netlist.clock_domain(flops[0])
+            if source != row["from"]:
+                errors.append(f"{label} is clocked in {source}, the list says {row['from']}")
+                continue
+            # Follow the bit forward through logic to the clocked cells it reaches
+            frontier, seen, far = [(bit, True)], {bit}, []
+            while frontier:
+                net, direct = frontier.pop()
+                for cell, port in netlist.sinks.get(net, []):
+                    kind = netlist.cells[cell]["type"]
+                    if kind in FLIP_FLOPS:
+                        domain = netlist.clock_domain(cell)
+                        if domain != source:
+                            far.append((cell, port, domain, direct))
+                        continue
+                    if kind in CLOCKED:
+                        continue
+                    for port_name, outputs in netlist.cells[cell]["connections"].items():
+                        if netlist.cells[cell].get("port_directions", {}).get(port_name) != "output":
+                            continue
+                        for out in outputs:
+                            if isinstance(out, int) and out not in seen:
+                                seen.add(out)
+                                frontier.append((out, False))
+            if not far:
+                errors.append(f"{label} reaches no flip-flop of another clock")
+            for cell, port, domain, direct in far:
+                if domain != row["to"] or not direct or port not in ("DI", "M"):
+                    errors.append(f"{label} reaches {cell} port {port} ({domain}) "
+                                  f"{'directly' if direct else 'through logic'}; the list says a {row['to']} flip-flop's data input")
+                    continue
+                key = (flops[0], "Q", cell)
+                if key not in routed:
+                    errors.append(f"{label}: no routed delay for {flops[0]} -> {cell} in the report")
+                    continue
+                # The arrival time at the far flip-flop holds the clock-to-output
+                if routed[key] < clock_to_output:
+                    errors.append(f"{label}: arrival {routed[key]:.2f} ns at {cell} is below a clock-to-output")
+                    continue
+                delay = routed[key] + setup
+                worst = max(worst, delay)
+                arcs += 1
+                if delay > periods[source]:
+                    errors.append(f"{label}: {flops[0]} -> {cell} {delay:.2f} ns exceeds one {source} period, "
+                                  f"{periods[source]:.2f} ns")
+        print(f"{name:58} {row['from']:5} {row['to']:5} {arcs:4} {worst:9.2f} {periods.get(row['from'], 0):9.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True, help="nextpnr --report JSON of a routed run")
-    parser.add_argument("--list", required=True, help="crossing list, CSV from,to,cycles,method")
+    parser.add_argument("--report", required=True, help="nextpnr --report JSON of a routed run, with --detailed-timing-report")
+    parser.add_argument("--list", required=True, help="clock pair list, CSV from,to,cycles,method")
+    parser.add_argument("--pointers", required=True, help="Gray pointer list, CSV images,fifo,pointer,from,to")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist that was placed and routed")
+    parser.add_argument("--image", required=True, help="image name, for the pointer list's images column")
     arguments = parser.parse_args()
 
     report = json.load(open(arguments.report))
@@ -36,35 +230,15 @@ def main():
         if domain is None:
             sys.exit(f"check_crossings: clock {clock} belongs to no domain")
         periods[domain] = min(periods.get(domain, 1e9), 1000.0 / figures["constraint"])
-    allowed = {(row["from"], row["to"]): int(row["cycles"]) for row in csv.DictReader(open(arguments.list))}
 
-    errors, rows = [], []
-    for path in report["critical_paths"]:
-        source, destination = domain_of(path["from"]), domain_of(path["to"])
-        if source is None or destination is None:
-            errors.append(f"unparsed clock in {path['from']} -> {path['to']}")
-            continue
-        if source == destination or "async" in (source, destination):
-            continue
-        delay = sum(segment["delay"] for segment in path["path"])
-        # A handshake holds its data for two destination cycles, a gray
-        # pointer must settle within one
-        listed = (source, destination) in allowed
-        bound = allowed.get((source, destination), 1) * min(periods[source], periods[destination])
-        rows.append((source, destination, delay, bound, listed))
-        if not listed:
-            errors.append(f"crossing {source} -> {destination} is not in the crossing list")
-        if delay > bound:
-            errors.append(f"crossing {source} -> {destination}: {delay:.2f} ns exceeds {bound:.2f} ns")
-
-    if not rows:
-        errors.append("no crossing paths in the report")
-    print(f"{'from':5} {'to':5} {'worst ns':>9} {'bound ns':>9}")
-    for source, destination, delay, bound, listed in sorted(rows):
-        print(f"{source:5} {destination:5} {delay:9.2f} {bound:9.2f}{'' if listed else '  unlisted'}")
-    for error in errors:
+    pair_errors, pointer_errors = [], []
+    pair_check(report, periods, arguments.list, pair_errors)
+    pointer_check(report, periods, arguments.netlist, arguments.pointers, arguments.image, pointer_errors)
+    for error in pair_errors + pointer_errors:
         print("ERROR", error)
-    if errors:
+    print(f"pair check {'failed' if pair_errors else 'passed'}")
+    print(f"pointer check {'failed' if pointer_errors else 'passed'}")
+    if pair_errors or pointer_errors:
         sys.exit(1)
     print("crossing check passed")
 
