@@ -128,8 +128,8 @@ $(BUILD)/pnr/%.bit: $(BUILD)/pnr/%-seed$(SEED).timing
 # The crossing check on a routed two-clock FIFO: it passes with clk_mem at
 # 200 MHz; with clk_mem at 1,400 MHz (0.71 ns) the write pointer's bits take
 # more than one clk_mem period and less than two, so the pointer rule must
-# fail while the clock pair rule still passes; and a report without
-# detailed net timings must fail.
+# fail while the clock pair rule still passes. A report without detailed
+# net timings, and a pointer list without the write pointer, must fail.
 CROSSINGS_CASE := tests/cases/crossings
 crossings-selftest:
 	@mkdir -p $(BUILD)/crossings
@@ -143,10 +143,11 @@ crossings-selftest:
 	done
 	python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['detailed_net_timings']; json.dump(r, open(sys.argv[2], 'w'))" \
 	  $(BUILD)/crossings/good.json $(BUILD)/crossings/bare.json
-	for case in good fast bare; do \
-	  python3 pnr/check_crossings.py --report $(BUILD)/crossings/$$case.json --list $(CROSSINGS_CASE)/pairs.csv \
-	    --pointers $(CROSSINGS_CASE)/gray_pointers.csv --netlist $(BUILD)/crossings/fifo.json --image selftest \
-	    > $(BUILD)/crossings/$$case.out; echo $$? > $(BUILD)/crossings/$$case.status; done
+	for case in "good good gray_pointers" "fast fast gray_pointers" "bare bare gray_pointers" "unlisted good unlisted_pointer"; do \
+	  set -- $$case; \
+	  python3 pnr/check_crossings.py --report $(BUILD)/crossings/$$2.json --list $(CROSSINGS_CASE)/pairs.csv \
+	    --pointers $(CROSSINGS_CASE)/$$3.csv --netlist $(BUILD)/crossings/fifo.json --image selftest \
+	    > $(BUILD)/crossings/$$1.out; echo $$? > $(BUILD)/crossings/$$1.status; done
 	@cat $(BUILD)/crossings/fast.out
 	@grep -qx "crossing check passed" $(BUILD)/crossings/good.out && test "$$(cat $(BUILD)/crossings/good.status)" = 0 \
 	  || { cat $(BUILD)/crossings/good.out; echo "crossings-selftest: FAIL, the good FIFO did not pass"; exit 1; }
@@ -156,7 +157,10 @@ crossings-selftest:
 	  || { echo "crossings-selftest: FAIL, the slow write pointer was not caught by the pointer rule alone"; exit 1; }
 	@grep -q "no detailed net timings" $(BUILD)/crossings/bare.out && test "$$(cat $(BUILD)/crossings/bare.status)" = 1 \
 	  || { cat $(BUILD)/crossings/bare.out; echo "crossings-selftest: FAIL, a report without net timings passed"; exit 1; }
-	@echo "crossings-selftest: pass, the pointer rule caught the write pointer that the pair rule passes"
+	@grep -q "^ERROR multi-bit synchronizer fifo.wr_sync_0 (mem -> sys, 5 bits) is neither" $(BUILD)/crossings/unlisted.out \
+	  && test "$$(cat $(BUILD)/crossings/unlisted.status)" = 1 \
+	  || { cat $(BUILD)/crossings/unlisted.out; echo "crossings-selftest: FAIL, an unlisted pointer passed"; exit 1; }
+	@echo "crossings-selftest: pass, the pointer rule caught the write pointer that the pair rule passes, and the unlisted pointer"
 
 # The hold check must fail on a shift register whose clock is kept off the
 # global network, so that a log without a hold line is known to mean none

@@ -64,7 +64,7 @@ Clock domains
 
 Every crossing is treated as asynchronous, including those between outputs of one PLL. Each crossing is a gray-pointer FIFO, a request and acknowledge handshake or a toggle synchronizer, and every multi-word unit that crosses a FIFO is marked at its first and last word, so that a reader can throw away a unit cut short by a reset. A FIFO whose either side is in reset holds both sides empty.
 
-In each routed image every bit of every Gray pointer (``pnr/gray_pointers.csv``, one row per FIFO and pointer) must reach the first synchronizer flip-flop of the other clock, with no logic between, within one period of the clock that advances the pointer, so that two successive pointer values are never in flight at once. The worst path of each clock pair, which covers the handshakes and synchronizers, must be within the number of periods of the faster clock that ``pnr/crossings.csv`` gives the pair. ``pnr/check_crossings.py`` reads each pointer bit's own routed arc from the nextpnr report (``--detailed-timing-report``) and ``make crossings-selftest`` shows it failing on a pointer that the pair rule passes.
+In each routed image every bit of every Gray pointer (``pnr/gray_pointers.csv``, one row per FIFO and pointer) must reach the first synchronizer flip-flop of the other clock, with no logic between, within one period of the clock that advances the pointer, so that two successive pointer values are never in flight at once. That flip-flop must feed a second one and nothing else. Any other wire of two or more free-running flip-flops that sample one other clock is listed there as independent bits with its reason (the MAC's receive event toggles and the capture epoch, which is held static while the capture domain is in reset). Each pointer's RTL stops a simulation with ``$fatal`` if the pointer ever steps by more than one bit outside a reset. The worst path of each clock pair, which covers the handshakes and synchronizers, must be within the number of periods of the faster clock that ``pnr/crossings.csv`` gives the pair. ``pnr/check_crossings.py`` reads each pointer bit's own routed arc from the nextpnr report (``--detailed-timing-report``) and ``make crossings-selftest`` shows it failing on a pointer that the pair rule passes and on an unlisted pointer.
 
 Unit boundaries
 ---------------

@@ -7,13 +7,16 @@ several cycles, must be within `cycles` periods of the faster clock.
 
 Pointer rule (pnr/gray_pointers.csv): every bit of every Gray-coded FIFO
 pointer must reach the other clock's first synchronizer flip-flop within one
-period of the clock that advances the pointer, or two successive values can
-be in flight at once and the far side can sample a mix that is neither. Each
-bit is found in the synthesized netlist from the pointer register's wire
-name, must be a flip-flop that drives the other domain's flip-flops with no
-logic between. Its delay is that arc's own arrival time in the report's
-detailed net timings (the driver's clock-to-output and the routed net) plus
-the flip-flop's setup time, with no clock skew (the clocks are unrelated).
+period of the clock that advances it, or two successive values can be in
+flight at once and the far side can sample a mix that is neither. Each bit
+is found in the synthesized netlist from the pointer register's wire name,
+must be a flip-flop that drives only free-running flip-flops of the other
+clock with no logic between, each feeding a second flip-flop and nothing
+else. Its delay is that arc's own arrival time in the report's detailed net
+timings (clock-to-output and the routed net) plus the flip-flop's setup
+time, with no clock skew (the clocks are unrelated). Any other wire of two
+or more free-running flip-flops that sample one other clock must be listed
+as independent bits, with its reason.
 """
 import argparse
 import csv
@@ -24,13 +27,11 @@ import sys
 # Global clock nets of the image by domain
 DOMAINS = [
     (r"clk_adc$", "adc"), (r"clk_dsp$", "dsp"), (r"clk_eng$", "eng"), (r"clk_mem$", "mem"),
-    (r"clk_sys$", "sys"), (r"clk_sys_90$", "sys"), (r"rgmii_rxc", "rx"),
+    (r"clk_sys$", "sys"), (r"clk_sys_90$", "sys90"), (r"rgmii_rxc", "rx"),
 ]
-# Wires that hold a Gray-coded pointer, by the last part of their name
-POINTER_WIRE = re.compile(r"(^|\.)(wr_gray|rd_gray|write_pointer_gray|read_pointer_gray)$")
 FLIP_FLOPS = {"TRELLIS_FF"}
-# Clocked cells other than flip-flops: a pointer's forward search stops there
-# (no pointer feeds one of another clock)
+# Clocked cells other than flip-flops, where a pointer's forward search stops
+# unless the port it reaches reads through without a clock
 CLOCKED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_DPR16X4", "TRELLIS_IO", "DCCA",
            "EHXPLLL", "IDDRX1F", "ODDRX1F", "DELAYF", "DELAYG", "IOLOGIC", "SIOLOGIC"}
 
@@ -58,6 +59,9 @@ def pair_check(report, periods, pair_list, errors):
         if source == destination or "async" in (source, destination):
             continue
         delay = sum(segment["delay"] for segment in path["path"])
+        if source not in periods or destination not in periods:
+            errors.append(f"no period for {source} or {destination} in the report")
+            continue
         listed = (source, destination) in allowed
         bound = allowed.get((source, destination), 1) * min(periods[source], periods[destination])
         rows.append((source, destination, delay, bound, listed))
@@ -113,30 +117,60 @@ class Netlist:
 
 def pointer_check(report, periods, netlist_path, pointer_list, image, errors):
     netlist = Netlist(netlist_path)
+    cells = netlist.cells
     rows = [row for row in csv.DictReader(open(pointer_list))
-            if row["images"] == "both" or row["images"] == image]
-
-    # Gray pointers in the netlist, one group per register whatever its aliases
-    groups = {}
-    for name, bits in netlist.wires.items():
-        if POINTER_WIRE.search(name) and all(isinstance(bit, int) for bit in bits):
-            groups.setdefault(tuple(bits), []).append(name)
-    listed_groups = set()
+            if row["images"] in ("both", image)]
     for row in rows:
-        found = [bits for bits, names in groups.items() if row["pointer"] in names]
-        if not found:
-            errors.append(f"pointer {row['pointer']} ({row['fifo']}) is not in the netlist")
+        if row["kind"] not in ("gray", "independent"):
+            errors.append(f"pointer list: unknown kind {row['kind']} for {row['pointer']}")
+
+    def is_flop(cell):
+        return cells[cell]["type"] in FLIP_FLOPS
+
+    def free_running(cell):
+        enable = cells[cell]["connections"].get("CE", [])
+        return not enable or not isinstance(enable[0], int)
+
+    def output_bit(cell):
+        return cells[cell]["connections"]["Q"][0]
+
+    # Every flip-flop that samples a flip-flop of another clock with no logic between
+    first_stage = {}
+    for bit, drivers in netlist.drivers.items():
+        if len(drivers) != 1 or not is_flop(drivers[0][0]) or drivers[0][1] != "Q":
             continue
-        listed_groups.add(found[0])
-    for bits, names in groups.items():
-        if bits not in listed_groups:
-            errors.append(f"Gray pointer {sorted(names)[0]} is not in the pointer list")
+        source = netlist.clock_domain(drivers[0][0])
+        for cell, port in netlist.sinks.get(bit, []):
+            if is_flop(cell) and port in ("DI", "M"):
+                destination = netlist.clock_domain(cell)
+                if source is None or destination is None:
+                    errors.append(f"{drivers[0][0]} -> {cell}: flip-flop on an unknown clock")
+                elif destination != source and free_running(cell):
+                    first_stage[cell] = (source, destination)
+
+    # Multi-bit synchronizers: two or more such flip-flops on one wire, between one pair of clocks
+    buses = {}
+    for cell, (source, destination) in first_stage.items():
+        for name in netlist.names.get(output_bit(cell), []):
+            buses.setdefault((name, source, destination), set()).add(cell)
+    buses = {key: frozenset(members) for key, members in buses.items() if len(members) >= 2}
+    accounted = set()
+
+    # Listed independent bits (toggles, values held static)
+    for row in rows:
+        if row["kind"] != "independent":
+            continue
+        key = (row["pointer"], row["from"], row["to"])
+        if key not in buses:
+            errors.append(f"synchronizer {row['pointer']} ({row['fifo']}) is not in the netlist between {row['from']} and {row['to']}")
+            continue
+        accounted |= buses[key]
 
     # Clock-to-output and setup of a flip-flop, as the report's paths give them
     clock_to_output = [segment["delay"] for path in report["critical_paths"] for segment in path["path"]
-                       if segment["type"] == "clk-to-q" and netlist.cells.get(segment["from"]["cell"], {}).get("type") in FLIP_FLOPS]
+                       if segment["type"] == "clk-to-q" and cells.get(segment["from"]["cell"], {}).get("type") in FLIP_FLOPS]
     setup = [segment["delay"] for path in report["critical_paths"] for segment in path["path"]
-             if segment["type"] == "setup" and netlist.cells.get(segment["to"]["cell"], {}).get("type") in FLIP_FLOPS]
+             if segment["type"] == "setup" and cells.get(segment["to"]["cell"], {}).get("type") in FLIP_FLOPS]
     if not clock_to_output or not setup:
         errors.append("the report gives no flip-flop clock-to-output or setup delay")
         return
@@ -153,38 +187,67 @@ def pointer_check(report, periods, netlist_path, pointer_list, image, errors):
             key = (net["driver"], net["port"], endpoint["cell"])
             routed[key] = max(routed.get(key, 0.0), delay)
 
+    def port_clock(cell, port):
+        # Clock of the port of a clocked cell that a pointer bit reaches, or
+        # None when the port reads through without a clock
+        kind = cells[cell]["type"]
+        connections = cells[cell]["connections"]
+        if kind == "TRELLIS_DPR16X4" and port.startswith("RAD"):
+            return None
+        if kind == "DP16KD":
+            side = port.rstrip("0123456789")[-1:]
+            clock = connections.get("CLK" + side, [])
+        elif kind == "TRELLIS_DPR16X4":
+            clock = connections.get("WCK", [])
+        else:
+            clock = [bit for port_name, bits in connections.items() if port_name.startswith("CLK") for bit in bits]
+        domains = {domain_of(name) for bit in clock if isinstance(bit, int) for name in netlist.names.get(bit, [])}
+        domains.discard(None)
+        return domains if domains else {"unknown"}
+
     print(f"\n{'pointer':58} {'from':5} {'to':5} {'bits':>4} {'worst ns':>9} {'bound ns':>9}")
     for row in rows:
+        if row["kind"] != "gray":
+            continue
         name = row["pointer"]
-        bits = [bits for bits, names in groups.items() if name in names]
-        if not bits:
+        if name not in netlist.wires or not all(isinstance(bit, int) for bit in netlist.wires[name]):
+            errors.append(f"pointer {name} ({row['fifo']}) is not in the netlist")
+            continue
+        if row["from"] not in periods:
+            errors.append(f"pointer {name}: the report has no period for {row['from']}")
             continue
         worst, arcs = 0.0, 0
-        for index, bit in enumerate(bits[0]):
+        for index, bit in enumerate(netlist.wires[name]):
             label = f"{name}[{index}]"
-            flops = [cell for cell, port in netlist.drivers.get(bit, []) if netlist.cells[cell]["type"] in FLIP_FLOPS]
-            if len(flops) != 1 or len(netlist.drivers.get(bit, [])) != 1:
+            drivers = netlist.drivers.get(bit, [])
+            if len(drivers) != 1 or not is_flop(drivers[0][0]):
                 errors.append(f"{label} is not driven by one flip-flop")
                 continue
-            source = netlist.clock_domain(flops[0])
+            flop = drivers[0][0]
+            source = netlist.clock_domain(flop)
             if source != row["from"]:
                 errors.append(f"{label} is clocked in {source}, the list says {row['from']}")
                 continue
-            # Follow the bit forward through logic to the clocked cells it reaches
+
+            # Follow the bit forward through logic to every clocked cell it reaches
             frontier, seen, far = [(bit, True)], {bit}, []
             while frontier:
                 net, direct = frontier.pop()
                 for cell, port in netlist.sinks.get(net, []):
-                    kind = netlist.cells[cell]["type"]
+                    kind = cells[cell]["type"]
                     if kind in FLIP_FLOPS:
                         domain = netlist.clock_domain(cell)
                         if domain != source:
                             far.append((cell, port, domain, direct))
                         continue
                     if kind in CLOCKED:
-                        continue
-                    for port_name, outputs in netlist.cells[cell]["connections"].items():
-                        if netlist.cells[cell].get("port_directions", {}).get(port_name) != "output":
+                        domains = port_clock(cell, port)
+                        if domains is not None:
+                            if domains != {source}:
+                                errors.append(f"{label} reaches {cell} port {port} ({kind}) clocked by {sorted(domains)}")
+                            continue
+                    for port_name, outputs in cells[cell]["connections"].items():
+                        if cells[cell].get("port_directions", {}).get(port_name) != "output":
                             continue
                         for out in outputs:
                             if isinstance(out, int) and out not in seen:
@@ -193,13 +256,22 @@ def pointer_check(report, periods, netlist_path, pointer_list, image, errors):
             if not far:
                 errors.append(f"{label} reaches no flip-flop of another clock")
             for cell, port, domain, direct in far:
-                if domain != row["to"] or not direct or port not in ("DI", "M"):
+                if domain != row["to"] or not direct or port not in ("DI", "M") or not free_running(cell):
                     errors.append(f"{label} reaches {cell} port {port} ({domain}) "
-                                  f"{'directly' if direct else 'through logic'}; the list says a {row['to']} flip-flop's data input")
+                                  f"{'directly' if direct else 'through logic'}; the list says a free-running {row['to']} flip-flop's data input")
                     continue
-                key = (flops[0], "Q", cell)
+                accounted.add(cell)
+
+                # The first stage must feed a second flip-flop and nothing else
+                second = netlist.sinks.get(output_bit(cell), [])
+                if not second or not all(is_flop(next_cell) and next_port in ("DI", "M") and
+                                          netlist.clock_domain(next_cell) == domain
+                                          for next_cell, next_port in second):
+                    errors.append(f"{label}: synchronizer {cell} feeds more than a second {domain} flip-flop")
+
+                key = (flop, "Q", cell)
                 if key not in routed:
-                    errors.append(f"{label}: no routed delay for {flops[0]} -> {cell} in the report")
+                    errors.append(f"{label}: no routed delay for {flop} -> {cell} in the report")
                     continue
                 # The arrival time at the far flip-flop holds the clock-to-output
                 if routed[key] < clock_to_output:
@@ -209,16 +281,21 @@ def pointer_check(report, periods, netlist_path, pointer_list, image, errors):
                 worst = max(worst, delay)
                 arcs += 1
                 if delay > periods[source]:
-                    errors.append(f"{label}: {flops[0]} -> {cell} {delay:.2f} ns exceeds one {source} period, "
+                    errors.append(f"{label}: {flop} -> {cell} {delay:.2f} ns exceeds one {source} period, "
                                   f"{periods[source]:.2f} ns")
-        print(f"{name:58} {row['from']:5} {row['to']:5} {arcs:4} {worst:9.2f} {periods.get(row['from'], 0):9.2f}")
+        print(f"{name:58} {row['from']:5} {row['to']:5} {arcs:4} {worst:9.2f} {periods[row['from']]:9.2f}")
+
+    for (name, source, destination), members in sorted(buses.items()):
+        if not members <= accounted:
+            errors.append(f"multi-bit synchronizer {name} ({source} -> {destination}, {len(members)} bits) "
+                          "is neither a listed Gray pointer nor listed as independent bits")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="nextpnr --report JSON of a routed run, with --detailed-timing-report")
     parser.add_argument("--list", required=True, help="clock pair list, CSV from,to,cycles,method")
-    parser.add_argument("--pointers", required=True, help="Gray pointer list, CSV images,fifo,pointer,from,to")
+    parser.add_argument("--pointers", required=True, help="multi-bit synchronizer list, CSV images,kind,fifo,pointer,from,to")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that was placed and routed")
     parser.add_argument("--image", required=True, help="image name, for the pointer list's images column")
     arguments = parser.parse_args()

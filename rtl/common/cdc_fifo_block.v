@@ -127,4 +127,33 @@ module cdc_fifo_block #(
     assign wr_gray_sync = wr_sync_1;
     assign rd_gray_sync = rd_sync_1;
 
+`ifndef SYNTHESIS
+    // A pointer that steps by more than one bit can be sampled as neither
+    // value. A reset clears it to zero at once, so a step to zero is let pass.
+    localparam [N:0] ONE = 1;
+    reg  [N:0] wr_gray_last, rd_gray_last;
+    reg        wr_gray_known, rd_gray_known;
+    wire [N:0] wr_gray_step = wr_gray ^ wr_gray_last;
+    wire [N:0] rd_gray_step = rd_gray ^ rd_gray_last;
+
+    initial begin
+        wr_gray_known = 1'b0;
+        rd_gray_known = 1'b0;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_gray_known && wr_gray != 0 && (wr_gray_step & (wr_gray_step - ONE)) != 0)
+            $fatal(1, "%m: write pointer moved by more than one bit");
+        wr_gray_last  <= wr_gray;
+        wr_gray_known <= 1'b1;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_gray_known && rd_gray != 0 && (rd_gray_step & (rd_gray_step - ONE)) != 0)
+            $fatal(1, "%m: read pointer moved by more than one bit");
+        rd_gray_last  <= rd_gray;
+        rd_gray_known <= 1'b1;
+    end
+`endif
+
 endmodule

@@ -332,4 +332,21 @@ module mac_frame_parser (
         end
     end
 
+`ifndef SYNTHESIS
+    // A pointer that steps by more than one bit can be sampled as neither
+    // value. A reset clears it to zero at once, so a step to zero is let pass.
+    reg  [2:0] read_gray_last;
+    reg        read_gray_known;
+    wire [2:0] read_gray_step = read_pointer_gray ^ read_gray_last;
+
+    initial read_gray_known = 1'b0;
+
+    always @(posedge clk_sys) begin
+        if (read_gray_known && read_pointer_gray != 3'd0 && (read_gray_step & (read_gray_step - 3'd1)) != 3'd0)
+            $fatal(1, "%m: slot read pointer moved by more than one bit");
+        read_gray_last  <= read_pointer_gray;
+        read_gray_known <= 1'b1;
+    end
+`endif
+
 endmodule

@@ -183,4 +183,21 @@ module mac_receive (
         toggle_length   = 1'b0;
     end
 
+`ifndef SYNTHESIS
+    // A pointer that steps by more than one bit can be sampled as neither
+    // value. A reset clears it to zero at once, so a step to zero is let pass.
+    reg  [2:0] write_gray_last;
+    reg        write_gray_known;
+    wire [2:0] write_gray_step = write_pointer_gray ^ write_gray_last;
+
+    initial write_gray_known = 1'b0;
+
+    always @(posedge clk_rx) begin
+        if (write_gray_known && write_pointer_gray != 3'd0 && (write_gray_step & (write_gray_step - 3'd1)) != 3'd0)
+            $fatal(1, "%m: slot write pointer moved by more than one bit");
+        write_gray_last  <= write_pointer_gray;
+        write_gray_known <= 1'b1;
+    end
+`endif
+
 endmodule
