@@ -66,7 +66,6 @@ module mac_frame_parser (
     reg  [10:0] address;
     reg         fetched, fetched_early, fetched_middle;
     reg  [10:0] position_early, position_middle;
-    reg  [5:0]  position;
     reg  [11:0] data_length, data_limit;
 
     assign buffer_address = {read_pointer[1:0], address};
@@ -98,11 +97,18 @@ module mac_frame_parser (
     wire        ip_sum_ones = (ip_sum[15:0] == 16'hFFFF && !ip_sum[16]) ||
                               (ip_sum[15:0] == 16'hFFFE && ip_sum[16]);
 
-    reg         header, summed, at_end, at_judge, past_judge;
+    reg         summed, at_end, at_judge, past_judge;
+
+    // One flag per header byte, registered with the byte's position, so
+    // that the loads of a byte are enabled one LUT from flip-flops. The
+    // decode of position and state had drawn its shared LUTs far from the
+    // parser. Bytes that load nothing leave their flag unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [42:0] strobe;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // IP and UDP drop verdicts, settled a byte ahead of the judging byte
     reg         drop_ip, drop_udp;
-    wire [5:0]  at       = position;
 
     wire active   = state == RUN && fetched;
 
@@ -115,7 +121,7 @@ module mac_frame_parser (
     // The judgement's counter events are plain products of the flags, so
     // that synthesis makes no reset net of their own, which the placer put
     // across the die from the parser on most seeds.
-    wire judging   = !rst_sys && active && header && at == 6'd42;
+    wire judging   = !rst_sys && active && strobe[42];
     wire arp_other = bad_arp || !arp_is_request || !address_ours;
 
     always @(posedge clk_sys) begin
@@ -151,8 +157,7 @@ module mac_frame_parser (
             fetched_middle  <= fetched_early;
             position_middle <= position_early;
             fetched         <= fetched_middle && state == RUN;
-            position        <= position_middle[5:0];
-            header          <= position_middle[10:6] == 5'd0;
+            strobe          <= position_middle < 11'd43 ? 43'd1 << position_middle[5:0] : 43'd0;
             at_end          <= position_middle == payload_end;
             at_judge        <= position_middle == 11'd42;
             past_judge      <= position_middle > 11'd42;
@@ -205,88 +210,100 @@ module mac_frame_parser (
 
                 // Wide compares are registered at their byte and raise a flag
                 // on the next, and the frame is judged at byte 42.
-                if (header)
-                    case (at)
-                        6'd5: begin
-                            broadcast        <= &window;
-                            destination_ours <= window == our_mac;
+                if (strobe[5]) begin
+                    broadcast        <= &window;
+                    destination_ours <= window == our_mac;
+                end
+                if (strobe[6]) begin
+                    if (!broadcast && !destination_ours)
+                        bad_other <= 1'b1;
+                end
+                if (strobe[11])
+                    source_mac <= window;
+                if (strobe[13]) begin
+                    is_arp <= window[15:0] == 16'h0806;
+                    if (window[15:0] != 16'h0806 && (window[15:0] != 16'h0800 || broadcast))
+                        bad_other <= 1'b1;
+                end
+                if (strobe[14])
+                    bad_ip <= byte_in != 8'h45;
+                if (strobe[17])
+                    ip_length <= window[15:0];
+                if (strobe[18])
+                    ip_payload <= ip_length - 16'd20;
+                if (strobe[19])
+                    arp_fixed <= window == 48'h0001_0800_0604;
+                if (strobe[20])
+                    bad_arp <= !arp_fixed;
+                if (strobe[21]) begin
+                    arp_is_request <= window[15:0] == 16'd1;
+                    if (window[15:0] != 16'd1 && window[15:0] != 16'd2)
+                        bad_arp <= 1'b1;
+                    if (window[13:0] != 14'd0)
+                        bad_ip <= 1'b1;
+                end
+                if (strobe[23]) begin
+                    if (byte_in != 8'd17)
+                        bad_ip <= 1'b1;
+                end
+                if (strobe[27]) begin
+                    if (is_arp)
+                        source_mac <= window;
+                end
+                if (strobe[29]) begin
+                    if (!is_arp)
+                        source_ip <= window[31:0];
+                end
+                if (strobe[31]) begin
+                    if (is_arp)
+                        source_ip <= window[31:0];
+                end
+                if (strobe[33])
+                    address_ours <= window[31:0] == our_ip;
+                if (strobe[34]) begin
+                    ip_sum_good <= ip_sum_ones;
+                    if (!address_ours || length_bad)
+                        bad_ip <= 1'b1;
+                end
+                if (strobe[35]) begin
+                    source_port <= window[15:0];
+                    if (!ip_sum_good)
+                        bad_ip <= 1'b1;
+                end
+                if (strobe[37])
+                    port_ours <= window[15:0] == register_port;
+                if (strobe[38]) begin
+                    if (!port_ours)
+                        bad_udp <= 1'b1;
+                end
+                if (strobe[39]) begin
+                    udp_length  <= window[15:0];
+                    payload_end <= window[10:0] + 11'd33;
+                end
+                if (strobe[40])
+                    udp_length_bad <= udp_length < 16'd9 || udp_length != ip_payload;
+                if (strobe[41]) begin
+                    address_ours <= window[31:0] == our_ip;
+                    if (udp_length_bad)
+                        bad_udp <= 1'b1;
+                    drop_ip  <= !bad_other && !is_arp && bad_ip;
+                    drop_udp <= !bad_other && !is_arp && !bad_ip && (bad_udp || udp_length_bad);
+                end
+                if (strobe[42]) begin
+                    if (bad_other) begin
+                        state <= DONE;
+                    end else if (is_arp) begin
+                        state <= DONE;
+                        if (!bad_arp && sender_host)
+                            learn <= 1'b1;
+                        if (!(bad_arp || !arp_is_request || !address_ours) && !arp_busy) begin
+                            arp_request <= 1'b1;
+                            arp_update  <= 1'b1;
                         end
-                        6'd6:
-                            if (!broadcast && !destination_ours)
-                                bad_other <= 1'b1;
-                        6'd11: source_mac <= window;
-                        6'd13: begin
-                            is_arp <= window[15:0] == 16'h0806;
-                            if (window[15:0] != 16'h0806 && (window[15:0] != 16'h0800 || broadcast))
-                                bad_other <= 1'b1;
-                        end
-                        6'd14: bad_ip <= byte_in != 8'h45;
-                        6'd17: ip_length <= window[15:0];
-                        6'd18: ip_payload <= ip_length - 16'd20;
-                        6'd19: arp_fixed <= window == 48'h0001_0800_0604;
-                        6'd20: bad_arp <= !arp_fixed;
-                        6'd21: begin
-                            arp_is_request <= window[15:0] == 16'd1;
-                            if (window[15:0] != 16'd1 && window[15:0] != 16'd2)
-                                bad_arp <= 1'b1;
-                            if (window[13:0] != 14'd0)
-                                bad_ip <= 1'b1;
-                        end
-                        6'd23:
-                            if (byte_in != 8'd17)
-                                bad_ip <= 1'b1;
-                        6'd27:
-                            if (is_arp)
-                                source_mac <= window;
-                        6'd29:
-                            if (!is_arp)
-                                source_ip <= window[31:0];
-                        6'd31:
-                            if (is_arp)
-                                source_ip <= window[31:0];
-                        6'd33: address_ours <= window[31:0] == our_ip;
-                        6'd34: begin
-                            ip_sum_good <= ip_sum_ones;
-                            if (!address_ours || length_bad)
-                                bad_ip <= 1'b1;
-                        end
-                        6'd35: begin
-                            source_port <= window[15:0];
-                            if (!ip_sum_good)
-                                bad_ip <= 1'b1;
-                        end
-                        6'd37: port_ours <= window[15:0] == register_port;
-                        6'd38:
-                            if (!port_ours)
-                                bad_udp <= 1'b1;
-                        6'd39: begin
-                            udp_length  <= window[15:0];
-                            payload_end <= window[10:0] + 11'd33;
-                        end
-                        6'd40: udp_length_bad <= udp_length < 16'd9 || udp_length != ip_payload;
-                        6'd41: begin
-                            address_ours <= window[31:0] == our_ip;
-                            if (udp_length_bad)
-                                bad_udp <= 1'b1;
-                            drop_ip  <= !bad_other && !is_arp && bad_ip;
-                            drop_udp <= !bad_other && !is_arp && !bad_ip && (bad_udp || udp_length_bad);
-                        end
-                        6'd42:
-                            if (bad_other) begin
-                                state <= DONE;
-                            end else if (is_arp) begin
-                                state <= DONE;
-                                if (!bad_arp && sender_host)
-                                    learn <= 1'b1;
-                                if (!(bad_arp || !arp_is_request || !address_ours) && !arp_busy) begin
-                                    arp_request <= 1'b1;
-                                    arp_update  <= 1'b1;
-                                end
-                            end else if (drop_ip || drop_udp) begin
-                                state <= DONE;
-                            end
-                        default: ;
-                    endcase
+                    end else if (drop_ip || drop_udp) begin
+                        state <= DONE;
+                    end
+                end
 
                 if (past_judge || (at_judge && passed)) begin
                     deliver_valid <= 1'b1;

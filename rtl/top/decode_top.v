@@ -515,15 +515,15 @@ module decode_top (
     wire        report_fifo_valid, report_fifo_ready;
     wire [33:0] report_fifo_data;
 
-    cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_report_fifo (
+    cdc_fifo_block #(.WIDTH(34), .DEPTH_LOG2(9)) u_report_fifo (
         .wr_clk(clk_eng), .wr_rst(rst_eng), .wr_valid(rp_valid), .wr_ready(rp_ready),
         .wr_data({rp_first, rp_last, rp_data}),
         .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_valid(report_fifo_valid), .rd_ready(report_fifo_ready),
         .rd_data(report_fifo_data)
     );
 
-    // Block RAM output straight into the packetizer's state logic missed
-    // clk_sys, so the FIFO output is registered once more.
+    // The report FIFO reads through the block RAM's output register, and
+    // the slice keeps the packetizer's state logic off the FIFO's queue.
     stream_slice #(.WIDTH(34)) u_report_slice (
         .clk(clk_sys), .rst(rst_sys),
         .in_valid(report_fifo_valid), .in_ready(report_fifo_ready), .in_data(report_fifo_data),

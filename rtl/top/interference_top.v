@@ -598,7 +598,7 @@ module interference_top (
     wire        slot_fifo_valid, slot_fifo_ready;
     wire [33:0] slot_fifo_data;
 
-    cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_report_fifo (
+    cdc_fifo_block #(.WIDTH(34), .DEPTH_LOG2(9)) u_report_fifo (
         .wr_clk(clk_eng), .wr_rst(rst_eng), .wr_valid(rp_valid), .wr_ready(rp_ready),
         .wr_data({rp_first, rp_last, rp_data}),
         .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_valid(report_fifo_valid), .rd_ready(report_fifo_ready),
@@ -618,7 +618,7 @@ module interference_top (
 
     cdc_sync #(.WIDTH(2)) u_source_reset (.clk(clk_sys), .d({rst_dsp, rst_eng}), .q(source_reset));
 
-    // Both FIFOs' block RAM outputs are registered before the merger, whose
+    // Both FIFOs' outputs are registered before the merger, whose
     // ready depends on the first flag of the word it is offered.
     wire        report_word_valid, report_word_ready, slot_word_valid, slot_word_ready;
     wire [33:0] report_word, slot_word;
@@ -652,15 +652,15 @@ module interference_top (
     wire        capture_fifo_valid, capture_fifo_ready;
     wire [37:0] capture_fifo_data;
 
-    cdc_fifo #(.WIDTH(38), .DEPTH_LOG2(10)) u_capture_fifo (
+    cdc_fifo_block #(.WIDTH(38), .DEPTH_LOG2(10)) u_capture_fifo (
         .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_valid(cap_valid), .wr_ready(cap_ready),
         .wr_data({cap_first, cap_last, cap_data}),
         .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_valid(capture_fifo_valid), .rd_ready(capture_fifo_ready),
         .rd_data(capture_fifo_data)
     );
 
-    // As on the report path, the block RAM's output is registered before
-    // the packetizer's logic, which it missed clk_sys by 2 ns without.
+    // As on the report path, the FIFO reads through the block RAM's output
+    // register and a slice stands before the packetizer's logic.
     stream_slice #(.WIDTH(38)) u_capture_slice (
         .clk(clk_sys), .rst(rst_sys),
         .in_valid(capture_fifo_valid), .in_ready(capture_fifo_ready), .in_data(capture_fifo_data),
