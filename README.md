@@ -14,7 +14,7 @@ The test command, which CI runs through `.ci/run`, is:
 make -j$(nproc) ci
 ```
 
-It lints both top levels against the waiver list `verif/lint/waivers.csv` (any other message fails), runs the bit-exact model's unit tests, runs every unit testbench and the top-level Verilator scenarios of both images side by side (with the PPS latency of the two images compared record by record), synthesizes the shell and both images (failing if yosys merged any local reset copy), packs them for the device, checks every pin against the package database and the bank plan, shows the hold check failing on a design with a hold violation, runs the host program's update tests and runs the planted-bug check. `build/` holds every output and is not committed.
+It lints both top levels against the waiver list `verif/lint/waivers.csv` (any other message fails), runs the bit-exact model's unit tests, runs every unit testbench and the top-level Verilator scenarios of both images side by side (with the PPS latency of the two images compared record by record), synthesizes the shell and both images (failing if yosys merged any local reset copy), packs them for the device, checks every pin against the package database and the bank plan, shows the hold check failing on a design with a hold violation and the crossing check failing on a slow and on an unlisted Gray pointer of a routed two-clock FIFO, runs the host program's update tests and runs the planted-bug check. `build/` holds every output and is not committed.
 
 Targets outside CI:
 
@@ -49,11 +49,11 @@ Figures below come from the runs named with them, on the commits they give.
 | Identification within 1 s, 40 cells at 9 dB or more, model | met | 740 of 740 static and 740 of 740 faded over 20 seeds each, worst 56 and 264 ms (`runs/identification.md`) |
 | System information within 5 s, 40 cells at 9 dB or more, model | met static, 739 of 740 faded | 740 of 740 static and 739 of 740 faded (TU50) over 20 seeds each, median 1.25 and 1.31 s, worst 1.91 and 3.89 s, with soft values weighted by each burst's residual; no wrong message passed the fire code, no deadline miss (`runs/system_information.md`, commit 5618cb4) |
 | ADC clock at the +-50 ppm tolerance, model | identification met; SI met static, 369 and 370 of 370 faded | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded with the kept soft-value weighting 369 of 370 at +50 ppm and 370 of 370 at -50 ppm (commit 2bff47c, `runs/system_information.md`); combining, in the model only, gave 370 of 370 at each end |
-| Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | only run 11 seed 3 (commit 1fbd276, static placer) has met every clock (`runs/decode_pnr.md`). At 63,080 TRELLIS_COMB (75%), run 18 (commit 86764d5, HeAP with anchors, the committed flow) misses clk_sys alone on seeds 1, 3 and 4 (116.99, 118.96 and 102.87 MHz) and clk_sys and clk_dsp on the committed seed 2; run 16 alike. The static placer's runs 15 and 17 miss two to four clocks on every seed |
+| Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | only run 11 seed 3 (commit 1fbd276, static placer) has met every clock (`runs/decode_pnr.md`). With the committed flow (HeAP with anchors) at 63,044 TRELLIS_COMB (75%), run 19 (commit 62267c9) misses clk_sys by 0.04 MHz on seed 3 (124.95 MHz), clk_mem alone on seed 4 (121.27 MHz), clk_sys on seed 1 (114.50 MHz) and clk_mem and clk_sys on the committed seed 2 (117.97 and 119.27 MHz); run 20 (commit 7d8374f, HEAD's netlist) is no better, with seed 4 missing clk_dsp alone by 0.2% |
 | Decode main path without the BCCH engines, every clock | met on seeds 1, 2 and 3 of run 8 | commit fc45eaf; the committed seed 2 packs, seed 4 misses clk_mem (112.33 MHz) |
 | Whole Interference image placed and routed | not met | `runs/interference_pnr.md`: runs 1 to 4 (static placer, run 4 on 3bde077 the last routed) miss clk_mem and clk_sys on every routed seed and clk_dsp on most; at 64,062 TRELLIS_COMB (76%) HeAP found no legal placement (runs 5 and 7) and the static placer was stopped in legalisation or placement (runs 5 and 6); hold and crossings pass on every routed seed |
-| Clock crossings bounded in the routed delays | met on every routed seed of Decode runs 1 to 18 and Interference runs 1 to 4 | `pnr/check_crossings.py`, 18 clock pairs |
-| Hold timing | met on every routed seed of Decode runs 6 to 18 and Interference runs 1 to 4 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
+| Clock crossings bounded in the routed delays | met on every seed of Decode runs 19 and 20; the Interference image below | `pnr/check_crossings.py`: every bit of each of the 20 Gray pointers of `pnr/gray_pointers.csv` within one period of the clock that advances it, on its own routed arc (worst 2.36 ns against 9.77 ns in run 19, 2.35 ns against 8.00 ns in run 20), every other multi-bit synchronizer listed, and the worst path of each of 18 clock pairs within its cycles of `pnr/crossings.csv`; `make crossings-selftest` (in CI) shows the pointer rule failing where the pair rule passes. Runs before 19 were checked by clock pair only |
+| Hold timing | met on every routed seed of Decode runs 6 to 20 and Interference runs 1 to 4 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Top-level line coverage | measured | 92.3% of the Decode image's RTL lines, 91.9% of the Interference image's, 92.9% over both, all 45 CI checks passing under coverage (`runs/coverage.md`, commit dcc2ca0) |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
@@ -79,7 +79,7 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 
 ## Known issues
 
-- The whole Decode image does not meet every clock on two seeds, after runs 9 to 18 (`runs/decode_pnr.md`). The best committed-flow results are run 18 seeds 1, 3 and 4 (HeAP with hard-block anchors, commit 86764d5), which miss clk_sys alone at 116.99, 118.96 and 102.87 MHz; only run 11 seed 3 (static placer, commit 1fbd276) has met every clock. What limits it now is one kind of cell: a flip-flop whose synchronous reset synthesis built from logic, so that it shares a control set with nothing near its driver and the placer puts it far away (4 to 8 ns on one net). The MAC parser's event flags, the twiddles' and power unit's saturation limits, the channelizer's tag entry and several scans were rewritten for this after the runs that showed them, and the last of these changes (commits 5f63e83 to d19c58f) have not been routed. The sync-burst engine's `scalar_b` and the register endpoint's `op_status` are other such cells, not yet changed. The static placer leaves many more such cells across the die (runs 15 and 17), so `make pnr` places the Decode image with HeAP, which takes about 1.5 hours per seed on a loaded machine.
+- The whole Decode image does not meet every clock on two seeds, after runs 9 to 20 (`runs/decode_pnr.md`). The closest are run 19 seed 3, short of clk_sys by 0.04 MHz on the report FIFO's block RAM read (since read through its output register), and seed 4, short of clk_mem by 1.3% in the SRAM controller's range judgement (seven LUT levels); only run 11 seed 3 (static placer, commit 1fbd276) has met every clock. What limits it now is the MAC parser's judgement, whose LUTs the placer pulls 20 to 40 rows from the parser in both runs 19 and 20, the SRAM controller's span update, and flip-flops whose synchronous reset synthesis builds from logic (5,121 in 736 control sets in run 20's netlist, 299 of them alone), which the placer puts far from their drivers (R56). Writing saturation limits from the sign bit did not remove those resets (run 20). The static placer leaves many more such cells across the die (runs 15 and 17), so `make pnr` places the Decode image with HeAP, which takes 30 to 45 minutes per seed on an idle machine.
 - Both images are over the mission's totals because several units are over their estimates: the sync-burst engines (4,211 against 2,800 each after three attempts, limited by the multiplier operand selection), the scheduler (5,013 against 3,000 after gaining kinds 2 and 3, no area work yet), the profiler and snapshot reader (about 6,430 against 3,300), the shell (about 6,160 against 3,900, not yet worked on), the MAC (3,302 against 3,000, no waste found in one pass), and the BCCH engine (5,064 against 5,000 with the soft-value weighting). The C/I engine's burst-wide measurement first took it to 4,946 LUTs; sharing the accumulator for the drift sums and the division brought it to 3,755, under its 4,300.
 - The Interference top-level cases cannot time a register and a level trigger in the same cycle, a level fire beside a LEVEL write or a host phase write within 64 cycles of a window start, and no 5 s Interference run has been made. The 1 s Interference run found a fault in the snapshot reader's packet-buffer count (run 7 of `runs/full_runs.md`), fixed and run again clean (run 8).
 - System information within 5 s is missed for 1 of 740 faded cells in the model (seed 8, cell 23 at 10.06 dB, which never got SI1) after three attempts: R38's re-read rule, soft values weighted by each burst's residual (kept, 730 to 739 of 740), and soft combining of a failed block with its repetition eight multiframes later, which reaches 740 of 740 in the model but only with a scheduler rule binding a cell's blocks to engine `context mod 4` and a second decode pass reading two stores, neither of which is built (one more DP16KD per engine, 110 of 112). With weighting alone the +-50 ppm faded runs give 369 of 370 at +50 ppm (again a cell lacking SI1) and 370 of 370 at -50 ppm. The CI case `bcch` decodes one block of each of four cells, not the whole system information of one cell, which takes about 0.9 s of simulated time.

@@ -457,3 +457,62 @@ clk_eng  sync_engine[1] scalar_b LSR (43,89) -> scalar_b (101,54)            4.8
 The paths cut since run 16 are gone, and clk_mem, clk_eng and clk_rx pass on every seed. What is left is one kind of cell: a flip-flop with a synchronous reset that synthesis built from logic rather than from a domain reset, which shares a control set with nothing near its driver. The parser's four events are now written as plain products of their flags, and the saturation limits of the twiddles and of the power unit's samples are built from the sign bit (commits after this run). The sync-burst engine's `scalar_b` and the endpoint's `op_status` are of the same kind and are not yet changed. None of these changes has been routed.
 
 ![Placement of run 18, seed 3](decode_run18_placement.png)
+
+## Run 19 (commit 62267c9, HeAP with two threads and hard-block anchors, seeds 1 to 4)
+
+Run 18's flow on the netlist with the parser's events as plain products of their flags and the saturation limits built from the sign bit, and the first run with each Gray pointer bit bounded on its own routed arc. TRELLIS_COMB is 63,044 (75%) and TRELLIS_FF 56,924. HeAP took 240 to 554 s, its refinement 506 to 640 s and the router 1,198 to 1,378 s on an otherwise idle machine. Every seed passes the hold check and the crossing check of commit 2cc6151 (`check_crossings.py` with `pnr/gray_pointers.csv`, run on each seed's report and the run's synthesized netlist).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 108.72 | 125.61 | 108.25 | 105.51 |
+| clk_eng | 76.8 | 88.43 | 91.58 | 86.57 | 87.84 |
+| clk_mem | 122.88 | 127.93 | 117.97 fail | 132.38 | 121.27 fail |
+| clk_sys | 125.0 | 114.50 fail | 119.27 fail | 124.95 fail | 129.65 |
+| clk_adc | 51.2 | 192.60 | 172.24 | 180.57 | 193.39 |
+| clk_rx | 125.0 | 193.87 | 200.08 | 194.63 | 203.38 |
+
+No seed meets every clock, but no seed is short by more than 8.4%, and the logic-derived resets of run 18 are gone from the worst paths. Seed 3 misses clk_sys by 0.04 MHz, on a read of the report FIFO's block RAM without its output register (4.85 ns clock-to-output, then 2.82 ns to the report slice). Seed 4 misses clk_mem alone, in the SRAM controller's gap judgement. The other clk_sys paths run through the MAC parser's header checks, whose middle LUTs sit near row 50 while the parser lies near rows 9 to 17:
+
+```
+clk_sys  u_mac.u_parser state (35,9) -> port_ours (36,9) -> past_judge (37,50) -> ip_payload CE (38,11)   8.73 ns, 7.23 of routing (seed 1)
+clk_sys  u_mac.u_parser byte_in (32,9) -> ip_sum_good (37,49) -> bad_ip (38,49)                            7.71 ns, passing (seed 4)
+clk_mem  u_shell.sram.controller committed (88,63) -> judge_gap (89,60) -> judge_last (89,64)               8.48 ns, 7 LUTs (seed 2)
+```
+
+Every pointer bit of the 14 Gray pointers of this image reaches its first synchronizer in at most a quarter of one period of the clock that advances it:
+
+| Seed | Slowest pointer against its own clock | Worst bit (ns) | Bound (ns) |
+|---|---|---|---|
+| 1 | MAC receive slots, write pointer (clk_rx) | 1.97 | 8.00 |
+| 2 | MAC receive slots, read pointer (clk_sys) | 2.05 | 8.00 |
+| 3 | ring-word FIFO, write pointer (clk_dsp) | 2.36 | 9.77 |
+| 4 | MAC receive slots, read pointer (clk_sys) | 1.92 | 8.00 |
+
+The tightest clock pair is dsp to mem at 5.53 ns against 8.14 ns (seed 1), and mem to dsp at 6.05 ns (seed 4).
+
+![Placement of run 19, seed 3](decode_run19_placement.png)
+
+## Run 20 (commit 7d8374f, HeAP with two threads and hard-block anchors, seeds 1 to 4)
+
+Run 19's worst paths were cut at their cause: the report FIFO now reads through the block RAM's output register (`cdc_fifo_block`), and the parser enables each header byte's loads from a flag registered with the byte's position instead of decoding position, header and state in shared LUTs. TRELLIS_COMB is 63,218 (75%) and TRELLIS_FF 56,949. HeAP took 237 to 451 s, its refinement 394 to 518 s and the router 1,104 to 1,812 s. Every seed passes the hold check and the crossing check (commit 7d8374f's lists), with every Gray pointer bit under 30% of one period of its own clock (worst 2.35 ns for the report FIFO's read pointer on seed 1, against 8.00 ns).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dsp | 102.4 | 109.21 | 96.91 fail | 109.99 | 102.20 fail |
+| clk_eng | 76.8 | 88.57 | 88.23 | 88.89 | 79.64 |
+| clk_mem | 122.88 | 117.27 fail | 131.20 | 131.84 | 127.39 |
+| clk_sys | 125.0 | 118.50 fail | 115.63 fail | 113.15 fail | 125.75 |
+| clk_adc | 51.2 | 178.28 | 186.43 | 181.42 | 187.76 |
+| clk_rx | 125.0 | 203.71 | 196.19 | 194.51 | 176.80 |
+
+The run is no better than run 19. The report FIFO is gone from the worst paths, but the parser's judgement still reaches `state` through two LUTs placed 20 to 30 rows from the parser, now from `bad_other` and `past_judge`. Seed 4 misses clk_dsp by 0.2%, on a flip-flop of the power unit's sample clamp whose synchronous reset synthesis still builds from the clamp's carry chain, placed 51 columns and 56 rows from it, and seed 3's clk_dsp path ends the same way in a channelizer twiddle:
+
+```
+clk_sys  u_mac.u_parser bad_other (30,36) -> past_judge (29,13) -> (29,40) -> state (27,11)      8.84 ns, 6.92 of routing (seed 3)
+clk_dsp  u_dsp s8_sample_q clamp LSR (5,62) -> s8_sample_q (56,6)                                5.45 ns on one net (seed 4)
+clk_dsp  u_channelizer twiddle_3 out_im LSR (17,40) -> out_im (39,5)                             3.29 ns on one net (seed 3, passing)
+```
+
+Writing the limits from the sign bit did not stop synthesis from building these resets. In this netlist 5,121 flip-flops take a synchronous reset from logic, in 736 control sets, of which 299 hold a single flip-flop, and each of those can share a slice with nothing.
+
+![Placement of run 20, seed 4](decode_run20_placement.png)
