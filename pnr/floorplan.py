@@ -65,6 +65,31 @@ for box, prefixes, x0, y0, x1, y1 in BOXES if anchors else []:
 # Shell placement from the Decode image, when SHELL_PLACEMENT names it. Every
 # shell cell of this design must be in the file with the same type, and the
 # other way round, because the shell's netlist is the same in both images.
+# The carry cells that the packer adds to the shell's chains are locked too,
+# found by their distance along the chain (pnr/shell_placement.py): a chain
+# with some cells locked and others free crashed nextpnr's placers.
+def carry_key(cell):
+    for step_port, sign in (("FCI", "+"), ("FCO", "-")):
+        current, steps = cell, 0
+        while True:
+            port = current.ports[step_port] if step_port in current.ports else None
+            net = port.net if port is not None else None
+            if net is None:
+                break
+            if step_port == "FCI":
+                neighbours = [net.driver.cell] if net.driver.cell is not None else []
+            else:
+                neighbours = []
+                for user in net.users:
+                    neighbours.append(user.cell)
+            if len(neighbours) != 1:
+                break
+            current, steps = neighbours[0], steps + 1
+            if current.name.startswith("u_shell."):
+                return f"carry:{current.name}{sign}{steps}"
+    return None
+
+
 placement = os.environ.get("SHELL_PLACEMENT")
 if placement:
     locked = {}
@@ -73,12 +98,18 @@ if placement:
         locked[name] = (kind, bel)
     seen = 0
     for name, cell in ctx.cells:
-        if not name.startswith("u_shell."):
+        if name.startswith("u_shell."):
+            key = name
+        elif str(cell.type) == "TRELLIS_COMB":
+            key = carry_key(cell)
+            if key is None:
+                continue
+        else:
             continue
-        if name not in locked or locked[name][0] != str(cell.type):
-            raise SystemExit(f"floorplan: shell cell {name} ({cell.type}) is not in {placement}")
-        cell.setAttr("BEL", locked[name][1])
+        if key not in locked or locked[key][0] != str(cell.type):
+            raise SystemExit(f"floorplan: shell cell {key} ({cell.type}) is not in {placement}")
+        cell.setAttr("BEL", locked[key][1])
         seen += 1
     if seen != len(locked):
-        raise SystemExit(f"floorplan: {placement} has {len(locked)} shell cells, the design {seen}")
-    print(f"floorplan: {seen} shell cells locked from {placement}")
+        raise SystemExit(f"floorplan: {placement} has {len(locked)} shell and carry cells, the design {seen}")
+    print(f"floorplan: {seen} shell and carry cells locked from {placement}")
