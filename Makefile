@@ -97,11 +97,11 @@ SHELL_PLACEMENT := $(BUILD)/pnr/shell-placement.txt
 $(SHELL_PLACEMENT): $(BUILD)/pnr/decode-seed$(SEED).json pnr/shell_placement.py
 	python3 pnr/shell_placement.py --routed $< --out $@
 
-$(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/scanner.lpf pnr/floorplan.py \
+$(BUILD)/pnr/%.json: $(BUILD)/syn/$$(firstword $$(subst -seed, ,$$*)).json pnr/scanner.lpf pnr/floorplan.py pnr/place_leftovers.py \
 	  $$(if $$(findstring interference-,$$*),$(SHELL_PLACEMENT))
 	@mkdir -p $(dir $@)
 	ANCHORS=$(ANCHORS_$(firstword $(subst -seed, ,$*))) $(if $(filter interference-%,$*),SHELL_PLACEMENT=$(SHELL_PLACEMENT)) \
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf pnr/scanner.lpf --pre-place pnr/floorplan.py --pre-route pnr/place_leftovers.py \
 	  $(PLACER_$(firstword $(subst -seed, ,$*))) --seed $(lastword $(subst -seed, ,$*)) --write $@ --report $(BUILD)/pnr/$*-report.json --detailed-timing-report \
 	  --textcfg $(BUILD)/pnr/$*.config --log $(BUILD)/pnr/$*.log > /dev/null; echo $$? > $(BUILD)/pnr/$*.exit
 	@test -s $@ || { echo "$*: no routed result"; exit 1; }
