@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48), and so were the local reset copies, register slices and unit floorplan that the whole-image runs led to (R49 to R54). R55 and R56 come from testbench probes and routed runs. The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
+The plan was read by reviewers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and recomputed its budgets. The figures that held are 400 ksps per channel and 102.4 Msps in all, 5 write cycles in 12 on the SRAM, 86.0 and 34.8 Mwords/s, the 20.48 ms ring, 1530 byte times per capture packet and 26.1 Mwords/s on the link, the resource totals, and the ADC PLL (614.4 MHz VCO divided by 12, 6, 8 and 5). The amended plan, with the changes found while building, was reviewed again in the same way (R23 to R35), and the model's statistics added R19 to R21. The sections added for the BCCH and C/I engines, the profiler and snapshot reader, the two top levels, the flash map and the ADC clock tolerance were reviewed in the same way once more (R38 to R48), and so were the local reset copies, register slices and unit floorplan that the whole-image runs led to (R49 to R54). R55 and R56 come from testbench probes and routed runs, and R57 from a reading of the crossing check. The table lists every fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. A test marked open does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -291,4 +291,9 @@ The plan was read by reviewers who had no part in it and who had only the requir
      - minor
      - Flip-flops whose synchronous reset yosys builds from logic (a saturation test, an event decode) share a control set with nothing near their driver, and both placers have put them 40 to 100 tiles away, 4 to 8 ns on one net. They were the worst paths on most seeds of Decode runs 15 to 18.
      - Write such registers so that no constant is selected (limits built from the sign bit, events as products of their flags), as done for the channelizer's twiddles and tag entry, the power unit's samples and the MAC parser's events.
-     - Open: a Decode run with these changes. Other such registers (the sync-burst engine's ``scalar_b``, the register endpoint's ``op_status``) remain.
+     - Open. Decode run 19 has none of these registers on a worst path, but run 20 has two (the power unit's sample clamp, 5.45 ns on one net, and a twiddle's output), whose resets synthesis still builds from the clamp's carry chain. Run 20's netlist has 5,121 flip-flops with a logic-derived synchronous reset in 736 control sets, 299 of them alone (``runs/decode_pnr.md``, runs 19 and 20).
+   * - R57
+     - serious
+     - The crossing check bounded only the worst path of each clock pair, at two periods of the faster clock for most pairs. A capture FIFO write pointer bit routed in 11 ns and its neighbour in 2 ns passes it, yet clk_sys can then sample the second increment without the first, a pointer that was never written.
+     - Every bit of each of the 20 Gray pointers (``pnr/gray_pointers.csv``) is bounded on its own routed arc by one period of the clock that advances it, and must drive the other clock's first synchronizer with no logic between (the Clocks section of the specification). The pair rule stays for handshakes and synchronizers.
+     - ``make crossings-selftest`` (CI): at 1,400 MHz a two-clock FIFO's write pointer fails the pointer rule and passes the pair rule. Every routed seed passes it, with every pointer bit under 30% of one period of its own clock: Decode runs 19 and 20 (four seeds each) and the three seeds of Interference run 8, routed with the shell unlocked (``runs/decode_pnr.md``, ``runs/interference_pnr.md``). No Interference seed has routed with the shell locked (run 9).

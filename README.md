@@ -51,9 +51,9 @@ Figures below come from the runs named with them, on the commits they give.
 | ADC clock at the +-50 ppm tolerance, model | identification met; SI met static, 369 and 370 of 370 faded | 370 of 370 identified within 1 s at each end; SI 370 of 370 static; faded with the kept soft-value weighting 369 of 370 at +50 ppm and 370 of 370 at -50 ppm (commit 2bff47c, `runs/system_information.md`); combining, in the model only, gave 370 of 370 at each end |
 | Whole Decode image placed and routed, every clock on the committed seed and on one other | not met | only run 11 seed 3 (commit 1fbd276, static placer) has met every clock (`runs/decode_pnr.md`). With the committed flow (HeAP with anchors) at 63,044 TRELLIS_COMB (75%), run 19 (commit 62267c9) misses clk_sys by 0.04 MHz on seed 3 (124.95 MHz), clk_mem alone on seed 4 (121.27 MHz), clk_sys on seed 1 (114.50 MHz) and clk_mem and clk_sys on the committed seed 2 (117.97 and 119.27 MHz); run 20 (commit 7d8374f, HEAD's netlist) is no better, with seed 4 missing clk_dsp alone by 0.2% |
 | Decode main path without the BCCH engines, every clock | met on seeds 1, 2 and 3 of run 8 | commit fc45eaf; the committed seed 2 packs, seed 4 misses clk_mem (112.33 MHz) |
-| Whole Interference image placed and routed | not met | `runs/interference_pnr.md`: runs 1 to 4 (static placer, run 4 on 3bde077 the last routed) miss clk_mem and clk_sys on every routed seed and clk_dsp on most; at 64,062 TRELLIS_COMB (76%) HeAP found no legal placement (runs 5 and 7) and the static placer was stopped in legalisation or placement (runs 5 and 6); hold and crossings pass on every routed seed |
-| Clock crossings bounded in the routed delays | met on every seed of Decode runs 19 and 20; the Interference image below | `pnr/check_crossings.py`: every bit of each of the 20 Gray pointers of `pnr/gray_pointers.csv` within one period of the clock that advances it, on its own routed arc (worst 2.36 ns against 9.77 ns in run 19, 2.35 ns against 8.00 ns in run 20), every other multi-bit synchronizer listed, and the worst path of each of 18 clock pairs within its cycles of `pnr/crossings.csv`; `make crossings-selftest` (in CI) shows the pointer rule failing where the pair rule passes. Runs before 19 were checked by clock pair only |
-| Hold timing | met on every routed seed of Decode runs 6 to 20 and Interference runs 1 to 4 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
+| Whole Interference image placed and routed | not met | `runs/interference_pnr.md`: with the shell unlocked, run 8 (commit 7d8374f, static placer) routed seeds 2 to 4 at 64,336 TRELLIS_COMB (76%), missing three to five clocks each (clk_mem 76.67 to 89.96 MHz); hold and crossings pass on every routed seed. With the shell locked as `make pnr` does, no seed has routed: run 9 failed in the router on one arc of a shell net (seeds 1, 2 and 4) or stayed in legalisation (seed 3) |
+| Clock crossings bounded in the routed delays | met on every seed of Decode runs 19 and 20 and on the three routed seeds of Interference run 8 | `pnr/check_crossings.py`: every bit of each of the 20 Gray pointers of `pnr/gray_pointers.csv` within one period of the clock that advances it, on its own routed arc (worst 2.36 ns against 9.77 ns in Decode run 19, 2.35 ns against 8.00 ns in Decode run 20, 2.35 ns against 8.14 ns in Interference run 8), every other multi-bit synchronizer listed, and the worst path of each of 18 clock pairs within its cycles of `pnr/crossings.csv`; `make crossings-selftest` (in CI) shows the pointer rule failing where the pair rule passes. Runs before 19 were checked by clock pair only |
+| Hold timing | met on every routed seed of Decode runs 6 to 20 and Interference runs 1 to 4 and 8 | nextpnr 0.11 analyses hold after routing and prints `N Hold/min time violations` only when N is above zero; `pnr/check_hold.py` reads each seed's post-route report, and `make hold-selftest` (in CI) shows it failing on a shift register clocked off the global network |
 | Pins and I/O standards | met | 113 ports on 126 balls, `pnr/check_pins.py` |
 | Top-level line coverage | measured | 92.3% of the Decode image's RTL lines, 91.9% of the Interference image's, 92.9% over both, all 45 CI checks passing under coverage (`runs/coverage.md`, commit dcc2ca0) |
 | Register replay rule model-checked | done | five counterexamples, each a testbench case (`doc/spec/register_protocol.rst`) |
@@ -87,7 +87,7 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - A C/I job with a burst found now takes about 15,700 cycles (2,700 before the burst-wide measurement), under 1% of an engine's time at 170 jobs per second. Above 20 dB the C/I clamp still reads 0.6 to 1.9 dB low at 30 dB, and the 2-tap and 3-tap channel profiles have not been run.
 - The BCCH engine takes 14,423 cycles per burst and 11,883 per decode against the section's budget of 13,040 and 9,844, well inside the deadline margin.
 - Out of context, the shell's clk_mem (125.1 MHz) and clk_sys (164.4 MHz), the sync-burst engine and, on two of four seeds, the profiler and snapshot reader are short of a third above their clocks.
-- A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region. `make pnr` locks the Interference image's shell cells where the Decode image's committed seed placed them, but no Interference seed has been routed with that lock since the Decode image moved to HeAP, and HeAP cannot legalise the Interference netlist, so that image is placed with the static placer.
+- A region constraint for the shell's SRAM subsystem (run 7) cost 8 to 20% on clk_mem and clk_dsp and was dropped; the shell is not confined to a region. `make pnr` locks the Interference image's shell cells, and the carry cells that nextpnr adds to the shell's chains, where the Decode image's committed seed placed them, but no Interference seed has routed with that lock (Interference run 9): the static placer's legalisation takes up to 45 minutes or more, it leaves a few flip-flops next to the shell unplaced (now placed by `pnr/place_leftovers.py`), and the router then finds no route for the same arc of a locked shell net (`u_shell.pos_mem_update_TRELLIS_FF_Q_DI[3]`) on all three seeds that reached it. The cause was not traced, so the shell is not yet placed identically in both images. HeAP stops with `dict::at()` as soon as the lock is applied. Without the lock the Interference image routes (run 8) and misses clk_mem, clk_dsp and clk_sys on every seed.
 - The tone detector's frequency estimate is still pulled by about 2.5 kHz by a stronger neighbour on the channel above; the scheduler's retry at 0 Hz covers cells within about 1 kHz of the nominal frequency only (R36), and at the +-50 ppm ADC tolerance outer channels sit up to 1.28 kHz off (R40).
 - The netlist smoke test has not run on the Interference image. Top-level line coverage is 92.9% over both images (`runs/coverage.md`); no case touches the profiler's or C/I engine's registers, MDIO, the loss of a synchronized cell, a retry below the fail limit or a missed block burst, and toggle, branch and expression coverage are not measured.
 - The `--timing` build of the testbench (kept for the netlist smoke test) still runs the ADC clock 12.8 ppm slow, because the behavioural PLL model measures its input in whole picoseconds; the default edge-clocked build does not.
@@ -96,4 +96,4 @@ Verilator runs the whole Decode image at 47 ms of simulated time per minute on o
 - A `rst_sys` pulse of one or two cycles in mid-frame lets the MAC transmitter send the cut register response again after the release (found with the MAC testbench on reset lengths 1 to 6; 3 to 6 pass). The shell's reset controller never asserts `rst_sys` for fewer than 16 cycles, so the image cannot produce it, but the packet section states no minimum and the MAC unit does not guard against it.
 - The scheduler sees the epoch only on its inputs, so 256 capture resets within the roughly 40 us before the first ring position of a new epoch would leave its contexts in place (case `epoch_alias` of `make -C verif/unit/sched full` fails on it and stays in as a listed miss; `epoch_wrap`, in CI, passes with every step seen). It takes 32 host round trips inside that window. A ring range moving backwards within one epoch, or a wider epoch count, would close it.
 - Open review findings: R24 (the 256-step alias the scheduler cannot see), R40, R41, R43 to R46, R53, R55, R56 (see `doc/design_review.rst`).
-- CI took 14 minutes 47 seconds on a clean clone with an empty HOME (`.ci/run`, commit a3a7917, the last commit that changed code or tests) while the machine also ran place and route and a full-length simulation; the two images' top-level cases and the planted-bug rows take most of it.
+- CI took 7 minutes 46 seconds on a clean clone with an empty HOME (`.ci/run`, commit dde3f17, the last commit that changed code, tests or the flow) while the machine also ran four place-and-route seeds; the two images' top-level cases and the planted-bug rows take most of it.

@@ -102,3 +102,45 @@ With the smaller C/I engines the image is 64,237 TRELLIS_COMB (76%) and 58,880 T
 ## Runs 6 and 7 (commits d0040f7 and 8ab7a7f, `-nowidelut`)
 
 Without wide-LUT muxes the image is 64,062 TRELLIS_COMB (76%) and 58,957 TRELLIS_FF. Run 6 placed it with the static placer around the shell of Decode run 17's seed 2, and was stopped in placement once Decode run 17 had shown the static placer leaving lone flip-flops across the die on every seed. Run 7 placed commit 8ab7a7f with HeAP and the hard-block anchors, with the shell not locked, as Decode run 18 does. All four seeds stopped in HeAP's third legalisation with `Unable to find legal placement for cell 'u_shell.endpoint.reply_status_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts`, and three seeds run again with `--placer-heap-cell-placement-timeout 200000` stopped the same way, still at 10,001 attempts. No seed of this netlist was routed, so `make pnr` keeps the static placer for the Interference image. The Interference image is about 1,000 LUTs and 2,000 flip-flops fuller than Decode. Why HeAP's legaliser fails on it and not on Decode was not traced.
+
+## Run 8 (commits 62267c9 and 7d8374f, static placer, seeds 1 to 4)
+
+The first Interference runs with each Gray pointer bit bounded on its own routed arc. With the shell locked where Decode run 19's seed 2 placed it (12,000 cells), all four seeds crashed at the start of the static placer's refinement, just after strict legalisation:
+
+```
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 1879, wirelen = 879274
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: index < length (/.in/nextpnr/common/kernel/relptr.h:56)
+```
+
+HeAP with the same lock stopped at once with `dict::at()` after `Placed 12126 cells based on constraints`. Locking by `bindBel` instead of the `BEL` attribute crashed the same way, and so did a lock without the I/O cells and PLLs and one without the distributed RAM. The same netlist without the lock ran through, so the cause was in the lock. nextpnr's packer adds carry cells at the ends of carry chains and names them by a counter (`$nextpnr_CCU2C_1749$CCU2_COMB0`), so 348 such cells inside the shell's chains were left free while the rest of each chain was locked. Commit b6056ad writes each of them by its distance along the chain from the nearest shell cell and locks it too (run 9).
+
+Without the lock, three seeds of commit 7d8374f routed (seed 1 stayed in strict legalisation for 45 minutes and was stopped). TRELLIS_COMB is 64,336 (76%) and TRELLIS_FF 58,991. They miss three to five clocks each, but every seed passes the hold check and the crossing check, with every Gray pointer bit under 29% of one period of its own clock:
+
+| Clock | Target (MHz) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_dsp | 102.4 | 96.04 fail | 85.78 fail | 102.19 fail |
+| clk_eng | 76.8 | 81.67 | 66.23 fail | 75.46 fail |
+| clk_mem | 122.88 | 89.96 fail | 76.67 fail | 88.14 fail |
+| clk_sys | 125.0 | 117.74 fail | 115.97 fail | 122.03 fail |
+| clk_adc | 51.2 | 112.76 | 167.62 | 179.86 |
+| clk_rx | 125.0 | 99.65 fail | 100.40 fail | 172.77 |
+| Slowest pointer bit (ns, against its clock's period) | | 2.01 of 8.00 | 2.35 of 8.14 | 2.19 of 8.14 |
+
+![Placement of run 8, seed 4, shell unlocked](interference_run8_placement.png)
+
+## Run 9 (netlist of commit 7d8374f, scripts of commit dde3f17, static placer, seeds 1 to 4)
+
+The shell and its 348 carry cells locked where Decode run 20's seed 2 placed them (12,348 cells). The static placer's refinement now runs, but the placement is not usable yet:
+
+- Strict legalisation took 8 to 45 minutes; seed 3 was still in it after 45 minutes and was stopped.
+- On every seed that left legalisation, the placer left ten flip-flops of the MAC's response input slice, which take their data from shell cells, without a location and without an error, and the router stopped on `Assertion failure: bel != BelId()` while routing `clk_eng`'s global network. `pnr/place_leftovers.py` (commit dde3f17, now a `--pre-route` step of `make pnr`) binds each such cell to the nearest free legal site, next to its driver.
+- Seeds 1, 2 and 4 then failed in the router on the same arc of a shell net whose driver and sinks are all locked shell cells:
+
+```
+Warning: Failed to find a route for arc 12 of net u_shell.pos_mem_update_TRELLIS_FF_Q_DI[3].
+ERROR: Routing design failed.
+```
+
+In Decode run 20 seed 2 that net routes, and its sinks sit at the same sites in both images. Because the same arc fails on three seeds whose other cells lie differently, the cause is more likely in how the locked cells are bound than in their neighbours, for example which input (the slice's direct LUT input or its bypass input) a locked flip-flop is given; it was not traced. No Interference seed has routed with the shell locked, so the shell is not yet placed identically in both images.
